@@ -1,0 +1,151 @@
+.. ===========================================================================
+.. design_review.rst : design review findings and their tests
+.. ===========================================================================
+
+########################
+Cunner-FEC design review
+########################
+
+The plan was reviewed against the requirements by working concrete cases
+through it, and each row below gives a failing case with its severity, the
+fix and the test or run that covers it (rows R20 to R22 come from a second
+review of the protocol, whose fixes the protocol model settles).
+
+====  ====================================  ========  ====================================  ================================
+id    failing case                          severity  fix, or reason for none               covered by
+====  ====================================  ========  ====================================  ================================
+R1    Back-to-back data on one group.       serious   The lane's staging queue holds two    Top bench workload run
+      Takes are 6 cycles (4,054 ps) apart             flits and is filled against credits,  (bench_tx_payload_gbps at least
+      against a 4,000 ps flit slot, so a              so the 5-cycle loop is covered.       448.0). Retry pipeline model.
+      null flit goes out about every 75
+      flits (442 Gb/s).
+
+R2    Nak with ack 7 while seq 10 is        serious   A push counts as sent and is never    Retry pipeline model with a take
+      staged. The lane takes seq 10 while             overwritten. A replay discards reads  and a push in flight at the
+      the top replaces it with seq 8, the             in flight and flushes the queue, and  flush. Top bench run with naks
+      late take advances send_ptr past 8,             pushes, takes and the flush carry an  under full load, checking order
+      and seq 8 is never sent.                        epoch. Repeated naks for one ack      and completeness.
+                                                      start one replay.
+
+R3    A registered noc_rx ready is seen a   serious   noc_rx ready drives the output        Workload run with ready held at
+      cycle late, so each stream idles                register's load enable directly.      1. Run with random ready,
+      every other cycle (331 Gb/s).                                                         checking for loss and
+                                                                                            duplicates.
+
+R4    IDLE then NONSEQ read of a core       moderate  HSEL, HTRANS and HREADY drive the     Top bench AHB run with
+      register. With registered                       HREADYOUT and HRESP flops directly.   idle-then-read and back-to-back
+      address-phase inputs HREADYOUT                                                        accesses, checking data and wait
+      cannot fall in the first data-phase                                                   states.
+      cycle, and the read returns stale
+      data.
+
+R5    ack_ptr 5, seq 5 corrupted, the       moderate  Acks and naks are accepted from       Protocol model. Bench run
+      partner naks with ack 4, which lay              ack_ptr - 1.                          corrupting one flit with acks up
+      outside the accepted range, so the                                                    to date, which must replay
+      nak was dropped.                                                                      within 8 cycles of the nak.
+
+R6    The last flit of a burst is           moderate  The timer runs while ack_ptr differs  Protocol model. Bench run
+      corrupted. No nak follows, idle                 from send_ptr and restarts only when  corrupting the last flit of a
+      flits repeat the old ack, and a                 ack_ptr advances.                     burst.
+      timer that waited for acks to stop
+      never fired.
+
+R7    req = ack = 1 and hresetn pulses.     serious   Either reset clears both sides of     Top bench runs with hresetn
+      The core side sees a new request and            the handshake through a synchronized  alone and core_rst_n alone in
+      repeats the last access. With                   copy. Held data is not reset.         mid-access, then an access in
+      core_rst_n alone in mid-write, the              Core-register accesses end with       the first cycle after each.
+      write lands after reset.                        ERROR until both sides are out of
+                                                      reset with request equal to
+                                                      acknowledge.
+
+R8    NONSEQ write in the first cycle       serious   The AHB slave uses hresetn directly   Top bench write in the first
+      after hresetn, while a synchronized             as a synchronous reset. Only its      cycle after hresetn, read back.
+      reset still held the slave. It was              copy into core_clk is synchronized.
+      answered OKAY and dropped.
+
+R9    A registered scan_in is itself a      serious   Scan ports are not registered.        Scan shift simulation through
+      scan flop and never enters the                  scan_en drives every scan enable and  every chain at both levels.
+      chain. A registered scan_en drops               test enable through a buffer tree
+      the clock-gate test enables in                  from its port.
+      shift.
+
+R10   An 8-row TX FIFO at exactly line      serious   The TX FIFO holds three flits (12     Workload run with tx_clk at
+      rate and the worst clock phase. The             rows).                                exactly 1.000 GHz over several
+      freed entry crosses two                                                               phase offsets. Bench assertion
+      synchronizers, is written and                                                         that no null flit leaves while a
+      crosses back, which takes longer                                                      flit waits.
+      than the flit slot that two flits
+      leave.
+
+R11   Die B resets alone and sends ack 63.  moderate  Restart bit in every flit after a     Protocol model. Top bench run
+      Once die A's fill_ptr passes 63,                core reset. The receiver ignores      with core_rst_n alone in
+      that ack lies in A's range and frees            that flit's ack, clears its           mid-traffic.
+      54 flits that B never received, with            go-back-N state, counts the dropped
+      no event.                                       flits and raises an event.
+
+R12   Latency counted from the pins takes   moderate  Latency is counted from the rx_fclk   Lane bench latency test (figure
+      two rx_fclk cycles before the FIFO,             edge that launches the last row, and  rx_latency_ns), a maximum over
+      and 12 core cycles then give 10.1 ns            framer and deinterleaver share a      all flits and clock phases.
+      against 9.78 ns.                                stage, which budgets 2 rx_fclk and
+                                                      11 core cycles (9.43 ns). The RTL
+                                                      takes at most 10 core cycles.
+
+R13   ack_ptr 0, send_ptr 40, acks lost,    moderate  An accepted ack also moves send_ptr   Protocol model. Bench run with
+      the timer rewinds send_ptr to 0. Ack            up to ack + 1 when it lies behind.    acks lost during a re-hunt.
+      39 then moves ack_ptr to 40 while
+      send_ptr stays at 3, and 37 freed
+      entries are sent.
+
+R14   TX window with 30 ps uncertainty and  serious   Launch clocks and forwarded clock     Sign-off timing of tx_data in
+      5% derate leaves a spread of 61 -               split at the lane's tx_clk pin. Each  func at SS and FF, at lane and
+      0.2 C ps. A forwarded clock split at            path under about 100 ps, launch-bank  top. Per-group launch skew
+      the bank's root with 200 ps of delay            skew under 15 ps, forwarded clock     report from extracted
+      misses by 9 ps, and through the                 matched to clock-to-output and        parasitics. Flat timing.
+      lane's abstract about 6 ps are left.            output buffer, fast Vt on both.
+
+R15   About 3,800 receive flops and four    serious   The receive and transmit regions are  Lane placement run record, with
+      decoders against 1,860 transmit                 sized from the synthesized area.      region utilizations and the
+      flops. Receive is about 70% of the                                                    congestion map.
+      area, so a west half at 72% overall
+      would be about 100% full.
+
+R16   The locked cell count of 76,000 lets  serious   None. The locked figure is a ceiling  Cell count of the first
+      a lane reach 114,000 cells, beyond              at twice each level's estimate,       synthesis of each level,
+      the sign-off command's capacity, and            because synthesis settings alone      recorded in the run records.
+      no longer catches growth.                       move the count by half. The planned
+                                                      38,000 and 30,000 are held by the
+                                                      project's own count at first
+                                                      synthesis, with CODEC_PAIRS set to
+                                                      come nearest.
+
+R17   Static drop split 1% lane and 2% top  moderate  The limits hold 1% for the lane and   Sign-off ir at each level.
+      in the plan but 1.5% each in the                2% for the top.
+      limits, so a top grid built to 2%
+      fails.
+
+R18   A 450 ps stage budget left out skew:  moderate  420 ps a stage, and the lane's tree   Placed timing at SS within 5% of
+      with 60 ps of skew and clock derate             aims at 30 ps of local skew.          the period, then sign-off
+      about 427 ps of logic is left.                                                        timing.
+
+R19   About 545 um of trunk to lane 0       moderate  At most 250 ps inside the lane and    The project's insertion and skew
+      costs about 300 ps, and a lane tree             400 ps at the top, with the trunk on  report. Flat timing.
+      200 to 300 ps, so insertion can                 M6 and M7.
+      total 800 ps against 650 ps.
+
+R20   Restart exchange with no              serious   Restart is acknowledged explicitly    Protocol model. Top bench run
+      acknowledgement. The partner clears             in the seq field of idle flits.       with core_rst_n alone in
+      its state again on a late restart               State is cleared once per exchange,   mid-traffic.
+      flit, after it has accepted new                 and no data flit is sent or accepted
+      flits, and they are lost silently.              until the exchange completes.
+
+R21   After a timer replay, the acks of     serious   Acks are accepted up to max_sent -    Protocol model. Bench run with
+      flits sent before the replay lie                1, the highest pointer ever sent,     acks lost, then a timer replay.
+      beyond send_ptr - 1 and are refused,            which a replay does not move back.
+      so the timer expires again and the
+      group replays forever.
+
+R22   Replayed duplicates raise new naks    moderate  Nak is set only on a known loss. A    Protocol model. Workload run
+      at the receiver, so one corrupted               good data flit with an unexpected     with one corrupted idle flit,
+      idle flit starts a train of replays             seq is dropped without a nak, and     checking throughput.
+      and halves the group's throughput.              the timer covers the rest.
+====  ====================================  ========  ====================================  ================================

@@ -1,0 +1,375 @@
+.. ===========================================================================
+.. interface.rst : ports and registers of Cunner-FEC
+.. ===========================================================================
+
+#####################################
+Cunner-FEC interface specification
+#####################################
+
+This document gives what is seen at the ports and registers of the top
+``cfec_top`` and of the lane partition ``cfec_lane``, to the level that a
+testbench can check. The design and its protocol are described in the
+Cunner-FEC specification. All signals are active high unless the name ends
+in ``_n``, and every transfer happens on a rising clock edge.
+
+=============
+1 Top ports
+=============
+
+1.1 Port list
+-------------
+
+The top's ports are listed below. Group g (0 to 7) uses bit g of each
+one-bit-per-group port and the bit ranges given for the buses.
+
+=================  ===  =====  =========  ============================================
+port               dir  width  clock      description
+=================  ===  =====  =========  ============================================
+core_clk           in   1                 core clock, 1.48 GHz
+core_rst_n         in   1      async      core reset
+hclk               in   1                 AHB clock, 800 MHz
+hresetn            in   1      hclk       AHB reset, released on an hclk edge
+rx_fclk            in   8                 forwarded receive clock of group g
+rx_rst_n           in   8      async      receive reset of group g
+rx_data            in   640    rx_fclk    group g on [80g+79:80g]
+rx_grade           in   80     rx_fclk    group g on [10g+9:10g]
+tx_clk             in   8                 transmit clock of group g, from the PHY
+tx_rst_n           in   8      async      transmit reset of group g
+tx_fwd_clk         out  8                 tx_clk[g] inverted, beside the data
+tx_data            out  640    tx_clk     group g on [80g+79:80g]
+noc_rx0_valid      out  1      core_clk   stream 0 receive: flit valid
+noc_rx0_ready      in   1      core_clk   stream 0 receive: NoC accepts
+noc_rx0_data       out  256    core_clk   stream 0 receive: flit
+noc_rx1_*          ...         core_clk   stream 1, as stream 0
+noc_tx0_valid      in   1      core_clk   stream 0 transmit: flit valid
+noc_tx0_ready      out  1      core_clk   stream 0 transmit: block accepts
+noc_tx0_data       in   256    core_clk   stream 0 transmit: flit
+noc_tx1_*          ...         core_clk   stream 1, as stream 0
+ahb_hsel           in   1      hclk       AHB-Lite slave select
+ahb_hready         in   1      hclk       previous transfer complete
+ahb_haddr          in   12     hclk       byte address in the 4 KB window
+ahb_htrans         in   2      hclk       transfer type
+ahb_hwrite         in   1      hclk       write
+ahb_hsize          in   3      hclk       size, only 010 (word) is legal
+ahb_hwdata         in   32     hclk       write data
+ahb_hrdata         out  32     hclk       read data
+ahb_hreadyout      out  1      hclk       transfer done
+ahb_hresp          out  1      hclk       0 OKAY, 1 ERROR
+scan_en            in   1                 scan shift enable
+scan_in            in   39                scan chain inputs
+scan_out           out  39                scan chain outputs
+=================  ===  =====  =========  ============================================
+
+AHB ``HBURST`` and ``HPROT`` are not ports, because the slave needs neither.
+Every port is registered right inside the block, except the clocks, the
+resets, the scan ports, ``noc_rx*_ready`` and the AHB address-phase inputs
+(section 3.2).
+
+1.2 PHY rows
+------------
+
+On every rx_fclk cycle, rx_data of a group holds one row, with subchannel s
+on bits 16s+15:16s, and rx_grade holds the 2-bit grade of subchannel s on bits
+2s+1:2s. tx_data carries rows in the same layout and has no grade. The
+order of symbols within the rows is the line format of the Cunner-FEC
+specification, section 3. When a group has no whole flit to send it sends the
+null flit, so the rows never stop while tx_clk runs.
+
+=============
+2 NoC streams
+=============
+
+2.1 Data layout
+---------------
+
+Stream s (0 or 1) serves groups 4s to 4s+3. The data word of both
+directions is laid out as below.
+
+=========  ======================================================
+bits       content
+=========  ======================================================
+223:0      payload, flit bits 239:16
+225:224    group within the stream (group 4s + this value)
+255:226    0 on noc_rx; not read on noc_tx
+=========  ======================================================
+
+2.2 Transfers
+-------------
+
+A transfer happens on a core_clk edge at which both valid and ready are 1.
+The rules below hold for both directions.
+
+* noc_rx valid, once 1, stays 1 with data unchanged until the transfer.
+* noc_rx valid and data come from flops and do not depend on noc_rx ready
+  in the same cycle.
+* noc_rx ready may change in any cycle. It drives the stream's output
+  register and the receive buffers' take directly, so it must meet the
+  300 ps input delay.
+* noc_tx ready comes from a flop. The block accepts a flit on any edge at
+  which noc_tx valid and ready are 1, and places no rule on noc_tx valid
+  between transfers.
+
+2.3 Order and rate
+------------------
+
+Each data flit accepted on noc_tx is delivered once, in order among the
+flits of its group, at the partner's noc_rx. The only exception is a
+restart (section 5.4), which discards the flits that the partner had not
+acknowledged and counts them in G_DROPPED. Flits of different groups
+interleave. On noc_rx the stream serves its four receive buffers round robin,
+starting after the group served last, so a group with a flit waits for at
+most three other transfers.
+
+The skid buffer of noc_tx holds two flits and passes them to their groups in
+arrival order. The head flit moves to its group's write register when that
+register is empty. The write register is stored into the replay buffer at
+fill_ptr in a cycle in which the SRAM port is free and fewer than 63 of the
+group's flits are outstanding. A flit whose group's write register is still
+full holds up the whole stream, so a group whose partner stops
+acknowledging stops its stream once the skid buffer fills.
+
+At line rate each stream carries 1.0 Gflit/s, or 0.676 flit per core
+cycle, in each direction.
+
+2.4 Reset
+---------
+
+While core_rst_n is in effect, noc_rx valid and noc_tx ready are 0.
+noc_tx ready rises at the third core_clk edge after core_rst_n rises, one
+cycle after the synchronized reset is released, and noc_rx valid rises when
+a received flit is ready. Flits held in the skid
+buffers and receive buffers are discarded by the reset.
+
+==========
+3 AHB-Lite
+==========
+
+3.1 Transfers
+-------------
+
+The slave decodes a transfer when ahb_hsel, ahb_hready and ahb_htrans[1]
+are 1 at an hclk edge (NONSEQ or SEQ). IDLE and BUSY transfers get a
+zero-wait OKAY response. Only word transfers (hsize = 010) to word-aligned
+addresses are legal. Write data is sampled in the first data-phase cycle.
+
+3.2 Responses and wait states
+-----------------------------
+
+ahb_hreadyout is 0 in the first data-phase cycle of every transfer, because
+the address-phase inputs reach the hreadyout flop directly and the slave
+decodes in that cycle. The responses are listed below, counted in hclk
+cycles of the data phase.
+
+==================================  ==============  ==============================
+access                              data phase      response
+==================================  ==============  ==============================
+ID                                  2 cycles        OKAY, 1 wait state
+core register                       6 or 7 cycles   OKAY, 5 or 6 wait states
+illegal size, unaligned, unmapped   3 cycles        ERROR
+core register, core in reset or     3 cycles        ERROR
+handshake not idle
+core reset during the access        3 or more       ERROR
+==================================  ==============  ==============================
+
+An ERROR response is the standard two-cycle response: ahb_hresp is 1 with
+ahb_hreadyout 0, then 1 with ahb_hreadyout 1. A core-register access crosses
+to core_clk through a toggle handshake. The request needs up to 3 core_clk
+cycles to be seen, the access takes 1 more, and the acknowledge needs up to
+3 hclk cycles to return, so the count of wait states depends on the phase of
+the two clocks. Read data is valid in the cycle in which ahb_hreadyout is 1.
+
+3.3 Reset
+---------
+
+hresetn resets only the slave and the hclk side of the handshake. During
+reset ahb_hreadyout is 1 and ahb_hresp is 0. The slave serves a transfer in
+the first hclk cycle after hresetn is released, and the register values on
+core_clk are kept. Core-register accesses end with
+ERROR while core_rst_n is in effect, and until the handshake has been
+cleared on both sides after either reset, with request equal to
+acknowledge. An access is therefore never repeated or lost across a reset.
+Accesses to ID are served whenever hresetn is released.
+
+===========
+4 Registers
+===========
+
+4.1 Map
+-------
+
+The registers are 32-bit words in a 4 KB window. Bits not listed read as 0
+and are ignored on write. Writes to read-only registers end with OKAY and
+have no effect. Any offset not listed gives ERROR.
+
+=============================  =================  =======  ============
+offset                         name               access   reset
+=============================  =================  =======  ============
+0x000                          ID                 RO       0x0CFEC001
+0x004                          CTRL               RW       0x00000001
+0x008                          REPLAY_TIMEOUT     RW       0x00000200
+0x00C                          EVENTS             W1C      0x00000000
+0x010                          LOCKED             RO       0x00000000
+0x100 + 0x20g                  G_STATUS           RO       0x00000000
+0x104 + 0x20g                  G_CORRECTED        RC       0x00000000
+0x108 + 0x20g                  G_UNCORRECTABLE    RC       0x00000000
+0x10C + 0x20g                  G_CRC_ERRORS       RC       0x00000000
+0x110 + 0x20g                  G_REPLAYS          RC       0x00000000
+0x114 + 0x20g                  G_DROPPED          RC       0x00000000
+0x118 + 0x20g                  G_RX_FLITS         RC       0x00000000
+=============================  =================  =======  ============
+
+RC registers are cleared by a write of any value. ID is served on hclk and
+the others on core_clk. Reset values of core registers are set by
+core_rst_n.
+
+4.2 Fields
+----------
+
+The fields are listed below.
+
+================  ======  ================  ================================================
+register          bits    field             description
+================  ======  ================  ================================================
+ID                31:0    ID                constant 0x0CFEC001
+CTRL              1:0     GRADE_THRESHOLD   a symbol is an erasure when its grade is below
+                                            this value, 0 turns erasures off
+REPLAY_TIMEOUT    11:0    TIMEOUT           replay timer in core cycles, 0 acts as 1
+EVENTS            7:0     RESTART           group g received a partner restart and
+                                            dropped its go-back-N state
+EVENTS            15:8    LOCK_LOST         the framer of lane g lost lock
+LOCKED            7:0     LOCKED            the framer of lane g is locked
+G_STATUS          5:0     ACK_PTR           oldest flit not acknowledged
+G_STATUS          13:8    SEND_PTR          next flit to send
+G_STATUS          21:16   FILL_PTR          next free replay buffer entry
+G_STATUS          29:24   EXPECTED          next sequence number expected
+G_STATUS          30      NAK_PENDING       the receiver sets nak in its flits
+G_STATUS          31      RESTART_PENDING   this group is in a restart exchange
+G_CORRECTED       15:0    COUNT             flits with a corrected symbol
+G_UNCORRECTABLE   15:0    COUNT             flits with an uncorrectable codeword
+G_CRC_ERRORS      15:0    COUNT             flits with crc_error or header_error and
+                                            no uncorrectable codeword
+G_REPLAYS         15:0    COUNT             replays started by a nak or the timer
+G_DROPPED         15:0    COUNT             outstanding flits discarded at a restart
+G_RX_FLITS        15:0    COUNT             data flits written to the receive buffer
+================  ======  ================  ================================================
+
+Counters saturate at 0xFFFF. Events and counters are taken from a register
+one core cycle after the event, and a lane's LOCKED bit one cycle after the
+lane's ``evt_locked``. A CTRL write reaches the lanes within a few core
+cycles, and flits in flight at that time may be decoded with either
+threshold.
+
+=================================
+5 Outcomes of colliding requests
+=================================
+
+Where two requests can meet on one address or resource, the outcome is
+listed below. Where the table says the order is free, either outcome is
+correct and a testbench must accept both.
+
+=========================================  ====================================================
+requests in one cycle                      outcome
+=========================================  ====================================================
+NoC write and a replay or send read at a   the read wins, the write waits in the write
+group's replay buffer port                 register and the group accepts no flit meanwhile
+receive write and NoC fetch at a           the write wins, the fetch is issued in a later
+receive buffer port                        cycle
+nak and replay timer expiry                one replay, from the nak's ack + 1
+push and flush at the staging queue        the flush empties the queue first, and the push
+                                           is kept as the first flit of the new epoch
+take and flush at the staging queue        the taken flit is sent, and the take reports the
+                                           old epoch and returns no credit
+AHB access while the core is in reset      ERROR, no register changes
+AHB write to a counter in the cycle it     the counter is cleared and that cycle's increment
+increments                                 is counted
+write-1-to-clear of an EVENTS bit in the   the bit stays 1
+cycle its event sets
+G_STATUS read while the pointers move      the value of one core cycle, order free
+CTRL write while flits are decoded         flits in flight use either threshold, order free
+=========================================  ====================================================
+
+============
+6 Lane ports
+============
+
+6.1 Port list
+-------------
+
+The lane's ports are listed below. The parameter CODEC_PAIRS (default 4,
+range 1 to 4) is set inside the lane.
+
+====================  ===  =====  ========  ================================================
+port                  dir  width  clock     description
+====================  ===  =====  ========  ================================================
+core_clk              in   1                core clock
+core_rst_n            in   1      async     core reset
+rx_fclk               in   1                forwarded receive clock
+rx_rst_n              in   1      async     receive reset
+rx_data               in   80     rx_fclk   one row, subchannel s on [16s+15:16s]
+rx_grade              in   10     rx_fclk   grade of subchannel s on [2s+1:2s]
+tx_clk                in   1                transmit clock
+tx_rst_n              in   1      async     transmit reset
+tx_fwd_clk            out  1                tx_clk inverted
+tx_data               out  80     tx_clk    one row, launched on tx_clk rising
+rxf_valid             out  1      core_clk  a received flit this cycle
+rxf_flit              out  240    core_clk  flit bits 255:16
+rxf_status            out  4      core_clk  receive status
+txf_valid             in   1      core_clk  push one flit into the staging queue
+txf_flit              in   240    core_clk  flit bits 255:16, the lane adds the CRC
+txf_flush             in   1      core_clk  empty the staging queue
+txf_epoch             in   1      core_clk  epoch of the push, or the new epoch
+txf_take              out  1      core_clk  pulse, one flit taken (one credit back)
+txf_take_epoch        out  1      core_clk  epoch of the flit taken
+cfg_grade_threshold   in   2      core_clk  erasure threshold, quasi-static
+evt_locked            out  1      core_clk  framer locked
+evt_slip              out  1      core_clk  pulse, framer slipped one row
+scan_en               in   1                scan shift enable
+scan_in               in   4                chains: [0] rx_fclk, [1] tx_clk,
+                                            [3:2] core_clk
+scan_out              out  4                chain outputs
+====================  ===  =====  ========  ================================================
+
+Every lane port is registered right inside the lane, except the clocks, the
+resets and the scan ports.
+
+6.2 Receive flits
+-----------------
+
+rxf_valid is 1 for one cycle for each delivered flit, with rxf_flit and
+rxf_status valid in that cycle. The status bits are crc_error (0),
+header_error (1), uncorrectable (2) and corrected (3), as defined in the
+Cunner-FEC specification, section 3.6. A good null flit is never delivered,
+nor any flit while the framer hunts. Delivered flits are at least four
+core cycles apart at line rate, and there is no back-pressure.
+
+6.3 Transmit flits and credits
+------------------------------
+
+The staging queue holds two flits. After core reset the top holds two
+credits. It may push (txf_valid = 1) only with a credit, and each push uses
+one. The lane pulses txf_take when its encoder takes the oldest flit, which
+returns one credit. The take's epoch is that of the flit taken.
+
+A flush (txf_flush = 1) empties the queue, and txf_epoch gives the lane's
+new epoch. The flush acts before a push of the same cycle, which is kept as
+the first flit of the new epoch. At other times a push whose txf_epoch
+differs from the lane's current epoch is dropped. A flit that was taken in
+the flush cycle is still sent, and its take carries the old epoch. A take
+whose epoch differs from the top's current epoch returns no credit, and the
+top holds two credits after a flush, less the pushes of the new epoch. A
+push into a full queue is dropped.
+
+The lane's input registers hold a push for one cycle, and a push that finds
+the queue empty can be taken in that cycle, so txf_take can follow txf_valid
+by two cycles.
+
+6.4 Reset
+---------
+
+While core_rst_n is in effect, rxf_valid and txf_take are 0, and pushes are
+dropped. A reset of rx_rst_n drops the rows in flight and restarts the
+framer's hunt, so evt_locked falls. A reset of tx_rst_n drops the frames in
+the TX FIFO, and tx_data repeats row 0 of the null flit while it lasts. The
+TX FIFO is not ready while either side is in reset, so the encoder side
+takes no flit meanwhile. While core_rst_n is in effect and tx_rst_n is not,
+the launch sends null flits.

@@ -1,0 +1,1000 @@
+.. ===========================================================================
+.. specification.rst : Cunner-FEC block specification
+.. ===========================================================================
+
+########################
+Cunner-FEC specification
+########################
+
+========
+1 Design
+========
+
+Cunner-FEC is the forward error correction and framing layer of one
+die-to-die port of a compute chiplet. The port has eight wire groups. Each
+group carries five subchannels on six wires at 16 GBd, and on every cycle of
+its 1.00 GHz forwarded clock each subchannel delivers 16 bits and a 2-bit
+comparator-margin grade. Four such cycles, called rows, carry one 320-bit
+frame, which holds a 256-bit flit and the parity of the four RS(10,8)
+codewords that protect it. Each group moves one flit every four forwarded-clock cycles in
+each direction.
+
+The block is built at two levels. The lane partition ``cfec_lane`` holds one
+group's receive and transmit datapath, from the PHY pins to a flit port on
+the core clock. It is hardened once and placed eight times. The top
+``cfec_top`` holds the go-back-N retry of each group, sixteen 64x256 SRAM
+buffers, two network-on-chip (NoC) flit streams in each direction and a
+32-bit AHB-Lite register port. The planned sizes are given below.
+
+=====  ==========  ========================  =============  ===============================
+level  module      instances                 planned cells  outline
+=====  ==========  ========================  =============  ===============================
+lane   cfec_lane   u_lane[0] to u_lane[7]    38,000 each    5:2, 72% utilization (section 9)
+top    cfec_top    1                         30,000 own     8 lanes in a row, 16 SRAMs
+=====  ==========  ========================  =============  ===============================
+
+The rates follow from the line format of section 3 and are listed below.
+
+================================  ===========================  =================
+quantity                          derivation                   value
+================================  ===========================  =================
+subchannel data rate              16 bits per 1.00 ns          16 Gb/s
+group row                         5 x 16 data, 5 x 2 grade     80 + 10 bits
+frame                             4 rows of 80 bits            320 bits per 4 ns
+flit                              320 - 4 codewords x 16       256 bits
+payload per group                 224 bits per 4 ns            56 Gb/s
+payload per port, each direction  8 x 56 Gb/s                  448 Gb/s
+flits per NoC stream              4 groups x 0.25 Gflit/s      1.0 Gflit/s
+stream load on core_clk           1.0 / 1.48 GHz               0.676 flit/cycle
+================================  ===========================  =================
+
+The lane parameter ``CODEC_PAIRS`` sets the number of decoder and encoder
+pairs. It is 4, and accepts 1 to 4. It is set inside ``cfec_lane`` because the
+top may not override the parameter of a hardened block. Fewer pairs keep up
+with line rate and add receive latency (section 4.7).
+
+==================
+2 Clocks and modes
+==================
+
+The clocks are listed below by their SDC names. At the top a group's clocks
+carry the group number (``rx_fclk_3`` is the clock on port ``rx_fclk[3]``).
+
+==============  ===================  ==================  =========  ==========================
+clock           top port             lane port           period     relation
+==============  ===================  ==================  =========  ==========================
+core_clk        core_clk             core_clk            675.6 ps   main, chiplet PLL
+rx_fclk_g       rx_fclk[g]           rx_fclk             1000 ps    asynchronous, partner die
+tx_clk_g        tx_clk[g]            tx_clk              1000 ps    asynchronous, TX PHY
+tx_fwd_clk_g    tx_fwd_clk[g] (out)  tx_fwd_clk (out)    1000 ps    generated, tx_clk inverted
+hclk            hclk                 none                1250 ps    asynchronous, fabric
+==============  ===================  ==================  =========  ==========================
+
+The block has two modes. In ``func`` the clocks run at the periods above and
+``scan_en`` is 0. In ``shift`` ``scan_en`` is 1 and every clock runs at 10 ns
+(100 MHz). Setup uncertainty is 3% of each period, hold uncertainty is 10 ps,
+and cells and nets carry a derate of 5% early and late. Hold is checked at
+the slow and fast corners. The SRAM has a typical view only, so it carries a
+derate of 10%, and every timing figure that rests on it is an estimate.
+
+=============
+3 Line format
+=============
+
+3.1 Flit
+--------
+
+A flit has 256 bits. Its fields are given below.
+
+=========  =======  ====================================================
+bits       field    meaning
+=========  =======  ====================================================
+255:254    type     00 null, 01 idle, 10 data, 11 illegal
+253        nak      the sender of this flit asks for a replay (section 6)
+252        restart  the sender's link state is fresh after a core reset
+251:246    seq      sequence number (data flit), restart acknowledgement
+                    (idle flit, section 6.5)
+245:240    ack      last data flit received in order
+239:16     payload  224 bits, 0 in null and idle flits
+15:0       crc      CRC-16 over bits 255:16
+=========  =======  ====================================================
+
+Byte b of the flit is bits 8b+7:8b, so byte 0 is the low byte of the CRC.
+
+3.2 CRC
+-------
+
+The CRC is CRC-16 with polynomial 0x1021 and initial value 0xFFFF, computed
+over flit bits 255:16 with bit 255 first and no final inversion. The null
+flit's CRC is 0x2A45.
+
+3.3 Reed-Solomon code
+---------------------
+
+The flit is carried by four RS(10,8) codewords over GF(2^8) with field
+polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and alpha = 0x02. Symbol k of a
+codeword (k = 0 to 9) is the coefficient of x^(9-k). Data symbol j of
+codeword c is flit byte 4j + c. The code is systematic::
+
+    c(x) = d(x) x^2 + (d(x) x^2 mod g(x))
+    g(x) = (x + 1)(x + alpha) = x^2 + 0x03 x + 0x02
+
+Symbols 8 and 9 are the parity, the coefficients of x^1 and x^0. The decoder
+forms the syndromes S0 = c(1) and S1 = c(alpha). A single error of value e at
+symbol k gives S0 = e and S1 = e alpha^(9-k).
+
+3.4 Interleave
+--------------
+
+Each codeword is spread over all four rows and all five subchannels. Symbol
+k of codeword c is sent on subchannel s = k div 2, half h = k mod 2, in row::
+
+    r = (c - s - 2h) mod 4
+
+at bits 16s + 8h + 7 : 16s + 8h of the 80-bit row. Row 0 is sent first.
+Every codeword takes two symbols from each subchannel, in different rows,
+and at most one symbol from any subchannel within a row. A subchannel that
+fails in every row, or two subchannels that fail in one row, therefore cost
+each codeword at most two erasures.
+
+3.5 Null and idle flits
+-----------------------
+
+The transmit side sends a null flit whenever no whole flit is ready. Its head
+is all zero and it carries the usual CRC and parity, so its four rows are the
+constants below (row bits 79:0 in hexadecimal).
+
+===  ======================
+row  value
+===  ======================
+0    006f0000000000000045
+1    008b000000000000002a
+2    2a000000000000000000
+3    a1000000000000000000
+===  ======================
+
+A null flit carries no ack, nak or restart, and a good null flit is never
+delivered to the top. An idle flit (type 01) carries ack, nak, restart and
+the restart acknowledgement with a zero payload. The top sends one whenever
+it holds a credit and has no data flit to send.
+
+3.6 Erasures and decoding
+-------------------------
+
+A symbol is an erasure when the grade of its subchannel in its row is below
+the threshold in CTRL.GRADE_THRESHOLD (reset value 1, so that grade 0
+erases and threshold 0 turns erasures off). Each codeword is decoded by the
+rules below.
+
+=========  ===========================================================
+erasures   rule
+=========  ===========================================================
+0          S0 = S1 = 0 is good. With both nonzero and
+           log(S1 / S0) = 9 - k for some k in 0 to 9, symbol k is
+           corrected by S0. Any other case is uncorrectable.
+1 (at k)   e = S0. Corrected if S1 = S0 alpha^(9-k), and good without
+           a change when S0 = S1 = 0. Otherwise uncorrectable.
+2          both values are solved from S0 and S1, with no check left
+3 or more  the erasures are ignored and the rule for 0 applies
+=========  ===========================================================
+
+A corrected parity symbol counts as a correction. Two erasures leave no
+check, so a further error is miscorrected and left to the CRC.
+
+The receive status of a flit has four bits. A flit is good when bits 2:0
+are 0.
+
+===  =============  =====================================================
+bit  name           set when
+===  =============  =====================================================
+0    crc_error      the CRC of the corrected flit does not match
+1    header_error   type is 11, or a null or idle flit has a nonzero
+                    payload
+2    uncorrectable  some codeword failed
+3    corrected      some symbol was corrected
+===  =============  =====================================================
+
+================
+4 Lane partition
+================
+
+4.1 Receive path
+----------------
+
+The receive path runs from the PHY pins on the south edge to the flit port
+on the north edge. Its latency is counted from the rx_fclk edge at which the
+PHY launches a flit's last row at the pins, to the core_clk edge at which
+``rxf_valid`` rises. The stages are listed below.
+
+=====================  ==========================================  ===========
+unit                   function                                    cycles
+=====================  ==========================================  ===========
+cfec_rx_capture        90 flops at the pins                        1 rx_fclk
+cfec_async_fifo        8 rows of 90 bits, written on rx_fclk       1 rx_fclk
+cfec_async_fifo        write pointer through two synchronizer      up to 2
+                       flops, head row read without a register     core_clk
+cfec_framer,           row count, hunt and lock, four rows to      1 core_clk
+cfec_deinterleave      four codewords with erasure flags
+cfec_rx_decode         syndromes, solve, correct                   4 core_clk
+cfec_rx_check          CRC-16, header legality, status             2 core_clk
+north registers        rxf_valid, rxf_flit, rxf_status             1 core_clk
+=====================  ==========================================  ===========
+
+The total is at most 2 rx_fclk cycles and 10 core cycles::
+
+    2 x 1000 ps + 10 x 675.6 ps = 8,756 ps
+
+against the specification's limit of one rx_fclk cycle and 13 core cycles
+(9,783 ps), which leaves 1,027 ps. The two synchronizer cycles are a
+maximum: up to one core cycle until the first flop samples the new write
+pointer, and one for the second flop. The lane testbench reports the
+latency as a maximum over all flits and clock phases.
+
+4.2 Framer
+----------
+
+The framer counts rows into flits and hunts over the four row alignments.
+Each flit is judged when its status returns from the decoders and the
+check. While the framer hunts, a bad flit makes it slip by one row, and four
+good flits in a row lock it. When locked, eight bad flits in a row make it
+slip one row and hunt again. Every slip pulses ``evt_slip``, and
+``evt_locked`` follows the lock. A header error counts as bad, because an
+idle flit seen two rows off can pass the CRC and only the header check
+rejects it.
+
+A slip moves the row count back by one, so the flit then in assembly mixes
+two alignments and is discarded. Flits framed before the last slip are
+still in the decoders when it happens. Each flit therefore carries a 2-bit
+alignment tag, and the framer ignores the status of a flit whose tag is not
+the current one. A clear of the RX FIFO (a receive reset on either side)
+drops the lock and restarts the hunt.
+
+4.3 Delivery
+------------
+
+A flit is delivered on ``rxf_*`` when the framer is locked at the cycle its
+status is known, unless it is a good null flit. The flit that completes the
+lock is therefore not delivered and the flit that loses it is. Bad flits
+are delivered with their status so that the top can count them and ask for
+a replay. ``rxf_flit`` holds flit bits 255:16, with the CRC removed.
+
+4.4 Transmit path
+-----------------
+
+The transmit path mirrors the receive path. The top pushes whole flits (bits
+255:16) into ``cfec_tx_stage``, the TX staging queue, which registers each
+push at the pins and holds up to two flits. The encoder side takes the
+oldest flit when its pipeline can move and pulses ``txf_take``. ``cfec_crc_gen``
+appends the CRC in two stages, ``cfec_rs_encoder`` adds the parity and
+``cfec_interleave`` builds the frame of four rows. A ``cfec_async_fifo`` of
+three entries, each a whole frame of 320 bits (12 rows), carries the frames
+to tx_clk. ``cfec_tx_launch`` starts a flit only when a whole frame is
+present, and sends the null flit otherwise. It drives 80 output flops at the
+pins, and ``tx_fwd_clk`` leaves through a clock inverter beside them
+(section 10.3).
+
+4.5 Staging queue and feed loop
+-------------------------------
+
+Each take returns one credit to the top, which holds at most two. The top
+spends a credit on each SRAM read or idle flit and pushes the flit into the
+queue, and a push counts as sent. A push that finds the queue empty can be
+taken straight from the lane's input register. The loop from a take to the
+next take of a refilled entry is listed below.
+
+====  ==================================================
+edge  event
+====  ==================================================
+0     the encoder side takes a flit, ``txf_take`` rises
+1     top input register holds the take
+2     SRAM captures the read address at send_ptr
+3     SRAM output register
+4     push register (``txf_valid``)
+5     lane input register, the flit can be taken
+6     earliest take of that flit
+====  ==================================================
+
+With one entry, takes would be 6 cycles (4,054 ps) apart against a flit slot
+of 4,000 ps, and a null flit would go out about once in 75 flits. With two
+entries the next take uses the other entry, so the loop has two slots
+(8,000 ps) to refill one, and the lane never waits at line rate.
+
+A replay empties the queue with ``txf_flush``. Pushes, takes and the flush
+carry a one-bit epoch. The flush sets the lane's epoch to ``txf_epoch`` and
+acts before a push of the same cycle, which then belongs to the new epoch.
+A push of another epoch is dropped by the lane, and a take of an old epoch
+returns no credit.
+
+4.6 TX FIFO depth
+-----------------
+
+``cfec_tx_launch`` keeps a free-running row count and starts a frame only at
+row 0, so the line always carries whole frames. It frees the FIFO entry of a
+frame at the edge that sends its last row, and needs the next frame to be
+visible one cycle before its first row goes out. The loop from a freed entry
+to a visible new frame is listed below.
+
+=====================================================  ========
+step                                                   at most
+=====================================================  ========
+read pointer through two flops into core_clk           1,351 ps
+waiting frame written                                  676 ps
+write pointer through two flops into tx_clk            2,000 ps
+total                                                  4,027 ps
+=====================================================  ========
+
+With two entries the frame written into the freed entry is needed 4,000 ps
+after the entry is freed, so the launch starves at the worst clock phase.
+With three entries it is needed after 8,000 ps, so the FIFO holds three
+frames (12 rows).
+
+4.7 Codec pairs
+---------------
+
+A codec pair is one decoder and one encoder, and each decodes or encodes one
+codeword a cycle. A flit slot is 5.92 core cycles, so one pair, which takes
+four cycles a flit, still keeps up with line rate. With fewer than four
+pairs the decoders take the codewords in turn, which adds latency as listed
+below. The specification's latency limit applies to four pairs.
+
+===========  ===================  ==================  =========
+CODEC_PAIRS  decoder cycles       receive latency     limit met
+===========  ===================  ==================  =========
+4            4                    2 rx_fclk, 10 core  yes
+3, 2         5                    2 rx_fclk, 11 core  yes
+1            7                    2 rx_fclk, 13 core  no
+===========  ===================  ==================  =========
+
+=====
+5 Top
+=====
+
+5.1 Units
+---------
+
+The top's units are listed below.
+
+==================  ======  ====================================================
+module              per     function
+==================  ======  ====================================================
+cfec_retry          group   go-back-N state, ack and nak, replay timer, TX feed
+cfec_replay_buf     group   64x256 SRAM, written from the NoC, read to send
+cfec_rx_buf         group   64x256 SRAM, written with in-order data flits
+cfec_noc_rx_arb     stream  round robin of four receive buffers onto a stream
+cfec_noc_tx_demux   stream  two-entry skid buffer that steers flits to groups
+cfec_ahb_slave      block   AHB-Lite slave on hclk, ID register
+cfec_regs           block   register file on core_clk
+==================  ======  ====================================================
+
+Stream s serves groups 4s to 4s+3. NoC data bits 223:0 are the payload and
+bits 225:224 the group within the stream. The NoC interface is specified in
+the Cunner-FEC interface specification.
+
+5.2 Buffers
+-----------
+
+Each group keeps three 6-bit pointers into its replay buffer: ack_ptr (the
+oldest flit not acknowledged), send_ptr (the next flit to send) and fill_ptr
+(the next free entry). A flit from the NoC is written at fill_ptr while fewer
+than 63 flits are outstanding, so sequence numbers never alias. The write
+waits in a register of the replay buffer until the port is free, and the
+group refuses the next flit meanwhile. Because the skid buffer steers in
+order, a group that cannot take a flit holds up its whole stream.
+
+The receive buffer holds up to 64 flits with 7-bit pointers. The receive
+path's write has priority over the fetch toward the NoC, because the lane
+cannot wait. A fetched flit waits in the buffer's output register until the
+arbiter takes it.
+
+5.3 Retry pipeline
+------------------
+
+The retry unit of a group works on one pipeline, listed below. Edges count
+from the edge at which the lane presents a received header or a take.
+
+====  ==========================  ==============================================
+edge  register                    content
+====  ==========================  ==============================================
+0     lane north outputs          ``rxf_*``, ``txf_take``, ``txf_take_epoch``
+1     top input register          header fields, status good, take, take epoch
+2     SRAM port and read tag      read address; tag {valid, idle, seq, epoch}
+3     SRAM output register        payload and tag
+4     push register               ``txf_valid``, ``txf_flit``, ``txf_epoch``,
+                                  ``txf_flush``
+5     lane input register         the flit can be taken, or is stored
+====  ==========================  ==============================================
+
+Between edges 1 and 2 the retry logic accepts acks, decides a replay,
+updates the credits and arbitrates the SRAM port. The port serves a replay
+read first, then a send read (which needs a credit), then the NoC write. An
+idle flit goes down the same stages without a read, so that order and
+credits are uniform. The ack, nak and restart fields of every pushed flit
+are filled in at the push register from the current receive state.
+
+A replay decided after edge 1 sets send_ptr to the replay start at edge 2,
+toggles the epoch and sets the credits to two, less the replay read issued
+in that cycle. Tags in the SRAM stage and the output register then hold the
+old epoch and are loaded into the push register as invalid. The push
+register carries ``txf_flush`` with the new epoch at edge 2, the lane
+registers it at edge 3 and empties its queue at edge 4. A flit taken at edge
+4 still leaves, and its take reports the old epoch and is ignored.
+
+A nak is therefore turned around in 5 core cycles, from the lane's output
+register (edge 0) to the first replayed flit in the staging queue (edge 5),
+against the specification's limit of 8.
+
+5.4 Registers
+-------------
+
+The AHB slave runs on hclk and serves the ID register itself. All other
+registers live on core_clk and are reached through a toggle handshake with
+held address and data (section 13.5). The register map is part of the
+Cunner-FEC interface specification.
+
+====================
+6 Go-back-N protocol
+====================
+
+6.1 State
+---------
+
+The protocol runs per group, between this block and the matching group of
+the partner die. The sender state is the three pointers of section 5.2, the
+epoch and credits of section 4.5, and the replay timer. The receiver state
+is the expected sequence number, the nak flag and the restart state.
+
+6.2 Header fields
+-----------------
+
+The header fields have the meanings below.
+
+=========  ==========  ===================================================
+field      flit types  meaning
+=========  ==========  ===================================================
+seq        data        replay buffer index of the flit
+seq        idle        restart acknowledgement (section 6.5)
+ack        idle, data  the last data flit received in order (expected - 1)
+nak        idle, data  the receiver has seen a loss and waits for a replay
+restart    idle, data  the sender's link state is fresh after a core reset
+=========  ==========  ===================================================
+
+6.3 Sender
+----------
+
+An ack is accepted from a good idle or data flit when it lies in the range
+[ack_ptr - 1, max_sent - 1], counted modulo 64 from ack_ptr, where max_sent
+is the highest pointer ever sent since the last restart. A replay does not
+move max_sent back, so acks that were sent before a replay stay in range.
+An accepted ack moves ack_ptr to ack + 1, and moves send_ptr up to ack + 1
+when it lies behind.
+
+A nak with an ack in range starts a replay from ack + 1, unless its ack
+equals that of the last nak acted on and the replay timer has not expired
+since. The replay timer runs while ack_ptr differs from send_ptr, restarts
+when ack_ptr advances, and on expiry replays from ack_ptr. The timeout is
+REPLAY_TIMEOUT core cycles (reset value 512, 346 ns). When a nak and a timer
+expiry fall in one cycle, one replay starts, from the nak's ack + 1.
+
+6.4 Receiver
+------------
+
+A good data flit whose seq equals the expected number is written to the
+receive buffer when the buffer has room, and the expected number advances.
+A good data flit with another seq is dropped without a nak, since it is a
+duplicate or follows a loss that a nak or the timer already covers. The
+receiver sets nak on a known loss only: a bad flit, a full receive buffer,
+lost lock or a receive reset. It then sets nak in every flit it sends until
+the expected flit arrives, because the sender ignores a repeated nak.
+
+6.5 Restart exchange
+--------------------
+
+A core reset of one die alone must not lose flits silently. A die leaving
+core reset sets restart in every flit it sends. A die that receives a good
+flit with restart set ignores that flit's ack, clears its go-back-N state
+once for the exchange, counts the outstanding flits it drops in G_DROPPED
+and sets EVENTS.RESTART for the group. It acknowledges the restart in the
+seq field of its idle flits. The restarting die clears restart once it
+receives that acknowledgement. Neither die sends or accepts data flits until
+the exchange is complete.
+
+6.6 Decisions
+-------------
+
+The rules above settle these cases:
+
+* The nak range includes ack_ptr - 1, the ack that a receiver sends when
+  the flit at ack_ptr is lost.
+* After a timer replay, acks of flits sent before the replay remain in
+  range, so they are accepted and the group does not replay forever.
+* Duplicate data flits do not raise a nak, so one corrupted flit costs one
+  replay and not a train of them.
+* A restart is acknowledged explicitly, so a die that resets alone neither
+  loses new flits silently nor clears the partner's state twice.
+
+6.7 What the models leave out
+-----------------------------
+
+The models of section 7 cover one group in one direction at a small window,
+with losses and corruption chosen freely. They leave out the lane's latency
+and the receive buffer's drain rate, and the FIFOs and resets of rx_fclk and
+tx_clk, which only drop flits in flight and are covered by the top
+testbench.
+
+=================
+7 Protocol models
+=================
+
+The protocol and the retry pipeline are model-checked in Murphi. The models
+are in ``model/murphi/`` and ``make model`` runs them with the rumur model
+checker. They are run outside continuous integration.
+
+=========================  ================================================
+model                      content
+=========================  ================================================
+cfec_protocol.m            the messages of one group between two dies
+cfec_retry_pipeline.m      the retry pipeline of section 5.3, cycle by cycle
+=========================  ================================================
+
+Each counterexample found while the models were written is kept as a top
+testbench case.
+
+============================
+8 Resets and clock crossings
+============================
+
+8.1 Resets
+----------
+
+Each clock has its own active-low reset, listed below. A reset is
+synchronized into its domain by ``cfec_reset_sync``, two flops that are
+cleared asynchronously and released on the second edge, and then acts
+synchronously, because the kit's scan flops have no asynchronous reset.
+``hresetn`` is the exception: AHB releases it on an hclk edge, so the AHB
+slave uses it directly as a synchronous reset. The core side takes its own
+synchronized copy of ``hresetn``, and the AHB side its own copy of
+``core_rst_n``. Data registers are not reset, and every valid flag and
+pointer is.
+
+=============  ========  ===================================================
+reset          clock     clears
+=============  ========  ===================================================
+core_rst_n     core_clk  lane core logic and core side of both FIFOs,
+                         retry state, buffer pointers, NoC streams, core
+                         registers, core side of the register handshake
+hresetn        hclk      AHB slave and hclk side of the handshake
+rx_rst_n[g]    rx_fclk   write side of lane g's RX FIFO
+tx_rst_n[g]    tx_clk    lane g's launch and read side of its TX FIFO
+=============  ========  ===================================================
+
+No port accepts a transfer while the logic behind it is in reset. While
+core_clk is in reset the NoC streams are neither valid nor ready, the lane
+keeps ``rxf_valid`` and ``txf_take`` at 0 and drops pushes, and AHB accesses
+to core registers end with an ERROR response. An asynchronous FIFO is
+cleared while either side is in reset, and each side keeps its port not
+ready until it sees both sides out of reset.
+
+The effect of each reset alone is listed below.
+
+=============  ==============================================================
+reset          effect
+=============  ==============================================================
+core_rst_n     The link state is cleared and the group starts the restart
+               exchange of section 6.5. Both dies' core resets are meant to
+               be asserted together, and a reset of one die alone is
+               recovered by that exchange. The TX FIFO is cleared, so the
+               launch sends null flits until the first frame arrives.
+hresetn        The AHB slave and its side of the handshake are cleared.
+               Register values are kept, and a transfer in the first cycle
+               after release is served.
+rx_rst_n[g]    The rows in flight are dropped, the framer loses lock and
+               hunts again, and the receiver asks for a replay.
+tx_rst_n[g]    The frames in the TX FIFO are dropped. The launch repeats row
+               0 of the null flit while the reset lasts, so the partner's
+               framer sees bad flits. The encoder side takes no flit until
+               the FIFO is ready again, and the partner's nak or the replay
+               timer recovers the flits that were lost.
+=============  ==============================================================
+
+The register handshake is cleared on both sides by either core_rst_n or
+hresetn. Its held data is not reset. Core-register accesses end with ERROR
+until the core side is out of reset and the synchronized acknowledge equals
+the request, so that no access is repeated or lost.
+
+8.2 Minimum reset lengths
+-------------------------
+
+A reset must stay asserted until every clear that it starts is complete.
+Its own domain needs up to 3 cycles of its own clock: one for the clearing
+edge and two for the synchronizer's release. Each domain across a crossing
+that must see it needs up to 4 cycles of that clock: one for the phase, two
+for its synchronizer flops and one for its clearing edge. Pipelines need no
+further cycles, because every valid flag is cleared at the first edge. The
+minimum lengths follow below.
+
+=============  =================================  =========  =================
+reset          own + slowest other domain         sum        minimum length
+=============  =================================  =========  =================
+core_rst_n     3 x 675.6 ps + 4 x 1250 ps (hclk)  7,027 ps   11 core_clk
+                                                             cycles, 7.43 ns
+hresetn        3 x 1250 ps + 4 x 675.6 ps         6,452 ps   6 hclk cycles,
+               (core_clk)                                    7.50 ns
+rx_rst_n[g]    3 x 1000 ps + 4 x 675.6 ps         5,702 ps   6 rx_fclk
+               (core_clk)                                    cycles, 6.00 ns
+tx_rst_n[g]    3 x 1000 ps + 4 x 675.6 ps         5,702 ps   6 tx_clk cycles,
+               (core_clk)                                    6.00 ns
+=============  =================================  =========  =================
+
+For core_rst_n the rx_fclk and tx_clk sides of the FIFOs need 4 x 1000 ps,
+which the hclk term covers. A lane alone has no hclk, so there core_rst_n
+needs 3 x 675.6 + 4 x 1000 = 6,027 ps, or 9 core_clk cycles (6.08 ns). For hresetn the binding case is the return of
+the cleared acknowledge: the core side clears it within one core cycle, and
+two hclk flops bring it back, which takes 3,176 ps and lies inside the 6
+cycles. Every clock must run while a reset is asserted.
+
+8.3 Crossings
+-------------
+
+The crossings are the two FIFOs of each lane, the register handshake and the
+reset synchronizers. Every multi-bit crossing is either a Gray pointer or
+data held stable until a synchronized signal says it is valid. Each crossing
+path is bounded with ``set_max_delay -ignore_clock_latency`` of 675.6 ps, the
+shortest period of the clocks involved, measured from the launching clock
+pin, together with ``set_false_path -hold``. The bits of a Gray pointer then
+arrive within one period of each other, and held data settles before the
+synchronized pointer or request that announces it is used.
+
+===========
+9 Floorplan
+===========
+
+9.1 Lane outline
+----------------
+
+The lane is a 5:2 rectangle whose core is 72% full of standard cells in the
+routed design. It is sized from the first synthesis by the formulas below,
+where A_syn is the synthesized cell area and g the growth of cell area from
+the synthesized netlist to routing (scan flops, clock tree, repair buffers
+and taps)::
+
+    A_core = A_syn (1 + g) / 0.72
+    W      = sqrt(2.5 A_core)
+    H      = W / 2.5
+
+W is rounded up to the placement site and H to a whole number of 0.27 um
+rows. The estimate and the figures of the first synthesis are listed below.
+
+================  ===============  ======================
+figure            plan estimate    first synthesis
+================  ===============  ======================
+cells             38,000           (pending synthesis)
+A_syn             4,560 um^2       (pending synthesis)
+g                 0.15             (pending placement)
+A_core            7,290 um^2       (pending synthesis)
+W x H             135 x 54 um      (pending synthesis)
+================  ===============  ======================
+
+9.2 Lane placement
+------------------
+
+The receive region lies in the west and the transmit region in the east,
+each as wide as its share of the synthesized area. The decoders make the
+receive side about 70% of the area. The PHY pins lie on the south edge under
+their regions, in subchannel order, with each clock pin in the middle of its
+span. The capture and launch banks sit along the south edge under their
+pins. The receive datapath rises to the ``rxf_*`` pins on the north edge and
+the transmit datapath descends from the ``txf_*`` pins. The decoders sit in a
+row across the receive region with the row buffer between them, because
+every decoder takes symbols from every row and subchannel.
+
+9.3 Top outline
+---------------
+
+The eight lanes stand in a row along the south edge in group order, each at
+R0 with its south edge on the die edge, with channels of c = 8 um (at most
+10 um) between them. Above each lane a channel of the same width runs
+east to west, and above it stand the group's two SRAMs. The outline follows::
+
+    W_top = 8 W + 7 c
+    H_top = H + c + 46.8 um
+
+With the plan's lane of 135 x 54 um this gives about 1,136 x 109 um.
+
+The SRAM (fakeram7_64x256) is 33.25 um wide and 46.8 um tall, with all its
+signal pins on the west edge on M4. The receive buffer stands in the west of
+the group, mirrored so that its pins face east, and the replay buffer in the
+east at R0, with its pins facing west. The group's retry and buffer logic sits
+between them over the lane's north pins, in a region about W - 66.5 um less
+two halos wide. At 30,000 cells the top's logic needs a small fraction of
+these regions. The NoC pins of stream s lie on the north edge over groups 4s
+to 4s+3, and the AHB, ``core_clk`` and ``hclk`` pins at its middle.
+
+9.4 Routing layers
+------------------
+
+The lane routes signals on M1 to M6, and its M6 supply straps are its supply
+pins. The top routes signals on M1 to M7 and uses M8 and M9 for its supply
+grid, which reaches the lanes' M6 straps through M7.
+
+============
+10 Clocking
+============
+
+10.1 Core clock
+---------------
+
+The core clock enters at the middle of the north edge and runs along the
+block on a balanced trunk on M6 and M7 to every lane's ``core_clk`` pin,
+the top's registers and the SRAMs. The specification allows 650 ps of
+insertion to partition flops, 60 ps of skew within a partition and 120 ps
+across the block. The insertion is shared as below.
+
+=========================  =========  ========
+part                       insertion  skew
+=========================  =========  ========
+lane tree, pin to flops    250 ps     30 ps
+top trunk, pin to lane     400 ps     (120 ps across the block)
+=========================  =========  ========
+
+About 545 um of trunk to lane 0 costs about 300 ps at the slow corner, so the
+400 ps share leaves room for the top's own branches. The top balances its
+registers and SRAM clock pins to the lanes' internal insertion, so that
+paths between the levels see the block's skew and not the sum of both
+trees.
+
+10.2 Forwarded receive clock
+----------------------------
+
+Each ``rx_fclk`` drives only its capture bank, the FIFO's write side and its
+synchronizers through a short tree. Its insertion must stay at most 380 ps
+and its skew at most 60 ps over the group's capture flops.
+
+The PHY holds a row valid from 400 ps after rx_fclk rises at the pin until
+80 ps after the next rising edge. With C the clock insertion and D the data
+delay from the pins to a capture flop, and a scan flop's setup t_su and hold
+t_h, the flop captures on the next edge when::
+
+    setup:  400 + 1.05 D + 30 + t_su  <=  1000 + 0.95 C
+    hold:   1000 + 1.05 C + 10 + t_h  <=  1080 + 0.95 D
+
+so that, with t_su = 30 ps and t_h = 10 ps::
+
+    1.105 C - 63 ps  <=  D  <=  0.905 C + 514 ps
+
+The hold side binds. At C = 150 ps the data path needs at least 103 ps, and
+at the 380 ps limit it needs 357 ps, so the tree is kept short and the data
+paths are given the matching input buffer delay.
+
+10.3 Transmit window
+--------------------
+
+The PHY captures tx_data on ``tx_fwd_clk`` with 350 ps of setup and 150 ps of
+hold, and the specification requires data and forwarded clock to arrive
+within a 50 ps window at the pins. Let D be the delay from the split point of
+the transmit clock to a data pin (launch clock branch, clock-to-output and
+output buffer) and C the delay from the same point to the ``tx_fwd_clk`` pin.
+With 30 ps of setup uncertainty, 10 ps of hold uncertainty and 5% derate on
+both::
+
+    setup:  1.05 D + 30  <=  0.95 C + 50
+    hold:   0.95 D       >=  1.05 C - 50 + 10
+
+    1.105 C - 42 ps  <=  D  <=  0.905 C + 19 ps
+
+The spread allowed for D is 61 - 0.2 C ps, which must hold the launch
+bank's skew. A forwarded clock split at the root of the bank with 200 ps of
+delay leaves 21 ps, which 30 ps of leaf skew misses by 9 ps. Through the
+lane's abstract at the top, the lane's arcs are derated whole with no
+common-path credit, which leaves about 6 ps. The design therefore splits the
+launch clocks and the forwarded clock at the lane's ``tx_clk`` pin, so that
+no common path is lost. ``tx_fwd_clk`` leaves through ``cfec_clock_inverter``
+beside the launch bank, with its delay matched to the launch flops'
+clock-to-output and output buffer. Each path stays under about 100 ps, which
+leaves D a range of 41 ps (68 to 110 ps at C = 100 ps), and the launch bank's
+skew stays under 15 ps. Fast-Vt cells serve both paths.
+
+10.4 Clock gates
+----------------
+
+Clock gates are instances of ``cfec_clock_gate``, a wrapper of the kit's
+integrated clock gate whose test enable is ``scan_en``. They gate the FIFO
+entries, the row buffer, the decoder stages and the SRAM data registers.
+
+=========
+11 Power
+=========
+
+11.1 Static drop
+----------------
+
+The specification allows a static drop of 3% of the supply on each rail,
+with 3 mW for each SRAM. The levels' drops add, so the limit is shared as
+1% in each lane (measured from its M6 pins) and 2% at the top (from the
+bumps to the lanes' pins and the top's own cells). At the typical corner's
+0.70 V these are 7 mV and 14 mV.
+
+11.2 Bump array
+---------------
+
+The bump array belongs to the chiplet. For the top's grid and its drop
+analysis the following array is assumed: VDD and VSS bumps each on a square
+50 um pitch, the two arrays offset by 25 um in both directions, with VDD
+bumps at (25 + 50i, 25 + 50j) um from the block's origin. Each bump feeds
+the M9 straps under it. Chip integration must confirm the array or supply
+the real one (see the Cunner-FEC integration notes).
+
+11.3 Drop estimate
+------------------
+
+A VDD bump feeds an area of a^2 = 2,500 um^2. Let the top's M8 and M9
+straps be w = 1.6 um wide at a pitch of s = 10 um for each net, on a sheet
+resistance R_sq. A strap loaded with current density J and fed at both ends
+a apart drops at its middle by::
+
+    V = J R_sq (s / w) a^2 / 8
+
+The kit gives M8 and M9 no resistance, so R_sq = 0.4 ohm/sq is assumed from
+M7. With the whole block's power taken as P = 0.5 W (an estimate, to be
+replaced by the workload run's figure) over about 128,000 um^2 at 0.70 V,
+J = 5.6 uA/um^2 and V = 4.3 mV, or 0.6% of the supply. The rest of the top's
+2% is left for M7 and the vias to the lanes' M6 straps. The lanes' own drop
+is held to 1% by their M1 to M6 grid.
+
+11.4 Threshold voltages
+-----------------------
+
+SLVT cells stay below 32% of the cells at each level. Flops and clock
+buffers are RVT, and fast-Vt cells are kept for the critical stages and the
+transmit window.
+
+=======
+12 Scan
+=======
+
+Every flop except those of the reset synchronizers is a mux-D scan flop.
+``scan_en`` drives every scan enable and clock-gate test enable through a
+buffer tree straight from its port, and ``scan_in`` and ``scan_out`` meet the
+ends of the chains with no register between. Each chain holds one clock
+domain and is stitched by placement after global placement. No chain ends on
+the first stage of a synchronizer. The RTL ties the scan outputs to 0. The
+chains are listed below.
+
+=====  ================  ========  ===============================
+level  ports             clock     content
+=====  ================  ========  ===============================
+lane   scan_in[0]        rx_fclk   capture, RX FIFO write side
+lane   scan_in[1]        tx_clk    launch, TX FIFO read side
+lane   scan_in[3:2]      core_clk  all core_clk flops of the lane
+top    scan_in[4g+3:4g]  as lane   lane g's chains, passed through
+top    scan_in[37:32]    core_clk  the top's core_clk flops
+top    scan_in[38]       hclk      the AHB slave
+=====  ================  ========  ===============================
+
+In shift mode every clock runs at 100 MHz, and the longest chain sets the
+shift time. Chain lengths are recorded with the first placement.
+
+==========
+13 Budgets
+==========
+
+13.1 Stage budget
+-----------------
+
+A core_clk stage holds at most 420 ps of slow-corner logic, derived below.
+
+================================================  ========
+item                                              ps
+================================================  ========
+period                                            675.6
+setup uncertainty, 3%                             -20.3
+scan flop clock-to-output, 100 ps with 5% derate  -105
+setup with the scan mux                           -30
+local skew, the lane tree's aim                   -30
+clock derate, 5% each side on 330 ps not shared   -33
+logic and wire, derated                           457
+logic and wire at the slow corner (/ 1.05)        435
+stage budget, 15 ps kept for routed wire          420
+================================================  ========
+
+At the specification's 60 ps skew limit a stage would keep 406 ps, so the
+lane's tree aims at 30 ps.
+
+13.2 SRAM paths
+---------------
+
+The SRAM's clock-to-output is 218 ps and its setup 50 ps in its typical view,
+and both take the 10% derate. The figures below are estimates.
+
+===========================  ===================================  =======
+path                         items                                left
+===========================  ===================================  =======
+SRAM to output register      675.6 - 20.3 - 240 - 30 - 30 - 33    322 ps
+register to SRAM inputs      675.6 - 20.3 - 105 - 55 - 30 - 33    432 ps
+===========================  ===================================  =======
+
+The output register therefore sits at the SRAM's pin edge with no logic
+before it. The 432 ps into the SRAM hold the ack and nak decision and the
+port arbitration of section 5.3.
+
+13.3 Lane port budgets
+----------------------
+
+The lane's PHY pins lie on the die edge under the top's, and the top joins
+them with short matched stubs, so the lane takes the top's PHY budgets
+whole. Between the levels on core_clk every port is registered on both
+sides, and one net of top routing lies between a top flop and a lane flop.
+Of the period less uncertainty, 270 ps are given to the top's flop and
+route and 385.3 ps to the lane. The lane's budgets are listed below.
+
+================  ======================================  ======================
+lane ports        budget in the lane's constraints        reference
+================  ======================================  ======================
+rx_data,          input -max 400 ps, -min 80 ps           rx_fclk at its pin
+rx_grade
+tx_data           within 50 ps of the falling edge of     tx_fwd_clk at its pin
+                  tx_fwd_clk that the launching edge
+                  makes
+txf_*, cfg_*      input delay 270 ps                      mean core_clk arrival
+rxf_*, txf_take,  output delay 270 ps                     mean core_clk arrival
+evt_*
+scan_in,          30% of the period                       the chain's clock
+scan_out
+================  ======================================  ======================
+
+13.4 Top port budgets
+---------------------
+
+The top's port budgets are the specification's and are listed below.
+
+==================  ==========================  ===========================
+ports               budget                      reference
+==================  ==========================  ===========================
+noc_*               input and output 300 ps     core_clk, mean arrival
+ahb_*               input and output 625 ps     hclk, mean arrival
+rx_data, rx_grade   valid 400 ps after, held    rx_fclk at its pin
+                    80 ps past the next edge
+tx_data,            within 50 ps                tx_fwd_clk at its pin
+tx_fwd_clk
+others              30% of the period
+==================  ==========================  ===========================
+
+``noc_rx*_ready`` drives the load enable of the stream's output register and
+the take of the four receive buffers with no register between, so it has
+675.6 - 20.3 - 300 - 30 = 325 ps to reach about 230 flops. The stream's
+output register therefore sits at the NoC pins.
+
+13.5 Register handshake
+-----------------------
+
+A core-register access crosses to core_clk and back through a toggle
+handshake with held address and data. Its steps are listed below, with H1
+the hclk edge that ends the first data-phase cycle.
+
+==================  ==========================================  ==============
+edge                event                                       time after H1
+==================  ==========================================  ==============
+H0                  address phase sampled, HREADYOUT falls      -1250 ps
+H1                  write data held, request toggles            0
+C1, C2              request through two core_clk flops          up to 1,351 ps
+C3                  address captured, access starts             up to 2,027 ps
+C4                  register written or read data held,         up to 2,703 ps
+                    acknowledge toggles
+Ha, Ha + 1          acknowledge through two hclk flops
+Ha + 2              HREADYOUT rises, HRDATA loaded
+Ha + 3              transfer completes
+==================  ==========================================  ==============
+
+C4 falls between 2,027 and 2,703 ps after H1, so Ha is the second or the
+third hclk edge after H1, and the data phase lasts 6 or 7 hclk cycles (5 or 6
+wait states). The held address and data are stable for at least one core
+cycle before the core side reads them, and the held read data for at least
+one hclk cycle before the slave loads it, which the crossing bound of
+section 8.3 keeps.
+
+13.6 Retry window
+-----------------
+
+The replay window holds 63 flits, or 252 ns of line time. The ack round trip
+(push to pins, the partner's receive path, its next flit and the receive path
+back) is well under that, so the window never limits throughput. The
+reset value of REPLAY_TIMEOUT (346 ns) lies above the round trip.
