@@ -1,0 +1,9 @@
+# =============================================================================
+# cfec_top_flow.sdc  Top constraints for placement and routing
+# =============================================================================
+
+source constraints/cfec_top_func.sdc
+
+# The flow leaves scan_en free, so that repair builds a buffer tree on it and
+# fixes hold on the shift paths too. Sign-off holds it in each mode.
+unset_case_analysis [get_ports scan_en]

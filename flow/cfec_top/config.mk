@@ -1,0 +1,60 @@
+# =============================================================================
+# config.mk  Top layout settings
+# =============================================================================
+
+export DESIGN_NAME     = cfec_top
+export DESIGN_NICKNAME = cfec_top
+export PLATFORM        = asap7
+
+# -----------------------------------------------------------------------------
+# Netlist, constraints and libraries
+# -----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(CFEC_BUILD)/cfec_top/synth/cfec_top.v
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            = $(CFEC_ROOT)/constraints/cfec_top_flow.sdc
+export CFEC_SDC            = $(SDC_FILE)
+
+# The lanes enter as placed blocks, each corner's view written apart. The
+# SRAM has a typical view only, which serves every corner.
+export CFEC_LANE_VIEWS = $(CFEC_BUILD)/cfec_lane/views
+export CFEC_SRAM_LIB   = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(CFEC_LANE_VIEWS)/cfec_lane.lef
+
+# RVT comes first, so that flops, taps and clock buffers are RVT.
+export ASAP7_USE_VT   = RVT LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CFEC_SRAM_LIB) $(CFEC_LANE_VIEWS)/cfec_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CFEC_SRAM_LIB) $(CFEC_LANE_VIEWS)/cfec_lane_fast.lib
+
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL*
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Eight lanes in a row on the south edge, 8 um apart, and above each its
+# receive and replay buffers across a channel of 40 rows.
+export CFEC_LANE_SPACING = 8.0
+export CFEC_CHANNEL      = 10.8
+
+export PRE_FLOORPLAN_TCL   = $(CFEC_ROOT)/flow/cfec_top/outline.tcl
+export POST_FLOORPLAN_TCL  = $(CFEC_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(CFEC_ROOT)/flow/cfec_top/macros.tcl
+export PDN_TCL             = $(CFEC_ROOT)/flow/cfec_top/pdn.tcl
+
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.55
+export CFEC_SCAN_CHAINS      = core_clk {32 33 34 35 36 37} hclk 38
+export POST_GLOBAL_PLACE_TCL = $(CFEC_ROOT)/flow/cfec_top/global_place.tcl
