@@ -1,0 +1,156 @@
+# =============================================================================
+# tools.mk  Synthesis, layout and equivalence rules
+# =============================================================================
+
+GATESYN   ?= gatesyn
+LAYPNR    ?= /usr/local/bin/laypnr
+EQCHECK   ?= eqcheck
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 8
+BUILD     ?= build
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+SRAM_LIB     = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+LANE_SYNTH   = $(BUILD)/cfec_lane/synth
+LANE_VIEWS   = $(BUILD)/cfec_lane/views
+LANE_RESULTS = $(BUILD)/cfec_lane/layout/results/asap7/cfec_lane/base
+TOP_SYNTH    = $(BUILD)/cfec_top/synth
+TOP_RESULTS  = $(BUILD)/cfec_top/layout/results/asap7/cfec_top/base
+
+LANE_SOURCES = rtl/cfec_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
+TOP_SOURCES  = $(LANE_SOURCES) $(sort $(wildcard rtl/top/*.sv))
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+$(LANE_SYNTH)/cfec_lane.v: $(LANE_SOURCES) $(wildcard constraints/cfec_lane_*.sdc) tools/synth.tcl
+	mkdir -p $(LANE_SYNTH)
+	$(GATESYN) tools/synth.tcl -top cfec_lane -sdc constraints/cfec_lane_func.sdc \
+	    -out $(LANE_SYNTH) -threads $(THREADS) $(LANE_SOURCES) \
+	    > $(LANE_SYNTH)/synth.log 2>&1 || { tail -30 $(LANE_SYNTH)/synth.log; exit 1; }
+	test -s $@
+
+# The top reads the lane as a block with the timing of its placed view.
+$(TOP_SYNTH)/cfec_top.v: $(TOP_SOURCES) $(wildcard constraints/cfec_top_*.sdc) tools/synth.tcl \
+                         $(LANE_VIEWS)/cfec_lane_slow.lib
+	mkdir -p $(TOP_SYNTH)
+	$(GATESYN) tools/synth.tcl -top cfec_top -sdc constraints/cfec_top_func.sdc \
+	    -out $(TOP_SYNTH) -threads $(THREADS) -blackbox cfec_lane \
+	    -macro_lib $(SRAM_LIB) -macro_lib $(LANE_VIEWS)/cfec_lane_slow.lib $(TOP_SOURCES) \
+	    > $(TOP_SYNTH)/synth.log 2>&1 || { tail -30 $(TOP_SYNTH)/synth.log; exit 1; }
+	test -s $@
+
+.PHONY: synth-lane synth-top
+synth-lane: $(LANE_SYNTH)/cfec_lane.v
+synth-top:  $(TOP_SYNTH)/cfec_top.v
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+# The stock flow runs on the router's own binary. Its make is called from the
+# project root, where the constraints and hook scripts find each other.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+       CFEC_ROOT=$(CURDIR) CFEC_BUILD=$(abspath $(BUILD))
+
+LANE_ORFS    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cfec_lane/config.mk \
+               WORK_HOME=$(abspath $(BUILD))/cfec_lane/layout
+TOP_ORFS     = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cfec_top/config.mk \
+               WORK_HOME=$(abspath $(BUILD))/cfec_top/layout
+
+# The netlist copy of the first call keeps its date, so the second call is
+# told not to remake it, or every stage would run again.
+define orfs_place
+	$(1) synth
+	$(1) -o $(abspath $(2))/1_2_yosys.v -o $(abspath $(2))/1_2_yosys.sdc place
+endef
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_SYNTH)/cfec_lane.v $(wildcard flow/cfec_lane/*) \
+                             $(wildcard constraints/cfec_lane_*.sdc)
+	$(call orfs_place,$(LANE_ORFS),$(LANE_RESULTS))
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_SYNTH)/cfec_top.v $(wildcard flow/cfec_top/*) \
+                            $(wildcard constraints/cfec_top_*.sdc) $(LANE_VIEWS)/cfec_lane.lef \
+                            $(LANE_VIEWS)/cfec_lane_slow.lib $(LANE_VIEWS)/cfec_lane_fast.lib
+	$(call orfs_place,$(TOP_ORFS),$(TOP_RESULTS))
+
+.PHONY: place-lane place-top
+place-lane: $(LANE_RESULTS)/3_place.odb
+place-top:  $(TOP_RESULTS)/3_place.odb
+
+# DEF of each placed level, for the early constraint checks
+$(BUILD)/cfec_lane/placed.def: $(LANE_RESULTS)/3_place.odb
+	CFEC_DB=$(abspath $<) CFEC_DEF=$(abspath $@) $(LAYPNR) -exit flow/write_def.tcl > $@.log 2>&1 \
+	    || { tail -30 $@.log; exit 1; }
+
+$(BUILD)/cfec_top/placed.def: $(TOP_RESULTS)/3_place.odb
+	CFEC_DB=$(abspath $<) CFEC_DEF=$(abspath $@) $(LAYPNR) -exit flow/write_def.tcl > $@.log 2>&1 \
+	    || { tail -30 $@.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Lane views for the top
+# -----------------------------------------------------------------------------
+
+# Each corner's Liberty is written in a session of its own, because a session
+# with several corners loaded gives the fast view the slow clock-to-output.
+$(LANE_VIEWS)/cfec_lane_%.lib: $(LANE_RESULTS)/3_place.odb flow/cfec_lane/views.tcl
+	mkdir -p $(LANE_VIEWS)
+	CFEC_DB=$(abspath $<) CFEC_CORNER=$* CFEC_VIEWS=$(abspath $(LANE_VIEWS)) \
+	    $(LAYPNR) -exit flow/cfec_lane/views.tcl > $(LANE_VIEWS)/$*.log 2>&1 \
+	    || { tail -30 $(LANE_VIEWS)/$*.log; exit 1; }
+	test -s $@
+
+$(LANE_VIEWS)/cfec_lane.lef: $(LANE_VIEWS)/cfec_lane_slow.lib
+
+.PHONY: lane-views
+lane-views: $(LANE_VIEWS)/cfec_lane.lef $(LANE_VIEWS)/cfec_lane_slow.lib \
+            $(LANE_VIEWS)/cfec_lane_typical.lib $(LANE_VIEWS)/cfec_lane_fast.lib
+
+# -----------------------------------------------------------------------------
+# Equivalence of the synthesized lane with its RTL
+# -----------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its working folder,
+# so it runs in the real folder with its inputs one level below. Clock gates
+# follow scan_en, which is held low as in functional mode.
+LANE_EQ   = $(BUILD)/cfec_lane/equivalence
+SS_LIBS   = $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+              $(foreach group,SIMPLE AO OA,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+              $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz)
+comma := ,
+
+$(LANE_EQ)/passed: $(LANE_SYNTH)/cfec_lane.v
+	rm -rf $(LANE_EQ)
+	mkdir -p $(LANE_EQ)/inputs
+	$(GATESYN) ref --top cfec_lane $(addprefix --lib ,$(SS_LIBS)) -o $(LANE_EQ)/inputs/reference.v \
+	    --findings $(LANE_EQ)/inputs/findings.txt $(LANE_SOURCES) > $(LANE_EQ)/reference.log 2>&1
+	cp $(LANE_SYNTH)/cfec_lane.v $(LANE_EQ)/inputs/netlist.v
+	cp -r $(LANE_SYNTH)/stages $(LANE_EQ)/inputs/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+	    "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+	    "verilog_design1_top: 'cfec_lane'" \
+	    "verilog_design2_top: 'cfec_lane'" \
+	    "liberty_files: [$(subst $() ,$(comma) ,$(SS_LIBS))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['core_clk', 'rx_fclk', 'tx_clk']" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['inputs/stages']" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 1800" > $(LANE_EQ)/job.yaml
+	cd $(realpath $(LANE_EQ)) && $(EQCHECK) --config job.yaml > check.log 2>&1 \
+	    || { tail -30 check.log; exit 1; }
+	touch $@
+
+.PHONY: equivalence-lane
+equivalence-lane: $(LANE_EQ)/passed
+
+# The including Makefile's own first target stays its default goal.
+.DEFAULT_GOAL :=
