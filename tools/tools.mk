@@ -25,7 +25,7 @@ TOP_SOURCES  = $(LANE_SOURCES) $(sort $(wildcard rtl/top/*.sv))
 # Synthesis
 # -----------------------------------------------------------------------------
 
-$(LANE_SYNTH)/cfec_lane.v: $(LANE_SOURCES) $(wildcard constraints/cfec_lane_*.sdc) tools/synth.tcl
+$(LANE_SYNTH)/cfec_lane.v: $(STAMPS)/synth-lane
 	mkdir -p $(LANE_SYNTH)
 	$(GATESYN) tools/synth.tcl -top cfec_lane -sdc constraints/cfec_lane_func.sdc \
 	    -out $(LANE_SYNTH) -threads $(THREADS) $(LANE_SOURCES) \
@@ -33,7 +33,7 @@ $(LANE_SYNTH)/cfec_lane.v: $(LANE_SOURCES) $(wildcard constraints/cfec_lane_*.sd
 	test -s $@
 
 # The top reads the lane as a block with the timing of its placed view.
-$(TOP_SYNTH)/cfec_top.v: $(TOP_SOURCES) $(wildcard constraints/cfec_top_*.sdc) tools/synth.tcl \
+$(TOP_SYNTH)/cfec_top.v: $(STAMPS)/synth-top \
                          $(LANE_VIEWS)/cfec_lane_slow.lib
 	mkdir -p $(TOP_SYNTH)
 	$(GATESYN) tools/synth.tcl -top cfec_top -sdc constraints/cfec_top_func.sdc \
@@ -68,12 +68,10 @@ define orfs_place
 	$(1) -o $(abspath $(2))/1_2_yosys.v -o $(abspath $(2))/1_2_yosys.sdc place
 endef
 
-$(LANE_RESULTS)/3_place.odb: $(LANE_SYNTH)/cfec_lane.v $(wildcard flow/cfec_lane/*) \
-                             $(wildcard constraints/cfec_lane_*.sdc)
+$(LANE_RESULTS)/3_place.odb: $(LANE_SYNTH)/cfec_lane.v $(STAMPS)/layout-lane
 	$(call orfs_place,$(LANE_ORFS),$(LANE_RESULTS))
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_SYNTH)/cfec_top.v $(wildcard flow/cfec_top/*) \
-                            $(wildcard constraints/cfec_top_*.sdc) $(LANE_VIEWS)/cfec_lane.lef \
+$(TOP_RESULTS)/3_place.odb: $(TOP_SYNTH)/cfec_top.v $(STAMPS)/layout-top $(LANE_VIEWS)/cfec_lane.lef \
                             $(LANE_VIEWS)/cfec_lane_slow.lib $(LANE_VIEWS)/cfec_lane_fast.lib
 	$(call orfs_place,$(TOP_ORFS),$(TOP_RESULTS))
 
