@@ -6,8 +6,33 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 BUILD   ?= build
 JOBS    ?= 8
+STAMPS  := $(BUILD)/stamps
 
 include tools/tools.mk
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stage depends on a stamp that is rewritten only when the content of its
+# inputs changes, because a fresh checkout gives every file a new date.
+define content_stamp
+$(STAMPS)/$(1): FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(sort $(2)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+
+LANE_LAYOUT_INPUTS = $(wildcard flow/*.tcl flow/cfec_lane/*) $(wildcard constraints/cfec_lane_*.sdc)
+TOP_LAYOUT_INPUTS  = $(wildcard flow/*.tcl flow/cfec_top/*) $(wildcard constraints/cfec_top_*.sdc)
+
+$(eval $(call content_stamp,synth-lane,$(LANE_SOURCES) $(wildcard constraints/cfec_lane_*.sdc) tools/synth.tcl tools/tools.mk))
+$(eval $(call content_stamp,synth-top,$(TOP_SOURCES) $(wildcard constraints/cfec_top_*.sdc) tools/synth.tcl tools/tools.mk))
+$(eval $(call content_stamp,layout-lane,$(LANE_LAYOUT_INPUTS) tools/tools.mk))
+$(eval $(call content_stamp,layout-top,$(TOP_LAYOUT_INPUTS) tools/tools.mk))
+
+.PHONY: FORCE
+FORCE:
 
 .PHONY: all test model model-test vectors vectors-check bench early \
         check-floorplan signoff clean-signoff
