@@ -1,0 +1,158 @@
+# =============================================================================
+# flow_report.tcl  Placement, supply and slack figures of a level
+# =============================================================================
+
+# Run from the project root by scripts/check_flow.py, which sets CFEC_LEFS,
+# CFEC_LIBS, CFEC_DEF, CFEC_SDC, CFEC_RC, CFEC_CLOCKS and CFEC_WORK, and
+# reads the lines that start with "figure". Clocks are ideal before the tree
+# and propagated after it.
+
+foreach lef $::env(CFEC_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(CFEC_LIBS) {
+    read_liberty $lib
+}
+read_def $::env(CFEC_DEF)
+
+puts "figure sdc begin"
+read_sdc $::env(CFEC_SDC)
+puts "figure sdc end"
+
+source $::env(CFEC_RC)
+if {$::env(CFEC_CLOCKS) eq "propagated"} {
+    set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+puts "figure check_setup begin"
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks -loops
+puts "figure check_setup end"
+
+# -----------------------------------------------------------------------------
+# Placement and macros
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set unplaced 0
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+}
+puts "figure unplaced_instances $unplaced"
+
+# Macros inside the die, on the manufacturing grid, and clear of each other
+set die  [$block getDieArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
+}]
+set illegal {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        lappend illegal "[$inst getName] outside the die"
+    }
+    if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
+        lappend illegal "[$inst getName] off the grid"
+    }
+    foreach other $macros {
+        if {$other eq $inst || [$other getName] < [$inst getName]} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend illegal "[$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+puts "figure macros [llength $macros] illegal [llength $illegal] [lindex $illegal 0]"
+
+puts "figure check_placement begin"
+if {[catch {check_placement -verbose} message]} {
+    puts "figure check_placement_error $message"
+}
+puts "figure check_placement end"
+
+# -----------------------------------------------------------------------------
+# Supply
+# -----------------------------------------------------------------------------
+
+set unconnected 0
+set first ""
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+            if {$first eq ""} {
+                set first "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+}
+puts "figure unconnected_supply_pins $unconnected $first"
+
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        puts "figure power_grid $net fail [string map {\n { }} $message]"
+    } else {
+        puts "figure power_grid $net pass"
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set unrouted 0
+set first ""
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+        if {$first eq ""} {
+            set first [$net getName]
+        }
+    }
+}
+puts "figure unrouted_nets $unrouted $first"
+
+# -----------------------------------------------------------------------------
+# Slack by clock, slow corner
+# -----------------------------------------------------------------------------
+
+# Each path group is reported to a file of its own and read back: clocks,
+# and the groups of max-delay bounds, gated clocks and asynchronous checks.
+set report_file $::env(CFEC_WORK)/path_group.rpt
+foreach group [lsort [sta::path_group_names]] {
+    if {$group eq "unconstrained"} {
+        continue
+    }
+    foreach {side check} {max setup min hold} {
+        report_checks -path_group [list $group] -path_delay $side -format end -group_path_count 1 \
+            -digits 1 > $report_file
+        set channel [open $report_file]
+        set text [read $channel]
+        close $channel
+        set slack none
+        foreach line [split $text \n] {
+            if {[regexp {\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> value]} {
+                set slack $value
+            }
+        }
+        puts "figure slack $check [string map {{ } _} $group] $slack"
+    }
+}
+puts "figure done"
