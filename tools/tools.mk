@@ -150,5 +150,25 @@ $(LANE_EQ)/passed: $(LANE_SYNTH)/cfec_lane.v
 .PHONY: equivalence-lane
 equivalence-lane: $(LANE_EQ)/passed
 
+
+# -----------------------------------------------------------------------------
+# Placement reports at the slow corner
+# -----------------------------------------------------------------------------
+
+$(BUILD)/cfec_lane/place_report.txt: $(LANE_RESULTS)/3_place.odb flow/report_place.tcl
+	CFEC_DB=$(abspath $<) CFEC_SDC=constraints/cfec_lane_func.sdc \
+	    $(LAYPNR) -exit flow/report_place.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+	grep -v '^read \|^wrote \|generated-by' $@.log > $@
+
+$(BUILD)/cfec_top/place_report.txt: $(TOP_RESULTS)/3_place.odb flow/report_place.tcl
+	CFEC_DB=$(abspath $<) CFEC_SDC=constraints/cfec_top_func.sdc \
+	    CFEC_MACRO_LIBS="$(SRAM_LIB) $(abspath $(LANE_VIEWS))/cfec_lane_slow.lib" \
+	    $(LAYPNR) -exit flow/report_place.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+	grep -v '^read \|^wrote \|generated-by' $@.log > $@
+
+.PHONY: report-place-lane report-place-top
+report-place-lane: $(BUILD)/cfec_lane/place_report.txt
+report-place-top:  $(BUILD)/cfec_top/place_report.txt
+
 # The including Makefile's own first target stays its default goal.
 .DEFAULT_GOAL :=
