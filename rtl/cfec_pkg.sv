@@ -68,4 +68,20 @@ package cfec_pkg;
     return product;
   endfunction
 
+  // RS(10,8) parity: remainder of d(x) x^2 by g(x) = x^2 + 03 x + 02, symbol 0
+  // first. Symbol 9 (coefficient of 1) on bits 15:8, symbol 8 on bits 7:0.
+  function automatic logic [15:0] rs_remainder(input logic [63:0] symbols);
+    logic [7:0] high;
+    logic [7:0] low;
+    logic [7:0] feedback;
+    high = 8'h00;
+    low  = 8'h00;
+    for (int j = 0; j < 8; j++) begin
+      feedback = symbols[8*j +: 8] ^ high;
+      high     = low ^ gf_mul(feedback, 8'h03);
+      low      = gf_mul(feedback, 8'h02);
+    end
+    return {low, high};
+  endfunction
+
 endpackage

@@ -18,20 +18,6 @@ module cfec_tx_launch
   // Null flit rows
   // ==========================================================================
 
-  function automatic logic [15:0] remainder(input logic [63:0] symbols);
-    logic [7:0] high;
-    logic [7:0] low;
-    logic [7:0] feedback;
-    high = 8'h00;
-    low  = 8'h00;
-    for (int j = 0; j < 8; j++) begin
-      feedback = symbols[8*j +: 8] ^ high;
-      high     = low ^ gf_mul(feedback, 8'h03);
-      low      = gf_mul(feedback, 8'h02);
-    end
-    return {low, high};
-  endfunction
-
   // Head all zero, CRC appended, then encoded and mapped as any other flit
   function automatic logic [ROWS-1:0][ROW_DATA_BITS-1:0] null_frame();
     logic [ROWS-1:0][ROW_DATA_BITS-1:0] frame;
@@ -43,7 +29,7 @@ module cfec_tx_launch
     for (int c = 0; c < CODEWORDS; c++) begin
       for (int j = 0; j < 8; j++)
         codeword[8*j +: 8] = flit[8*(4*j + c) +: 8];
-      codeword[79:64] = remainder(codeword[63:0]);
+      codeword[79:64] = rs_remainder(codeword[63:0]);
       for (int k = 0; k < 10; k++) begin
         row = (c - k / 2 - 2 * (k % 2) + 2 * ROWS) % ROWS;
         frame[row][16 * (k / 2) + 8 * (k % 2) +: 8] = codeword[8*k +: 8];
