@@ -103,16 +103,16 @@ R14   TX window with 30 ps uncertainty and  serious   Launch clocks and forwarde
       misses by 9 ps, and through the                 matched to clock-to-output and        parasitics. Flat timing.
       lane's abstract about 6 ps are left.            output buffer, fast Vt on both.
 
-R15   About 3,800 receive flops and four    serious   The receive and transmit regions are  Lane placement run record, with
+R15   About 3,800 receive flops and four    serious   The receive and transmit regions are  Lane placement run records, with
       decoders against 1,860 transmit                 sized from the synthesized area.      region utilizations and the
-      flops. Receive is about 70% of the                                                    congestion map.
+      flops. Receive is about 70% of the                                                    congestion map (run L1 onwards).
       area, so a west half at 72% overall
       would be about 100% full.
 
 R16   The locked cell count of 76,000 lets  serious   None. The locked figure is a ceiling  Cell count of the first
-      a lane reach 114,000 cells, beyond              at twice each level's estimate,       synthesis of each level,
-      the sign-off command's capacity, and            because synthesis settings alone      recorded in the run records.
-      no longer catches growth.                       move the count by half. The planned
+      a lane reach 114,000 cells, beyond              at twice each level's estimate,       synthesis of each level in the
+      the sign-off command's capacity, and            because synthesis settings alone      run records (lane 16,043 cells
+      no longer catches growth.                       move the count by half. The planned   in run L1).
                                                       38,000 and 30,000 are held by the
                                                       project's own count at first
                                                       synthesis, with CODEC_PAIRS set to
@@ -132,11 +132,14 @@ R19   About 545 um of trunk to lane 0       moderate  At most 250 ps inside the 
       200 to 300 ps, so insertion can                 M6 and M7.
       total 800 ps against 650 ps.
 
-R20   Restart exchange with no              serious   Restart is acknowledged explicitly    Protocol model. Top bench run
+R20   Restart exchange with no              serious   Restart is acknowledged explicitly    Protocol model. Top bench runs
       acknowledgement. The partner clears             in the seq field of idle flits.       with core_rst_n alone in
-      its state again on a late restart               State is cleared once per exchange,   mid-traffic.
-      flit, after it has accepted new                 and no data flit is sent or accepted
-      flits, and they are lost silently.              until the exchange completes.
+      its state again on a late restart               State is cleared once per exchange,   mid-traffic, and with a second
+      flit, after it has accepted new                 no data flit is sent or accepted      reset soon after an exchange.
+      flits, and they are lost silently.              until the exchange completes, and a
+                                                      hold-off of 256 cycles after core
+                                                      reset discards stale
+                                                      acknowledgements.
 
 R21   After a timer replay, the acks of     serious   Acks are accepted up to max_sent -    Protocol model. Bench run with
       flits sent before the replay lie                1, the highest pointer ever sent,     acks lost, then a timer replay.

@@ -13,9 +13,9 @@ chiplet's network-on-chip and AHB fabric. Its ports and registers are
 specified in the Cunner-FEC interface specification, and its design, budgets
 and floorplan in the Cunner-FEC specification.
 
-=========
+=======
 1 Views
-=========
+=======
 
 The repository's Makefile builds the views below for each level from a clean
 checkout. The lane's views are needed only to rebuild the top.
@@ -56,9 +56,8 @@ core_rst_n
 scan_en, scan_in, scan_out            north   middle of the edge
 ====================================  ======  ==================================
 
-The top's signal routing uses M1 to M7. M8 and M9 carry the supply grid,
-and chip-level routing over the block must stay on the layers above M9 or
-use the channels that integration agrees with the block.
+The top's signal routing uses M1 to M7, and M8 and M9 carry its supply
+grid, so chip-level signals must be routed around the block.
 
 =========
 3 Clocks
@@ -69,13 +68,14 @@ The clocks and the sources that integration connects are listed below.
 =============  ===================================  ========  ==========================
 port           source                               period    requirement at the port
 =============  ===================================  ========  ==========================
-core_clk       chiplet PLL                          675.6 ps  jitter within the 20.3 ps
+core_clk       chiplet PLL                          675.6 ps  jitter within the 3%
                                                               setup uncertainty
 rx_fclk[g]     partner die, through RX PHY group g  1000 ps   with its data, as in
                                                               section 4
 tx_clk[g]      TX PHY group g                       1000 ps   free running
 tx_fwd_clk[g]  output, to TX PHY group g            1000 ps   route matched to tx_data
-hclk           fabric                               1250 ps   jitter within 37.5 ps
+hclk           fabric                               1250 ps   jitter within the 3%
+                                                              setup uncertainty
 =============  ===================================  ========  ==========================
 
 The core clock's insertion inside the block is at most 650 ps to the lanes'
@@ -94,15 +94,16 @@ must meet are those of the Cunner-FEC specification, section 13.4. Two of
 them need care in the chip's own timing:
 
 * ``noc_rx*_ready`` reaches the block's output registers with no register
-  between, so the NoC must drive it from a register within its 300 ps.
+  between, so the NoC must drive it from a register and meet the 300 ps
+  input delay.
 * ``tx_data`` and ``tx_fwd_clk`` leave the block within 50 ps of each other,
   and the PHY captures on the rising edge of ``tx_fwd_clk`` with 350 ps of
   setup and 150 ps of hold. The chip's routing from the pins to the PHY
   must keep them matched.
 
-============
+========
 5 Resets
-============
+========
 
 Each clock has its own active-low reset. Resets may be asserted at any time
 and released in any order, but the clock of each reset must run while it is
@@ -110,11 +111,13 @@ asserted, because every flop except those of the reset synchronizers is
 reset synchronously. Each reset must be held for at least the length given
 in the Cunner-FEC specification, section 8.2.
 
-The core resets of both dies of a link should be asserted together. A core
-reset of one die alone is recovered by the restart exchange, which discards
-the flits that the partner had not acknowledged, counts them in G_DROPPED
-and sets the group's EVENTS.RESTART bit. Software should read those
-registers after an unplanned reset of either die.
+The core resets of both dies of a link should be asserted together. After
+a core reset each group holds off for 256 core cycles (173 ns) and then runs
+a restart exchange with the partner before data moves. A core reset of one
+die alone is recovered by that exchange, which discards the flits that the
+partner had not acknowledged, counts them in G_DROPPED and sets the group's
+EVENTS.RESTART bit. Software should read those registers after an unplanned
+reset of either die.
 
 ``hresetn`` must be released on an hclk edge, as AHB requires. It resets
 only the AHB slave, and register values are kept. ``rx_rst_n[g]`` and
@@ -134,9 +137,9 @@ repeated with its real array. The limit of 3% of the supply is shared as 2%
 in the top and 1% in each lane, so the chip's package and bumps lie outside
 it. Each SRAM is assumed to draw 3 mW.
 
-===========================
+========================
 7 AHB signals not ported
-===========================
+========================
 
 ``HBURST`` and ``HPROT`` are not ports of the block and must be left
 unconnected at the block or tied off in the fabric. The slave decodes every
@@ -148,7 +151,7 @@ wrapping bursts of word transfers work. ``HMASTLOCK`` is not used either.
 ======
 
 The block has 39 scan chains, listed in the Cunner-FEC specification,
-section 12. Scan port bit 4g to 4g+3 belong to lane g (rx_fclk, tx_clk and
+section 12. Scan port bits 4g to 4g+3 belong to lane g (rx_fclk, tx_clk and
 two core_clk chains), bits 32 to 37 to the top's core_clk logic and bit 38
 to its hclk logic. Each chain holds flops of one clock, and the chain ports
 connect to the chain ends with no register between. In shift mode

@@ -37,13 +37,13 @@ tx_clk             in   8                 transmit clock of group g, from the PH
 tx_rst_n           in   8      async      transmit reset of group g
 tx_fwd_clk         out  8                 tx_clk[g] inverted, beside the data
 tx_data            out  640    tx_clk     group g on [80g+79:80g]
-noc_rx0_valid      out  1      core_clk   stream 0 receive: flit valid
-noc_rx0_ready      in   1      core_clk   stream 0 receive: NoC accepts
-noc_rx0_data       out  256    core_clk   stream 0 receive: flit
+noc_rx0_valid      out  1      core_clk   received flit valid
+noc_rx0_ready      in   1      core_clk   the NoC takes the flit
+noc_rx0_data       out  256    core_clk   received flit
 noc_rx1_*          ...         core_clk   stream 1, as stream 0
-noc_tx0_valid      in   1      core_clk   stream 0 transmit: flit valid
-noc_tx0_ready      out  1      core_clk   stream 0 transmit: block accepts
-noc_tx0_data       in   256    core_clk   stream 0 transmit: flit
+noc_tx0_valid      in   1      core_clk   flit to send valid
+noc_tx0_ready      out  1      core_clk   the block takes the flit
+noc_tx0_data       in   256    core_clk   flit to send
 noc_tx1_*          ...         core_clk   stream 1, as stream 0
 ahb_hsel           in   1      hclk       AHB-Lite slave select
 ahb_hready         in   1      hclk       previous transfer complete
@@ -90,7 +90,7 @@ bits       content
 =========  ======================================================
 223:0      payload, flit bits 239:16
 225:224    group within the stream (group 4s + this value)
-255:226    0 on noc_rx; not read on noc_tx
+255:226    0 on noc_rx, not read on noc_tx
 =========  ======================================================
 
 2.2 Transfers
@@ -114,11 +114,11 @@ The rules below hold for both directions.
 
 Each data flit accepted on noc_tx is delivered once, in order among the
 flits of its group, at the partner's noc_rx. The only exception is a
-restart (section 5.4), which discards the flits that the partner had not
-acknowledged and counts them in G_DROPPED. Flits of different groups
+restart (Cunner-FEC specification, section 6.5), which discards the flits
+that the partner had not acknowledged and counts them in G_DROPPED. Flits of different groups
 interleave. On noc_rx the stream serves its four receive buffers round robin,
-starting after the group served last, so a group with a flit waits for at
-most three other transfers.
+starting after the group served last (group 0 first after reset), so a group
+with a flit waits for at most three other transfers.
 
 The skid buffer of noc_tx holds two flits and passes them to their groups in
 arrival order. The head flit moves to its group's write register when that
@@ -136,9 +136,14 @@ cycle, in each direction.
 
 While core_rst_n is in effect, noc_rx valid and noc_tx ready are 0.
 noc_tx ready rises at the third core_clk edge after core_rst_n rises, one
-cycle after the synchronized reset is released, and noc_rx valid rises when
-a received flit is ready. Flits held in the skid
+cycle after the synchronized reset is released. Flits held in the skid
 buffers and receive buffers are discarded by the reset.
+
+After a core reset each group holds off for 256 core cycles, during which
+it sends null flits and discards what it receives, and then runs the
+restart exchange with the partner. Flits written on noc_tx meanwhile wait
+in the replay buffer, and data moves in either direction once the exchange
+is complete.
 
 ==========
 3 AHB-Lite
@@ -171,12 +176,13 @@ handshake not idle
 core reset during the access        3 or more       ERROR
 ==================================  ==============  ==============================
 
-An ERROR response is the standard two-cycle response: ahb_hresp is 1 with
-ahb_hreadyout 0, then 1 with ahb_hreadyout 1. A core-register access crosses
-to core_clk through a toggle handshake. The request needs up to 3 core_clk
-cycles to be seen, the access takes 1 more, and the acknowledge needs up to
-3 hclk cycles to return, so the count of wait states depends on the phase of
-the two clocks. Read data is valid in the cycle in which ahb_hreadyout is 1.
+An ERROR response is the standard two-cycle response, with ahb_hresp at 1
+and ahb_hreadyout at 0 in the first cycle and 1 in the second. A
+core-register access crosses to core_clk through a toggle handshake. The
+core side toggles the acknowledge up to 4 core_clk cycles (2,703 ps) after
+the request, and the acknowledge returns through two hclk flops, so the
+count of wait states depends on the phase of the two clocks. Read data is
+valid in the cycle in which ahb_hreadyout is 1.
 
 3.3 Reset
 ---------
@@ -184,11 +190,11 @@ the two clocks. Read data is valid in the cycle in which ahb_hreadyout is 1.
 hresetn resets only the slave and the hclk side of the handshake. During
 reset ahb_hreadyout is 1 and ahb_hresp is 0. The slave serves a transfer in
 the first hclk cycle after hresetn is released, and the register values on
-core_clk are kept. Core-register accesses end with
-ERROR while core_rst_n is in effect, and until the handshake has been
-cleared on both sides after either reset, with request equal to
-acknowledge. An access is therefore never repeated or lost across a reset.
-Accesses to ID are served whenever hresetn is released.
+core_clk are kept. Core-register accesses end with ERROR while core_rst_n is
+in effect, and until the handshake has been cleared on both sides after
+either reset, with request equal to acknowledge. An access is therefore
+never repeated or lost across a reset. Accesses to ID are served whenever
+hresetn is released.
 
 ===========
 4 Registers
@@ -243,13 +249,15 @@ G_STATUS          13:8    SEND_PTR          next flit to send
 G_STATUS          21:16   FILL_PTR          next free replay buffer entry
 G_STATUS          29:24   EXPECTED          next sequence number expected
 G_STATUS          30      NAK_PENDING       the receiver sets nak in its flits
-G_STATUS          31      RESTART_PENDING   this group is in a restart exchange
+G_STATUS          31      RESTART_PENDING   this group has restarted and waits for
+                                            the partner's acknowledgement
 G_CORRECTED       15:0    COUNT             flits with a corrected symbol
 G_UNCORRECTABLE   15:0    COUNT             flits with an uncorrectable codeword
 G_CRC_ERRORS      15:0    COUNT             flits with crc_error or header_error and
                                             no uncorrectable codeword
 G_REPLAYS         15:0    COUNT             replays started by a nak or the timer
-G_DROPPED         15:0    COUNT             outstanding flits discarded at a restart
+G_DROPPED         15:0    COUNT             flits written and not acknowledged, sent or
+                                            not, discarded at a partner's restart
 G_RX_FLITS        15:0    COUNT             data flits written to the receive buffer
 ================  ======  ================  ================================================
 
@@ -275,11 +283,18 @@ group's replay buffer port                 register and the group accepts no fli
 receive write and NoC fetch at a           the write wins, the fetch is issued in a later
 receive buffer port                        cycle
 nak and replay timer expiry                one replay, from the nak's ack + 1
+ack and nak in one flit                    the ack is taken first, then the nak
+a replay within two cycles of another      waits until two cycles have passed, and a nak
+                                           held off so is not recorded
+restart flit while an acknowledgement is   nothing, a die clears once per exchange
+owed
 push and flush at the staging queue        the flush empties the queue first, and the push
                                            is kept as the first flit of the new epoch
 take and flush at the staging queue        the taken flit is sent, and the take reports the
                                            old epoch and returns no credit
 AHB access while the core is in reset      ERROR, no register changes
+AHB access in the first cycle after        served as usual, when hresetn was held for
+hresetn is released                        its minimum length
 AHB write to a counter in the cycle it     the counter is cleared and that cycle's increment
 increments                                 is counted
 write-1-to-clear of an EVENTS bit in the   the bit stays 1

@@ -24,14 +24,14 @@ group's receive and transmit datapath, from the PHY pins to a flit port on
 the core clock. It is hardened once and placed eight times. The top
 ``cfec_top`` holds the go-back-N retry of each group, sixteen 64x256 SRAM
 buffers, two network-on-chip (NoC) flit streams in each direction and a
-32-bit AHB-Lite register port. The planned sizes are given below.
+32-bit AHB-Lite register port. The sizes are given below.
 
-=====  ==========  ========================  =============  ===============================
-level  module      instances                 planned cells  outline
-=====  ==========  ========================  =============  ===============================
-lane   cfec_lane   u_lane[0] to u_lane[7]    38,000 each    5:2, 72% utilization (section 9)
-top    cfec_top    1                         30,000 own     8 lanes in a row, 16 SRAMs
-=====  ==========  ========================  =============  ===============================
+=====  ==========  ======================  =============  ==============  ===========================
+level  module      instances               planned cells  synthesized     outline
+=====  ==========  ======================  =============  ==============  ===========================
+lane   cfec_lane   u_lane[0] to u_lane[7]  38,000 each    16,043 each     115.452 x 46.170 um, 5:2
+top    cfec_top    1                       30,000 own     (pending)       981.828 x 105.030 um
+=====  ==========  ======================  =============  ==============  ===========================
 
 The rates follow from the line format of section 3 and are listed below.
 
@@ -226,8 +226,8 @@ The total is at most 2 rx_fclk cycles and 10 core cycles::
 
 against the specification's limit of one rx_fclk cycle and 13 core cycles
 (9,783 ps), which leaves 1,027 ps. The two synchronizer cycles are a
-maximum: up to one core cycle until the first flop samples the new write
-pointer, and one for the second flop. The lane testbench reports the
+maximum, made of up to one core cycle until the first flop samples the new
+write pointer and one for the second flop. The lane testbench reports the
 latency as a maximum over all flits and clock phases.
 
 4.2 Framer
@@ -311,18 +311,10 @@ returns no credit.
 ``cfec_tx_launch`` keeps a free-running row count and starts a frame only at
 row 0, so the line always carries whole frames. It frees the FIFO entry of a
 frame at the edge that sends its last row, and needs the next frame to be
-visible one cycle before its first row goes out. The loop from a freed entry
-to a visible new frame is listed below.
-
-=====================================================  ========
-step                                                   at most
-=====================================================  ========
-read pointer through two flops into core_clk           1,351 ps
-waiting frame written                                  676 ps
-write pointer through two flops into tx_clk            2,000 ps
-total                                                  4,027 ps
-=====================================================  ========
-
+visible one cycle before its first row goes out. A freed entry reaches the
+write side through two synchronizer flops (up to 1,351 ps), a waiting frame
+is written at the next core edge (676 ps), and the new write pointer
+reaches the read side through two flops (up to 2,000 ps), 4,027 ps in all.
 With two entries the frame written into the freed entry is needed 4,000 ps
 after the entry is freed, so the launch starves at the worst clock phase.
 With three entries it is needed after 8,000 ps, so the FIFO holds three
@@ -367,13 +359,15 @@ cfec_regs           block   register file on core_clk
 ==================  ======  ====================================================
 
 Stream s serves groups 4s to 4s+3. NoC data bits 223:0 are the payload and
-bits 225:224 the group within the stream. The NoC interface is specified in
+bits 225:224 the group within the stream. The AHB slave serves the ID
+register on hclk, and the other registers live on core_clk behind a toggle
+handshake (section 13.5). The NoC streams and the registers are specified in
 the Cunner-FEC interface specification.
 
 5.2 Buffers
 -----------
 
-Each group keeps three 6-bit pointers into its replay buffer: ack_ptr (the
+Each group keeps three 6-bit pointers into its replay buffer, ack_ptr (the
 oldest flit not acknowledged), send_ptr (the next flit to send) and fill_ptr
 (the next free entry). A flit from the NoC is written at fill_ptr while fewer
 than 63 flits are outstanding, so sequence numbers never alias. The write
@@ -397,7 +391,7 @@ edge  register                    content
 ====  ==========================  ==============================================
 0     lane north outputs          ``rxf_*``, ``txf_take``, ``txf_take_epoch``
 1     top input register          header fields, status good, take, take epoch
-2     SRAM port and read tag      read address; tag {valid, idle, seq, epoch}
+2     SRAM port and read tag      read address, tag {valid, idle, seq, epoch}
 3     SRAM output register        payload and tag
 4     push register               ``txf_valid``, ``txf_flit``, ``txf_epoch``,
                                   ``txf_flush``
@@ -423,14 +417,6 @@ A nak is therefore turned around in 5 core cycles, from the lane's output
 register (edge 0) to the first replayed flit in the staging queue (edge 5),
 against the specification's limit of 8.
 
-5.4 Registers
--------------
-
-The AHB slave runs on hclk and serves the ID register itself. All other
-registers live on core_clk and are reached through a toggle handshake with
-held address and data (section 13.5). The register map is part of the
-Cunner-FEC interface specification.
-
 ====================
 6 Go-back-N protocol
 ====================
@@ -439,105 +425,242 @@ Cunner-FEC interface specification.
 ---------
 
 The protocol runs per group, between this block and the matching group of
-the partner die. The sender state is the three pointers of section 5.2, the
-epoch and credits of section 4.5, and the replay timer. The receiver state
-is the expected sequence number, the nak flag and the restart state.
+the partner die. Sequence numbers count modulo 64, and d(a, b) = (b - a) mod
+64. Each group keeps the state below, besides the epoch and credits of
+section 4.5.
+
+===============  =====  ====================================================
+state            bits   meaning
+===============  =====  ====================================================
+ack_ptr          6      oldest flit not acknowledged
+send_ptr         6      next flit to push
+fill_ptr         6      next free replay buffer entry
+max_sent         6      one past the highest flit pushed since the last clear
+last_nak         1 + 6  ack of the last nak acted on, if any
+replay_wait      2      cycles until the next replay may start
+replay timer     12     core cycles since ack_ptr last advanced
+expected         6      sequence number of the next data flit to receive
+nak_pending      1      the receiver has seen a loss
+restart_pending  1      this die has restarted and waits for the
+                        acknowledgement (R)
+ack_owed         1      the partner has restarted and this die has not yet
+                        seen the end of its restart (K)
+hold-off                core cycles left of the hold-off after core reset
+===============  =====  ====================================================
+
+A group is running when R and K are 0 and the hold-off is over.
 
 6.2 Header fields
 -----------------
 
-The header fields have the meanings below.
+The header fields of data and idle flits are listed below. A null flit
+carries none of them.
 
-=========  ==========  ===================================================
-field      flit types  meaning
-=========  ==========  ===================================================
-seq        data        replay buffer index of the flit
-seq        idle        restart acknowledgement (section 6.5)
-ack        idle, data  the last data flit received in order (expected - 1)
-nak        idle, data  the receiver has seen a loss and waits for a replay
-restart    idle, data  the sender's link state is fresh after a core reset
-=========  ==========  ===================================================
+=======  ========================  ==========================================
+field    data flit                 idle flit
+=======  ========================  ==========================================
+nak      nak_pending               nak_pending
+restart  0                         R
+seq      sequence number           restart acknowledgement, 000001 while K
+                                   is 1 and 000000 otherwise. Receivers read
+                                   bit 246 only
+ack      expected - 1              expected - 1
+=======  ========================  ==========================================
+
+The ack and nak of a flit are taken from the receive state when the flit is
+loaded into the push register, not when its read was issued. A good data
+flit with restart set never occurs, and is discarded whole if seen.
 
 6.3 Sender
 ----------
 
-An ack is accepted from a good idle or data flit when it lies in the range
-[ack_ptr - 1, max_sent - 1], counted modulo 64 from ack_ptr, where max_sent
-is the highest pointer ever sent since the last restart. A replay does not
-move max_sent back, so acks that were sent before a replay stay in range.
-An accepted ack moves ack_ptr to ack + 1, and moves send_ptr up to ack + 1
-when it lies behind.
+A NoC flit is written at fill_ptr while d(ack_ptr, fill_ptr) < 63. A group
+that holds a credit and is running reads and pushes the data flit at
+send_ptr when send_ptr differs from fill_ptr, advances send_ptr, and moves
+max_sent to send_ptr when send_ptr passes it. Otherwise it pushes an idle
+flit. max_sent moves back only at a core reset or a restart clear.
 
-A nak with an ack in range starts a replay from ack + 1, unless its ack
-equals that of the last nak acted on and the replay timer has not expired
-since. The replay timer runs while ack_ptr differs from send_ptr, restarts
-when ack_ptr advances, and on expiry replays from ack_ptr. The timeout is
-REPLAY_TIMEOUT core cycles (reset value 512, 346 ns). When a nak and a timer
-expiry fall in one cycle, one replay starts, from the nak's ack + 1.
+A running group takes the ack and nak of every good idle or data flit in
+this order:
+
+1. The ack is accepted when d(ack_ptr - 1, ack) <= d(ack_ptr - 1,
+   max_sent - 1), and ignored otherwise. Because a replay does not move
+   max_sent back, the acks of flits sent before a replay stay in range.
+2. An accepted ack with ack + 1 other than ack_ptr frees the entries through
+   ack, sets ack_ptr to ack + 1, forgets the last nak, restarts the replay
+   timer, and moves send_ptr up to ack + 1 when it lies behind.
+3. A nak with its ack in range starts a replay from ack + 1 when ack + 1
+   differs from send_ptr, its ack differs from the last nak acted on, and
+   replay_wait is 0. Its ack then becomes the last nak. A nak that finds
+   nothing to replay, or that replay_wait holds off, is not recorded, so its
+   repeat in a later flit still acts.
+
+The replay timer runs while ack_ptr differs from send_ptr and restarts when
+ack_ptr advances. It expires after REPLAY_TIMEOUT core cycles (reset value
+512, or 346 ns, and 0 acts as 1), and then starts a replay from ack_ptr and
+forgets the last nak. An expiry while replay_wait is not 0 waits for it.
+When a nak and an expiry fall in one cycle, one replay starts, from
+ack + 1.
+
+A replay sets send_ptr to its start, toggles the epoch, returns both credits,
+makes every read in flight stale, pushes ``txf_flush`` with the new epoch and
+issues the read of the start in the same cycle. It sets replay_wait to 2, so
+no replay starts in the next two cycles, and counts in G_REPLAYS. An ack can
+free an entry whose flit is already in the pipeline or the staging queue.
+That flit is still sent as a duplicate, and send_ptr jumps over the
+acknowledged flits.
 
 6.4 Receiver
 ------------
 
-A good data flit whose seq equals the expected number is written to the
-receive buffer when the buffer has room, and the expected number advances.
-A good data flit with another seq is dropped without a nak, since it is a
-duplicate or follows a loss that a nak or the timer already covers. The
-receiver sets nak on a known loss only: a bad flit, a full receive buffer,
-lost lock or a receive reset. It then sets nak in every flit it sends until
-the expected flit arrives, because the sender ignores a repeated nak.
+nak_pending is set by a known loss only, as listed below, except while the
+die restarts or holds off:
+
+* a flit that is not good, whatever its type, since a corrupted idle or null
+  flit may have been data
+* the expected data flit arriving good while the receive buffer is full,
+  which discards it
+* ``evt_locked`` falling or ``evt_slip`` pulsing, because a receive reset or
+  a loss of lock drops flits
+
+A good data flit received while running, with seq equal to expected and
+room in the receive buffer, is written, advances expected and clears
+nak_pending. This is the only rule that clears it besides a reset and a
+restart clear. A good data flit with another seq is discarded and leaves
+nak_pending as it is, so duplicates and flits after a loss raise no nak.
+The sender acts on a repeated nak only once, so the receiver keeps setting
+nak until the expected flit arrives.
 
 6.5 Restart exchange
 --------------------
 
-A core reset of one die alone must not lose flits silently. A die leaving
-core reset sets restart in every flit it sends. A die that receives a good
-flit with restart set ignores that flit's ack, clears its go-back-N state
-once for the exchange, counts the outstanding flits it drops in G_DROPPED
-and sets EVENTS.RESTART for the group. It acknowledges the restart in the
-seq field of its idle flits. The restarting die clears restart once it
-receives that acknowledgement. Neither die sends or accepts data flits until
-the exchange is complete.
+A core reset of one die alone must not lose flits silently. The exchange
+runs by the rules below.
+
+1. A core reset clears the sender and receiver state, returns both credits,
+   and sets R to 1 and K to 0.
+2. For RESTART_HOLDOFF core cycles after the synchronized reset is released,
+   the die pushes nothing, so its lane sends null flits, and it discards
+   every received flit.
+3. A good flit with restart set, received while K is 0, sets K. If R is 0
+   the die clears its state. It adds d(ack_ptr, fill_ptr) to G_DROPPED, sets its bit
+   in EVENTS.RESTART, sets all four pointers and expected to 0, forgets the
+   last nak, stops the timer, clears nak_pending and flushes the staging
+   queue with a new epoch. If R is 1 nothing is cleared, since the die has
+   sent nothing since its own reset. A restart flit received while K is 1
+   does nothing, so a die clears once per exchange.
+4. While K is 1 the die pushes only idle flits carrying the restart
+   acknowledgement, with restart equal to R.
+5. A good flit without restart, received while K is 1, clears K.
+6. A good idle flit carrying the restart acknowledgement, received while R
+   is 1, clears R. Received while R is 0 it is ignored.
+7. While R is 1 the die pushes idle flits with restart set, accepts no data,
+   ignores ack and nak, and sets no nak for bad flits.
+
+Within one good flit the restart field is taken first, then the restart
+acknowledgement, and then, only if R and K are both 0, the ack, the nak and
+the data. The flit that ends an exchange is therefore processed as usual.
+When both dies reset together, each sees the other's restart with R at 1,
+sets K without clearing, and acknowledges, and both exchanges complete.
+
+The hold-off must outlast one round trip of the link, so that a restart
+acknowledgement sent before the partner saw the reset is never taken for a
+new one. The round trip is derived below, from the reset's assertion to the
+last stale flit at the die's input register.
+
+==========================================================  =======
+part                                                        ns
+==========================================================  =======
+frames of the die already past its TX FIFO, at most 2       8.0
+partner's receive latency (section 4.1) and input register  9.5
+partner's decision and push register                        1.4
+partner's push to its lane input register                   1.4
+six frames ahead in the partner's staging, CRC and FIFO     24.0
+the stale flit's own frame                                  4.0
+receive latency of the die and its input register           9.5
+total                                                       57.8
+==========================================================  =======
+
+The round trip is at most 58 ns, or 86 core cycles. RESTART_HOLDOFF is 256
+core cycles (173 ns), which keeps a margin of three to one and needs no
+allowance for the reset's own length.
 
 6.6 Decisions
 -------------
 
-The rules above settle these cases:
+The rules above settle the cases below. Each failed in a model run with the
+superseded rule, which the model keeps behind a flag so that the
+counterexample can be reproduced, and each is a top testbench case.
 
-* The nak range includes ack_ptr - 1, the ack that a receiver sends when
-  the flit at ack_ptr is lost.
-* After a timer replay, acks of flits sent before the replay remain in
-  range, so they are accepted and the group does not replay forever.
-* Duplicate data flits do not raise a nak, so one corrupted flit costs one
-  replay and not a train of them.
-* A restart is acknowledged explicitly, so a die that resets alone neither
-  loses new flits silently nor clears the partner's state twice.
+==============================  ===========================================
+superseded rule                 failing case
+==============================  ===========================================
+restart bit without an          the partner clears its state again after it
+acknowledgement                 has accepted new flits, which are lost
+                                silently
+acks accepted up to             after a timer replay the acks of flits sent
+send_ptr - 1                    before it fall outside the range, and the
+                                group replays forever
+nak on any unexpected seq       replayed duplicates raise new naks, so one
+                                corrupted flit starts a train of replays
+no hold-off after core reset    a second reset soon after an exchange takes
+                                a stale acknowledgement, the partner never
+                                clears, and the new flits are discarded
+one cycle between replays       the one-bit epoch aliases, an old take is
+                                credited and the credit count breaks
+a nak with nothing to replay    the real loss of the next flit, which repeats
+is recorded                     the same ack, is left to the timer
+==============================  ===========================================
 
 6.7 What the models leave out
 -----------------------------
 
-The models of section 7 cover one group in one direction at a small window,
-with losses and corruption chosen freely. They leave out the lane's latency
-and the receive buffer's drain rate, and the FIFOs and resets of rx_fclk and
-tx_clk, which only drop flits in flight and are covered by the top
-testbench.
+The protocol model numbers flits modulo 4 with at most 3 outstanding, holds
+up to 2 flits on each link (1 in the progress run) and allows 2 core resets
+in all. Data is written on one die only, while the other sends idle flits,
+which carry ack, nak and the restart fields as data flits do. A push enters
+the link at once, since the pipeline model covers the staging and the
+hold-off stands for the lane's latency. Corruption is always detected, so
+CRC escapes are left out, and the counters and events are not modelled.
+Progress is checked as a reachable state with every written flit
+acknowledged and both dies running, which is not a proof under fairness.
+
+The pipeline model covers one group, numbers flits modulo 4 with at most 3
+outstanding, and takes received headers as abstract events (none, ack, nak
+with an ack from the valid range, timer expiry), at most one per cycle. It
+leaves out the restart exchange and the receive side, and lets the encoder
+take every 4 cycles or later.
 
 =================
 7 Protocol models
 =================
 
-The protocol and the retry pipeline are model-checked in Murphi. The models
-are in ``model/murphi/`` and ``make model`` runs them with the rumur model
-checker. They are run outside continuous integration.
+The protocol and the retry pipeline are model-checked in Murphi before the
+retry RTL is written. The models are in ``model/murphi/``, and ``make model``
+runs them with the rumur model checker on 4 threads, outside continuous
+integration. A run that takes more than five minutes fails, and so does a
+superseded rule that no longer yields its counterexample.
 
 =========================  ================================================
 model                      content
 =========================  ================================================
-cfec_protocol.m            the messages of one group between two dies
-cfec_retry_pipeline.m      the retry pipeline of section 5.3, cycle by cycle
+cfec_protocol.m            one group of each of two dies, with the rules of
+                           section 6 between them
+cfec_retry_pipeline.m      the retry pipeline of section 5.3 and the lane's
+                           staging queue, cycle by cycle
 =========================  ================================================
 
-Each counterexample found while the models were written is kept as a top
-testbench case.
+The protocol model checks that data flits are delivered once and in order,
+that no entry is freed before its flit was delivered, that every good ack
+lies in range, that no data flit moves during a restart exchange, that a
+nak replay follows a real loss, and that every state can reach one with all
+flits acknowledged. The pipeline model checks that credits are conserved
+across flushes, that the staging queue never overflows, that the flits
+pushed follow go-back-N order with the data written from the NoC, and that
+a nak reaches the staging queue in exactly 5 cycles. With the NoC always
+offering a flit, the encoder never finds the queue empty while it takes
+every 3 cycles or more, against one take per 5.92 cycles at line rate, and a
+take every 2 cycles starves it.
 
 ============================
 8 Resets and clock crossings
@@ -546,55 +669,46 @@ testbench case.
 8.1 Resets
 ----------
 
-Each clock has its own active-low reset, listed below. A reset is
-synchronized into its domain by ``cfec_reset_sync``, two flops that are
-cleared asynchronously and released on the second edge, and then acts
-synchronously, because the kit's scan flops have no asynchronous reset.
-``hresetn`` is the exception: AHB releases it on an hclk edge, so the AHB
-slave uses it directly as a synchronous reset. The core side takes its own
-synchronized copy of ``hresetn``, and the AHB side its own copy of
-``core_rst_n``. Data registers are not reset, and every valid flag and
-pointer is.
+Each clock has its own active-low reset. A reset is synchronized into its
+domain by ``cfec_reset_sync``, two flops that are cleared asynchronously and
+released on the second edge, and then acts synchronously, because the kit's
+scan flops have no asynchronous reset. ``hresetn`` is the exception: AHB
+releases it on an hclk edge, so the AHB slave uses it directly as a
+synchronous reset. The core side takes its own synchronized copy of
+``hresetn``, and the AHB side its own copy of ``core_rst_n``. Data registers
+are not reset, and every valid flag and pointer is. The effect of each reset
+alone is listed below.
 
-=============  ========  ===================================================
-reset          clock     clears
-=============  ========  ===================================================
-core_rst_n     core_clk  lane core logic and core side of both FIFOs,
-                         retry state, buffer pointers, NoC streams, core
-                         registers, core side of the register handshake
-hresetn        hclk      AHB slave and hclk side of the handshake
-rx_rst_n[g]    rx_fclk   write side of lane g's RX FIFO
-tx_rst_n[g]    tx_clk    lane g's launch and read side of its TX FIFO
-=============  ========  ===================================================
+=============  ==============================================================
+reset          effect
+=============  ==============================================================
+core_rst_n     Clears the lanes' core logic and the core side of both FIFOs,
+               the retry state, the buffer pointers, the NoC streams, the
+               core registers and the core side of the register handshake.
+               The group then starts the restart exchange of section 6.5.
+               The TX FIFO is cleared, so the launch sends null flits until
+               the first frame arrives.
+hresetn        Clears the AHB slave and its side of the handshake. Register
+               values are kept, and a transfer in the first cycle after
+               release is served.
+rx_rst_n[g]    Clears the write side of lane g's RX FIFO. The rows in flight
+               are dropped, the framer loses lock and hunts again, and the
+               receiver asks for a replay.
+tx_rst_n[g]    Clears lane g's launch and the read side of its TX FIFO. The
+               frames in the FIFO are dropped, and the launch repeats row 0
+               of the null flit while the reset lasts. The encoder side takes
+               no flit until the FIFO is ready again, and the partner's nak
+               or the replay timer recovers the lost flits.
+=============  ==============================================================
 
 No port accepts a transfer while the logic behind it is in reset. While
 core_clk is in reset the NoC streams are neither valid nor ready, the lane
 keeps ``rxf_valid`` and ``txf_take`` at 0 and drops pushes, and AHB accesses
 to core registers end with an ERROR response. An asynchronous FIFO is
 cleared while either side is in reset, and each side keeps its port not
-ready until it sees both sides out of reset.
-
-The effect of each reset alone is listed below.
-
-=============  ==============================================================
-reset          effect
-=============  ==============================================================
-core_rst_n     The link state is cleared and the group starts the restart
-               exchange of section 6.5. Both dies' core resets are meant to
-               be asserted together, and a reset of one die alone is
-               recovered by that exchange. The TX FIFO is cleared, so the
-               launch sends null flits until the first frame arrives.
-hresetn        The AHB slave and its side of the handshake are cleared.
-               Register values are kept, and a transfer in the first cycle
-               after release is served.
-rx_rst_n[g]    The rows in flight are dropped, the framer loses lock and
-               hunts again, and the receiver asks for a replay.
-tx_rst_n[g]    The frames in the TX FIFO are dropped. The launch repeats row
-               0 of the null flit while the reset lasts, so the partner's
-               framer sees bad flits. The encoder side takes no flit until
-               the FIFO is ready again, and the partner's nak or the replay
-               timer recovers the flits that were lost.
-=============  ==============================================================
+ready until it sees both sides out of reset. Both dies' core resets are
+meant to be asserted together, and a core reset of one die alone is
+recovered by the restart exchange.
 
 The register handshake is cleared on both sides by either core_rst_n or
 hresetn. Its held data is not reset. Core-register accesses end with ERROR
@@ -605,9 +719,9 @@ the request, so that no access is repeated or lost.
 -------------------------
 
 A reset must stay asserted until every clear that it starts is complete.
-Its own domain needs up to 3 cycles of its own clock: one for the clearing
+Its own domain needs up to 3 cycles of its own clock, one for the clearing
 edge and two for the synchronizer's release. Each domain across a crossing
-that must see it needs up to 4 cycles of that clock: one for the phase, two
+that must see it needs up to 4 cycles of that clock, one for the phase, two
 for its synchronizer flops and one for its clearing edge. Pipelines need no
 further cycles, because every valid flag is cleared at the first edge. The
 minimum lengths follow below.
@@ -626,11 +740,15 @@ tx_rst_n[g]    3 x 1000 ps + 4 x 675.6 ps         5,702 ps   6 tx_clk cycles,
 =============  =================================  =========  =================
 
 For core_rst_n the rx_fclk and tx_clk sides of the FIFOs need 4 x 1000 ps,
-which the hclk term covers. A lane alone has no hclk, so there core_rst_n
-needs 3 x 675.6 + 4 x 1000 = 6,027 ps, or 9 core_clk cycles (6.08 ns). For hresetn the binding case is the return of
-the cleared acknowledge: the core side clears it within one core cycle, and
-two hclk flops bring it back, which takes 3,176 ps and lies inside the 6
-cycles. Every clock must run while a reset is asserted.
+which the hclk term covers. Flits still in flight from the partner are
+discarded by the hold-off of section 6.5, not by the reset's length. A lane
+alone has no hclk, so there core_rst_n needs 3 x 675.6 + 4 x 1000 =
+6,027 ps, or 9 core_clk cycles (6.08 ns).
+
+For hresetn the binding case is the return of the cleared acknowledge. The
+core side clears it within one core cycle, and two hclk flops bring it back,
+which takes 3,176 ps and lies inside the 6 cycles. Every clock must run
+while a reset is asserted.
 
 8.3 Crossings
 -------------
@@ -652,34 +770,41 @@ synchronized pointer or request that announces it is used.
 ----------------
 
 The lane is a 5:2 rectangle whose core is 72% full of standard cells in the
-routed design. It is sized from the first synthesis by the formulas below,
-where A_syn is the synthesized cell area and g the growth of cell area from
-the synthesized netlist to routing (scan flops, clock tree, repair buffers
-and taps)::
+routed design. It is sized from the first synthesis. A_scan is the
+synthesized cell area with every flop counted as its scan twin, and G the
+growth of cell area from the scan netlist to routing (clock tree, repair
+buffers and taps). The core area, and a die with a margin m of four rows
+(1.08 um) on every side for the pins, follow::
 
-    A_core = A_syn (1 + g) / 0.72
-    W      = sqrt(2.5 A_core)
-    H      = W / 2.5
+    A_core = A_scan G / 0.72
+    (W - 2m)(H - 2m) = A_core,  W = 2.5 H
 
-W is rounded up to the placement site and H to a whole number of 0.27 um
-rows. The estimate and the figures of the first synthesis are listed below.
+The core's edges are rounded up to the placement site and the 0.27 um row.
+The estimate made before synthesis and the first synthesis (run L1) are
+compared below.
 
-================  ===============  ======================
-figure            plan estimate    first synthesis
-================  ===============  ======================
-cells             38,000           (pending synthesis)
-A_syn             4,560 um^2       (pending synthesis)
-g                 0.15             (pending placement)
-A_core            7,290 um^2       (pending synthesis)
-W x H             135 x 54 um      (pending synthesis)
-================  ===============  ======================
+=====================  ===============  ==========================
+figure                 estimate         first synthesis, run L1
+=====================  ===============  ==========================
+cells                  38,000           16,043
+synthesized area                        2,764 um^2
+A_scan                                  3,190 um^2
+G                                       1.12, until a routed run
+core                                    113.292 x 44.010 um
+die, W x H             135 x 54 um      115.452 x 46.170 um
+=====================  ===============  ==========================
+
+The lane came out at less than half the estimated cell count, because the
+decoders need only two syndromes, a small inverse table for erasure pairs
+and ten locator comparisons. CODEC_PAIRS is already at its upper bound, and
+no logic is added to reach a size, so the outline follows the netlist.
 
 9.2 Lane placement
 ------------------
 
 The receive region lies in the west and the transmit region in the east,
-each as wide as its share of the synthesized area. The decoders make the
-receive side about 70% of the area. The PHY pins lie on the south edge under
+each as wide as its share of the synthesized area, which gave the receive
+region 61.3% of the width in run L1. The PHY pins lie on the south edge under
 their regions, in subchannel order, with each clock pin in the middle of its
 span. The capture and launch banks sit along the south edge under their
 pins. The receive datapath rises to the ``rxf_*`` pins on the north edge and
@@ -691,22 +816,23 @@ every decoder takes symbols from every row and subchannel.
 ---------------
 
 The eight lanes stand in a row along the south edge in group order, each at
-R0 with its south edge on the die edge, with channels of c = 8 um (at most
-10 um) between them. Above each lane a channel of the same width runs
-east to west, and above it stand the group's two SRAMs. The outline follows::
+R0 with its south edge on the die edge, s = 8 um apart. Above them runs a
+channel of c = 9.72 um (at most 10 um), and above it stand the groups'
+SRAMs. With the margin m on the east, west and north edges the outline
+follows::
 
-    W_top = 8 W + 7 c
-    H_top = H + c + 46.8 um
+    W_top = 8 W + 7 s + 2 m
+    H_top = H + c + 46.8 um + m
 
-With the plan's lane of 135 x 54 um this gives about 1,136 x 109 um.
+The lane of run L1 gives 981.828 x 105.030 um, after rounding to the site
+and row grid.
 
 The SRAM (fakeram7_64x256) is 33.25 um wide and 46.8 um tall, with all its
 signal pins on the west edge on M4. The receive buffer stands in the west of
 the group, mirrored so that its pins face east, and the replay buffer in the
 east at R0, with its pins facing west. The group's retry and buffer logic sits
-between them over the lane's north pins, in a region about W - 66.5 um less
-two halos wide. At 30,000 cells the top's logic needs a small fraction of
-these regions. The NoC pins of stream s lie on the north edge over groups 4s
+between them over the lane's north pins, in a region W - 66.5 um (49 um)
+less two halos wide and 46.8 um tall. The NoC pins of stream s lie on the north edge over groups 4s
 to 4s+3, and the AHB, ``core_clk`` and ``hclk`` pins at its middle.
 
 9.4 Routing layers
@@ -727,17 +853,12 @@ The core clock enters at the middle of the north edge and runs along the
 block on a balanced trunk on M6 and M7 to every lane's ``core_clk`` pin,
 the top's registers and the SRAMs. The specification allows 650 ps of
 insertion to partition flops, 60 ps of skew within a partition and 120 ps
-across the block. The insertion is shared as below.
+across the block. The insertion is shared as at most 250 ps inside the lane,
+whose tree aims at 30 ps of skew, and 400 ps at the top.
 
-=========================  =========  ========
-part                       insertion  skew
-=========================  =========  ========
-lane tree, pin to flops    250 ps     30 ps
-top trunk, pin to lane     400 ps     (120 ps across the block)
-=========================  =========  ========
-
-About 545 um of trunk to lane 0 costs about 300 ps at the slow corner, so the
-400 ps share leaves room for the top's own branches. The top balances its
+The trunk from the middle of the north edge to lane 0 is about 490 um long.
+Scaled from about 300 ps for 545 um at the slow corner, it costs about 270
+ps, so the 400 ps share leaves room for the top's own branches. The top balances its
 registers and SRAM clock pins to the lanes' internal insertion, so that
 paths between the levels see the block's skew and not the sum of both
 trees.
@@ -817,7 +938,7 @@ bumps to the lanes' pins and the top's own cells). At the typical corner's
 ---------------
 
 The bump array belongs to the chiplet. For the top's grid and its drop
-analysis the following array is assumed: VDD and VSS bumps each on a square
+analysis an array is assumed with VDD and VSS bumps each on a square
 50 um pitch, the two arrays offset by 25 um in both directions, with VDD
 bumps at (25 + 50i, 25 + 50j) um from the block's origin. Each bump feeds
 the M9 straps under it. Chip integration must confirm the array or supply
@@ -835,8 +956,8 @@ a apart drops at its middle by::
 
 The kit gives M8 and M9 no resistance, so R_sq = 0.4 ohm/sq is assumed from
 M7. With the whole block's power taken as P = 0.5 W (an estimate, to be
-replaced by the workload run's figure) over about 128,000 um^2 at 0.70 V,
-J = 5.6 uA/um^2 and V = 4.3 mV, or 0.6% of the supply. The rest of the top's
+replaced by the workload run's figure) over the top's 103,000 um^2 at
+0.70 V, J = 6.9 uA/um^2 and V = 5.4 mV, or 0.8% of the supply. The rest of the top's
 2% is left for M7 and the vias to the lanes' M6 straps. The lanes' own drop
 is held to 1% by their M1 to M6 grid.
 
@@ -871,7 +992,9 @@ top    scan_in[38]       hclk      the AHB slave
 =====  ================  ========  ===============================
 
 In shift mode every clock runs at 100 MHz, and the longest chain sets the
-shift time. Chain lengths are recorded with the first placement.
+shift time. The first placement of the lane (run L1) gave chains of 827, 96,
+2,457 and 2,457 flops, so a lane shifts in 24.6 us. The top's chains are
+recorded with its first placement.
 
 ==========
 13 Budgets
