@@ -1,0 +1,133 @@
+#!/bin/sh
+# ============================================================================
+# run.sh : model-check the retry protocol and pipeline
+# ============================================================================
+
+set -u
+
+model_dir=${MODEL_DIR:-$(cd "$(dirname "$0")" && pwd)}
+build_dir=${BUILD_DIR:-$model_dir/../../build/murphi}
+threads=${THREADS:-4}
+time_limit=${TIME_LIMIT:-300}
+
+for tool in rumur cc timeout; do
+  if ! command -v "$tool" >/dev/null 2>&1; then
+    echo "FAIL: $tool not found (rumur comes from the Debian package rumur)"
+    exit 2
+  fi
+done
+mkdir -p "$build_dir" || exit 2
+
+failures=0
+summary=""
+
+# ----------------------------------------------------------------------------
+# One check: name, model, expected outcome, constant overrides
+# ----------------------------------------------------------------------------
+# The expected outcome is "pass" or the message that the verifier must stop
+# on. A superseded rule that no longer fails means the check lost its teeth.
+
+check() {
+  name=$1
+  model=$2
+  expect=$3
+  shift 3
+
+  source_file="$build_dir/$name.m"
+  if ! cp "$model_dir/$model" "$source_file"; then
+    echo "FAIL $name: cannot read $model_dir/$model"
+    failures=$((failures + 1))
+    return
+  fi
+  for setting in "$@"; do
+    constant=${setting%%=*}
+    value=${setting#*=}
+    if ! grep -q "^  $constant *: " "$source_file"; then
+      echo "FAIL $name: constant $constant not found in $model"
+      failures=$((failures + 1))
+      return
+    fi
+    sed -i "s/^\(  $constant *: \).*;/\1$value;/" "$source_file"
+  done
+
+  log="$build_dir/$name.log"
+  if ! rumur --colour off --threads "$threads" --output "$build_dir/$name.c" "$source_file" >"$log" 2>&1; then
+    echo "FAIL $name: rumur could not translate the model"
+    tail -5 "$log"
+    failures=$((failures + 1))
+    return
+  fi
+  if ! cc -O2 -mcx16 -pthread -o "$build_dir/$name" "$build_dir/$name.c" >>"$log" 2>&1; then
+    echo "FAIL $name: the generated verifier did not compile"
+    failures=$((failures + 1))
+    return
+  fi
+
+  start=$(date +%s)
+  timeout "$time_limit" "$build_dir/$name" >>"$log" 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - start ))
+
+  explored=$(grep -A2 'State Space Explored' "$log" | tail -1 | sed 's/^[[:space:]]*//')
+  if [ "$status" -eq 124 ]; then
+    verdict="FAIL (no result within $time_limit s)"
+  elif [ "$expect" = pass ]; then
+    if [ "$status" -eq 0 ] && grep -q 'No error found' "$log"; then
+      verdict="pass"
+    else
+      message=$(grep -A2 'error trace for\|violated\|failed' "$log" | grep -v '^--$' | sed -n 3p)
+      verdict="FAIL ($message)"
+    fi
+  else
+    if [ "$status" -ne 0 ] && grep -q "$expect" "$log"; then
+      message=$(grep -o "$expect" "$log" | head -1)
+      verdict="pass (fails as expected: $message)"
+    else
+      verdict="FAIL (expected the error '$expect')"
+    fi
+  fi
+  case $verdict in
+    FAIL*) failures=$((failures + 1)) ;;
+  esac
+  line=$(printf '%-30s %6ss  %s\n        %s' "$name" "$seconds" "$verdict" "$explored")
+  echo "$line"
+  summary="$summary$line
+"
+}
+
+# ----------------------------------------------------------------------------
+# Protocol between two dies
+# ----------------------------------------------------------------------------
+
+# The verifier runs on several threads, so a superseded restart rule may first
+# show up as any of these errors.
+restart_errors="old flit delivered after a reset\\|data lost, duplicated or out of order\\|flit freed before it was delivered"
+
+check protocol                  cfec_protocol.m pass
+check protocol_progress         cfec_protocol.m pass LINK_DEPTH=1 CHECK_PROGRESS=true
+check protocol_old_restart      cfec_protocol.m "$restart_errors" OLD_RESTART=true
+check protocol_old_ack_range    cfec_protocol.m "valid ack discarded after a replay" OLD_ACK_RANGE=true
+check protocol_old_nak          cfec_protocol.m "replay started by a nak that no loss raised" OLD_NAK=true
+check protocol_short_reset      cfec_protocol.m "$restart_errors\\|receiver within the sent range" SHORT_RESET=true
+
+# ----------------------------------------------------------------------------
+# Retry pipeline of one group
+# ----------------------------------------------------------------------------
+
+check pipeline                  cfec_retry_pipeline.m pass
+check pipeline_feed             cfec_retry_pipeline.m pass SUSTAINED_FEED=true
+check pipeline_turnaround_4     cfec_retry_pipeline.m "nak turnaround over the limit" TURNAROUND=4
+check pipeline_replay_gap_1     cfec_retry_pipeline.m "credits conserved" REPLAY_GAP=1
+check pipeline_feed_interval_2  cfec_retry_pipeline.m "encoder waited on an empty staging queue" SUSTAINED_FEED=true TAKE_INTERVAL=2
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+echo
+printf '%s' "$summary" > "$build_dir/summary.txt"
+if [ "$failures" -ne 0 ]; then
+  echo "MODEL CHECK FAILED: $failures check(s)"
+  exit 1
+fi
+echo "MODEL CHECK PASSED"
