@@ -44,7 +44,7 @@ all: place-lane
 # -----------------------------------------------------------------------------
 
 model-test:
-	$(PYTHON) -m unittest discover -s model/tests -t .
+	$(PYTHON) -m unittest discover -s model/tests
 
 vectors:
 	$(PYTHON) model/gen_vectors.py
