@@ -14,11 +14,12 @@ const
   SKID_DEPTH     : 2;
   TAKE_INTERVAL  : 4;
   -- The specification allows 8 cycles from a nak at the lane's north port to
-  -- the replayed flit in TX staging. The check holds the pipeline to the 5
+  -- the replayed flit in TX staging. The checks hold the pipeline to the
   -- cycles that it is built for, so that any added stage shows up here.
-  TURNAROUND     : 5;
+  PIN_TURNAROUND : 5;
+  TURNAROUND     : 6;
   WARM_UP        : 12;
-  REPLAY_GAP     : 2;
+  REPLAY_GAP     : 3;
 
   -- With SUSTAINED_FEED the NoC always offers a flit, every sent flit is
   -- acknowledged at once and the encoder takes at every opportunity, so the
@@ -30,7 +31,7 @@ type
   seq_t     : 0..SEQ_MODULUS-1;
   token_t   : 0..TOKENS-1;
   credit_t  : 0..QUEUE_DEPTH;
-  queue_t   : 0..QUEUE_DEPTH;
+  count_t   : 0..QUEUE_DEPTH;
   skid_t    : 0..SKID_DEPTH;
   gap_t     : 0..TAKE_INTERVAL-1;
   age_t     : 0..TURNAROUND+1;
@@ -59,8 +60,9 @@ type
 
 var
   -- lane
-  queue          : array [0..QUEUE_DEPTH-1] of flit_t;
-  queue_count    : queue_t;
+  pin            : push_t;
+  slot_a         : flit_t;
+  slot_b         : flit_t;
   lane_epoch     : boolean;
   take_valid     : boolean;
   take_epoch     : boolean;
@@ -98,6 +100,7 @@ var
   expect_seq     : seq_t;
   expect_token   : token_t;
   replay_pending : boolean;
+  pin_pending    : boolean;
   replay_age     : age_t;
   replay_start   : seq_t;
   warm           : warm_t;
@@ -141,7 +144,7 @@ begin
   f.valid := false;
 end;
 
-function stage_count(f: flit_t) : queue_t;
+function stage_count(f: flit_t) : count_t;
 begin
   if f.valid & f.epoch = epoch then
     return 1;
@@ -157,12 +160,17 @@ procedure clock(noc_offer: boolean; encoder_ready: boolean;
                 header: header_t; header_ack: seq_t);
 var
   -- lane, next values
-  next_queue       : array [0..QUEUE_DEPTH-1] of flit_t;
-  next_count       : queue_t;
+  next_a           : flit_t;
+  next_b           : flit_t;
   next_lane_epoch  : boolean;
   next_take_valid  : boolean;
   next_take_epoch  : boolean;
   next_gap         : gap_t;
+  push_accept      : boolean;
+  take             : boolean;
+  shift            : boolean;
+  load_a           : boolean;
+  load_b           : boolean;
 
   -- top, next values
   next_epoch       : boolean;
@@ -186,47 +194,66 @@ begin
     replay_age := replay_age + 1;
   end;
 
-  -- encoder takes from the staging queue
-  next_queue := queue;
-  next_count := queue_count;
+  -- replayed flit into the lane's pin register
+  if pin_pending & push.flit.valid & !push.flit.idle
+     & push.flit.seq = replay_start & push.flit.epoch = epoch then
+    assert replay_age <= PIN_TURNAROUND "nak turnaround to the pin register over the limit";
+    pin_pending := false;
+  end;
+
+  -- staging slots, term for term as cfec_tx_stage
+  push_accept := pin.flit.valid & (pin.flush | pin.flit.epoch = lane_epoch);
+  take := slot_a.valid & encoder_ready & take_gap = 0;
+  shift := slot_b.valid & !pin.flush;
+  load_a := (push_accept & (pin.flush | !slot_a.valid | (take & !slot_b.valid))) | (take & shift);
+  load_b := push_accept & !pin.flush & slot_a.valid & (take ? slot_b.valid : !slot_b.valid);
+
+  -- The RTL drops this push silently, and its credit is lost for good.
+  assert !(push_accept & !pin.flush & slot_a.valid & slot_b.valid & !take) "staging queue overflow";
+
+  next_a := slot_a;
+  if load_a & shift then
+    next_a := slot_b;
+  elsif load_a then
+    next_a := pin.flit;
+  elsif !(slot_a.valid & !take & !pin.flush) then
+    empty_flit(next_a);
+  end;
+  next_b := slot_b;
+  if load_b then
+    next_b := pin.flit;
+  elsif !(slot_b.valid & !take & !pin.flush) then
+    empty_flit(next_b);
+  end;
+
   next_lane_epoch := lane_epoch;
-  next_take_valid := false;
+  if pin.flush then
+    next_lane_epoch := pin.flit.epoch;
+  end;
+
+  -- take register and encoder pacing
+  next_take_valid := take;
   undefine next_take_epoch;
+  if take then
+    next_take_epoch := lane_epoch;
+  end;
   next_gap := take_gap;
   if take_gap > 0 then
     next_gap := take_gap - 1;
+  elsif take then
+    next_gap := TAKE_INTERVAL - 1;
   elsif encoder_ready then
-    if queue_count > 0 then
-      next_take_valid := true;
-      next_take_epoch := lane_epoch;
-      for i : 0..QUEUE_DEPTH-1 do
-        if i < QUEUE_DEPTH-1 then
-          next_queue[i] := queue[i+1];
-        end;
-      end;
-      empty_flit(next_queue[QUEUE_DEPTH-1]);
-      next_count := queue_count - 1;
-      next_gap := TAKE_INTERVAL - 1;
-    else
-      assert !(SUSTAINED_FEED & warm = WARM_UP) "encoder waited on an empty staging queue";
-    end;
+    assert !(SUSTAINED_FEED & warm = WARM_UP) "encoder waited on an empty staging queue";
   end;
 
-  -- push register into the staging queue
-  if push.flush then
-    for i : 0..QUEUE_DEPTH-1 do
-      empty_flit(next_queue[i]);
-    end;
-    next_count := 0;
-    next_lane_epoch := push.flit.epoch;
+  -- staging stream
+  if pin.flush then
     expect_valid := true;
-    expect_seq := push.start;
-    expect_token := push.flit.token;
-  elsif push.flit.valid & push.flit.epoch = lane_epoch then
-    entering := push.flit;
-    assert next_count < QUEUE_DEPTH "staging queue overflow";
-    next_queue[next_count] := entering;
-    next_count := next_count + 1;
+    expect_seq := pin.start;
+    expect_token := pin.flit.token;
+  end;
+  if push_accept & ((load_a & !shift) | load_b) then
+    entering := pin.flit;
     if !entering.idle then
       if expect_valid then
         skipped := (entering.token + TOKENS - expect_token) % TOKENS;
@@ -239,7 +266,7 @@ begin
       expect_seq := following(entering.seq);
       expect_token := (entering.token + 1) % TOKENS;
       if replay_pending & entering.seq = replay_start & entering.epoch = epoch then
-        assert replay_age <= TURNAROUND "nak turnaround over the limit";
+        assert replay_age <= TURNAROUND "nak turnaround to slot A over the limit";
         replay_pending := false;
       end;
     else
@@ -292,6 +319,7 @@ begin
     next_credits := QUEUE_DEPTH;
     next_send_ptr := next_ack_ptr;
     replay_pending := true;
+    pin_pending := true;
     replay_start := next_ack_ptr;
     if in_rx_kind = NAK then
       replay_age := 2;
@@ -356,11 +384,13 @@ begin
     ack_ptr := following(ack_ptr);
   end;
 
-  assert !replay_pending | replay_age < TURNAROUND "nak turnaround over the limit";
+  assert !pin_pending | replay_age < PIN_TURNAROUND "nak turnaround to the pin register over the limit";
+  assert !replay_pending | replay_age < TURNAROUND "nak turnaround to slot A over the limit";
 
   -- commit
-  queue := next_queue;
-  queue_count := next_count;
+  pin := push;
+  slot_a := next_a;
+  slot_b := next_b;
   lane_epoch := next_lane_epoch;
   in_take_valid := take_valid;
   if take_valid then
@@ -414,6 +444,15 @@ begin
   end;
 end;
 
+procedure shift_push(var p: push_t; offset: seq_t; lead: token_t);
+begin
+  shift_flit(p.flit, offset, lead);
+  if p.flush then
+    p.start := (p.start + SEQ_MODULUS - offset) % SEQ_MODULUS;
+    p.flit.token := (p.flit.token + TOKENS - lead) % TOKENS;
+  end;
+end;
+
 procedure normalize();
 var
   offset : seq_t;
@@ -431,16 +470,12 @@ begin
   end;
   memory := moved;
 
-  for i : 0..QUEUE_DEPTH-1 do
-    shift_flit(queue[i], offset, lead);
-  end;
+  shift_flit(slot_a, offset, lead);
+  shift_flit(slot_b, offset, lead);
   shift_flit(read_stage, offset, lead);
   shift_flit(output_stage, offset, lead);
-  shift_flit(push.flit, offset, lead);
-  if push.flush then
-    push.start := (push.start + SEQ_MODULUS - offset) % SEQ_MODULUS;
-    push.flit.token := (push.flit.token + TOKENS - lead) % TOKENS;
-  end;
+  shift_push(push, offset, lead);
+  shift_push(pin, offset, lead);
 
   rx_ack := (rx_ack + SEQ_MODULUS - offset) % SEQ_MODULUS;
   in_rx_ack := (in_rx_ack + SEQ_MODULUS - offset) % SEQ_MODULUS;
@@ -487,10 +522,11 @@ end;
 
 startstate "after core reset"
 begin
-  for i : 0..QUEUE_DEPTH-1 do
-    empty_flit(queue[i]);
-  end;
-  queue_count := 0;
+  empty_flit(pin.flit);
+  pin.flush := false;
+  undefine pin.start;
+  empty_flit(slot_a);
+  empty_flit(slot_b);
   lane_epoch := false;
   take_valid := false;
   undefine take_epoch;
@@ -522,6 +558,7 @@ begin
   undefine expect_seq;
   undefine expect_token;
   replay_pending := false;
+  pin_pending := false;
   replay_age := 0;
   undefine replay_start;
   warm := 0;
@@ -532,14 +569,17 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- Every credit is held by the top, by a read or push of the current epoch, by
--- a queue entry or by a take on its way back.
+-- a staging slot or by a take on its way back.
 invariant "credits conserved"
-  (lane_epoch = epoch & !push.flush) ->
+  (lane_epoch = epoch & !push.flush & !pin.flush) ->
     credits + stage_count(read_stage) + stage_count(output_stage) + stage_count(push.flit)
-    + queue_count
+    + stage_count(pin.flit) + (slot_a.valid ? 1 : 0) + (slot_b.valid ? 1 : 0)
     + (take_valid & take_epoch = epoch ? 1 : 0)
     + (in_take_valid & in_take_epoch = epoch ? 1 : 0)
     = QUEUE_DEPTH;
+
+invariant "slot B filled only behind slot A"
+  slot_b.valid -> slot_a.valid;
 
 invariant "pointers in order"
   distance(ack_ptr, send_ptr) <= distance(ack_ptr, max_sent) &

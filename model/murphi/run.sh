@@ -114,11 +114,15 @@ check protocol_short_reset      cfec_protocol.m "$restart_errors\\|receiver with
 # Retry pipeline of one group
 # ----------------------------------------------------------------------------
 
+# An aliased epoch breaks the credit count, which either check may catch first.
+credit_errors="credits conserved\\|credit count out of range"
+
 check pipeline                  cfec_retry_pipeline.m pass
 check pipeline_feed             cfec_retry_pipeline.m pass SUSTAINED_FEED=true
-check pipeline_turnaround_4     cfec_retry_pipeline.m "nak turnaround over the limit" TURNAROUND=4
-check pipeline_replay_gap_1     cfec_retry_pipeline.m "credits conserved" REPLAY_GAP=1
-check pipeline_feed_interval_2  cfec_retry_pipeline.m "encoder waited on an empty staging queue" SUSTAINED_FEED=true TAKE_INTERVAL=2
+check pipeline_pin_turnaround_4 cfec_retry_pipeline.m "nak turnaround to the pin register over the limit" PIN_TURNAROUND=4
+check pipeline_turnaround_5     cfec_retry_pipeline.m "nak turnaround to slot A over the limit" TURNAROUND=5
+check pipeline_replay_gap_2     cfec_retry_pipeline.m "$credit_errors" REPLAY_GAP=2
+check pipeline_feed_interval_3  cfec_retry_pipeline.m "encoder waited on an empty staging queue" SUSTAINED_FEED=true TAKE_INTERVAL=3
 
 # ----------------------------------------------------------------------------
 # Result
