@@ -29,8 +29,9 @@ source /opt/signoff/sdc.tcl
 # instead, by one core_clk period measured from the launching clock pin, and
 # its hold check is dropped because the receiving side samples it
 # asynchronously. Any other path between clocks stays timed, so a crossing
-# that misses its synchronizer shows as a failing path.
-set crossing_bound 675.6
+# that misses its synchronizer shows as a failing path. The bound follows the
+# mode's core_clk period, 675.6 ps in functional mode and 10 ns in scan shift.
+set crossing_bound [get_property [get_clocks core_clk] period]
 
 # Pointer and reset synchronizers of both FIFOs. Each first stage samples a
 # Gray-coded pointer or a synchronized reset of the other side.

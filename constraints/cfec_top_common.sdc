@@ -21,11 +21,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The SRAM has a typical view only, so its arcs and checks carry twice the
-# derate of the cells.
+# derate of the cells. Both check derates are above 1, because a hold check
+# takes the early one and a smaller hold margin would help.
 set sram [get_lib_cells */fakeram7_64x256]
 set_timing_derate -early 0.90 -cell_delay $sram
 set_timing_derate -late  1.10 -cell_delay $sram
-set_timing_derate -early 0.90 -cell_check $sram
+set_timing_derate -early 1.10 -cell_check $sram
 set_timing_derate -late  1.10 -cell_check $sram
 
 source /opt/signoff/sdc.tcl
@@ -37,8 +38,10 @@ source /opt/signoff/sdc.tcl
 # No clock pair of the top is timed as a group. Each crossing below is bounded
 # instead, by one core_clk period measured from the launching clock pin, and
 # its hold check is dropped because the receiving side samples it
-# asynchronously. The lanes bound their own FIFO crossings.
-set crossing_bound 675.6
+# asynchronously. The lanes bound their own FIFO crossings. The bound follows
+# the mode's core_clk period (10 ns in scan shift), so that the shift budget
+# of hresetn fits inside it.
+set crossing_bound [get_property [get_clocks core_clk] period]
 
 # Register handshake: request and acknowledge toggles
 set synchronizers [get_pins {u_regs/u_request_sync/meta*/D u_ahb_slave/u_acknowledge_sync/meta*/D}]

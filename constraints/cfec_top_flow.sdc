@@ -5,5 +5,7 @@
 source constraints/cfec_top_func.sdc
 
 # The flow leaves scan_en free, so that repair builds a buffer tree on it and
-# fixes hold on the shift paths too. Sign-off holds it in each mode.
+# fixes hold on the shift paths too. Sign-off holds it in each mode. It gets
+# no input delay here, because that would time it against the functional
+# clocks of every domain, which neither mode does.
 unset_case_analysis [get_ports scan_en]

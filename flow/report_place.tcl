@@ -60,5 +60,9 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 # Worst paths and area
 # -----------------------------------------------------------------------------
 
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    report_checks -path_group $clock -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+        -format summary -digits 1
+}
 report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1
 report_design_area

@@ -220,3 +220,11 @@ dict for {clock chains} $::env(CFEC_SCAN_CHAINS) {
         puts "Scan chain $chain on $clock: [llength $order] flops"
     }
 }
+
+# -----------------------------------------------------------------------------
+# Supply of the new buffers
+# -----------------------------------------------------------------------------
+
+# The port buffers above were created after the grid's supply connection,
+# so the global connection rules are applied again to reach their pins.
+global_connect

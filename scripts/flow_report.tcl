@@ -2,10 +2,10 @@
 # flow_report.tcl  Placement, supply and slack figures of a level
 # =============================================================================
 
-# Run from the project root by scripts/check_flow.py, which sets CFEC_LEFS,
-# CFEC_LIBS, CFEC_DEF, CFEC_SDC, CFEC_RC, CFEC_CLOCKS and CFEC_WORK, and
-# reads the lines that start with "figure". Clocks are ideal before the tree
-# and propagated after it.
+# Run from the project root by scripts/check_flow.py, once per mode, which
+# sets CFEC_LEFS, CFEC_LIBS, CFEC_DEF, CFEC_SDC, CFEC_RC, CFEC_CLOCKS and
+# CFEC_WORK, and reads the lines that start with "figure". Clocks are ideal
+# before the tree and propagated after it.
 
 foreach lef $::env(CFEC_LEFS) {
     read_lef $lef
@@ -29,9 +29,79 @@ estimate_parasitics -placement
 # Constraints
 # -----------------------------------------------------------------------------
 
-puts "figure check_setup begin"
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks -loops
-puts "figure check_setup end"
+set setup_file $::env(CFEC_WORK)/check_setup.rpt
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks -loops > $setup_file
+set channel [open $setup_file]
+set setup_text [read $channel]
+close $channel
+puts "figure check_setup $setup_file"
+
+# Output ports on which a generated clock is defined (a forwarded clock)
+foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+        continue
+    }
+    foreach source [get_property $clock sources] {
+        set port [get_ports -quiet [get_full_name $source]]
+        if {[llength $port] && [get_property $port direction] eq "output"} {
+            puts "figure clock_port [get_full_name $port]"
+        }
+    }
+}
+
+# OpenSTA passes no rising edge through a clock gate whose enable or test
+# enable is held at 1, so the registers behind it and the paths that they
+# launch show as unconstrained, although sign-off times them. Where a gate
+# is held, the input ports under case analysis are released and the check
+# is run again, and each endpoint that is constrained then is listed.
+set held 0
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    foreach enable {ENA SE} {
+        set pin [get_pins -quiet [get_full_name $gate]/$enable]
+        if {[llength $pin] && [sta::pin_sim_logic_value $pin] eq "1"} {
+            set held 1
+        }
+    }
+}
+
+proc unconstrained_endpoints {text} {
+    set names {}
+    set listing 0
+    foreach line [split $text \n] {
+        if {[regexp {^Warning: There (are|is) \d+ unconstrained endpoint} $line]} {
+            set listing 1
+        } elseif {$listing && [regexp {^  (\S+)$} $line -> name]} {
+            dict set names $name 1
+        } else {
+            set listing 0
+        }
+    }
+    return $names
+}
+
+if {$held} {
+    set cases {}
+    foreach port [all_inputs] {
+        set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+        if {$value ne "X"} {
+            dict set cases [get_full_name $port] $value
+            unset_case_analysis $port
+        }
+    }
+    set released_file $::env(CFEC_WORK)/check_setup_released.rpt
+    check_setup -verbose -unconstrained_endpoints > $released_file
+    set channel [open $released_file]
+    set released [unconstrained_endpoints [read $channel]]
+    close $channel
+    dict for {name value} $cases {
+        set_case_analysis $value [get_ports $name]
+    }
+    foreach name [dict keys [unconstrained_endpoints $setup_text]] {
+        if {![dict exists $released $name]} {
+            puts "figure held_open $name"
+        }
+    }
+}
 
 # -----------------------------------------------------------------------------
 # Placement and macros

@@ -47,8 +47,21 @@ step bench-lane    ""  make bench-lane
 step bench-top     ""  make bench-top
 
 # Lane flow at full size
-step synth-lane    ""            make synth-lane
-step place-lane    "synth-lane"  make place-lane
+step synth-lane           ""            make synth-lane
+step equivalence-lane     "synth-lane"  make equivalence-lane
+step place-lane           "synth-lane"  make place-lane
+step check-floorplan-lane "place-lane"  make check-floorplan-lane
+step check-flow-lane      "place-lane"  make check-flow-lane
+step early-lane           "place-lane"  make early-lane
+
+# Top flow at full size, on the placed lane's views
+step lane-views           "place-lane"  make lane-views
+step synth-top            "lane-views"  make synth-top
+step equivalence-top      "synth-top"   make equivalence-top
+step place-top            "synth-top"   make place-top
+step check-floorplan-top  "place-top"   make check-floorplan-top
+step check-flow-top       "place-top"   make check-flow-top
+step early-top            "place-top"   make early-top
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -35,9 +35,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL*
 # -----------------------------------------------------------------------------
 
 # Eight lanes in a row on the south edge, 8 um apart, and above each its
-# receive and replay buffers across a channel of 40 rows.
+# receive and replay buffers across a channel of 36 rows, within the
+# specification's 10 um between partitions.
 export CFEC_LANE_SPACING = 8.0
-export CFEC_CHANNEL      = 10.8
+export CFEC_CHANNEL      = 9.72
 
 export PRE_FLOORPLAN_TCL   = $(CFEC_ROOT)/flow/cfec_top/outline.tcl
 export POST_FLOORPLAN_TCL  = $(CFEC_ROOT)/flow/scan_swap.tcl

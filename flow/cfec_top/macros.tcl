@@ -119,7 +119,9 @@ set control [concat core_clk core_rst_n hclk hresetn ahb_hsel ahb_hready [bits a
 set control_half [expr {[llength $control] * 0.5 / 2.0}]
 place_north $control [expr {$middle - $control_half}] [expr {$middle + $control_half}] $die_height
 
-# Stream s serves groups 4s to 4s+3, so its pins lie over those lanes. Each
+# Stream s serves groups 4s to 4s+3, so its pins lie over those lanes, with
+# the valid and ready pins in the middle of their data bits, because ready
+# loads every bit's output register and valid every bit's skid entry. Each
 # lane's own scan ports sit in the middle of its share of the stream's pins,
 # above the lane's scan pins. The top's six core_clk chains are stitched in
 # six slices of the die from west to east, each down its west half and up
@@ -129,8 +131,10 @@ for {set chain 0} {$chain < 6} {incr chain} {
     dict set slice_pins [expr {32 + $chain}] [list [expr {($chain + 0.25) * $slice}] [expr {($chain + 0.75) * $slice}]]
 }
 for {set stream 0} {$stream < 2} {incr stream} {
-    set pins [concat noc_rx${stream}_valid noc_rx${stream}_ready [bits noc_rx${stream}_data 0 255] \
-                     noc_tx${stream}_valid noc_tx${stream}_ready [bits noc_tx${stream}_data 0 255]]
+    set pins [concat [bits noc_rx${stream}_data 0 127] noc_rx${stream}_valid noc_rx${stream}_ready \
+                     [bits noc_rx${stream}_data 128 255] \
+                     [bits noc_tx${stream}_data 0 127] noc_tx${stream}_valid noc_tx${stream}_ready \
+                     [bits noc_tx${stream}_data 128 255]]
     set x0 [expr {$stream == 0 ? $margin : $middle + $control_half}]
     set x1 [expr {$stream == 0 ? $middle - $control_half : $die_width - $margin}]
     set share [expr {[llength $pins] / 4}]
