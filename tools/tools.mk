@@ -15,8 +15,12 @@ SRAM_LIB     = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 LANE_SYNTH   = $(BUILD)/cfec_lane/synth
 LANE_VIEWS   = $(BUILD)/cfec_lane/views
 LANE_RESULTS = $(BUILD)/cfec_lane/layout/results/asap7/cfec_lane/base
+LANE_LOGS    = $(BUILD)/cfec_lane/layout/logs/asap7/cfec_lane/base
+LANE_REPORTS = $(BUILD)/cfec_lane/layout/reports/asap7/cfec_lane/base
 TOP_SYNTH    = $(BUILD)/cfec_top/synth
 TOP_RESULTS  = $(BUILD)/cfec_top/layout/results/asap7/cfec_top/base
+TOP_LOGS     = $(BUILD)/cfec_top/layout/logs/asap7/cfec_top/base
+TOP_REPORTS  = $(BUILD)/cfec_top/layout/reports/asap7/cfec_top/base
 
 LANE_SOURCES = rtl/cfec_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
 TOP_SOURCES  = $(LANE_SOURCES) $(sort $(wildcard rtl/top/*.sv))
@@ -112,7 +116,9 @@ lane-views: $(LANE_VIEWS)/cfec_lane.lef $(LANE_VIEWS)/cfec_lane_slow.lib \
 # -----------------------------------------------------------------------------
 
 # The checker refuses paths through links and inputs in its working folder,
-# so it runs in the real folder with its inputs one level below. Clock gates
+# so it runs in the real folder with its inputs one level below. The shell
+# resolves that folder, because make would resolve it before the recipe has
+# made it. Clock gates
 # follow scan_en, which is held low as in functional mode.
 LANE_EQ   = $(BUILD)/cfec_lane/equivalence
 SS_LIBS   = $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
@@ -143,12 +149,50 @@ $(LANE_EQ)/passed: $(LANE_SYNTH)/cfec_lane.v
 	    "hints: ['inputs/stages']" \
 	    "threads: $(THREADS)" \
 	    "budget_wall_s: 1800" > $(LANE_EQ)/job.yaml
-	cd $(realpath $(LANE_EQ)) && $(EQCHECK) --config job.yaml > check.log 2>&1 \
+	cd "$$(realpath $(LANE_EQ))" && $(EQCHECK) --config job.yaml > check.log 2>&1 \
 	    || { tail -30 check.log; exit 1; }
 	touch $@
 
 .PHONY: equivalence-lane
 equivalence-lane: $(LANE_EQ)/passed
+
+# The top is proved with the lanes and SRAMs as black boxes, which both
+# netlists hold alike, and its own clocks core_clk and hclk. The SRAM's
+# simulation model gives the box its ports.
+TOP_EQ = $(BUILD)/cfec_top/equivalence
+
+$(TOP_EQ)/passed: $(TOP_SYNTH)/cfec_top.v
+	rm -rf $(TOP_EQ)
+	mkdir -p $(TOP_EQ)/inputs
+	$(GATESYN) ref --top cfec_top --blackbox cfec_lane --blackbox fakeram7_64x256 \
+	    $(addprefix --lib ,$(SS_LIBS)) -o $(TOP_EQ)/inputs/reference.v \
+	    --findings $(TOP_EQ)/inputs/findings.txt $(TOP_SOURCES) sim/models/fakeram7_64x256.sv \
+	    > $(TOP_EQ)/reference.log 2>&1 \
+	    || { tail -30 $(TOP_EQ)/reference.log; exit 1; }
+	cp $(TOP_SYNTH)/cfec_top.v $(TOP_EQ)/inputs/netlist.v
+	cp -r $(TOP_SYNTH)/stages $(TOP_EQ)/inputs/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+	    "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+	    "verilog_design1_top: 'cfec_top'" \
+	    "verilog_design2_top: 'cfec_top'" \
+	    "liberty_files: [$(subst $() ,$(comma) ,$(SS_LIBS))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['core_clk', 'hclk']" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['inputs/stages']" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 1800" > $(TOP_EQ)/job.yaml
+	cd "$$(realpath $(TOP_EQ))" && $(EQCHECK) --config job.yaml > check.log 2>&1 \
+	    || { tail -30 check.log; exit 1; }
+	touch $@
+
+.PHONY: equivalence-top
+equivalence-top: $(TOP_EQ)/passed
 
 
 # -----------------------------------------------------------------------------
@@ -169,6 +213,48 @@ $(BUILD)/cfec_top/place_report.txt: $(TOP_RESULTS)/3_place.odb flow/report_place
 .PHONY: report-place-lane report-place-top
 report-place-lane: $(BUILD)/cfec_lane/place_report.txt
 report-place-top:  $(BUILD)/cfec_top/place_report.txt
+
+# -----------------------------------------------------------------------------
+# Checks of the placed levels
+# -----------------------------------------------------------------------------
+
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_LEFS  = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(LANE_VIEWS)/cfec_lane.lef
+TOP_LIBS  = $(SS_LIBS) $(SRAM_LIB) $(LANE_VIEWS)/cfec_lane_slow.lib
+
+# Constraints are judged in each sign-off mode, where scan_en is held, and
+# not in the flow's own SDC, which leaves it free.
+check_flow = $(PYTHON) scripts/check_flow.py --stage place --threads 4 \
+             --rc $(PLATFORM_DIR)/setRC.tcl --pending signoff/pending
+
+.PHONY: check-floorplan-lane check-flow-lane early-lane
+check-floorplan-lane: $(BUILD)/cfec_lane/placed.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/cfec_lane/config.mk \
+	    $(addprefix --lef ,$(CELL_LEFS))
+
+check-flow-lane: $(BUILD)/cfec_lane/placed.def
+	$(check_flow) --def $< --logs $(LANE_LOGS) --reports $(LANE_REPORTS) \
+	    --sdc func=constraints/cfec_lane_func.sdc --sdc shift=constraints/cfec_lane_shift.sdc \
+	    $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --liberty ,$(SS_LIBS)) \
+	    --work $(BUILD)/checks/cfec_lane
+
+early-lane: $(BUILD)/cfec_lane/placed.def
+	signoff run signoff/cfec_lane.toml --early $< --out $(BUILD)/signoff/cfec_lane.early
+
+.PHONY: check-floorplan-top check-flow-top early-top
+check-floorplan-top: $(BUILD)/cfec_top/placed.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/cfec_top/config.mk \
+	    $(addprefix --lef ,$(TOP_LEFS))
+
+check-flow-top: $(BUILD)/cfec_top/placed.def
+	$(check_flow) --def $< --logs $(TOP_LOGS) --reports $(TOP_REPORTS) \
+	    --sdc func=constraints/cfec_top_func.sdc --sdc shift=constraints/cfec_top_shift.sdc \
+	    $(addprefix --lef ,$(TOP_LEFS)) $(addprefix --liberty ,$(TOP_LIBS)) \
+	    --work $(BUILD)/checks/cfec_top
+
+early-top: $(BUILD)/cfec_top/placed.def
+	signoff run signoff/cfec_top.toml --early $< --out $(BUILD)/signoff/cfec_top.early
 
 # The including Makefile's own first target stays its default goal.
 .DEFAULT_GOAL :=
