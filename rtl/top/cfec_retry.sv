@@ -194,15 +194,26 @@ module cfec_retry
   logic [5:0]  replay_start;
   logic        flush;
 
-  assign timer_limit   = (replay_timeout == 12'd0) ? 12'd1 : replay_timeout;
+  // The register value is copied next to the timer, and the expiry is a flop,
+  // so that neither the long wire from the register block nor the compare
+  // sits in the replay decision.
+  logic [11:0] timeout_copy;
+  logic        timer_due;
+  logic        timer_restart;
+
+  always_ff @(posedge clk) begin
+    timeout_copy <= replay_timeout;
+  end
+
+  assign timer_limit   = (timeout_copy == 12'd0) ? 12'd1 : timeout_copy;
   assign timer_running = ack_ptr != send_ptr && !restart_pending && !ack_owed && !holding;
-  assign timer_expired = timer_running && timer >= timer_limit;
+  assign timer_expired = timer_running && timer_due;
 
   assign nak_replay = ack_accept && in_nak && ack_next_ptr != send_after_ack
                       && !(last_nak_valid && !ack_advance && last_nak == in_ack)
                       && replay_wait == 2'd0;
-  assign timer_replay = timer_expired && !nak_replay && !ack_advance && running_after
-                        && replay_wait == 2'd0;
+  assign timer_replay = timer_expired && !nak_replay && !ack_advance && !timer_restart
+                        && running_after && replay_wait == 2'd0;
   assign replay       = nak_replay || timer_replay;
   assign replay_start = nak_replay ? ack_next_ptr : ack_ptr;
   assign flush        = replay || restart_clear;
@@ -226,13 +237,33 @@ module cfec_retry
   assign issue_ptr     = replay ? replay_start : send_after_ack;
   assign data_token    = token && running_now && issue_ptr != fill_ptr;
 
-  assign read_enable  = data_token;
-  assign read_address = issue_ptr;
+  // The decision is registered before it reaches the SRAM, one cycle that
+  // keeps the replay logic and the port mux out of one stage.
+  logic       request_valid;
+  logic       request_idle;
+  logic [5:0] request_seq;
+  logic       request_epoch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      request_valid <= 1'b0;
+    else
+      request_valid <= token;
+  end
+
+  always_ff @(posedge clk) begin
+    request_idle  <= !data_token;
+    request_seq   <= issue_ptr;
+    request_epoch <= flush ? !epoch : epoch;
+  end
+
+  assign read_enable  = request_valid && !request_idle;
+  assign read_address = request_seq;
 
   // A flit from the NoC is stored when fewer than 63 are outstanding and the
   // port is free, since a read always wins it.
   assign outstanding  = fill_ptr - ack_ptr;
-  assign write_enable = write_pending && !data_token && !restart_clear && outstanding != 6'd63;
+  assign write_enable = write_pending && !read_enable && !restart_clear && outstanding != 6'd63;
 
   // ==========================================================================
   // Sender registers
@@ -272,10 +303,12 @@ module cfec_retry
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      epoch       <= 1'b0;
-      credits     <= 2'd2;
-      replay_wait <= 2'd0;
-      timer       <= 12'd0;
+      epoch         <= 1'b0;
+      credits       <= 2'd2;
+      replay_wait   <= 2'd0;
+      timer         <= 12'd0;
+      timer_due     <= 1'b0;
+      timer_restart <= 1'b0;
     end else begin
       if (flush)
         epoch <= !epoch;
@@ -290,10 +323,17 @@ module cfec_retry
       else if (replay_wait != 2'd0)
         replay_wait <= replay_wait - 2'd1;
 
-      if (!timer_running || ack_advance || flush)
-        timer <= 12'd0;
-      else if (timer < timer_limit)
-        timer <= timer + 12'd1;
+      // The restart acts one cycle late, which keeps the ack decision out of
+      // the timer's own stage, and the stale expiry is masked meanwhile.
+      timer_restart <= ack_advance || flush;
+      if (!timer_running || timer_restart) begin
+        timer     <= 12'd0;
+        timer_due <= 1'b0;
+      end else begin
+        if (timer < timer_limit)
+          timer <= timer + 12'd1;
+        timer_due <= {1'b0, timer} + 13'd1 >= {1'b0, timer_limit};
+      end
     end
   end
 
@@ -356,15 +396,15 @@ module cfec_retry
       tag_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      tag_valid <= token;
+      tag_valid <= request_valid;
       out_valid <= tag_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_idle  <= !data_token;
-    tag_seq   <= issue_ptr;
-    tag_epoch <= flush ? !epoch : epoch;
+    tag_idle  <= request_idle;
+    tag_seq   <= request_seq;
+    tag_epoch <= request_epoch;
     out_idle  <= tag_idle;
     out_seq   <= tag_seq;
     out_epoch <= tag_epoch;

@@ -144,6 +144,14 @@ module cfec_top (
 
   for (genvar g = 0; g < 8; g++) begin : g_group
 
+    // The synchronized reset is registered again in each group, because one
+    // net from the middle of the block to all eight groups misses a cycle.
+    logic group_rst_n;
+
+    always_ff @(posedge core_clk) begin
+      group_rst_n <= core_rst_sync_n;
+    end
+
     cfec_lane u_lane (
       .core_clk            (core_clk),
       .core_rst_n          (core_rst_n),
@@ -174,7 +182,7 @@ module cfec_top (
 
     cfec_retry u_retry (
       .clk               (core_clk),
-      .rst_n             (core_rst_sync_n),
+      .rst_n             (group_rst_n),
       .rxf_valid         (rxf_valid[g]),
       .rxf_flit          (rxf_flit[g]),
       .rxf_status        (rxf_status[g]),
@@ -209,7 +217,7 @@ module cfec_top (
 
     cfec_replay_buf u_replay_buf (
       .clk           (core_clk),
-      .rst_n         (core_rst_sync_n),
+      .rst_n         (group_rst_n),
       .scan_en       (scan_en),
       .write_load    (write_load[g]),
       .write_payload (write_payload[g / 4]),
@@ -224,7 +232,7 @@ module cfec_top (
 
     cfec_rx_buf u_rx_buf (
       .clk           (core_clk),
-      .rst_n         (core_rst_sync_n),
+      .rst_n         (group_rst_n),
       .scan_en       (scan_en),
       .write_enable  (rx_write_enable[g]),
       .write_payload (rx_write_payload[g]),
