@@ -46,6 +46,7 @@
   "bench": {
     "top": "cfec_lane_tb",
     "files": [
+      "tb/cfec_lane_tb_pkg.sv",
       "tb/cfec_lane_tb.sv"
     ],
     "inc": [
@@ -57,7 +58,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=decode"
+      "+test=decode",
+      "+test=framing",
+      "+test=latency +rx_phase_ns=0.13 +tx_phase_ns=0.41",
+      "+test=transmit",
+      "+test=line_rate +tx_phase_ns=0.77",
+      "+test=workload",
+      "+test=reset_core +seed=3",
+      "+test=reset_rx +seed=4",
+      "+test=reset_tx +seed=5",
+      "+test=reset_all +seed=6",
+      "+test=reset_sweep +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,803 @@
+// =============================================================================
+// cfec_top_tb_runs.svh : runs of the top testbench
+// =============================================================================
+
+  // ---------------------------------------------------------------------------
+  // Common steps
+  // ---------------------------------------------------------------------------
+
+  // Power-on: every reset is asserted from time 0 and released after its
+  // minimum length, while the partner die holds its own core in reset for
+  // partner_slots flit slots.
+  task automatic power_on(input int partner_slots);
+    for (int g = 0; g < 8; g++)
+      p_reset_slots[g] = partner_slots;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1;
+      end
+      begin
+        repeat (HCLK_RESET_CYCLES) @(posedge hclk);
+        @(negedge hclk);
+        hresetn = 1;
+      end
+    join_none
+    for (int g = 0; g < 8; g++) begin
+      rx_reset_request[g] = RX_RESET_CYCLES;
+      tx_reset_request[g] = TX_RESET_CYCLES;
+    end
+    wait (core_rst_n && hresetn && rx_reset_request.sum() == 0 && tx_reset_request.sum() == 0);
+  endtask
+
+  // Both dies leave reset together, so neither clears and no event is set.
+  task automatic start_link();
+    wait_links(2000.0);
+    reg_expect(REG_LOCKED, 32'h0000_00FF, 32'hFFFF_FFFF);
+    reg_expect(REG_EVENTS, 32'h0000_0000, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic wait_delivered(input int g, input int count, input real limit_ns, input string what);
+    realtime start;
+    start = $realtime;
+    while (p_delivered[g] <= count) begin
+      #(SLOT_NS);
+      if ($realtime - start > limit_ns)
+        fail($sformatf("group %0d: %s", g, what));
+    end
+  endtask
+
+  task automatic finish_checks(input bit counters);
+    drain(3000.0);
+    check_quiet_status();
+    reg_expect(REG_LOCKED, 32'h0000_00FF, 32'hFFFF_FFFF);
+    if (counters) begin
+      check_error_counters();
+      check_rx_flits();
+    end
+  endtask
+
+  task automatic read_replays(input int g, output int count);
+    logic [31:0] value;
+    reg_read(12'(group_register(g, REG_G_REPLAYS)), value);
+    count = int'(value);
+  endtask
+
+  task automatic inject_all(input int kind, input bit on_data);
+    for (int g = 0; g < 8; g++) begin
+      fault_on_data[g] = on_data;
+      fault_kind[g]    = kind;
+    end
+    for (int g = 0; g < 8; g++)
+      while (fault_kind[g] != FAULT_NONE)
+        #(SLOT_NS);
+    #(12 * SLOT_NS);
+  endtask
+
+  task automatic see_all(input int kind, input bit on_data);
+    for (int g = 0; g < 8; g++) begin
+      seen_on_data[g] = on_data;
+      seen_kind[g]    = kind;
+    end
+    for (int g = 0; g < 8; g++)
+      while (seen_kind[g] != SEEN_NONE)
+        #(SLOT_NS);
+    #(40 * SLOT_NS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // workload: full rate both ways, throughput figures
+  // ---------------------------------------------------------------------------
+
+  localparam int WORKLOAD_SLOTS = 500;
+
+  task automatic run_workload();
+    real rx_gbps;
+    real tx_gbps;
+    int  rx_flits;
+    int  tx_flits;
+    int  nulls;
+    int  idles;
+    watchdog_ns = 8000.0;
+    power_on(20);
+    start_link();
+    traffic_on(SOURCE_FULL, SINK_READY);
+
+    window_start = $realtime + 600.0;
+    window_end   = window_start + WORKLOAD_SLOTS * SLOT_NS;
+    wait_ns(window_end - $realtime + 50.0);
+    finish_checks(1);
+
+    rx_flits = window_rx_flits.sum();
+    tx_flits = window_tx_flits.sum();
+    nulls    = window_dut_nulls.sum();
+    idles    = window_dut_idles.sum();
+    rx_gbps  = rx_flits * 224.0 / (WORKLOAD_SLOTS * SLOT_NS);
+    tx_gbps  = tx_flits * 224.0 / (WORKLOAD_SLOTS * SLOT_NS);
+    $display("window of %0d flit slots: %0d flits received, %0d sent, %0d null and %0d idle flits sent",
+             WORKLOAD_SLOTS, rx_flits, tx_flits, nulls, idles);
+    $display("FIGURE rx_payload_gbps %0.1f", rx_gbps);
+    $display("FIGURE tx_payload_gbps %0.1f", tx_gbps);
+    $display("FIGURE window_start_ns %0.1f", window_start);
+    $display("FIGURE window_end_ns %0.1f", window_end);
+    if (nulls != 0)
+      fail("null flits sent while flits were waiting");
+    if (rx_gbps < 448.0 || tx_gbps < 448.0)
+      fail("payload throughput below 448 Gb/s");
+    for (int g = 0; g < 8; g++) begin
+      if (p_replays[g] != 0 || p_timer_replays[g] != 0 || dut_naks[g] != 0)
+        fail($sformatf("group %0d: replays or naks in clean traffic", g));
+      reg_expect(12'(group_register(g, REG_G_REPLAYS)), 0, 32'hFFFF_FFFF);
+      reg_expect(12'(group_register(g, REG_G_DROPPED)), 0, 32'hFFFF_FFFF);
+    end
+    reg_expect(REG_EVENTS, 0, 32'hFFFF_FFFF);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // errors: line faults, naks under load, timer replays, lost acks
+  // ---------------------------------------------------------------------------
+
+  task automatic run_errors();
+    int replays_start [8];
+    int replays_end;
+    int episodes [8];
+    int duplicates;
+    int g;
+    realtime start;
+    watchdog_ns = 20000.0;
+    power_on(20);
+    start_link();
+    reg_write(REG_REPLAY_TIMEOUT, 32'd300);
+    traffic_on(SOURCE_FULL, SINK_READY);
+    wait_ns(300.0);
+    count_armed = 1;
+
+    // partner to DUT: corrected, erased and failed flits
+    for (int round = 0; round < 2; round++) begin
+      inject_all(FAULT_SYMBOL, 1);
+      inject_all(FAULT_ERASE_ONE, 1);
+      inject_all(FAULT_ERASE_COLUMN, 1);
+      inject_all(FAULT_ERASE_PAIR, 1);
+      inject_all(FAULT_ERASE_ROW, 1);
+      inject_all(FAULT_CRC, 1);
+      inject_all(FAULT_ILLEGAL, 1);
+      inject_all(FAULT_GARBAGE, 1);
+      inject_all(FAULT_IDLE_PAYLOAD, 1);
+      inject_all(FAULT_LOSE, 1);
+    end
+    set_threshold(2);
+    inject_all(FAULT_ERASE_ONE, 1);
+    inject_all(FAULT_ERASE_COLUMN, 1);
+    inject_all(FAULT_ERASE_PAIR, 1);
+    inject_all(FAULT_ERASE_ROW, 1);
+    set_threshold(3);
+    inject_all(FAULT_ERASE_ONE, 1);
+    inject_all(FAULT_ERASE_COLUMN, 1);
+    set_threshold(0);
+    inject_all(FAULT_ERASE_ONE, 1);
+    inject_all(FAULT_ERASE_ROW, 1);
+    inject_all(FAULT_SYMBOL, 1);
+    set_threshold(1);
+
+    // DUT to partner: naks under full load, each of which must start one
+    // replay
+    for (int i = 0; i < 8; i++) begin
+      read_replays(i, replays_start[i]);
+      episodes[i] = p_nak_episodes[i];
+    end
+    for (int round = 0; round < 3; round++)
+      see_all(SEEN_BAD, 1);
+    for (int i = 0; i < 8; i++) begin
+      read_replays(i, replays_end);
+      if (replays_end - replays_start[i] != p_nak_episodes[i] - episodes[i])
+        fail($sformatf("group %0d: %0d replays for %0d naks", i, replays_end - replays_start[i],
+                       p_nak_episodes[i] - episodes[i]));
+    end
+
+    // timer replay: the last flit of a burst is lost with no nak
+    g = 3;
+    read_replays(g, replays_start[g]);
+    tx_limit[g]   = noc_tx_count[g] + 6;
+    seen_on_data[g] = 1;
+    seen_index[g] = tx_limit[g] - 1;
+    seen_kind[g]  = SEEN_SILENT;
+    start = $realtime;
+    while (dut_next[g] < tx_limit[g]) begin
+      #(SLOT_NS);
+      if ($realtime - start > 1500.0)
+        fail($sformatf("group %0d: lost last flit of a burst not replayed by the timer", g));
+    end
+    read_replays(g, replays_end);
+    if (replays_end - replays_start[g] < 1 || replays_end - replays_start[g] > 2)
+      fail($sformatf("group %0d: %0d replays for one lost last flit", g, replays_end - replays_start[g]));
+    $display("timer replay after %0.1f ns", $realtime - start);
+    tx_limit[g] = 32'h7FFF_FFFF;
+
+    // the same from the partner side
+    g = 6;
+    p_source_limit[g] = p_source[g] + 6;
+    fault_on_data[g]  = 1;
+    fault_index[g]    = p_source_limit[g] - 1;
+    fault_kind[g]     = FAULT_LOSE;
+    start = $realtime;
+    while (rx_next[g] < p_source_limit[g]) begin
+      #(SLOT_NS);
+      if ($realtime - start > 2000.0)
+        fail($sformatf("group %0d: partner's lost last flit never delivered", g));
+    end
+    p_source_limit[g] = 32'h7FFF_FFFF;
+
+    // lost acks: the DUT's timer replays, and the acks that then arrive lie
+    // beyond its send pointer
+    g = 5;
+    read_replays(g, replays_start[g]);
+    p_held_ack[g] = preceding(p_expected[g]);
+    p_hold_ack[g] = 1;
+    wait_ns(700.0);
+    p_hold_ack[g] = 0;
+    wait_ns(400.0);
+    duplicates = p_duplicates[g];
+    wait_ns(600.0);
+    if (p_duplicates[g] != duplicates)
+      fail($sformatf("group %0d: still replaying 1 us after the acks returned", g));
+    read_replays(g, replays_end);
+    if (replays_end - replays_start[g] < 1 || replays_end - replays_start[g] > 6)
+      fail($sformatf("group %0d: %0d timer replays while acks were lost for 700 ns", g, replays_end - replays_start[g]));
+    $display("lost acks: %0d replays, %0d duplicates", replays_end - replays_start[g], p_duplicates[g]);
+
+    finish_checks(1);
+    $display("worst nak to replay: %0.1f ns", nak_replay_worst);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // restart: one-sided core resets, corrupted idle flits, naks with nothing
+  // to replay
+  // ---------------------------------------------------------------------------
+
+  task automatic run_restart();
+    logic [31:0] value;
+    int          replays_start;
+    int          replays_end;
+    int          replays;
+    int          duplicates;
+    int          count;
+    int          index;
+    int          g;
+    realtime     start;
+    watchdog_ns = 16000.0;
+    power_on(20);
+    start_link();
+    traffic_on(SOURCE_FULL, SINK_READY);
+    wait_ns(400.0);
+
+    // partner core reset alone, flits in flight both ways
+    partner_reset(2, 24);
+    wait_ns(137.0);
+    partner_reset(6, 40);
+    wait_ns(800.0);
+    if (!partner_running(2) || !partner_running(6))
+      fail("restart exchange did not complete");
+
+    // corrupted idle flit from the partner ahead of its data
+    g = 1;
+    p_data_enable[g] = 0;
+    wait_ns(150.0);
+    replays = p_replays[g];
+    fault_on_data[g] = 0;
+    fault_kind[g]    = FAULT_GARBAGE;
+    while (fault_kind[g] != FAULT_NONE)
+      #(0.5);
+    p_data_enable[g] = 1;
+    wait_ns(400.0);
+    if (p_replays[g] - replays > 1)
+      fail($sformatf("group %0d: %0d replays after one corrupted idle flit", g, p_replays[g] - replays));
+    $display("corrupted idle to DUT: %0d partner replay, %0d naks", p_replays[g] - replays, dut_naks[g]);
+
+    // corrupted idle flit from the DUT ahead of its data
+    g = 4;
+    tx_limit[g] = noc_tx_count[g];
+    wait_ns(250.0);
+    read_replays(g, replays_start);
+    duplicates      = p_duplicates[g];
+    seen_on_data[g] = 0;
+    seen_kind[g]    = SEEN_BAD;
+    while (seen_kind[g] != SEEN_NONE)
+      #(0.5);
+    tx_limit[g] = 32'h7FFF_FFFF;
+    wait_ns(400.0);
+    read_replays(g, replays_end);
+    if (replays_end - replays_start != 1)
+      fail($sformatf("group %0d: %0d replays after one corrupted idle flit", g, replays_end - replays_start));
+    $display("corrupted idle from DUT: %0d replay, %0d duplicates", replays_end - replays_start,
+             p_duplicates[g] - duplicates);
+
+    // A nak with nothing to replay must not be recorded, or it would hide the
+    // next loss from the nak. The partner's nak still stands when the data
+    // starts, so the DUT may also replay once at once, and the lost copy is
+    // then the replayed one, which only the timer can recover. Either a quick
+    // replay or two replays in all show the rule kept.
+    g = 3;
+    tx_limit[g] = noc_tx_count[g];
+    wait_ns(250.0);
+    seen_on_data[g] = 0;
+    seen_kind[g]    = SEEN_BAD;
+    while (seen_kind[g] != SEEN_NONE)
+      #(0.5);
+    wait_ns(100.0);
+    read_replays(g, replays_start);
+    index           = noc_tx_count[g];
+    seen_on_data[g] = 1;
+    seen_index[g]   = index;
+    seen_kind[g]    = SEEN_BAD;
+    tx_limit[g]     = index + 4;
+    while (seen_kind[g] != SEEN_NONE)
+      #(0.5);
+    while (dut_next[g] <= index) begin
+      #(0.5);
+      if ($realtime - seen_time[g] > 1000.0)
+        fail($sformatf("group %0d: lost flit never replayed", g));
+    end
+    start = $realtime;
+    read_replays(g, replays_end);
+    if (start - seen_time[g] > NAK_REPLAY_LIMIT && replays_end - replays_start < 2)
+      fail($sformatf("group %0d: loss after a nak with nothing to replay left to the timer (%0.1f ns, %0d replay)",
+                     g, start - seen_time[g], replays_end - replays_start));
+    $display("loss after a nak with nothing to replay: delivered in %0.1f ns, %0d replays", start - seen_time[g],
+             replays_end - replays_start);
+    tx_limit[g] = 32'h7FFF_FFFF;
+
+    finish_checks(0);
+
+    // the DUT took both restarts and counted what it dropped
+    reg_read(REG_EVENTS, value);
+    if (value[7:0] != 8'b0100_0100)
+      fail($sformatf("EVENTS %h: RESTART should be set for groups 2 and 6 only", value));
+    for (int i = 0; i < 8; i++) begin
+      reg_read(12'(group_register(i, REG_G_DROPPED)), value);
+      if (i == 2 || i == 6) begin
+        if (int'(value) < tx_lost[i] || value > 63 || (tx_lost[i] > 0 && value == 0))
+          fail($sformatf("group %0d: G_DROPPED %0d, but %0d flits were lost", i, value, tx_lost[i]));
+        $display("group %0d: restart dropped %0d, lost %0d", i, value, tx_lost[i]);
+      end else if (value != 0) begin
+        fail($sformatf("group %0d: G_DROPPED %0d with no restart", i, value));
+      end
+    end
+    reg_write(REG_EVENTS, 32'h0000_0004);
+    reg_expect(REG_EVENTS, 32'h0000_0040, 32'h0000_00FF);
+
+    // a second core reset of the DUT 0, 1 and 2 flit slots after its first
+    // data flit, and one longer than the hold-off, so that stale restart
+    // acknowledgements are still on the line
+    traffic_on(SOURCE_FULL, SINK_READY);
+    for (int round = 0; round < 4; round++) begin
+      core_reset(CORE_RESET_CYCLES);
+      start = $realtime;
+      while (!p_ack_owed[0]) begin
+        #(SLOT_NS);
+        if ($realtime - start > 1500.0)
+          fail("no restart from the DUT after its core reset");
+      end
+      while (p_ack_owed[0]) begin
+        #(SLOT_NS);
+        if ($realtime - start > 1500.0)
+          fail("restart exchange after the DUT's core reset did not end");
+      end
+      count = p_delivered[0];
+      wait_delivered(0, count, 1000.0, "no data after the restart exchange");
+      wait_ns(SLOT_NS * (round < 3 ? round : 0));
+      core_reset(round < 3 ? CORE_RESET_CYCLES : 400);
+      wait_links(2000.0);
+      count = p_delivered[0];
+      wait_delivered(0, count, 1000.0, "no data after the second core reset");
+    end
+    wait_ns(300.0);
+    finish_checks(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // backpressure: random handshakes, full receive and replay buffers
+  // ---------------------------------------------------------------------------
+
+  task automatic run_backpressure();
+    int g;
+    watchdog_ns = 14000.0;
+    power_on(20);
+    start_link();
+    traffic_on(SOURCE_RANDOM, SINK_RANDOM);
+    source_rate[0] = 70;
+    source_rate[1] = 50;
+    sink_rate[0]   = 40;
+    sink_rate[1]   = 75;
+    wait_ns(2500.0);
+
+    // full receive buffers on stream 0: the DUT naks and the partner replays
+    for (int s = 0; s < 2; s++)
+      source_mode[s] = SOURCE_FULL;
+    sink_mode[0] = SINK_HOLD;
+    wait_ns(900.0);
+    for (int i = 0; i < 4; i++)
+      if (dut_naks[i] == 0)
+        fail($sformatf("group %0d: no nak with a full receive buffer", i));
+    sink_mode[0] = SINK_RANDOM;
+    wait_ns(800.0);
+
+    // full replay buffer on group 6: the stream's ready falls and stays low
+    g = 6;
+    sink_mode[1]  = SINK_READY;
+    p_held_ack[g] = preceding(p_expected[g]);
+    p_hold_ack[g] = 1;
+    wait_ns(800.0);
+    if (ready_low_worst[1] < 100)
+      fail($sformatf("stream 1: ready low for at most %0d cycles with group %0d full", ready_low_worst[1], g));
+    p_hold_ack[g] = 0;
+    $display("stream 1: ready held low for %0d cycles", ready_low_worst[1]);
+    sink_mode[1] = SINK_RANDOM;
+    wait_ns(1200.0);
+
+    finish_checks(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // registers: map, responses, wait states
+  // ---------------------------------------------------------------------------
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [11:0] unmapped [12];
+    int          replays_start;
+    int          replays_end;
+    watchdog_ns = 14000.0;
+
+    // reset values, read before the partner leaves reset
+    power_on(200);
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    reg_expect(REG_CTRL, 32'h0000_0001, 32'hFFFF_FFFF);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h0000_0200, 32'hFFFF_FFFF);
+    reg_expect(REG_EVENTS, 32'h0000_0000, 32'hFFFF_FFFF);
+    for (int g = 0; g < 8; g++) begin
+      reg_expect(12'(group_register(g, REG_G_STATUS)), 0, 32'h7FFF_FFFF);
+      for (int offset = REG_G_CORRECTED; offset <= REG_G_RX_FLITS; offset += 4)
+        reg_expect(12'(group_register(g, offset)), 0, 32'hFFFF_FFFF);
+    end
+    reg_read(REG_LOCKED, value);
+    if (value[31:8] != 0)
+      fail($sformatf("LOCKED %h: reserved bits set", value));
+
+    // read and write
+    reg_write(REG_CTRL, 32'hFFFF_FFFF);
+    reg_expect(REG_CTRL, 32'h0000_0003, 32'hFFFF_FFFF);
+    reg_write(REG_CTRL, 32'h0000_0002);
+    reg_expect(REG_CTRL, 32'h0000_0002, 32'hFFFF_FFFF);
+    reg_write(REG_CTRL, 32'h0000_0001);
+    reg_write(REG_REPLAY_TIMEOUT, 32'hFFFF_F123);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h0000_0123, 32'hFFFF_FFFF);
+    reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0200);
+    reg_write(REG_ID, 32'h1234_5678);
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    reg_write(REG_LOCKED, 32'hFFFF_FFFF);
+    reg_write(12'(group_register(3, REG_G_STATUS)), 32'hFFFF_FFFF);
+    reg_expect(12'(group_register(3, REG_G_STATUS)), 0, 32'h7FFF_FFFF);
+
+    // errors: unmapped addresses, sizes, alignment
+    unmapped = '{12'h014, 12'h018, 12'h0FC, 12'h11C, 12'h13C, 12'h1FC, 12'h200, 12'h204,
+                 12'h7F0, 12'hFFC, 12'h020, 12'h0F0};
+    foreach (unmapped[i]) begin
+      reg_expect_error(unmapped[i], 0, 3'b010);
+      reg_expect_error(unmapped[i], 1, 3'b010);
+    end
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        reg_expect_error(REG_ID, 0, 3'(size));
+        reg_expect_error(REG_CTRL, 1, 3'(size));
+        reg_expect_error(12'(group_register(5, REG_G_STATUS)), 0, 3'(size));
+      end
+    reg_expect_error(12'h001, 0, 3'b010);
+    reg_expect_error(12'h006, 1, 3'b010);
+    reg_expect_error(12'h10B, 0, 3'b010);
+    reg_expect(REG_CTRL, 32'h0000_0001, 32'hFFFF_FFFF);
+
+    // idle cycles before a read, with HSEL high or low in the idle cycles
+    for (int gap = 0; gap < 4; gap++)
+      for (int select = 0; select < 2; select++) begin
+        ahb_idle_select = select;
+        ahb_clear();
+        void'(ahb_queue(REG_CTRL, 0, 0, 3'b010, gap));
+        void'(ahb_queue(REG_ID, 0, 0, 3'b010, gap));
+        void'(ahb_queue(REG_REPLAY_TIMEOUT, 0, 0, 3'b010, gap + 1));
+        ahb_run();
+        if (ahb_rdata[0] != 1 || ahb_rdata[1] != ID_VALUE || ahb_rdata[2] != 32'h200 ||
+            !okay_length(REG_CTRL, ahb_cycles[0]) || !okay_length(REG_ID, ahb_cycles[1]) ||
+            !okay_length(REG_REPLAY_TIMEOUT, ahb_cycles[2]))
+          fail($sformatf("idle then read, gap %0d: %h %h %h in %0d %0d %0d cycles", gap, ahb_rdata[0],
+                         ahb_rdata[1], ahb_rdata[2], ahb_cycles[0], ahb_cycles[1], ahb_cycles[2]));
+      end
+    ahb_idle_select = 0;
+
+    // back-to-back accesses of every kind
+    ahb_clear();
+    void'(ahb_queue(REG_CTRL, 1, 32'h2, 3'b010, 0));
+    void'(ahb_queue(REG_CTRL, 0, 0, 3'b010, 0));
+    void'(ahb_queue(REG_ID, 0, 0, 3'b010, 0));
+    void'(ahb_queue(12'h014, 0, 0, 3'b010, 0));
+    void'(ahb_queue(REG_REPLAY_TIMEOUT, 1, 32'h3A5, 3'b010, 0));
+    void'(ahb_queue(REG_CTRL, 1, 32'h1, 3'b000, 0));
+    void'(ahb_queue(REG_REPLAY_TIMEOUT, 0, 0, 3'b010, 0));
+    void'(ahb_queue(REG_ID, 0, 0, 3'b010, 0));
+    void'(ahb_queue(REG_ID, 0, 0, 3'b010, 0));
+    void'(ahb_queue(REG_CTRL, 0, 0, 3'b010, 0));
+    void'(ahb_queue(REG_CTRL, 1, 32'h1, 3'b010, 0));
+    void'(ahb_queue(REG_REPLAY_TIMEOUT, 1, 32'h200, 3'b010, 0));
+    void'(ahb_queue(REG_CTRL, 0, 0, 3'b010, 0));
+    ahb_run();
+    check_list('{0, 0, 0, 1, 0, 1, 0, 0, 0, 0, 0, 0, 0},
+               '{0, 2, ID_VALUE, 0, 0, 0, 32'h3A5, ID_VALUE, ID_VALUE, 2, 0, 0, 1},
+               '{0, 1, 1, 0, 0, 0, 1, 1, 1, 1, 0, 0, 1});
+
+    // counters with traffic: corrected flits, read and clear
+    wait_links(2000.0);
+    reg_expect(REG_LOCKED, 32'h0000_00FF, 32'hFFFF_FFFF);
+    reg_write(REG_EVENTS, 32'hFFFF_FFFF);
+    clear_counters();
+    traffic_on(SOURCE_FULL, SINK_READY);
+    wait_ns(200.0);
+    count_armed = 1;
+    for (int i = 0; i < 3; i++)
+      inject_all(FAULT_SYMBOL, 1);
+    inject_all(FAULT_CRC, 1);
+    wait_ns(100.0);
+    check_error_counters();
+    for (int g = 0; g < 8; g++) begin
+      reg_write(12'(group_register(g, REG_G_CORRECTED)), 32'h1234);
+      expect_corrected[g] = 0;
+    end
+    inject_all(FAULT_SYMBOL, 1);
+    wait_ns(100.0);
+    check_error_counters();
+
+    // LOCK_LOST from a receive reset, RESTART from a partner reset, W1C
+    rx_reset_request[3] = 12;
+    partner_reset(4, 24);
+    wait_ns(600.0);
+    reg_read(REG_EVENTS, value);
+    if (value[15:8] != 8'b0000_1000 || value[7:0] != 8'b0001_0000)
+      fail($sformatf("EVENTS %h after a receive reset on 3 and a partner restart on 4", value));
+    reg_write(REG_EVENTS, 32'h0000_0000);
+    reg_expect(REG_EVENTS, value, 32'hFFFF_FFFF);
+    reg_write(REG_EVENTS, 32'h0000_0800);
+    reg_expect(REG_EVENTS, 32'h0000_0010, 32'hFFFF_FFFF);
+    reg_write(REG_EVENTS, 32'h0000_0010);
+    reg_expect(REG_EVENTS, 32'h0000_0000, 32'hFFFF_FFFF);
+    reg_expect(REG_LOCKED, 32'h0000_00FF, 32'hFFFF_FFFF);
+
+    // A replay timeout of 0 acts as 1, so the timer fires well inside the
+    // ack round trip of a burst. Progress at that setting is not required.
+    drain(3000.0);
+    read_replays(0, replays_start);
+    reg_write(REG_REPLAY_TIMEOUT, 32'h0);
+    tx_limit[0] = noc_tx_count[0] + 4;
+    wait_ns(300.0);
+    read_replays(0, replays_end);
+    reg_write(REG_REPLAY_TIMEOUT, 32'h200);
+    if (replays_end - replays_start < 2)
+      fail($sformatf("group 0: %0d replays in 300 ns with REPLAY_TIMEOUT 0", replays_end - replays_start));
+    $display("REPLAY_TIMEOUT 0: %0d replays in 300 ns", replays_end - replays_start);
+
+    finish_checks(0);
+  endtask
+
+  // Checks a list of transfers run back to back: response, read data and
+  // data-phase length.
+  function automatic void check_list(input int responses [13], input logic [31:0] data [13],
+                                     input bit reads [13]);
+    for (int i = 0; i < 13; i++) begin
+      if (ahb_resp[i] != responses[i])
+        fail($sformatf("back to back %0d (%h): response %0d", i, ahb_addr[i], ahb_resp[i]));
+      if (responses[i] == RESP_ERROR && ahb_cycles[i] != 3)
+        fail($sformatf("back to back %0d (%h): ERROR after %0d cycles", i, ahb_addr[i], ahb_cycles[i]));
+      if (responses[i] == RESP_OKAY && !okay_length(ahb_addr[i], ahb_cycles[i]))
+        fail($sformatf("back to back %0d (%h): %0d cycles", i, ahb_addr[i], ahb_cycles[i]));
+      if (reads[i] && ahb_rdata[i] != data[i])
+        fail($sformatf("back to back %0d (%h): read %h, expected %h", i, ahb_addr[i], ahb_rdata[i], data[i]));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // resets: each reset alone in traffic, and the first access after it
+  // ---------------------------------------------------------------------------
+
+  task automatic run_resets();
+    logic [31:0] value;
+    int          resp;
+    int          cycles;
+    realtime     start;
+    watchdog_ns = 16000.0;
+    power_on(20);
+    start_link();
+    reg_write(REG_REPLAY_TIMEOUT, 32'h180);
+    traffic_on(SOURCE_FULL, SINK_RANDOM);
+    sink_rate[0] = 80;
+    sink_rate[1] = 90;
+    wait_ns(500.0);
+
+    // hresetn alone: traffic goes on, registers keep their values, and a
+    // write in the first cycle after the release is served
+    clean_grade_min = 2;
+    wait_ns(0.1 * (next_random() % 20));
+    hresetn = 0;
+    repeat (HCLK_RESET_CYCLES) @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1;
+    ahb_clear();
+    void'(ahb_queue(REG_CTRL, 1, 32'h2, 3'b010, 0));
+    ahb_run(1);
+    if (ahb_resp[0] != RESP_OKAY)
+      fail("AHB write in the first cycle after hresetn not served");
+    dut_threshold = 2;
+    reg_expect(REG_CTRL, 32'h2, 32'hFFFF_FFFF);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h180, 32'hFFFF_FFFF);
+    hclk_reset(HCLK_RESET_CYCLES + 3);
+    ahb_clear();
+    void'(ahb_queue(REG_ID, 0, 0, 3'b010, 0));
+    ahb_run(1);
+    if (ahb_resp[0] != RESP_OKAY || ahb_rdata[0] != ID_VALUE)
+      fail("ID read in the first cycle after hresetn not served");
+    set_threshold(1);
+    wait_ns(300.0);
+
+    // rx_rst_n alone on groups 1 and 5, at the minimum and longer
+    rx_reset_request[1] = RX_RESET_CYCLES;
+    wait_ns(73.0);
+    rx_reset_request[5] = 20;
+    wait_ns(600.0);
+    reg_read(REG_EVENTS, value);
+    if (value[15:8] != 8'b0010_0010)
+      fail($sformatf("EVENTS %h: LOCK_LOST should be set for groups 1 and 5", value));
+    reg_write(REG_EVENTS, 32'hFFFF_FFFF);
+    reg_expect(REG_LOCKED, 32'h0000_00FF, 32'hFFFF_FFFF);
+
+    // tx_rst_n alone on groups 2 and 7
+    tx_reset_request[2] = TX_RESET_CYCLES;
+    wait_ns(41.0);
+    tx_reset_request[7] = 25;
+    wait_ns(800.0);
+
+    // core_rst_n alone: core registers answer ERROR while it lasts, ID is
+    // served, and after it the link restarts and the NoC takes a flit at the
+    // first edge that noc_tx ready allows
+    fork
+      core_reset(40);
+      begin
+        #(4.0);
+        reg_expect_error(REG_CTRL, 0, 3'b010);
+        reg_expect_error(REG_REPLAY_TIMEOUT, 1, 3'b010);
+        reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+      end
+    join
+    start = $realtime;
+    do begin
+      ahb_access(REG_CTRL, 0, 0, 3'b010, value, resp, cycles);
+      if ($realtime - start > 30.0)
+        fail("core registers still answer ERROR 30 ns after core reset");
+    end while (resp != RESP_OKAY);
+    if (value != 1)
+      fail($sformatf("CTRL %h after core reset", value));
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h200, 32'hFFFF_FFFF);
+    wait_links(2000.0);
+
+    // all resets together at their minimum lengths in traffic
+    wait_ns(300.0);
+    wait_ns(0.1 * (next_random() % 40));
+    reset_all_minimum();
+    wait_links(2000.0);
+    wait_ns(300.0);
+
+    finish_checks(0);
+    for (int g = 0; g < 8; g++)
+      reg_expect(12'(group_register(g, REG_G_DROPPED)), 0, 32'hFFFF_FFFF);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // sweep: resets at their minimum length across a register access and a flit
+  // ---------------------------------------------------------------------------
+
+  // Sixteen core cycles span the address phase and the longest data phase of
+  // a core-register access.
+  localparam int SWEEP_STEPS = 16;
+
+  task automatic run_sweep();
+    logic [31:0] value;
+    int          resp;
+    int          cycles;
+    int          ctrl;
+    realtime     start;
+    watchdog_ns = 30000.0;
+    power_on(20);
+    start_link();
+    traffic_on(SOURCE_FULL, SINK_READY);
+    wait_ns(300.0);
+
+    // hresetn across a write of CTRL, one core cycle a step. The write may
+    // or may not land, but never after the writes that follow the reset.
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      ahb_clear();
+      void'(ahb_queue(REG_CTRL, 1, 32'h3, 3'b010, 0));
+      fork
+        ahb_run();
+        begin
+          @(negedge hclk);
+          #(core_period_ns * step);
+          hresetn = 0;
+          repeat (HCLK_RESET_CYCLES) @(posedge hclk);
+          @(negedge hclk);
+          hresetn = 1;
+        end
+      join
+      ahb_clear();
+      void'(ahb_queue(REG_REPLAY_TIMEOUT, 1, 32'(100 + step), 3'b010, 0));
+      void'(ahb_queue(REG_CTRL, 1, 32'h0, 3'b010, 0));
+      void'(ahb_queue(REG_CTRL, 0, 0, 3'b010, 0));
+      void'(ahb_queue(REG_REPLAY_TIMEOUT, 0, 0, 3'b010, 0));
+      ahb_run(1);
+      if (ahb_resp[0] != RESP_OKAY || ahb_resp[1] != RESP_OKAY)
+        fail($sformatf("hresetn step %0d: writes after the reset answered %0d %0d", step, ahb_resp[0], ahb_resp[1]));
+      if (ahb_rdata[2] != 0 || ahb_rdata[3] != 32'(100 + step))
+        fail($sformatf("hresetn step %0d: CTRL %h TIMEOUT %h after the reset", step, ahb_rdata[2], ahb_rdata[3]));
+      reg_write(REG_CTRL, 32'h1);
+    end
+    reg_write(REG_REPLAY_TIMEOUT, 32'h200);
+
+    // core_rst_n across a write of CTRL
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      ahb_clear();
+      void'(ahb_queue(REG_CTRL, 1, 32'h2, 3'b010, 0));
+      fork
+        ahb_run();
+        begin
+          @(negedge hclk);
+          #(core_period_ns * step);
+          dut_core_reset_bookkeeping();
+          core_rst_n = 0;
+          repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+          @(negedge core_clk);
+          core_rst_n = 1;
+          dut_core_reset_release();
+        end
+      join
+      if (ahb_cycles[0] > 20)
+        fail($sformatf("core reset step %0d: access took %0d cycles", step, ahb_cycles[0]));
+      start = $realtime;
+      do begin
+        ahb_access(REG_CTRL, 0, 0, 3'b010, value, resp, cycles);
+        if ($realtime - start > 30.0)
+          fail($sformatf("core reset step %0d: core registers still answer ERROR", step));
+      end while (resp != RESP_OKAY);
+      if (value != 1)
+        fail($sformatf("core reset step %0d: CTRL %h, the aborted write landed after the reset", step, value));
+      reg_write(REG_CTRL, 32'h0);
+      reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF);
+      reg_write(REG_CTRL, 32'h1);
+    end
+    wait_links(2000.0);
+    wait_ns(200.0);
+
+    // receive and transmit resets at their minimum length, swept over the
+    // rows of a flit
+    for (int step = 0; step < 8; step++) begin
+      wait_ns(0.5 * step + 60.0);
+      rx_reset_request[step] = RX_RESET_CYCLES;
+      wait_ns(0.5 * step + 33.0);
+      tx_reset_request[(step + 3) % 8] = TX_RESET_CYCLES;
+    end
+    wait_ns(800.0);
+
+    // every reset together at its minimum length, twice
+    for (int i = 0; i < 2; i++) begin
+      wait_ns(0.1 * (next_random() % 40));
+      reset_all_minimum();
+      wait_links(2000.0);
+      wait_ns(300.0);
+    end
+
+    finish_checks(0);
+  endtask
