@@ -32,16 +32,16 @@ The outline holds the scan netlist's area times an assumed routed growth of
 1.12 at 72% utilization, as a 5:2 rectangle. The growth factor is an
 estimate until a routed run measures it.
 
-=======================  =============================
-figure                   value
-=======================  =============================
-die                      115.452 x 46.170 um (2.50:1)
-core                     113.292 x 44.010 um
-utilization at placement 67%
-receive region           west 61.3% of the width
-scan chains              827, 96, 2,457, 2,457 flops
-Vt mix                   2.4% SLVT, 9.8% LVT, 87.8% RVT
-=======================  =============================
+========================  =============================
+figure                    value
+========================  =============================
+die                       115.452 x 46.170 um (2.50:1)
+core                      113.292 x 44.010 um
+utilization at placement  67%
+receive region            west 61.3% of the width
+scan chains               827, 96, 2,457, 2,457 flops
+Vt mix                    2.4% SLVT, 9.8% LVT, 87.8% RVT
+========================  =============================
 
 Slack after placement at the slow corner, with ideal clocks, is given
 below (``make report-place-lane``).
