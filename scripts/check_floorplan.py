@@ -57,8 +57,8 @@ Rules
                the buffers above it, are at most 10 um wide.
   scan         every flop is a mux-D scan flop (SDFH or SDFL) except the
                reset synchronizers' asynchronous flops. Each chain i runs
-               from port scan_in[i] to port scan_out[i] through buffers and
-               scan flops only, holds one clock domain, the one that
+               from port scan_in[i] to port scan_out[i] through buffers,
+               inverter pairs and scan flops only, holds one clock domain, the one that
                CFEC_SCAN_CHAINS gives it, and does not end on a
                synchronizer's first stage. Every scan flop is on exactly one
                chain. At the top, a chain that the settings do not list
@@ -840,25 +840,31 @@ def trace_chain(netlist, index, clock_of):
     lanes = []
     seen = set()
     for _ in range(200000):
+        # Repair may put buffers or inverter pairs on a link, so a step is
+        # taken only where the inverters on the way cancel.
         step = None
-        frontier = [net]
-        for _ in range(6):
+        frontier = [(net, 0)]
+        for _ in range(8):
             next_frontier = []
             candidates = []
-            for current in frontier:
+            for current, inversions in frontier:
                 for instance, pin in netlist.loads(current):
                     if instance == "PIN":
-                        candidates.append(("port", pin))
+                        if inversions % 2 == 0:
+                            candidates.append(("port", pin))
                     else:
                         master = netlist.master(instance)
                         if pin == "SI" and SCAN_FLOP.match(master.name):
-                            candidates.append(("flop", instance))
+                            if inversions % 2 == 0:
+                                candidates.append(("flop", instance))
                         elif master.kind.startswith("BLOCK") and re.match(r"scan_in\[\d+\]", pin):
-                            candidates.append(("lane", (instance, pin)))
-                        elif BUFFER.match(master.name):
+                            if inversions % 2 == 0:
+                                candidates.append(("lane", (instance, pin)))
+                        elif BUFFER.match(master.name) or INVERTER.match(master.name):
                             output = netlist.outputs(instance)
                             if output:
-                                next_frontier.append(netlist.net_of[(instance, output[0])])
+                                next_frontier.append((netlist.net_of[(instance, output[0])],
+                                                      inversions + bool(INVERTER.match(master.name))))
             chain_steps = [candidate for candidate in candidates
                            if candidate[0] != "port" or candidate[1].startswith("scan_out")]
             if chain_steps:

@@ -7,8 +7,8 @@ design  = "designs/cfec_lane.json"
 
 [files]
 synth = "build/cfec_lane/synth/cfec_lane.v"
-def   = "build/cfec_lane/final/cfec_lane.def"
-gds   = "build/cfec_lane/final/cfec_lane.gds"
+def   = "build/cfec_lane/layout/results/asap7/cfec_lane/base/6_final.def"
+gds   = "build/cfec_lane/layout/results/asap7/cfec_lane/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -68,3 +68,47 @@ input_pct  = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 10.0
+
+# -----------------------------------------------------------------------------
+# Clock domain crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_fifo.rd_gray", "u_rx_fifo.wr_gray", "u_tx_fifo.rd_gray", "u_tx_fifo.wr_gray"]
+reason = "Gray pointers of the receive and transmit FIFOs, two flops on the far side"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.rst_n_meta", "u_core_reset_sync.rst_n_out"]
+reason = "core reset input, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n"]
+to     = ["u_rx_reset_sync.rst_n_meta", "u_rx_reset_sync.rst_n_out"]
+reason = "receive reset input, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["tx_rst_n"]
+to     = ["u_tx_reset_sync.rst_n_meta", "u_tx_reset_sync.rst_n_out"]
+reason = "transmit reset input, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.rst_n_out", "u_rx_reset_sync.rst_n_out", "u_tx_reset_sync.rst_n_out"]
+reason = "each FIFO side sees the other side's reset through a synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tx_fifo.g_entry[*].word"]
+to     = ["u_tx_launch.tx_data"]
+reason = "TX FIFO words are read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rx_fifo.g_entry[*].word"]
+to     = ["u_deinterleave.g_slot[*].data", "u_deinterleave.g_slot[*].data_erased"]
+reason = "RX FIFO words are read only after the synchronized write pointer shows them written"

@@ -31,7 +31,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL*
 # -----------------------------------------------------------------------------
 
 # The outline holds the routed cells at 72%. Routed cell area is taken as
-# 1.12 times the scan netlist's until a routed run measures it.
+# 1.12 times the scan netlist's. The first routed run (L2) came to 1.125.
 export CFEC_UTILIZATION   = 0.72
 export CFEC_ROUTED_GROWTH = 1.12
 export CFEC_ASPECT_RATIO  = 2.5
@@ -51,3 +51,29 @@ export MAX_ROUTING_LAYER     = M6
 export PLACE_DENSITY         = 0.70
 export CFEC_SCAN_CHAINS      = rx_fclk 0 tx_clk 1 core_clk {2 3}
 export POST_GLOBAL_PLACE_TCL = $(CFEC_ROOT)/flow/cfec_lane/global_place.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree and timing repair
+# -----------------------------------------------------------------------------
+
+# Clock wires are estimated at M5's resistance, on which the trees mostly
+# run, instead of the platform's mean, which is nearly three times as high.
+export LAYER_PARASITICS_FILE = $(CFEC_ROOT)/flow/cfec_lane/parasitics.tcl
+
+# Port budgets follow the built tree, so timing is repaired in the hook after
+# the constraints are read again. The forwarded clock is matched there with
+# buffers of the launch flops' fast Vt.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(CFEC_ROOT)/flow/cfec_lane/clock_tree.tcl
+export CFEC_FORWARD_BUFFER    = BUFx2_ASAP7_75t_SL
+
+# Hold is kept 10 ps over, because the top's flat timing reads hold inside a
+# block a few ps worse than the block's own.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN  = 10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export POST_DETAIL_ROUTE_TCL = $(CFEC_ROOT)/flow/cfec_lane/detail_route.tcl

@@ -2,9 +2,10 @@
 # views.tcl  Lane abstract and timing view of one corner
 # =============================================================================
 
-# Run once per corner (CFEC_CORNER slow, typical or fast) on the placed database
-# CFEC_DB. With several corners loaded, the fast view would take the slow
-# clock-to-output and hide hold misses at the top.
+# Run once per corner (CFEC_CORNER slow, typical or fast) on the routed
+# database CFEC_DB with its parasitics CFEC_SPEF. With several corners
+# loaded, the fast view would take the slow clock-to-output and hide hold
+# misses at the top.
 
 set corner   $::env(CFEC_CORNER)
 set views    $::env(CFEC_VIEWS)
@@ -20,13 +21,8 @@ foreach vt {RVT LVT SLVT} {
 }
 
 read_db $::env(CFEC_DB)
-
-# A driving cell on the clock ports would be counted into every arc.
-set cfec_no_drivers 1
-read_sdc constraints/cfec_lane_func.sdc
-
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+read_sdc constraints/cfec_lane_views.sdc
+read_spef $::env(CFEC_SPEF)
 
 write_timing_model -library_name cfec_lane_$corner $views/cfec_lane_$corner.lib
 if {$corner eq "slow"} {

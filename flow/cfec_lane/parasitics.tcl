@@ -1,0 +1,6 @@
+# =============================================================================
+# parasitics.tcl  Lane wire estimates, clock nets on M5
+# =============================================================================
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
