@@ -83,6 +83,54 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_SYNTH)/cfec_top.v $(STAMPS)/layout-top $(LANE_
 place-lane: $(LANE_RESULTS)/3_place.odb
 place-top:  $(TOP_RESULTS)/3_place.odb
 
+# -----------------------------------------------------------------------------
+# Lane clock tree, routing and final database
+# -----------------------------------------------------------------------------
+
+# The tree builder spends skew on data paths unless a limit bounds it, so the
+# lane's trees are held to the launch bank's 15 ps. Each stage restarts from
+# the database of the one before.
+LANE_STAGES = $(LANE_ORFS) CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 15" \
+              -o $(abspath $(LANE_RESULTS))/1_2_yosys.v -o $(abspath $(LANE_RESULTS))/1_2_yosys.sdc
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb
+	$(LANE_STAGES) cts
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
+	$(LANE_STAGES) grt
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(LANE_STAGES) route
+
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
+	$(LANE_STAGES) finish
+	test -s $(LANE_RESULTS)/6_final.gds
+
+$(LANE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v \
+$(LANE_RESULTS)/6_final.spef: $(LANE_RESULTS)/6_final.odb
+
+.PHONY: cts-lane grt-lane route-lane final-lane
+cts-lane:   $(LANE_RESULTS)/4_cts.odb
+grt-lane:   $(LANE_RESULTS)/5_1_grt.odb
+route-lane: $(LANE_RESULTS)/5_route.odb
+final-lane: $(LANE_RESULTS)/6_final.odb
+
+# Timing of the routed lane by mode and corner, one corner in each session
+$(BUILD)/cfec_lane/final_%.txt: $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef \
+                                flow/cfec_lane/report_layout.tcl
+	CFEC_ROOT=$(CURDIR) CFEC_DB=$(abspath $(LANE_RESULTS))/6_final.odb \
+	    CFEC_SPEF=$(abspath $(LANE_RESULTS))/6_final.spef CFEC_CORNER=$(lastword $(subst _, ,$*)) \
+	    CFEC_SDC=constraints/cfec_lane_$(firstword $(subst _, ,$*)).sdc \
+	    $(LAYPNR) -exit flow/cfec_lane/report_layout.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+	grep -v '^read \|^wrote \|generated-by' $@.log > $@
+
+.PHONY: report-final-lane check-route-lane
+report-final-lane: $(addprefix $(BUILD)/cfec_lane/final_,func_slow.txt func_fast.txt shift_slow.txt shift_fast.txt)
+
+check-route-lane: $(LANE_RESULTS)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/cfec_lane/config.mk \
+	    --utilization 70 73 $(addprefix --lef ,$(CELL_LEFS))
+
 # DEF of each placed level, for the early constraint checks
 $(BUILD)/cfec_lane/placed.def: $(LANE_RESULTS)/3_place.odb
 	CFEC_DB=$(abspath $<) CFEC_DEF=$(abspath $@) $(LAYPNR) -exit flow/write_def.tcl > $@.log 2>&1 \
@@ -96,20 +144,51 @@ $(BUILD)/cfec_top/placed.def: $(TOP_RESULTS)/3_place.odb
 # Lane views for the top
 # -----------------------------------------------------------------------------
 
-# Each corner's Liberty is written in a session of its own, because a session
-# with several corners loaded gives the fast view the slow clock-to-output.
-$(LANE_VIEWS)/cfec_lane_%.lib: $(LANE_RESULTS)/3_place.odb flow/cfec_lane/views.tcl
+# Every view is written from the routed lane. Each corner's Liberty is
+# written in a session of its own, because a session with several corners
+# loaded gives the fast view the slow clock-to-output.
+LANE_FINAL = $(LANE_RESULTS)/6_final
+
+$(LANE_VIEWS)/cfec_lane_%.lib: $(LANE_FINAL).odb $(LANE_FINAL).spef flow/cfec_lane/views.tcl \
+                               constraints/cfec_lane_views.sdc
 	mkdir -p $(LANE_VIEWS)
-	CFEC_DB=$(abspath $<) CFEC_CORNER=$* CFEC_VIEWS=$(abspath $(LANE_VIEWS)) \
+	CFEC_DB=$(abspath $(LANE_FINAL)).odb CFEC_SPEF=$(abspath $(LANE_FINAL)).spef CFEC_CORNER=$* \
+	    CFEC_VIEWS=$(abspath $(LANE_VIEWS)) \
 	    $(LAYPNR) -exit flow/cfec_lane/views.tcl > $(LANE_VIEWS)/$*.log 2>&1 \
 	    || { tail -30 $(LANE_VIEWS)/$*.log; exit 1; }
 	test -s $@
 
 $(LANE_VIEWS)/cfec_lane.lef: $(LANE_VIEWS)/cfec_lane_slow.lib
 
-.PHONY: lane-views
-lane-views: $(LANE_VIEWS)/cfec_lane.lef $(LANE_VIEWS)/cfec_lane_slow.lib \
-            $(LANE_VIEWS)/cfec_lane_typical.lib $(LANE_VIEWS)/cfec_lane_fast.lib
+# Constraints of both modes bound to the routed netlist
+$(LANE_VIEWS)/cfec_lane_%.sdc: $(LANE_FINAL).odb $(LANE_FINAL).spef flow/cfec_lane/handoff.tcl \
+                               constraints/cfec_lane_%.sdc
+	mkdir -p $(LANE_VIEWS)
+	CFEC_DB=$(abspath $(LANE_FINAL)).odb CFEC_SPEF=$(abspath $(LANE_FINAL)).spef CFEC_MODE=$* \
+	    CFEC_OUT=$(abspath $@) \
+	    $(LAYPNR) -exit flow/cfec_lane/handoff.tcl > $(LANE_VIEWS)/$*_sdc.log 2>&1 \
+	    || { tail -30 $(LANE_VIEWS)/$*_sdc.log; exit 1; }
+	test -s $@
+
+$(LANE_VIEWS)/cfec_lane.v: $(LANE_FINAL).v
+	mkdir -p $(LANE_VIEWS)
+	cp $< $@
+
+$(LANE_VIEWS)/cfec_lane.spef: $(LANE_FINAL).spef
+	mkdir -p $(LANE_VIEWS)
+	cp $< $@
+
+$(LANE_VIEWS)/cfec_lane.gds: $(LANE_FINAL).gds
+	mkdir -p $(LANE_VIEWS)
+	cp $< $@
+
+LANE_HANDOFF = $(addprefix $(LANE_VIEWS)/cfec_lane,.lef _slow.lib _typical.lib _fast.lib .v .spef .gds \
+                                                   _func.sdc _shift.sdc)
+
+.PHONY: lane-views lane-handoff
+lane-views:   $(LANE_VIEWS)/cfec_lane.lef $(LANE_VIEWS)/cfec_lane_slow.lib \
+              $(LANE_VIEWS)/cfec_lane_typical.lib $(LANE_VIEWS)/cfec_lane_fast.lib
+lane-handoff: $(LANE_HANDOFF)
 
 # -----------------------------------------------------------------------------
 # Equivalence of the synthesized lane with its RTL
