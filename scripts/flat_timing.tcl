@@ -1,0 +1,189 @@
+# =============================================================================
+# flat_timing.tcl  Flat timing of the top with its eight lanes
+# =============================================================================
+
+# The top's netlist is linked with the lane's netlist under every lane
+# instance, and each lane instance gets the lane's parasitics. CFEC_CORNER
+# (slow or fast) and CFEC_MODE (func or shift) pick the session, CFEC_SDC the
+# top's constraints of that mode. CFEC_TOP_NETLIST, CFEC_TOP_SPEF,
+# CFEC_LANE_NETLIST and CFEC_LANE_SPEF name the inputs, and CFEC_TOP_WIRES
+# says whether the top's wires are extracted or estimated. One corner is
+# loaded, so that the forwarded clocks' latency is that corner's alone. Run
+# from the project root.
+
+set corner   $::env(CFEC_CORNER)
+set mode     $::env(CFEC_MODE)
+set process  [dict get {slow SS fast FF} $corner]
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+foreach vt {RVT LVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+}
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+
+read_verilog $::env(CFEC_LANE_NETLIST)
+read_verilog $::env(CFEC_TOP_NETLIST)
+link_design cfec_top
+
+set ::clock_tree_built 1
+read_sdc $::env(CFEC_SDC)
+set_propagated_clock [all_clocks]
+
+# Lane instances by group, from the generate block's name
+set lanes {}
+foreach cell [get_cells -filter "ref_name == cfec_lane" *] {
+    set name [get_full_name $cell]
+    if {![regexp {^g_group\[(\d+)\]\.u_lane$} $name -> group]} {
+        error "flat_timing: lane instance $name has no group number"
+    }
+    dict set lanes $group $name
+}
+if {[dict size $lanes] != 8} {
+    error "flat_timing: [dict size $lanes] lane instances, not 8"
+}
+
+read_spef $::env(CFEC_TOP_SPEF)
+dict for {group lane} $lanes {
+    read_spef -path $lane $::env(CFEC_LANE_SPEF)
+}
+
+# -----------------------------------------------------------------------------
+# Lane crossings
+# -----------------------------------------------------------------------------
+
+# The top's constraints leave the lanes' FIFO crossings to the lane's own,
+# which this session does not read. They are given again here for each
+# instance, with the same bound of one core_clk period from the launching
+# clock pin and no hold check. The lanes' reset inputs come straight from
+# the top's reset ports, which the top's constraints already bound.
+set crossing_bound [get_property [get_clocks core_clk] period]
+dict for {group lane} $lanes {
+    set synchronizers [get_pins [list $lane/u_rx_fifo/*/meta*/D $lane/u_tx_fifo/*/meta*/D]]
+    set_max_delay $crossing_bound -ignore_clock_latency -to $synchronizers
+    set_false_path -hold -to $synchronizers
+
+    set receive_entries  [get_cells $lane/u_rx_fifo/g_entry*word*]
+    set transmit_entries [get_cells $lane/u_tx_fifo/g_entry*word*]
+    set_max_delay $crossing_bound -ignore_clock_latency -from $receive_entries -to [get_clocks core_clk]
+    set_max_delay $crossing_bound -ignore_clock_latency -from $transmit_entries -to [get_clocks tx_clk_$group]
+    set_false_path -hold -from $receive_entries -to [get_clocks core_clk]
+    set_false_path -hold -from $transmit_entries -to [get_clocks tx_clk_$group]
+}
+
+source scripts/clock_report.tcl
+source scripts/tx_window.tcl
+
+puts "figure corner $corner"
+puts "figure mode $mode"
+puts "figure top_wires $::env(CFEC_TOP_WIRES)"
+
+# Drivers left without parasitics. Nets that nothing reads and the constant
+# nets of tie cells, which placement estimates skip, are not counted.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated 0
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {^Found \d+ } $name]} {
+        continue
+    }
+    set driver [get_pins -quiet $name]
+    if {![llength $driver]} {
+        set driver [get_ports -quiet $name]
+    }
+    if {![llength $driver]} {
+        error "flat_timing: no driver $name of the annotation report"
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"]
+    set cell [get_cells -quiet -of_objects $driver]
+    if {![llength $loads] || ([llength $cell] && [string match TIE* [get_property $cell ref_name]])} {
+        continue
+    }
+    incr unannotated
+}
+puts "figure unannotated_drivers $unannotated"
+
+# -----------------------------------------------------------------------------
+# Slack by clock
+# -----------------------------------------------------------------------------
+
+# Worst and total negative slack over the endpoints that each clock captures,
+# in every path group, with the number of failing endpoints
+proc clock_slack {clock side} {
+    set worst ""
+    foreach path [find_timing_paths -to [get_clocks $clock] -path_delay $side \
+                      -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -to [get_clocks $clock] -path_delay $side -slack_max 0 \
+                      -group_path_count 100000000 -endpoint_path_count 1] {
+        set total [expr {$total + [get_property $path slack]}]
+        incr failing
+    }
+    return [list [expr {$worst eq "" ? "none" : [format %.1f $worst]}] [format %.1f $total] $failing]
+}
+
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    foreach {side check} {max setup min hold} {
+        lassign [clock_slack $clock $side] worst total failing
+        puts "figure slack.$check.$clock.wns $worst"
+        puts "figure slack.$check.$clock.tns $total"
+        puts "figure slack.$check.$clock.failing $failing"
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+# core_clk at every lane's flops, at the top's own, and over the block
+set core [clock_pins_by_instance core_clk]
+set top_pins {}
+dict for {instance pin} $core {
+    if {![regexp {^g_group\[\d+\]\.u_lane/} $instance]} {
+        lappend top_pins $pin
+    }
+}
+dict for {group lane} $lanes {
+    report_sinks core_clk.lane.$group [prefix_pins core_clk $lane/]
+}
+report_sinks core_clk.top   $top_pins
+report_sinks core_clk.block [dict values $core]
+
+# Each group's capture and launch banks, found from the PHY pins
+proc group_ports {name width group} {
+    set names {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend names "$name\[[expr {$width * $group + $bit}]\]"
+    }
+    return [get_ports $names]
+}
+
+dict for {group lane} $lanes {
+    set receive [concat [group_ports rx_data 80 $group] [group_ports rx_grade 10 $group]]
+    report_sinks rx_fclk.$group    [dict values [clock_pins_by_instance rx_fclk_$group]]
+    report_sinks rx_capture.$group [port_register_pins from $receive rx_fclk_$group]
+    report_sinks tx_launch.$group  [port_register_pins to [group_ports tx_data 80 $group] tx_clk_$group]
+}
+
+# -----------------------------------------------------------------------------
+# Transmit window at the top's pins
+# -----------------------------------------------------------------------------
+
+# The window is a functional constraint. Scan shift times tx_data on tx_clk.
+if {$mode eq "func"} {
+    dict for {group lane} $lanes {
+        report_tx_window window.$group [group_ports tx_data 80 $group] \
+            [get_ports "tx_fwd_clk\[$group\]"] tx_fwd_clk_$group
+    }
+}
+
+puts "figure done 1"
