@@ -1,0 +1,150 @@
+# =============================================================================
+# analysis.mk  Clock, window, cell, latency and flat timing checks
+# =============================================================================
+
+# The project's own checks of targets that sign-off does not measure. Each
+# session of the router runs one corner and one mode, with a time limit, and
+# each check exits non-zero when a target is missed or a report is missing
+# or incomplete. The inputs default to the routed results and can be pointed
+# elsewhere on make's command line.
+
+ANALYSIS         ?= $(BUILD)/analysis
+ANALYSIS_THREADS ?= 4
+LANE_TIMEOUT     ?= 600
+FLAT_TIMEOUT     ?= 3600
+
+ANALYSIS_SESSION = FLOW_HOME=$(FLOW_HOME) timeout $(1) $(LAYPNR) -threads $(ANALYSIS_THREADS) -exit
+
+# -----------------------------------------------------------------------------
+# Lane clocks and transmit window
+# -----------------------------------------------------------------------------
+
+# The lane's database from the clock tree on. With LANE_CHECK_SPEF empty the
+# wires are estimated from placement, as for 4_cts.odb.
+LANE_CHECK_DB   ?= $(LANE_RESULTS)/6_final.odb
+LANE_CHECK_SPEF ?= $(LANE_RESULTS)/6_final.spef
+LANE_ANALYSIS    = $(ANALYSIS)/cfec_lane
+
+# Each session takes seconds, so the reports are made afresh every time.
+$(LANE_ANALYSIS)/timing_slow.txt $(LANE_ANALYSIS)/timing_fast.txt: $(LANE_ANALYSIS)/timing_%.txt: \
+        $(LANE_CHECK_DB) $(LANE_CHECK_SPEF) FORCE
+	mkdir -p $(@D)
+	CFEC_DB=$(abspath $(LANE_CHECK_DB)) CFEC_SPEF=$(if $(LANE_CHECK_SPEF),$(abspath $(LANE_CHECK_SPEF))) \
+	    CFEC_CORNER=$* CFEC_SDC=constraints/cfec_lane_func.sdc \
+	    $(call ANALYSIS_SESSION,$(LANE_TIMEOUT)) scripts/lane_timing.tcl > $@.log 2>&1 \
+	    || { tail -30 $@.log; exit 1; }
+	mv $@.log $@
+
+LANE_TIMING_REPORTS = --report slow=$(LANE_ANALYSIS)/timing_slow.txt --report fast=$(LANE_ANALYSIS)/timing_fast.txt
+
+.PHONY: check-clocks-lane check-tx-window-lane
+check-clocks-lane: $(LANE_ANALYSIS)/timing_slow.txt $(LANE_ANALYSIS)/timing_fast.txt
+	$(PYTHON) scripts/check_clocks.py $(LANE_TIMING_REPORTS)
+
+check-tx-window-lane: $(LANE_ANALYSIS)/timing_slow.txt $(LANE_ANALYSIS)/timing_fast.txt
+	$(PYTHON) scripts/check_tx_window.py $(LANE_TIMING_REPORTS) --groups 1
+
+# -----------------------------------------------------------------------------
+# Utilization and threshold voltages
+# -----------------------------------------------------------------------------
+
+TOP_CHECK_DB ?= $(ROUTE_RESULTS)/6_final.odb
+
+$(LANE_ANALYSIS)/census.txt: $(LANE_CHECK_DB) FORCE
+	mkdir -p $(@D)
+	CFEC_DB=$(abspath $<) $(call ANALYSIS_SESSION,$(LANE_TIMEOUT)) scripts/cell_census.tcl > $@.log 2>&1 \
+	    || { tail -30 $@.log; exit 1; }
+	mv $@.log $@
+
+$(ANALYSIS)/cfec_top/census.txt: $(TOP_CHECK_DB) FORCE
+	mkdir -p $(@D)
+	CFEC_DB=$(abspath $<) $(call ANALYSIS_SESSION,$(LANE_TIMEOUT)) scripts/cell_census.tcl > $@.log 2>&1 \
+	    || { tail -30 $@.log; exit 1; }
+	mv $@.log $@
+
+.PHONY: check-utilization-lane check-vt
+check-utilization-lane: $(LANE_ANALYSIS)/census.txt
+	$(PYTHON) scripts/check_cells.py utilization --census $<
+
+check-vt: $(LANE_ANALYSIS)/census.txt $(ANALYSIS)/cfec_top/census.txt
+	$(PYTHON) scripts/check_cells.py vt --census lane=$(word 1,$^) --census top=$(word 2,$^)
+
+# -----------------------------------------------------------------------------
+# Receive latency
+# -----------------------------------------------------------------------------
+
+# The lane bench's latency run, as the sign-off bench run leaves its log.
+# Where there is none, the check is given a missing file and fails.
+LANE_LATENCY_LOG ?= $(wildcard $(BUILD)/signoff/cfec_lane.bench/bench/run.test=latency*.log)
+
+.PHONY: check-latency
+check-latency:
+	$(PYTHON) scripts/check_latency.py \
+	    $(addprefix --log ,$(or $(LANE_LATENCY_LOG),$(BUILD)/signoff/cfec_lane.bench/bench/run.test=latency.log))
+
+# -----------------------------------------------------------------------------
+# Flat timing of the top
+# -----------------------------------------------------------------------------
+
+# The routed top's netlist and parasitics, with the lane's hand-off netlist
+# and parasitics under each lane instance
+FLAT_TOP_NETLIST   ?= $(TOP_FINAL)/cfec_top.v
+FLAT_TOP_SPEF_SLOW ?= $(TOP_FINAL)/cfec_top_slow.spef
+FLAT_TOP_SPEF_FAST ?= $(TOP_FINAL)/cfec_top_fast.spef
+FLAT_TOP_WIRES     ?= extracted
+FLAT_LANE_NETLIST  ?= $(LANE_VIEWS)/cfec_lane.v
+FLAT_LANE_SPEF     ?= $(LANE_VIEWS)/cfec_lane.spef
+FLAT_ANALYSIS      ?= $(ANALYSIS)/cfec_top
+
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) $(FLAT_LANE_NETLIST) \
+              $(FLAT_LANE_SPEF)
+FLAT_SCRIPTS = scripts/flat_timing.tcl scripts/clock_report.tcl scripts/tx_window.tcl \
+               $(wildcard constraints/cfec_top_*.sdc)
+FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
+
+# A session takes minutes, so a report is made again only when its inputs,
+# or the names of its inputs, change.
+$(FLAT_ANALYSIS)/flat.inputs: FORCE
+	@mkdir -p $(@D)
+	@echo '$(abspath $(FLAT_INPUTS)) $(FLAT_TOP_WIRES)' > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(FLAT_ANALYSIS)/flat_%.txt: $(FLAT_ANALYSIS)/flat.inputs $(FLAT_INPUTS) $(FLAT_SCRIPTS)
+	CFEC_MODE=$(word 1,$(subst _, ,$*)) CFEC_CORNER=$(word 2,$(subst _, ,$*)) \
+	    CFEC_SDC=constraints/cfec_top_$(word 1,$(subst _, ,$*)).sdc \
+	    CFEC_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
+	    CFEC_TOP_SPEF=$(abspath $(if $(filter slow,$(word 2,$(subst _, ,$*))),$(FLAT_TOP_SPEF_SLOW),$(FLAT_TOP_SPEF_FAST))) \
+	    CFEC_LANE_NETLIST=$(abspath $(FLAT_LANE_NETLIST)) CFEC_LANE_SPEF=$(abspath $(FLAT_LANE_SPEF)) \
+	    CFEC_TOP_WIRES=$(FLAT_TOP_WIRES) \
+	    $(call ANALYSIS_SESSION,$(FLAT_TIMEOUT)) scripts/flat_timing.tcl > $@.log 2>&1 \
+	    || { tail -30 $@.log; exit 1; }
+	mv $@.log $@
+
+.PHONY: check-flat-timing check-tx-window-top
+check-flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_ANALYSIS)/flat_$(session).txt)
+	$(PYTHON) scripts/check_flat_timing.py $(foreach session,$(FLAT_SESSIONS), \
+	    --report $(session)=$(FLAT_ANALYSIS)/flat_$(session).txt)
+
+check-tx-window-top: $(FLAT_ANALYSIS)/flat_func_slow.txt $(FLAT_ANALYSIS)/flat_func_fast.txt
+	$(PYTHON) scripts/check_tx_window.py --groups 8 --report slow=$(word 1,$^) --report fast=$(word 2,$^)
+
+# Before the top is routed, its netlist and wires are written from a placed
+# database, or one with its clock tree, and the same checks run on them with
+# the top's wires estimated.
+FLAT_ESTIMATE_DB ?= $(TOP_RESULTS)/3_place.odb
+FLAT_LANE_LIB    ?= $(LANE_VIEWS)/cfec_lane_slow.lib
+FLAT_ESTIMATE     = $(ANALYSIS)/cfec_top_estimate
+
+$(FLAT_ESTIMATE)/cfec_top.v $(FLAT_ESTIMATE)/cfec_top.spef &: $(FLAT_ESTIMATE_DB) $(FLAT_LANE_LIB) \
+                                                              scripts/flat_netlist.tcl
+	mkdir -p $(FLAT_ESTIMATE)
+	CFEC_DB=$(abspath $(FLAT_ESTIMATE_DB)) CFEC_LANE_LIB=$(abspath $(FLAT_LANE_LIB)) \
+	    CFEC_OUT=$(abspath $(FLAT_ESTIMATE)) \
+	    $(call ANALYSIS_SESSION,$(FLAT_TIMEOUT)) scripts/flat_netlist.tcl > $(FLAT_ESTIMATE)/netlist.log 2>&1 \
+	    || { tail -30 $(FLAT_ESTIMATE)/netlist.log; exit 1; }
+
+.PHONY: check-flat-timing-estimate
+check-flat-timing-estimate: $(FLAT_ESTIMATE)/cfec_top.v $(FLAT_ESTIMATE)/cfec_top.spef
+	$(MAKE) --no-print-directory check-flat-timing FLAT_ANALYSIS=$(FLAT_ESTIMATE) \
+	    FLAT_TOP_NETLIST=$(FLAT_ESTIMATE)/cfec_top.v FLAT_TOP_SPEF_SLOW=$(FLAT_ESTIMATE)/cfec_top.spef \
+	    FLAT_TOP_SPEF_FAST=$(FLAT_ESTIMATE)/cfec_top.spef FLAT_TOP_WIRES=estimated
