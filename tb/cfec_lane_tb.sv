@@ -15,19 +15,24 @@ module cfec_lane_tb;
   localparam real LINE_PERIOD       = 1.000;
   localparam real PHY_LAUNCH_DELAY  = 0.250;
   localparam real TOP_LAUNCH_DELAY  = 0.050;
-  localparam int  RESET_SYNC_EDGES  = 2;
   localparam int  TOP_CREDIT_DELAY  = 4;
   localparam int  FLUSH_SETTLE      = 8;
   localparam int  MAX_ROWS          = 32768;
   localparam int  MAX_TX_FLITS      = 8192;
   localparam int  MAX_VECTORS       = 512;
   localparam int  MAX_ERRORS_SHOWN  = 40;
+  localparam real EDGE_WINDOW       = 0.100;
 
-  // The specification leaves the minimum reset lengths open, so each reset is
-  // held for four cycles of the slowest clock that it must clear.
-  localparam real CORE_RESET_MIN = 4.0 * LINE_PERIOD;
-  localparam real RX_RESET_MIN   = 4.0 * LINE_PERIOD;
-  localparam real TX_RESET_MIN   = 4.0 * LINE_PERIOD;
+  // Minimum reset lengths of the lane alone, in cycles of the reset's own clock
+  localparam real CORE_RESET_CYCLES = 9.0;
+  localparam real RX_RESET_MIN      = 6.0 * LINE_PERIOD;
+  localparam real TX_RESET_MIN      = 6.0 * LINE_PERIOD;
+
+  // Flits that a reset may lose, taken flits and all pushed flits
+  localparam int  CORE_RESET_TAKEN_LOST = 5;
+  localparam int  CORE_RESET_LOST       = 7;
+  localparam int  TX_RESET_TAKEN_LOST   = 3;
+  localparam int  RESET_RECEIVED_LOST   = 3;
 
   string test_name;
   int    seed;
@@ -36,19 +41,20 @@ module cfec_lane_tb;
   real   tx_phase;
   real   latency_limit;
   real   watchdog_ns;
+  real   core_reset_min;
 
   // ==========================================================================
   // Clocks, resets and the lane
   // ==========================================================================
 
   logic         core_clk            = 1'b0;
-  logic         core_rst_n          = 1'b0;
+  logic         core_rst_n          = 1'b1;
   logic         rx_fclk             = 1'b0;
-  logic         rx_rst_n            = 1'b0;
+  logic         rx_rst_n            = 1'b1;
   logic [79:0]  rx_data             = '0;
   logic [9:0]   rx_grade            = '0;
   logic         tx_clk              = 1'b0;
-  logic         tx_rst_n            = 1'b0;
+  logic         tx_rst_n            = 1'b1;
   logic         tx_fwd_clk;
   logic [79:0]  tx_data;
   logic         rxf_valid;
@@ -130,7 +136,10 @@ module cfec_lane_tb;
   longint  core_cycle      = 0;
   realtime core_edge_time  = 0.0;
   longint  rx_edge_count   = 0;
+  realtime rx_edge_time    = -1.0;
+  longint  rx_row_lag      = 0;
   longint  tx_edge_count   = 0;
+  realtime tx_edge_time    = -1.0;
 
   // Blocking on purpose: readers sample these after a delay or on the
   // opposite edge, never at the same edge.
@@ -139,11 +148,37 @@ module cfec_lane_tb;
     core_edge_time = $realtime;
   end
 
-  always @(posedge rx_fclk)
-    rx_edge_count = rx_edge_count + 1;
-
-  always @(posedge tx_clk)
+  always @(posedge tx_clk) begin
     tx_edge_count = tx_edge_count + 1;
+    tx_edge_time  = $realtime;
+  end
+
+  // E1 of a change on the rx_fclk or tx_clk rising edges: the first edge after
+  // it, or that edge and the next when the change lies within the window of
+  // an edge. A crossing always allows the next edge too. An assertion clears
+  // the synchronizer at once and takes no window.
+  task automatic first_edge_after(input bit on_tx, input realtime changed, input real window,
+                                  input bit crossing, output longint first, output longint last);
+    longint  count;
+    realtime edge_time;
+    #(EDGE_WINDOW + 0.05);
+    count     = on_tx ? tx_edge_count : rx_edge_count;
+    edge_time = on_tx ? tx_edge_time : rx_edge_time;
+    if (edge_time > changed) begin
+      first = count;
+      last  = (edge_time - changed < window) ? count + 1 : count;
+    end
+    else if (edge_time == changed) begin
+      first = count;
+      last  = count + 1;
+    end
+    else begin
+      first = count + 1;
+      last  = count + 1;
+    end
+    if (crossing && last == first)
+      last = first + 1;
+  endtask
 
   // ==========================================================================
   // Reporting
@@ -175,6 +210,17 @@ module cfec_lane_tb;
     random_state = random_state ^ (random_state >> 7);
     random_state = random_state ^ (random_state << 17);
     return random_state[47:16];
+  endfunction
+
+  // The push register's unused fields draw from a stream of their own, so
+  // that the cases drawn above do not depend on timing.
+  longint unsigned noise_state = 64'h5DEE_CE66_D1CE_0001;
+
+  function automatic int unsigned next_noise();
+    noise_state = noise_state ^ (noise_state << 13);
+    noise_state = noise_state ^ (noise_state >> 7);
+    noise_state = noise_state ^ (noise_state << 17);
+    return noise_state[47:16];
   endfunction
 
   function automatic int random_below(input int limit);
@@ -225,6 +271,14 @@ module cfec_lane_tb;
   logic [79:0] loop_queue[$];
   bit          rx_loopback       = 1'b0;
   bit          rx_loopback_live  = 1'b0;
+
+  // The PHY launches its next row 250 ps after this edge, so the row that
+  // edge k samples is row k - 1 - rx_row_lag.
+  always @(posedge rx_fclk) begin
+    rx_edge_count = rx_edge_count + 1;
+    rx_edge_time  = $realtime;
+    rx_row_lag    = rx_edge_count - rx_rows_launched;
+  end
 
   task automatic queue_rows(input rows_t rows, input grades_t grades);
     for (int row = 0; row < 4; row++)
@@ -303,6 +357,7 @@ module cfec_lane_tb;
     int         fill;
     int         slips;
     int         locks;
+    int         extra_code;
   } framer_t;
 
   typedef struct {
@@ -314,9 +369,9 @@ module cfec_lane_tb;
   bit        window_cached      [MAX_ROWS];
   framer_t   rx_framer;
   expected_t rx_expect[$];
+  expected_t rx_in_flight[$];
   bit        rx_synced          = 1'b0;
   int        rx_unknown_from    = 0;
-  int        rx_exact_start     = -1;
   int        rx_deliveries      = 0;
   int        rx_bad_deliveries  = 0;
   int        rx_resyncs         = 0;
@@ -329,6 +384,7 @@ module cfec_lane_tb;
   real       latency_max        = 0.0;
   real       latency_min        = 1.0e9;
   int        latency_count      = 0;
+  bit [7:0]  latency_phases     = '0;
   int        lane_slips         = 0;
   int        lane_locks         = 0;
   int        lane_slips_base    = 0;
@@ -347,7 +403,19 @@ module cfec_lane_tb;
     framer.fill       = 0;
     framer.slips      = 0;
     framer.locks      = 0;
+    framer.extra_code = -1;
     return framer;
+  endfunction
+
+  // The lane judges a flit seven core cycles after framing it, by which time
+  // it has framed the next flit at the old alignment. After a slip it
+  // therefore skips one or two whole flits more than the model, bit k of
+  // extra_code choosing two at slip k. Without a code the model skips none,
+  // and the deliveries that it expects may be skipped instead.
+  function automatic int slip_rows(input framer_t framer);
+    if (framer.extra_code < 0 || framer.slips >= 8)
+      return 1;
+    return 1 + 4 * (1 + ((framer.extra_code >> framer.slips) & 1));
   endfunction
 
   function automatic decoded_t window_result(input int first_row);
@@ -386,7 +454,7 @@ module cfec_lane_tb;
     if (!framer.locked) begin
       if (!good) begin
         framer.good_count = 0;
-        framer.skip_rows  = 1;
+        framer.skip_rows  = slip_rows(framer);
         framer.slips++;
       end
       else begin
@@ -408,15 +476,13 @@ module cfec_lane_tb;
       if (framer.bad_count == 8) begin
         framer.locked     = 1'b0;
         framer.good_count = 0;
-        framer.skip_rows  = 1;
+        framer.skip_rows  = slip_rows(framer);
         framer.slips++;
       end
     end
   endfunction
 
-  // The lane acts on a flit's status about seven core cycles after framing
-  // it, and ignores the flits framed at the old alignment meanwhile. Each
-  // slip may therefore cost up to two more flits than the model loses.
+  // Each slip of the running model may cost the lane up to two more flits
   task automatic model_new_row(input int row);
     bit       delivered;
     decoded_t result;
@@ -439,95 +505,165 @@ module cfec_lane_tb;
            && entry.result.status[2:0] == 3'b000;
   endfunction
 
-  task automatic receive_unknown(input int from_row, input int exact_start);
-    rx_synced         = 1'b0;
-    rx_expect         = {};
-    rx_skip_allowance = 0;
-    rx_unknown_from = from_row;
-    rx_exact_start  = exact_start;
-  endtask
+  // First edges after the latest releases, as a window of rx_fclk edge
+  // counts: E1 of rx_rst_n, and E1 of the core's synchronized release at
+  // the RX FIFO's write side (the first rx_fclk edge after core E2).
+  longint rx_e1_first        = 0;
+  longint rx_e1_last         = 0;
+  longint rx_core_e1_first   = 0;
+  longint rx_core_e1_last    = 0;
+  int     rx_window_pending  = 0;
+  int     rx_in_flight_lost  = 0;
+  int     rx_most_lost       = 0;
 
-  function automatic string status_text(input logic [3:0] status);
-    return $sformatf("%b", status);
+  // The write side starts at the later of the two E3s and writes the row
+  // captured one edge earlier.
+  function automatic void receive_window(output int first, output int last);
+    longint write_first;
+    longint write_last;
+    write_first = ((rx_e1_first > rx_core_e1_first) ? rx_e1_first : rx_core_e1_first) + 2;
+    write_last  = ((rx_e1_last > rx_core_e1_last) ? rx_e1_last : rx_core_e1_last) + 2;
+    first = int'(write_first - 2 - rx_row_lag);
+    last  = int'(write_last - 2 - rx_row_lag);
   endfunction
 
-  // After a reset the framer starts at a row the bench cannot see. Each start
-  // from the reset on is replayed through the framer model, and the first that
-  // gives the lane's first delivery, with as many slips as the lane made, is
-  // taken as the lane's.
-  task automatic resolve_start(input decoded_t seen, input realtime seen_edge);
+  // Flits already framed when a reset starts may still leave, in order, or
+  // be dropped. The framing after the reset is found from the first other.
+  task automatic receive_unknown(input int from_row);
+    rx_synced = 1'b0;
+    foreach (rx_expect[index])
+      rx_in_flight.push_back(rx_expect[index]);
+    rx_expect         = {};
+    rx_skip_allowance = 0;
+    rx_unknown_from   = from_row;
+  endtask
+
+  // After a reset the framer hunts from the first row that the RX FIFO
+  // writes. The framer model is replayed from each row of that window, and
+  // the first start that gives the lane's first delivery with as many slips
+  // as the lane made is taken as the lane's. When none fits, the search goes
+  // on over every row since the reset, so that the rest of the run is still
+  // checked. Arguments pass through these variables, which keeps the task
+  // inline in the simulator's generated code.
+  decoded_t first_seen;
+  realtime  first_seen_edge;
+
+  task automatic resolve_start();
     framer_t   framer;
     expected_t pending[$];
     bit        delivered;
     bit        found;
     decoded_t  result;
+    int        window_first;
+    int        window_last;
     int        first_start;
     int        last_start;
     int        matched_row;
     int        slips_at_match;
     int        locks_at_match;
+    int        lost;
+    int        start;
+    int        codes;
 
-    first_start = (rx_exact_start >= 0) ? rx_exact_start : rx_unknown_from;
-    last_start  = (rx_exact_start >= 0) ? rx_exact_start : rx_rows_launched - 1;
-    if (last_start > first_start + 64)
-      last_start = first_start + 64;
-
-    for (int start = first_start; start <= last_start; start++) begin
-      framer         = fresh_framer();
-      pending        = {};
-      found          = 1'b0;
-      matched_row    = -1;
-      slips_at_match = 0;
-      locks_at_match = 0;
-      for (int row = start; row < rx_rows_launched; row++) begin
-        framer_step(framer, row, delivered, result);
-        if (!delivered)
-          continue;
-        if (!found) begin
-          if (result.flit[255:16] != seen.flit[255:16] || result.status != seen.status)
-            break;
-          found          = 1'b1;
-          matched_row    = row;
-          slips_at_match = framer.slips;
-          locks_at_match = framer.locks;
-        end
-        else
-          pending.push_back('{result, row});
+    codes = 1 << ((lane_slips - lane_slips_base > 4) ? 4 : lane_slips - lane_slips_base);
+    receive_window(window_first, window_last);
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 0) begin
+        first_start = window_first;
+        last_start  = (rx_window_pending == 0) ? window_last : window_first - 1;
       end
-      if (!found || slips_at_match != lane_slips - lane_slips_base)
-        continue;
+      else begin
+        first_start = rx_unknown_from;
+        last_start  = rx_rows_launched - 1;
+        if (last_start > first_start + 64)
+          last_start = first_start + 64;
+      end
 
-      rx_framer        = framer;
-      rx_expect        = pending;
-      rx_synced        = 1'b1;
-      rx_resyncs++;
-      lane_slips_base  = lane_slips;
-      model_slips_base = slips_at_match;
-      lane_locks_base  = lane_locks - 1;
-      model_locks_base = locks_at_match - 1;
-      if (lane_locks_base < 0)
-        lane_locks_base = 0;
-      if (model_locks_base < 0)
-        model_locks_base = 0;
-      record_latency(seen_edge, matched_row);
-      rx_phases_seen[(matched_row + 1 - rx_stream_origin) % 4 == 0 ? (start - rx_stream_origin + 400) % 4 : 0] = 1'b1;
-      note($sformatf("receive framing found: start row %0d (offset %0d), first flit ends at row %0d, %0d slips",
-                     start, (start - rx_stream_origin + 400) % 4, matched_row, slips_at_match));
-      return;
+      for (int attempt = 0; attempt < (last_start - first_start + 1) * codes; attempt++) begin
+        start             = first_start + attempt / codes;
+        framer            = fresh_framer();
+        framer.extra_code = attempt % codes;
+        pending           = {};
+        found             = 1'b0;
+        matched_row       = -1;
+        slips_at_match    = 0;
+        locks_at_match    = 0;
+        for (int row = start; row < rx_rows_launched; row++) begin
+          framer_step(framer, row, delivered, result);
+          if (!delivered)
+            continue;
+          if (!found) begin
+            if (result.flit[255:16] != first_seen.flit[255:16] || result.status != first_seen.status)
+              break;
+            found          = 1'b1;
+            matched_row    = row;
+            slips_at_match = framer.slips;
+            locks_at_match = framer.locks;
+          end
+          else
+            pending.push_back('{result, row});
+        end
+        if (!found || slips_at_match != lane_slips - lane_slips_base)
+          continue;
+
+        if (pass == 1)
+          fail($sformatf("framer started at row %0d, outside the rows %0d to %0d that the RX FIFO writes first",
+                         start, window_first, window_last));
+        framer.extra_code = -1;
+        lost = rx_in_flight_lost + rx_in_flight.size();
+        if (lost > RESET_RECEIVED_LOST)
+          fail($sformatf("%0d flits already in the lane lost to a reset, at most %0d allowed",
+                         lost, RESET_RECEIVED_LOST));
+        if (lost > rx_most_lost)
+          rx_most_lost = lost;
+        rx_in_flight_lost = 0;
+        rx_framer         = framer;
+        rx_expect         = pending;
+        rx_in_flight      = {};
+        rx_synced         = 1'b1;
+        rx_resyncs++;
+        lane_slips_base  = lane_slips;
+        model_slips_base = slips_at_match;
+        lane_locks_base  = lane_locks - 1;
+        model_locks_base = locks_at_match - 1;
+        if (lane_locks_base < 0)
+          lane_locks_base = 0;
+        if (model_locks_base < 0)
+          model_locks_base = 0;
+        record_latency(first_seen_edge, matched_row);
+        rx_phases_seen[((start - rx_stream_origin) % 4 + 4) % 4] = 1'b1;
+        note($sformatf("receive framing found: start row %0d (row offset %0d), first flit ends at row %0d, %0d slips",
+                       start, ((start - rx_stream_origin) % 4 + 4) % 4, matched_row, slips_at_match));
+        return;
+      end
     end
 
-    if (rx_exact_start >= 0)
-      fail($sformatf("first delivery after the reset does not follow from a hunt that starts at row %0d (status %b, head %h)",
-                     rx_exact_start, seen.status, seen.flit[255:16]));
-    else
-      fail($sformatf("first delivery after the reset matches no framing of rows %0d to %0d (status %b, head %h, %0d slips)",
-                     first_start, last_start, seen.status, seen.flit[255:16], lane_slips - lane_slips_base));
+    fail($sformatf("first delivery after the reset matches no framing of rows %0d to %0d (status %b, head %h, %0d slips)",
+                   rx_unknown_from, last_start, first_seen.status, first_seen.flit[255:16],
+                   lane_slips - lane_slips_base));
   endtask
+
+  function automatic bit in_flight_match(input decoded_t seen);
+    int position;
+    position = -1;
+    foreach (rx_in_flight[index])
+      if (position < 0 && rx_in_flight[index].result.status == seen.status
+          && rx_in_flight[index].result.flit[255:16] == seen.flit[255:16])
+        position = index;
+    if (position < 0)
+      return 1'b0;
+    rx_in_flight_lost += position;
+    repeat (position + 1)
+      void'(rx_in_flight.pop_front());
+    return 1'b1;
+  endfunction
 
   task automatic record_latency(input realtime delivered_edge, input int last_row);
     real latency;
     latency = delivered_edge - rx_line_time[last_row];
     latency_count++;
+    latency_phases[int'(8.0 * (rx_line_time[last_row] / core_period
+                               - $floor(rx_line_time[last_row] / core_period))) % 8] = 1'b1;
     if (latency > latency_max)
       latency_max = latency;
     if (latency < latency_min)
@@ -575,8 +711,13 @@ module cfec_lane_tb;
           fail($sformatf("deliveries %0d core cycles apart", core_cycle - rx_last_delivery));
         rx_last_delivery = core_cycle;
 
-        if (!rx_synced)
-          resolve_start(seen, core_edge_time);
+        if (!rx_synced) begin
+          if (!in_flight_match(seen)) begin
+            first_seen      = seen;
+            first_seen_edge = core_edge_time;
+            resolve_start();
+          end
+        end
         else if (rx_expect.size() == 0)
           fail($sformatf("delivery with none expected: status %b, head %h", seen.status, rxf_flit));
         else begin
@@ -693,7 +834,11 @@ module cfec_lane_tb;
   int      stale_per_flush     = 0;
   bit      reset_pushes        = 1'b0;
   bit      release_edge_push   = 1'b0;
+  string   reset_push_edge     = "";
   head_t   forbidden_heads[$];
+  realtime forbidden_times[$];
+  string   forbidden_edges[$];
+  longint  forbidden_cycles[$];
   int      pushes              = 0;
   int      takes               = 0;
   int      flushes             = 0;
@@ -741,7 +886,7 @@ module cfec_lane_tb;
       #(TOP_LAUNCH_DELAY);
       edge_cycle = core_cycle;
       for (int word = 0; word < 8; word++)
-        noise[32*word +: 32] = next_random();
+        noise[32*word +: 32] = next_noise();
       txf_valid = 1'b0;
       txf_flush = 1'b0;
       txf_flit  = noise[239:0];
@@ -758,6 +903,9 @@ module cfec_lane_tb;
           txf_valid = 1'b1;
           txf_epoch = 1'b0;
           forbidden_heads.push_back(txf_flit);
+          forbidden_times.push_back($realtime);
+          forbidden_edges.push_back(reset_push_edge);
+          forbidden_cycles.push_back(edge_cycle + 1);
         end
       end
       else if (flush_request) begin
@@ -780,20 +928,29 @@ module cfec_lane_tb;
         txf_epoch = ~top_epoch;
         stale_pushes--;
       end
-      else if (credits > 0 && tx_backlog.size() > 0 && random_below(100) < push_percent)
+      else if (credits > 0 && tx_backlog.size() > 0 && next_noise() % 100 < push_percent)
         push_from_backlog();
     end
   end
 
   // Takes, credits and the purge of flushed entries
+  // The first push accepted after a core reset is sampled at E3 and stored
+  // at E4, so no take can come before E5.
+  longint core_e2_cycle = -100;
+
   always @(negedge core_clk) begin : take_monitor
     int found;
     found = -1;
-    if (judging && txf_take === 1'b1 && !core_quiet_check) begin
+    if (judging && txf_take === 1'b1 && !core_quiet_check && core_cycle <= core_e2_cycle + 2)
+      fail($sformatf("txf_take after core_clk edge %0d, E4 of the core reset, so a push sampled before E3 was accepted",
+                     core_cycle));
+    else if (judging && txf_take === 1'b1 && !core_quiet_check) begin
       takes++;
       foreach (tx_mirror[index])
         if (found < 0 && tx_mirror[index].epoch == txf_take_epoch)
           found = index;
+      // A take of no pushed flit returns no credit, which keeps the count
+      // equal to the free entries after such an error.
       if (found < 0)
         fail($sformatf("take of epoch %b with no flit of that epoch in the queue", txf_take_epoch));
       else begin
@@ -801,9 +958,9 @@ module cfec_lane_tb;
         tx_take_time[tx_mirror[found].id] = $realtime;
         tx_mirror.delete(found);
       end
-      if (top_active && txf_take_epoch == top_epoch)
+      if (found >= 0 && top_active && txf_take_epoch == top_epoch)
         credit_release.push_back(core_cycle + credit_delay_min
-                                 + random_below(credit_delay_max - credit_delay_min + 1));
+                                 + next_noise() % (credit_delay_max - credit_delay_min + 1));
     end
 
     for (int index = tx_mirror.size() - 1; index >= 0; index--)
@@ -835,10 +992,21 @@ module cfec_lane_tb;
   int      line_nulls           = 0;
   int      line_flits           = 0;
   int      line_lost            = 0;
-  realtime line_tolerant_until  = 0.0;
+  localparam logic [79:0] NULL_ROW_0 = 80'h006f0000000000000045;
+
+  int      line_broken_allowed  = 0;
+  longint  line_broken_last     = 0;
+  int      line_broken          = 0;
   realtime line_losable_before  = 0.0;
-  realtime line_first_after     = -1.0;
-  realtime line_row_edge        = 0.0;
+  realtime line_old_before      = -1.0;
+  longint  line_cut_edge        = 0;
+  bit      line_first_pending   = 1'b0;
+  longint  line_first_first     = 0;
+  longint  line_first_last      = 0;
+  longint  line_reset_from      = 0;
+  longint  line_reset_to        = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint  line_null_from       = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint  line_null_to         = 0;
   bit      line_rate_armed      = 1'b0;
   bit      line_rate_running    = 1'b0;
   int      line_rate_flits      = 0;
@@ -847,7 +1015,7 @@ module cfec_lane_tb;
   int      line_stalls          = 0;
   bit      loopback_started     = 1'b0;
 
-  task automatic line_flit(input rows_t rows, input realtime first_edge);
+  task automatic line_flit(input rows_t rows, input realtime first_edge, input longint start_edge);
     flit_t flit;
     head_t head;
     int    position;
@@ -876,7 +1044,8 @@ module cfec_lane_tb;
 
     foreach (forbidden_heads[index])
       if (forbidden_heads[index] == head) begin
-        fail($sformatf("flit pushed while core_rst_n was in effect is on tx_data: head %h", head));
+        fail($sformatf("flit pushed at %0.3f ns %s (sampled at core_clk edge %0d), before the first accepting edge E3, is on tx_data: head %h",
+                       forbidden_times[index], forbidden_edges[index], forbidden_cycles[index], head));
         return;
       end
 
@@ -895,16 +1064,28 @@ module cfec_lane_tb;
       line_lost++;
       void'(tx_line_expect.pop_front());
     end
+    if (tx_take_time[tx_line_expect[0]] < line_old_before && start_edge > line_cut_edge)
+      fail($sformatf("flit %h taken before the core reset starts at tx_clk edge %0d, after the TX FIFO's clear at edge %0d",
+                     head, start_edge, line_cut_edge));
     if (rows != tx_rows[tx_line_expect[0]])
       fail($sformatf("rows of flit %h on tx_data differ from its encoding", head));
     void'(tx_line_expect.pop_front());
   endtask
 
-  // The PHY samples tx_data on the rising edge of tx_fwd_clk
+  // The PHY samples tx_data on the rising edge of tx_fwd_clk, half a cycle
+  // after the tx_clk edge that launched the row. Rows launched from the
+  // first edge of a transmit reset up to E2 belong to the reset, whatever
+  // tx_rst_n is when they are sampled.
   always @(posedge tx_fwd_clk) begin : line_monitor
-    flit_t flit;
-    bit    tolerant;
-    tolerant = ($realtime < line_tolerant_until) || (tx_rst_n !== 1'b1);
+    flit_t  flit;
+    bit     tolerant;
+    bit     in_reset;
+    longint launch_edge;
+    longint start_edge;
+    launch_edge = tx_edge_count;
+    start_edge  = launch_edge - 3;
+    in_reset    = launch_edge >= line_reset_from && launch_edge <= line_reset_to;
+    tolerant    = in_reset || line_first_pending;
 
     line_window[0] = line_window[1];
     line_window[1] = line_window[2];
@@ -914,7 +1095,11 @@ module cfec_lane_tb;
     if (line_fill < 4)
       line_fill++;
 
-    if (tx_rst_n !== 1'b1) begin
+    if (launch_edge >= line_null_from && launch_edge <= line_null_to && tx_data !== NULL_ROW_0)
+      fail($sformatf("tx_data %h at tx_clk edge %0d of the transmit reset, not row 0 of the null flit",
+                     tx_data, launch_edge));
+
+    if (in_reset) begin
       line_locked = 1'b0;
       line_fill   = 0;
     end
@@ -923,15 +1108,23 @@ module cfec_lane_tb;
         line_locked    = 1'b1;
         line_phase     = 0;
         line_hunt_rows = 0;
-        if (line_first_after >= 0.0
-            && $realtime - 3.5 * LINE_PERIOD > line_first_after + 0.1 * LINE_PERIOD)
-          fail($sformatf("first whole flit after the tx reset is launched %0.3f ns after the first active edge",
-                         $realtime - 3.5 * LINE_PERIOD - line_first_after));
-        line_first_after = -1.0;
-        line_flit(line_window, $realtime - 3.0 * LINE_PERIOD);
+        if (line_first_pending) begin
+          if (start_edge < line_first_first || start_edge > line_first_last)
+            fail($sformatf("first whole frame after the transmit reset starts at tx_clk edge %0d, not at E3 (edge %0d to %0d)",
+                           start_edge, line_first_first, line_first_last));
+          if (flit[255:16] != '0)
+            fail("first frame after the transmit reset is not a null frame");
+          line_first_pending = 1'b0;
+        end
+        line_flit(line_window, $realtime - 3.0 * LINE_PERIOD, start_edge);
       end
       else begin
         line_hunt_rows++;
+        if (line_first_pending && start_edge > line_first_last) begin
+          fail($sformatf("no whole frame starts at E3 of the transmit reset (edge %0d to %0d)",
+                         line_first_first, line_first_last));
+          line_first_pending = 1'b0;
+        end
         if (!tolerant && line_hunt_rows == 12)
           fail("tx_data carries no whole flit");
       end
@@ -941,10 +1134,14 @@ module cfec_lane_tb;
       if (line_phase == 4) begin
         line_phase = 0;
         if (clean_rows(line_window, flit))
-          line_flit(line_window, $realtime - 3.0 * LINE_PERIOD);
+          line_flit(line_window, $realtime - 3.0 * LINE_PERIOD, start_edge);
+        else if (line_broken_allowed > 0 && start_edge <= line_broken_last) begin
+          line_broken_allowed--;
+          line_broken++;
+        end
         else begin
           if (!tolerant)
-            fail($sformatf("broken flit on tx_data: rows %h %h %h %h",
+            fail($sformatf("broken flit on tx_data from tx_clk edge %0d: rows %h %h %h %h", start_edge,
                            line_window[0], line_window[1], line_window[2], line_window[3]));
           line_locked    = 1'b0;
           line_hunt_rows = 0;
@@ -1000,37 +1197,45 @@ module cfec_lane_tb;
       @(posedge core_clk);
   endtask
 
-  task automatic wait_rx_edges(input int count);
-    repeat (count)
-      @(posedge rx_fclk);
-  endtask
+  int reset_untaken_lost = 0;
 
-  task automatic wait_tx_edges(input int count);
-    repeat (count)
-      @(posedge tx_clk);
-  endtask
-
-  // Bench side of a core reset: the top is reset with the lane, and its
-  // pushes return one cycle after the core-domain reset ends.
-  // Pushes go on in every cycle of the reset, and the push sampled at the
-  // first edge after release must be dropped too. A run may also push at
-  // the second edge, which the synchronizer still holds in reset.
+  // Bench side of a core reset: the top is reset with the lane and pushes in
+  // every cycle of the reset, all of which the lane must drop. The TX FIFO's
+  // read side sees the clear at the second tx_clk edge after the first one
+  // that samples it, so the last old frame can start at that edge.
   task automatic core_reset_begin();
-    core_rst_n       = 1'b0;
-    reset_pushes     = 1'b1;
-    top_active       = 1'b0;
-    credits          = 0;
-    credit_release   = {};
-    tx_mirror        = {};
-    flush_request    = 1'b0;
-    stale_pushes     = 0;
-    line_losable_before = 1.0e12;
-    receive_unknown(rx_rows_launched, -1);
-    lane_slips_base  = lane_slips;
+    realtime asserted;
+    core_rst_n      = 1'b0;
+    asserted        = $realtime;
+    reset_pushes    = 1'b1;
+    reset_push_edge = "during the reset";
+    top_active      = 1'b0;
+    credits         = 0;
+    credit_release  = {};
+    flush_request   = 1'b0;
+    stale_pushes    = 0;
+    lane_slips_base = lane_slips;
+    receive_unknown(rx_rows_launched);
+
     fork
       begin
-        wait_core_edges(2);
+        longint first;
+        longint last;
+        first_edge_after(1'b1, asserted, 0.0, 1'b1, first, last);
+        line_cut_edge       = last + 1;
+        line_broken_last    = last + 1;
+        line_broken_allowed = 1;
+      end
+      begin
+        // Takes reported until the first edge are of flits pushed before the
+        // reset. The lane drops every flit left in the mirror at this edge.
+        wait_core_edges(1);
         if (core_rst_n == 1'b0) begin
+          reset_untaken_lost += tx_mirror.size();
+          tx_mirror = {};
+          if (line_losable_before < $realtime)
+            line_losable_before = $realtime;
+          line_old_before  = $realtime;
           core_quiet_check = 1'b1;
           judging          = 1'b1;
         end
@@ -1038,20 +1243,31 @@ module cfec_lane_tb;
     join_none
   endtask
 
+  // The release falls between edges, so E1 is the next rising edge. A run
+  // may push for E2, which the lane must drop, and the top pushes again from
+  // E3. The outputs loaded at E2 still hold their reset values.
   task automatic core_reset_end();
     @(negedge core_clk);
     core_rst_n      = 1'b1;
     lane_slips_base = lane_slips;
-    reset_pushes    = release_edge_push;
-    wait_core_edges(RESET_SYNC_EDGES - 1);
-    reset_pushes    = 1'b0;
     wait_core_edges(1);
-    core_quiet_check    = 1'b0;
-    top_epoch           = 1'b0;
-    credits             = 2;
-    top_active          = 1'b1;
-    line_losable_before = $realtime;
-    line_tolerant_until = $realtime;
+    reset_pushes    = release_edge_push;
+    reset_push_edge = "for E2";
+    wait_core_edges(1);
+    core_e2_cycle = (core_edge_time < $realtime) ? core_cycle + 1 : core_cycle;
+    rx_window_pending++;
+    fork
+      begin
+        first_edge_after(1'b0, $realtime, 0.0, 1'b1, rx_core_e1_first, rx_core_e1_last);
+        rx_window_pending--;
+      end
+    join_none
+    reset_pushes = 1'b0;
+    top_epoch    = 1'b0;
+    credits      = 2;
+    top_active   = 1'b1;
+    wait_core_edges(1);
+    core_quiet_check = 1'b0;
   endtask
 
   task automatic core_reset(input real length_ns);
@@ -1060,37 +1276,71 @@ module cfec_lane_tb;
     core_reset_end();
   endtask
 
-  // A receive reset restarts the hunt. The PHY starts a whole flit on the
-  // first rx_fclk edge after the receive-domain reset ends, and the lane's
-  // framer must start on that row.
+  // Receive reset edges
+  always @(negedge rx_rst_n)
+    receive_unknown(rx_rows_launched);
+
+  always @(posedge rx_rst_n) begin : rx_release
+    realtime released;
+    released        = $realtime;
+    lane_slips_base = lane_slips;
+    rx_window_pending++;
+    first_edge_after(1'b0, released, EDGE_WINDOW, 1'b0, rx_e1_first, rx_e1_last);
+    rx_window_pending--;
+  end
+
+  // The release falls between edges, and a new stream of whole flits starts
+  // with the row that E2 samples, the first row that the RX FIFO writes.
   task automatic rx_reset(input real length_ns, input int flits_after);
     rx_rst_n = 1'b0;
-    receive_unknown(rx_rows_launched, -1);
-    lane_slips_base = lane_slips;
     #(length_ns);
     @(negedge rx_fclk);
     rx_rst_n = 1'b1;
-    lane_slips_base = lane_slips;
-    wait_rx_edges(RESET_SYNC_EDGES);
+    @(posedge rx_fclk);
     rx_queue = {};
     queue_data_flits(flits_after);
-    receive_unknown(rx_rows_launched, rx_rows_launched);
+    rx_stream_origin = rx_rows_launched;
   endtask
 
-  // A transmit reset drops the rows in the TX FIFO. The launch must send a
-  // whole flit from the first tx_clk edge after the transmit-domain reset ends.
-  task automatic tx_reset(input real length_ns);
+  // Transmit reset edges. The launch is cut at the first tx_clk edge after
+  // the assertion and repeats row 0 of the null flit until E3, where the
+  // first whole frame starts. The TX FIFO's write side sees the reset within
+  // four core_clk edges, and flits taken later stay in the CRC stages.
+  always @(negedge tx_rst_n) begin : tx_assert
+    realtime asserted;
+    longint  first;
+    longint  last;
+    asserted           = $realtime;
+    line_first_pending = 1'b0;
+    if (line_losable_before < asserted + 4.0 * core_period)
+      line_losable_before = asserted + 4.0 * core_period;
+    first_edge_after(1'b1, asserted, 0.0, 1'b0, first, last);
+    line_reset_from = first;
+    line_reset_to   = 64'h7FFF_FFFF_FFFF_FFFF;
+    line_null_from  = last + 1;
+    line_null_to    = 64'h7FFF_FFFF_FFFF_FFFF;
+  end
+
+  always @(posedge tx_rst_n) begin : tx_release
     realtime released;
+    longint  first;
+    longint  last;
+    released           = $realtime;
+    line_first_first   = 64'h7FFF_FFFF_FFFF_FFFF;
+    line_first_last    = 64'h7FFF_FFFF_FFFF_FFFF;
+    line_first_pending = 1'b1;
+    first_edge_after(1'b1, released, EDGE_WINDOW, 1'b0, first, last);
+    line_first_first = first + 2;
+    line_first_last  = last + 2;
+    line_reset_to    = first + 1;
+    line_null_to     = first + 2;
+  end
+
+  task automatic tx_reset(input real length_ns);
     tx_rst_n = 1'b0;
-    line_tolerant_until = 1.0e12;
-    line_losable_before = 1.0e12;
     #(length_ns);
     @(negedge tx_clk);
     tx_rst_n = 1'b1;
-    wait_tx_edges(RESET_SYNC_EDGES + 1);
-    line_first_after    = $realtime;
-    line_losable_before = $realtime + 8.0 * core_period;
-    line_tolerant_until = $realtime + 16.0 * LINE_PERIOD;
   endtask
 
   // ==========================================================================
@@ -1175,7 +1425,7 @@ module cfec_lane_tb;
     rows_t        rows;
     for (int index = 0; index < tx_vector_count; index++) begin
       record = tx_vectors[index];
-      if (record[559:558] == TYPE_NULL)
+      if (record[559:320] == '0)
         continue;
       for (int row = 0; row < 4; row++)
         rows[row] = record[240 - 80*row +: 80];
@@ -1408,8 +1658,29 @@ module cfec_lane_tb;
       send_case("codeword added", flit, rows, clean_grades(), 4'b0001, 4'b1101, 1'b0);
     end
 
-    // Two errors in one codeword: miscorrected, caught by the CRC
-    for (int index = 0, tries = 0; index < 4 && tries < 200; tries++) begin
+    // Two errors whose syndromes look like one error at a third symbol are
+    // miscorrected and left to the CRC
+    for (int index = 0; index < 4; index++) begin
+      logic [7:0] s0;
+      logic [7:0] first_value;
+      int         mimic;
+      flit     = with_crc(random_head(TYPE_DATA));
+      codeword = random_below(4);
+      symbol   = random_below(10);
+      other    = (symbol + 1 + random_below(9)) % 10;
+      mimic    = (other + 1 + random_below(9)) % 10;
+      if (mimic == symbol)
+        mimic = (mimic + 1) % 10 == other ? (mimic + 2) % 10 : (mimic + 1) % 10;
+      s0          = random_symbol();
+      first_value = gf_times(gf_times(s0, gf_alpha_power(9 - mimic)) ^ gf_times(s0, gf_alpha_power(9 - other)),
+                             gf_inverse(gf_alpha_power(9 - symbol) ^ gf_alpha_power(9 - other)));
+      rows = add_error(add_error(encode_flit(flit), codeword, symbol, first_value),
+                       codeword, other, s0 ^ first_value);
+      send_case("two errors miscorrected", flit, rows, clean_grades(), 4'b1001, 4'b1101, 1'b0);
+    end
+
+    // Two errors that the single-error rule rejects
+    for (int index = 0, tries = 0; index < 3 && tries < 100; tries++) begin
       flit     = with_crc(random_head(TYPE_DATA));
       codeword = random_below(4);
       symbol   = random_below(10);
@@ -1417,12 +1688,9 @@ module cfec_lane_tb;
       rows     = add_error(add_error(encode_flit(flit), codeword, symbol, random_symbol()),
                            codeword, other, random_symbol());
       result   = decode_rows(rows, clean_grades(), cfg_grade_threshold);
-      if (!result.status[2]) begin
-        send_case("two errors miscorrected", flit, rows, clean_grades(), 4'b1001, 4'b1101, 1'b0);
-        index++;
-      end
-      else if (index < 2) begin
+      if (result.status[2]) begin
         send_case("two errors detected", flit, rows, clean_grades(), 4'b0100, 4'b0100, 1'b0);
+        index++;
       end
     end
 
@@ -1522,7 +1790,7 @@ module cfec_lane_tb;
 
   task automatic test_decode();
     load_vectors();
-    start_traffic(12);
+    start_traffic(16);
     send_decoder_cases();
     send_threshold_cases();
     wait_receive_drained();
@@ -1538,7 +1806,7 @@ module cfec_lane_tb;
   endtask
 
   task automatic test_framing();
-    start_traffic(12);
+    start_traffic(16);
     wait_receive_drained();
     check_framer_events("first lock");
 
@@ -1549,6 +1817,19 @@ module cfec_lane_tb;
       queue_data_flits(24);
       wait_receive_drained();
       check_framer_events($sformatf("shift by %0d rows", shift));
+    end
+
+    // One-row shifts at other row phases against core_clk. The slip that
+    // restores the alignment must land both in a cycle that takes a row and
+    // in one that takes none, where the flit in assembly mixes two alignments.
+    for (int index = 0; index < 8; index++) begin
+      queue_data_flits(3);
+      for (int gap = random_below(4); gap > 0; gap--)
+        queue_head('0);
+      queue_garbage_rows(1);
+      queue_data_flits(16);
+      wait_receive_drained();
+      check_framer_events($sformatf("one-row shift %0d", index));
     end
 
     // Seven bad flits keep lock, eight slip a whole turn
@@ -1579,26 +1860,31 @@ module cfec_lane_tb;
     wait_receive_drained();
     check_framer_events("bad flit while hunting");
 
-    // Hunt from every row offset after a core reset, once on null flits
-    for (int offset = 0; offset < 5; offset++) begin
+    // Hunt after a core reset, with the flits starting at each row offset
+    // from the framer's first row, then once on null flits alone
+    rx_phases_seen = '0;
+    for (int offset = 0; offset < 8 && (offset < 5 || rx_phases_seen != 4'b1111); offset++) begin
       core_reset_begin();
-      #(CORE_RESET_MIN);
+      #(core_reset_min);
       rx_queue = {};
       queue_garbage_rows(offset % 4);
+      rx_stream_origin = rx_rows_launched + rx_queue.size();
       if (offset == 4)
         for (int index = 0; index < 12; index++)
           queue_head('0);
       queue_data_flits(20);
       core_reset_end();
-      wait_receive_synced($sformatf("hunt at offset %0d", offset), 300.0);
+      wait_receive_synced($sformatf("hunt %0d", offset), 300.0);
       wait_receive_drained();
-      check_framer_events($sformatf("hunt at offset %0d", offset));
+      check_framer_events($sformatf("hunt %0d", offset));
     end
+    if (rx_phases_seen != 4'b1111)
+      fail($sformatf("hunts after reset started at row offsets %b only", rx_phases_seen));
   endtask
 
   task automatic test_latency();
     int flits;
-    start_traffic(8);
+    start_traffic(16);
     flits = 0;
     while (flits < 360) begin
       case (random_below(8))
@@ -1639,8 +1925,8 @@ module cfec_lane_tb;
     credit_delay_max = TOP_CREDIT_DELAY;
     push_percent     = 100;
     for (int distance = 0; distance < 12; distance++) begin
-      backlog_flits(6);
-      wait_core_edges(distance);
+      backlog_flits(10);
+      wait_core_edges(20 + distance);
       request_flush(distance % 3 == 0, 1 + distance % 2);
       tx_backlog      = {};
       tx_backlog_rows = {};
@@ -1683,6 +1969,7 @@ module cfec_lane_tb;
     rx_loopback = 1'b1;
     backlog_flits(12);
     wait_receive_synced("loopback", 400.0);
+    wait_transmit_drained("loopback start", 200.0);
     run_line_rate(400, "loopback");
     wait_receive_drained();
     check_framer_events("loopback");
@@ -1696,9 +1983,24 @@ module cfec_lane_tb;
     backlog_flits(flits);
   endtask
 
-  task automatic settle(input string where);
+  int lost_before_reset = 0;
+  int tx_most_lost      = 0;
+
+  // Flits pushed and not launched, against the reset's limits
+  task automatic settle(input string where, input int taken_limit, input int total_limit);
+    int taken;
     wait_receive_synced(where, 400.0);
     wait_transmit_drained(where, 600.0);
+    taken = line_lost - lost_before_reset;
+    if (taken > taken_limit)
+      fail($sformatf("%s: %0d taken flits lost from tx_data, at most %0d allowed", where, taken, taken_limit));
+    if (taken + reset_untaken_lost > total_limit)
+      fail($sformatf("%s: %0d pushed flits lost, at most %0d allowed", where,
+                     taken + reset_untaken_lost, total_limit));
+    if (taken + reset_untaken_lost > tx_most_lost)
+      tx_most_lost = taken + reset_untaken_lost;
+    lost_before_reset  = line_lost;
+    reset_untaken_lost = 0;
     wait_receive_drained();
     check_framer_events(where);
   endtask
@@ -1710,9 +2012,9 @@ module cfec_lane_tb;
       busy_traffic(60);
       #(40.0 + random_below(4000) / 100.0);
       release_edge_push = 1'b1;
-      core_reset(CORE_RESET_MIN + index * 2.0);
+      core_reset(core_reset_min + index * 2.0);
       busy_traffic(30);
-      settle($sformatf("core reset %0d", index));
+      settle($sformatf("core reset %0d", index), CORE_RESET_TAKEN_LOST, CORE_RESET_LOST);
     end
   endtask
 
@@ -1723,7 +2025,7 @@ module cfec_lane_tb;
       busy_traffic(40);
       #(40.0 + random_below(4000) / 100.0);
       rx_reset(RX_RESET_MIN + index * 1.5, 30);
-      settle($sformatf("receive reset %0d", index));
+      settle($sformatf("receive reset %0d", index), 0, 0);
     end
   endtask
 
@@ -1735,7 +2037,7 @@ module cfec_lane_tb;
       #(40.0 + random_below(4000) / 100.0);
       tx_reset(TX_RESET_MIN + index * 1.5);
       busy_traffic(20);
-      settle($sformatf("transmit reset %0d", index));
+      settle($sformatf("transmit reset %0d", index), TX_RESET_TAKEN_LOST, TX_RESET_TAKEN_LOST);
     end
   endtask
 
@@ -1748,9 +2050,8 @@ module cfec_lane_tb;
       #(30.0 + random_below(3000) / 100.0);
       rx_rst_n = 1'b0;
       tx_rst_n = 1'b0;
-      line_tolerant_until = 1.0e12;
       core_reset_begin();
-      #(CORE_RESET_MIN);
+      #(core_reset_min);
       case (index)
         0: begin
           rx_rst_n = 1'b1;
@@ -1772,10 +2073,8 @@ module cfec_lane_tb;
           core_reset_end();
         end
       endcase
-      line_losable_before = $realtime + 8.0 * core_period;
-      line_tolerant_until = $realtime + 24.0 * LINE_PERIOD;
       busy_traffic(30);
-      settle($sformatf("all resets %0d", index));
+      settle($sformatf("all resets %0d", index), CORE_RESET_TAKEN_LOST, CORE_RESET_LOST);
     end
   endtask
 
@@ -1787,11 +2086,11 @@ module cfec_lane_tb;
     for (int step = 0; step < 10; step++) begin
       busy_traffic(30);
       #(30.0);
-      while (rx_rows_launched % 4 != 0)
+      while ((rx_rows_launched - rx_stream_origin) % 4 != 0)
         @(posedge rx_fclk);
       #(step * 0.4);
       rx_reset(RX_RESET_MIN, 24);
-      settle($sformatf("receive reset at step %0d", step));
+      settle($sformatf("receive reset at step %0d", step), 0, 0);
 
       busy_traffic(30);
       #(30.0);
@@ -1799,15 +2098,15 @@ module cfec_lane_tb;
       #(step * 0.4);
       tx_reset(TX_RESET_MIN);
       busy_traffic(10);
-      settle($sformatf("transmit reset at step %0d", step));
+      settle($sformatf("transmit reset at step %0d", step), TX_RESET_TAKEN_LOST, TX_RESET_TAKEN_LOST);
 
       busy_traffic(30);
       #(30.0);
       @(negedge core_clk iff txf_take === 1'b1);
       #(step * 0.4);
-      core_reset(CORE_RESET_MIN);
+      core_reset(core_reset_min);
       busy_traffic(20);
-      settle($sformatf("core reset at step %0d", step));
+      settle($sformatf("core reset at step %0d", step), CORE_RESET_TAKEN_LOST, CORE_RESET_LOST);
     end
   endtask
 
@@ -1826,13 +2125,17 @@ module cfec_lane_tb;
 
     note($sformatf("received: %0d flits delivered, %0d bad, %0d framing searches, %0d slips, %0d flits ignored after slips",
                    rx_deliveries, rx_bad_deliveries, rx_resyncs, lane_slips, rx_skipped));
-    note($sformatf("sent: %0d pushes, %0d takes, %0d flits and %0d null flits on tx_data, %0d lost to resets",
-                   pushes, takes, line_flits, line_nulls, line_lost));
+    note($sformatf("sent: %0d pushes, %0d takes, %0d flits and %0d null flits on tx_data, %0d taken flits lost to resets, %0d broken frames",
+                   pushes, takes, line_flits, line_nulls, line_lost, line_broken));
+    note($sformatf("most flits lost to one reset: %0d pushed, %0d received", tx_most_lost, rx_most_lost));
     if (latency_count > 0)
       note($sformatf("receive latency over %0d flits: %0.3f to %0.3f ns, limit %0.3f ns",
                      latency_count, latency_min, latency_max, latency_limit));
-    if (test_name == "latency")
+    if (test_name == "latency") begin
+      if (latency_phases != 8'hFF)
+        fail($sformatf("launch edges met only the core_clk phase eighths %b", latency_phases));
       $display("FIGURE rx_latency_ns %0.3f", latency_max);
+    end
     if (line_rate_flits > 1)
       $display("FIGURE lane_tx_payload_gbps %0.2f",
                224.0 * (line_rate_flits - 1) / (line_rate_last - line_rate_first));
@@ -1858,7 +2161,9 @@ module cfec_lane_tb;
     if (!$value$plusargs("tx_phase_ns=%f", tx_phase))
       tx_phase = 0.411;
     random_state  = 64'h9E37_79B9_7F4A_7C15 ^ 64'($unsigned(seed));
-    latency_limit = 13.0 * core_period + LINE_PERIOD;
+    noise_state   = 64'h5DEE_CE66_D1CE_0001 ^ (64'($unsigned(seed)) << 17);
+    latency_limit  = 13.0 * core_period + LINE_PERIOD;
+    core_reset_min = CORE_RESET_CYCLES * core_period;
     watchdog_ns   = 20000.0;
     for (int row = 0; row < MAX_ROWS; row++)
       window_cached[row] = 1'b0;
@@ -1879,14 +2184,16 @@ module cfec_lane_tb;
 
     check_model();
 
-    // Every reset from time 0, released in turn
+    // Every reset falls 1 ps after the start, before any clock edge, so that
+    // each synchronizer is cleared by an edge of its reset and not by the
+    // first clock edge.
+    #(0.001);
     core_reset_begin();
     rx_rst_n = 1'b0;
     tx_rst_n = 1'b0;
-    #(CORE_RESET_MIN + 2.0);
+    #(core_reset_min + 2.0);
     rx_rst_n = 1'b1;
     tx_rst_n = 1'b1;
-    line_tolerant_until = $realtime + 24.0 * LINE_PERIOD;
     core_reset_end();
 
     case (test_name)

@@ -93,6 +93,8 @@ package cfec_lane_tb_pkg;
 
   localparam logic [255:0][15:0] CRC_TABLE = build_crc_table();
 
+  // The larger functions are kept out of line. Inlined at every call they
+  // made the simulator's generated C++ too large to compile.
   function automatic logic [15:0] crc16(input head_t head);
     /* verilator no_inline_task */
     logic [15:0] remainder;

@@ -29,9 +29,17 @@ module cfec_tx_stage
   logic                 push_epoch;
 
   always_ff @(posedge clk) begin
-    push_valid <= txf_valid;
+    if (!rst_n) begin
+      push_valid <= 1'b0;
+      push_flush <= 1'b0;
+    end else begin
+      push_valid <= txf_valid;
+      push_flush <= txf_flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     push_head  <= txf_flit;
-    push_flush <= txf_flush;
     push_epoch <= txf_epoch;
   end
 
