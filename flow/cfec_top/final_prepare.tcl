@@ -1,0 +1,8 @@
+# =============================================================================
+# final_prepare.tcl  Top supply layers for the drop analysis
+# =============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the final report. They take the values of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
