@@ -1,0 +1,121 @@
+# =============================================================================
+# route.mk  Top clock tree, routing, final database and views
+# =============================================================================
+
+# The top's later stages run in a work area of their own, seeded with the
+# placed database, so that placement can go on beside them. Each stage
+# follows a stamp of its inputs' content, as the Makefile's stages do, and
+# restarts from the database of the stage before.
+TOP_ROUTE_HOME ?= $(BUILD)/cfec_top/route
+TOP_FINAL      ?= $(BUILD)/cfec_top/final
+ROUTE_RESULTS   = $(TOP_ROUTE_HOME)/results/asap7/cfec_top/base
+ROUTE_LOGS      = $(TOP_ROUTE_HOME)/logs/asap7/cfec_top/base
+ROUTE_REPORTS   = $(TOP_ROUTE_HOME)/reports/asap7/cfec_top/base
+
+# The tree builder spends skew on data paths unless a limit bounds it, so the
+# top's tree is held to the 30 ps that the stage budget assumes, with the
+# lanes' inside insertion counted at their pins. The router's own steps wrap
+# the top's hooks: a retune of the tree, and the trunk layers.
+CFEC_MAX_SKEW  = 30
+TOP_ROUTE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cfec_top/config.mk \
+                 WORK_HOME=$(abspath $(TOP_ROUTE_HOME)) CFEC_LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
+                 CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew $(CFEC_MAX_SKEW)" \
+                 CFEC_MAX_SKEW=$(CFEC_MAX_SKEW) \
+                 POST_CTS_TCL=$(CURDIR)/tools/route_clock_tree.tcl \
+                 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/route_global.tcl
+
+LANE_VIEW_FILES = $(LANE_VIEWS)/cfec_lane.lef $(LANE_VIEWS)/cfec_lane_slow.lib \
+                  $(LANE_VIEWS)/cfec_lane_typical.lib $(LANE_VIEWS)/cfec_lane_fast.lib
+ROUTE_SCRIPTS   = flow/cfec_top/route.mk flow/cfec_top/route_common.tcl tools/route.mk \
+                  tools/route_clock_tree.tcl tools/route_global.tcl
+
+# A stamp of content, rewritten only when that changes. The files named
+# first are made before the stamp is compared.
+define route_stamp
+$(STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(sort $(2) $(3)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+
+$(eval $(call route_stamp,cts-top,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc, \
+    $(LANE_VIEW_FILES) $(ROUTE_SCRIPTS) $(wildcard flow/cfec_top/clock_tree*.tcl constraints/cfec_top_*.sdc)))
+$(eval $(call route_stamp,grt-top,$(ROUTE_RESULTS)/4_cts.odb, \
+    $(ROUTE_SCRIPTS) $(wildcard flow/cfec_top/route_global*.tcl)))
+$(eval $(call route_stamp,route-top,$(ROUTE_RESULTS)/5_1_grt.odb, \
+    $(ROUTE_SCRIPTS) $(wildcard flow/cfec_top/route_detail*.tcl)))
+$(eval $(call route_stamp,final-top,$(ROUTE_RESULTS)/5_route.odb, \
+    $(LANE_VIEWS)/cfec_lane.gds $(ROUTE_SCRIPTS) $(wildcard flow/cfec_top/final*.tcl)))
+$(eval $(call route_stamp,views-top,$(ROUTE_RESULTS)/6_final.odb $(ROUTE_RESULTS)/6_final.gds, \
+    $(LANE_VIEW_FILES) $(ROUTE_SCRIPTS) flow/cfec_top/final_views.tcl \
+    $(wildcard constraints/cfec_top_*.sdc)))
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing and final database
+# -----------------------------------------------------------------------------
+
+# The flow is told not to remake the netlist and constraints, which this
+# work area does not hold.
+ROUTE_STAGES = $(TOP_ROUTE_ORFS) -o $(abspath $(ROUTE_RESULTS))/1_2_yosys.v \
+               -o $(abspath $(ROUTE_RESULTS))/1_2_yosys.sdc
+
+$(ROUTE_RESULTS)/4_cts.odb: $(STAMPS)/cts-top
+	mkdir -p $(ROUTE_RESULTS)
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(ROUTE_RESULTS)/
+	$(ROUTE_STAGES) do-4_1_cts do-4_cts
+
+$(ROUTE_RESULTS)/5_1_grt.odb: $(STAMPS)/grt-top
+	$(ROUTE_STAGES) do-5_1_grt
+
+$(ROUTE_RESULTS)/5_route.odb: $(STAMPS)/route-top
+	$(ROUTE_STAGES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(ROUTE_RESULTS)/6_final.odb: $(STAMPS)/final-top
+	$(ROUTE_STAGES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	test -s $(ROUTE_RESULTS)/6_final.gds
+
+$(ROUTE_RESULTS)/6_final.gds $(ROUTE_RESULTS)/6_final.def $(ROUTE_RESULTS)/6_final.v: \
+    $(ROUTE_RESULTS)/6_final.odb
+
+.PHONY: cts-top grt-top route-top final-top
+cts-top:   $(ROUTE_RESULTS)/4_cts.odb
+grt-top:   $(ROUTE_RESULTS)/5_1_grt.odb
+route-top: $(ROUTE_RESULTS)/5_route.odb
+final-top: $(ROUTE_RESULTS)/6_final.odb
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+
+# Every corner's Liberty, parasitics and the SDC of each mode are written in
+# a session of their own, because a session with several corners loaded
+# gives the fast view the slow clock-to-output.
+TOP_CORNERS = slow typical fast
+TOP_MODES   = func shift
+TOP_VIEWS   = $(TOP_FINAL)/cfec_top.gds $(TOP_FINAL)/cfec_top.def $(TOP_FINAL)/cfec_top.v \
+              $(TOP_FINAL)/cfec_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_FINAL)/cfec_top_$(corner).lib \
+              $(TOP_FINAL)/cfec_top_$(corner).spef) $(foreach mode,$(TOP_MODES),$(TOP_FINAL)/cfec_top_$(mode).sdc)
+
+$(TOP_FINAL)/views.done: $(STAMPS)/views-top
+	rm -rf $(TOP_FINAL)
+	mkdir -p $(TOP_FINAL)
+	cp $(ROUTE_RESULTS)/6_final.gds $(TOP_FINAL)/cfec_top.gds
+	cp $(ROUTE_RESULTS)/6_final.def $(TOP_FINAL)/cfec_top.def
+	cp $(ROUTE_RESULTS)/6_final.v $(TOP_FINAL)/cfec_top.v
+	for corner in $(TOP_CORNERS); do \
+	    CFEC_DB=$(abspath $(ROUTE_RESULTS))/6_final.odb CFEC_CORNER=$$corner \
+	    CFEC_LANE_VIEWS=$(abspath $(LANE_VIEWS)) CFEC_OUT=$(abspath $(TOP_FINAL)) \
+	    $(LAYPNR) -exit flow/cfec_top/final_views.tcl > $(TOP_FINAL)/$$corner.log 2>&1 \
+	        || { tail -30 $(TOP_FINAL)/$$corner.log; exit 1; }; \
+	done
+	for mode in $(TOP_MODES); do \
+	    CFEC_DB=$(abspath $(ROUTE_RESULTS))/6_final.odb CFEC_CORNER=slow CFEC_MODE=$$mode \
+	    CFEC_LANE_VIEWS=$(abspath $(LANE_VIEWS)) CFEC_OUT=$(abspath $(TOP_FINAL)) \
+	    $(LAYPNR) -exit flow/cfec_top/final_views.tcl > $(TOP_FINAL)/$$mode.log 2>&1 \
+	        || { tail -30 $(TOP_FINAL)/$$mode.log; exit 1; }; \
+	done
+	for view in $(TOP_VIEWS); do test -s $$view || { echo "missing $$view"; exit 1; }; done
+	touch $@
+
+.PHONY: views-top
+views-top: $(TOP_FINAL)/views.done
