@@ -5,7 +5,7 @@
 GATESYN   ?= gatesyn
 LAYPNR    ?= /usr/local/bin/laypnr
 EQCHECK   ?= eqcheck
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 THREADS   ?= 8
 BUILD     ?= build
 
