@@ -9,6 +9,10 @@ JOBS    ?= 8
 STAMPS  := $(BUILD)/stamps
 
 include tools/tools.mk
+include tools/checks.mk
+include tools/route.mk
+include tools/analysis.mk
+include tools/gate.mk
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -24,7 +28,10 @@ $(STAMPS)/$(1): FORCE
 endef
 
 LANE_LAYOUT_INPUTS = $(wildcard flow/*.tcl flow/cfec_lane/*) $(wildcard constraints/cfec_lane_*.sdc)
-TOP_LAYOUT_INPUTS  = $(wildcard flow/*.tcl flow/cfec_top/*) $(wildcard constraints/cfec_top_*.sdc)
+# The top's clock tree, routing and final stages have stamps of their own.
+TOP_LAYOUT_INPUTS  = $(filter-out flow/cfec_top/clock_tree% flow/cfec_top/route% flow/cfec_top/final% \
+                                  constraints/cfec_top_views.sdc, \
+                       $(wildcard flow/*.tcl flow/cfec_top/*) $(wildcard constraints/cfec_top_*.sdc))
 
 $(eval $(call content_stamp,synth-lane,$(LANE_SOURCES) $(wildcard constraints/cfec_lane_*.sdc) tools/synth.tcl tools/tools.mk))
 $(eval $(call content_stamp,synth-top,$(TOP_SOURCES) $(wildcard constraints/cfec_top_*.sdc) tools/synth.tcl tools/tools.mk))
@@ -60,7 +67,7 @@ model:
 # Sign-off runs
 # -----------------------------------------------------------------------------
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench-lane:
 	signoff run signoff/cfec_lane.toml --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/cfec_lane.bench

@@ -42,26 +42,46 @@ step() {
 step model-test    ""  make model-test
 step vectors-check ""  make vectors-check
 
-# Benches on the RTL
-step bench-lane    ""  make bench-lane
-step bench-top     ""  make bench-top
+# Benches, coverage and mutants on the RTL, and the project's own RTL checks
+step bench-lane        ""            make bench-lane
+step bench-top         ""            make bench-top
+step check-latency     "bench-lane"  make check-latency
+step check-turnaround  ""            make check-turnaround
+step check-xprop-lane  ""            make check-xprop-lane
+step check-xprop-top   ""            make check-xprop-top
 
-# Lane flow at full size
-step synth-lane           ""            make synth-lane
-step equivalence-lane     "synth-lane"  make equivalence-lane
-step place-lane           "synth-lane"  make place-lane
-step check-floorplan-lane "place-lane"  make check-floorplan-lane
-step check-flow-lane      "place-lane"  make check-flow-lane
-step early-lane           "place-lane"  make early-lane
+# Lane flow at full size, to the routed database and its views
+step synth-lane             ""                make synth-lane
+step equivalence-lane       "synth-lane"      make equivalence-lane
+step place-lane             "synth-lane"      make place-lane
+step check-floorplan-lane   "place-lane"      make check-floorplan-lane
+step check-flow-lane        "place-lane"      make check-flow-lane
+step early-lane             "place-lane"      make early-lane
+step final-lane             "place-lane"      make final-lane
+step check-route-lane       "final-lane"      make check-route-lane
+step check-route-gate-cases "final-lane"      make check-route-gate-cases
+step check-route-gate-lane  "final-lane"      make check-route-gate-lane
+step equivalence-final-lane "final-lane"      make equivalence-final-lane
+step check-clocks-lane      "final-lane"      make check-clocks-lane
+step check-tx-window-lane   "final-lane"      make check-tx-window-lane
+step check-utilization-lane "final-lane"      make check-utilization-lane
+step check-scan-lane        "final-lane"      make check-scan-lane SCAN_LANE_NETLIST=build/cfec_lane/layout/results/asap7/cfec_lane/base/6_final.v
+step lane-views             "final-lane"      make lane-handoff
 
-# Top flow at full size, on the placed lane's views
-step lane-views           "place-lane"  make lane-views
-step synth-top            "lane-views"  make synth-top
-step equivalence-top      "synth-top"   make equivalence-top
-step place-top            "synth-top"   make place-top
-step check-floorplan-top  "place-top"   make check-floorplan-top
-step check-flow-top       "place-top"   make check-flow-top
-step early-top            "place-top"   make early-top
+# Top flow at full size, on the routed lane's views
+step synth-top             "lane-views"  make synth-top
+step equivalence-top       "synth-top"   make equivalence-top
+step place-top             "synth-top"   make place-top
+step check-floorplan-top   "place-top"   make check-floorplan-top
+step check-flow-top        "place-top"   make check-flow-top
+step early-top             "place-top"   make early-top
+step check-scan-top        "place-top"   make check-scan-top
+step cts-top               "place-top"   make cts-top
+step check-vt              "cts-top"     make check-vt TOP_CHECK_DB=build/cfec_top/route/results/asap7/cfec_top/base/4_cts.odb
+
+# The top's global route overflows (see runs/top-03.rst), so its routing,
+# routed gate, final equivalence and flat timing are not run here. They are
+# listed in signoff/pending and in the README.
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
