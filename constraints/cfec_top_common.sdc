@@ -53,7 +53,7 @@ set_false_path -hold -to $synchronizers
 # the read data stays in its core_clk register from the acknowledge until
 # the next request, so each has settled when the other side samples it.
 set request_data [get_cells {u_ahb_slave/haddr_q* u_ahb_slave/write*}]
-set read_data    [get_cells u_regs/read_data*]
+set read_data    [get_cells u_regs/read_word*]
 set_max_delay $crossing_bound -ignore_clock_latency -from $request_data -to [get_clocks core_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from $read_data -to [get_clocks hclk]
 set_false_path -hold -from $request_data -to [get_clocks core_clk]

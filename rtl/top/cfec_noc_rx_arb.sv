@@ -15,11 +15,46 @@ module cfec_noc_rx_arb (
   output logic [255:0]       noc_data
 );
 
-  logic [1:0]   last_group;
-  logic [1:0]   next_group;
-  logic         any_valid;
-  logic         load;
-  logic [223:0] payload;
+  logic [1:0]          last_group;
+  logic [1:0]          next_group;
+  logic                any_valid;
+  logic                load;
+  logic [223:0]        payload;
+  logic [3:0]          valid_sample;
+  logic [3:0][223:0]   payload_sample;
+  logic [3:0]          take;
+  logic [3:0]          take_previous;
+  logic [3:0]          blocked;
+  logic [3:0]          eligible;
+
+  // ==========================================================================
+  // Requests
+  // ==========================================================================
+
+  // The receive buffers lie up to half a stream away, so their valid flags
+  // and payloads are sampled here, and the take goes back from a flop that
+  // the buffer registers again. A sampled flag stays high for three cycles
+  // after a take, and the takes of those three cycles mask it, gathered in
+  // one flop. A payload sample changes only after its flag has fallen.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_sample  <= 4'd0;
+      flit_take     <= 4'd0;
+      take_previous <= 4'd0;
+      blocked       <= 4'd0;
+    end else begin
+      valid_sample  <= flit_valid;
+      flit_take     <= take;
+      take_previous <= flit_take;
+      blocked       <= take | flit_take | take_previous;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    payload_sample <= flit_payload;
+  end
+
+  assign eligible = valid_sample & ~blocked;
 
   // ==========================================================================
   // Round robin
@@ -29,7 +64,7 @@ module cfec_noc_rx_arb (
     next_group = last_group;
     any_valid  = 1'b0;
     for (int step = 4; step >= 1; step--) begin
-      if (flit_valid[2'(last_group + 2'(step))]) begin
+      if (eligible[2'(last_group + 2'(step))]) begin
         next_group = 2'(last_group + 2'(step));
         any_valid  = 1'b1;
       end
@@ -45,9 +80,9 @@ module cfec_noc_rx_arb (
   assign load = noc_ready || !noc_valid;
 
   always_comb begin
-    flit_take = 4'd0;
+    take = 4'd0;
     if (load && any_valid)
-      flit_take[next_group] = 1'b1;
+      take[next_group] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -66,7 +101,7 @@ module cfec_noc_rx_arb (
 
   always_ff @(posedge clk) begin
     if (load && any_valid)
-      payload <= flit_payload[next_group];
+      payload <= payload_sample[next_group];
   end
 
   assign noc_data = {30'd0, last_group, payload};

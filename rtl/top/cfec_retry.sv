@@ -7,6 +7,7 @@ module cfec_retry
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         rxf_valid,
   input  logic [239:0] rxf_flit,
@@ -20,6 +21,7 @@ module cfec_retry
   output logic [239:0] txf_flit,
   output logic         txf_flush,
   output logic         txf_epoch,
+  output logic [1:0]   cfg_grade_threshold,
 
   input  logic         write_pending,
   output logic         write_enable,
@@ -33,8 +35,10 @@ module cfec_retry
   output logic [223:0] rx_write_payload,
   input  logic         rx_room,
 
+  input  logic [1:0]   grade_threshold,
   input  logic [11:0]  replay_timeout,
-  output logic [31:0]  status,
+  output logic [25:0]  status,
+  output logic         locked,
 
   output logic         evt_corrected,
   output logic         evt_uncorrectable,
@@ -58,6 +62,7 @@ module cfec_retry
   // ==========================================================================
 
   logic         in_valid;
+  logic         in_good;
   logic [239:0] in_head;
   logic [3:0]   in_status;
   logic         in_locked;
@@ -69,12 +74,14 @@ module cfec_retry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid         <= 1'b0;
+      in_good          <= 1'b0;
       in_take          <= 1'b0;
       in_slip          <= 1'b0;
       in_locked        <= 1'b0;
       in_locked_before <= 1'b0;
     end else begin
       in_valid         <= rxf_valid;
+      in_good          <= rxf_valid && rxf_status[2:0] == 3'b000;
       in_take          <= txf_take;
       in_slip          <= lane_slip;
       in_locked        <= lane_locked;
@@ -82,37 +89,60 @@ module cfec_retry
     end
   end
 
-  always_ff @(posedge clk) begin
-    in_head       <= rxf_flit;
-    in_status     <= rxf_status;
-    in_take_epoch <= txf_take_epoch;
+  // The flit is held until the next one, because the receive buffer writes
+  // its payload in the cycle after the decision. The lane delivers at most
+  // one flit in four core cycles.
+  logic head_clock;
+
+  cfec_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (rxf_valid),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    in_head <= rxf_flit;
   end
+
+  // Both copies sit beside the lane, because the register file is up to
+  // half the block away.
+  always_ff @(posedge clk) begin
+    in_status           <= rxf_status;
+    in_take_epoch       <= txf_take_epoch;
+    cfg_grade_threshold <= grade_threshold;
+  end
+
+  assign locked = in_locked;
 
   logic [1:0] in_type;
   logic       in_nak;
   logic       in_restart;
-  logic [5:0] in_seq;
+  logic       in_restart_ack;
   logic [5:0] in_ack;
-  logic       in_good;
   logic       in_data;
   logic       in_idle;
 
-  assign in_type    = in_head[TYPE_MSB:TYPE_LSB];
-  assign in_nak     = in_head[NAK_BIT];
-  assign in_restart = in_head[RESTART_BIT];
-  assign in_seq     = in_head[SEQ_MSB:SEQ_LSB];
-  assign in_ack     = in_head[ACK_MSB:ACK_LSB];
-  assign in_good    = in_valid && in_status[2:0] == 3'b000;
-  assign in_data    = in_type == TYPE_DATA;
-  assign in_idle    = in_type == TYPE_IDLE;
+  assign in_type        = in_head[TYPE_MSB:TYPE_LSB];
+  assign in_nak         = in_head[NAK_BIT];
+  assign in_restart     = in_head[RESTART_BIT];
+  assign in_restart_ack = in_head[SEQ_LSB];
+  assign in_ack         = in_head[ACK_MSB:ACK_LSB];
+  assign in_data        = in_type == TYPE_DATA;
+  assign in_idle        = in_type == TYPE_IDLE;
 
   // ==========================================================================
   // State
   // ==========================================================================
 
+  // max_sent is kept as its distance from ack_ptr (max_count), and send_ptr
+  // and fill_ptr also have their distances in registers of their own, so
+  // that the decision compares flops and subtracts nothing.
   logic [5:0]  ack_ptr;
   logic [5:0]  send_ptr;
-  logic [5:0]  max_sent;
+  logic [5:0]  sent_count;
+  logic [5:0]  max_count;
+  logic [5:0]  fill_count;
   logic [5:0]  last_nak;
   logic        last_nak_valid;
   logic        epoch;
@@ -124,9 +154,32 @@ module cfec_retry
   logic        restart_pending;
   logic        ack_owed;
   logic [8:0]  holdoff;
-
   logic        holding;
-  assign holding = holdoff != 9'd0;
+
+  // ==========================================================================
+  // Header compares
+  // ==========================================================================
+
+  // The header is compared with ack_ptr, last_nak and expected while it
+  // crosses from the lane, one cycle before the decision. Only a received
+  // flit changes these three, and no two flits arrive in consecutive
+  // cycles, so they hold the same values in the decision cycle.
+  logic [5:0] lane_ack;
+  logic [5:0] in_ack_next;
+  logic [5:0] in_ack_after;
+  logic [5:0] in_offset;
+  logic       in_same_nak;
+  logic       in_seq_match;
+
+  assign lane_ack = rxf_flit[ACK_MSB:ACK_LSB];
+
+  always_ff @(posedge head_clock) begin
+    in_ack_next  <= lane_ack + 6'd1;
+    in_ack_after <= lane_ack + 6'd2;
+    in_offset    <= lane_ack + 6'd1 - ack_ptr;
+    in_same_nak  <= lane_ack == last_nak;
+    in_seq_match <= rxf_flit[SEQ_MSB:SEQ_LSB] == expected;
+  end
 
   // ==========================================================================
   // Restart exchange
@@ -141,19 +194,23 @@ module cfec_retry
   logic restart_pending_next;
   logic running_after;
 
-  assign restart_seen    = in_good && !holding && in_restart && !ack_owed;
+  // A good data flit with restart set is never sent, so it is dropped whole
+  logic heard;
+  assign heard = in_good && !holding && !(in_data && in_restart);
+
+  assign restart_seen    = heard && in_restart && !ack_owed;
   assign restart_ignored = restart_seen && replay_wait != 2'd0;
   assign restart_clear   = restart_seen && !restart_ignored && !restart_pending;
 
   always_comb begin
     ack_owed_next        = ack_owed;
     restart_pending_next = restart_pending;
-    if (in_good && !holding && !restart_ignored) begin
+    if (heard && !restart_ignored) begin
       if (in_restart && !ack_owed)
         ack_owed_next = 1'b1;
       else if (!in_restart && ack_owed)
         ack_owed_next = 1'b0;
-      if (in_idle && in_seq[0] && restart_pending)
+      if (in_idle && in_restart_ack && restart_pending)
         restart_pending_next = 1'b0;
     end
   end
@@ -164,22 +221,15 @@ module cfec_retry
   // Acknowledgement
   // ==========================================================================
 
-  logic [5:0] ack_base;
-  logic [5:0] ack_next_ptr;
-  logic       ack_in_range;
-  logic       ack_accept;
-  logic       ack_advance;
-  logic       send_behind;
+  // in_offset is d(ack_ptr - 1, ack), and max_count is d(ack_ptr - 1,
+  // max_sent - 1).
+  logic ack_accept;
+  logic ack_advance;
+  logic send_behind;
 
-  assign ack_base     = ack_ptr - 6'd1;
-  assign ack_next_ptr = in_ack + 6'd1;
-  assign ack_in_range = (in_ack - ack_base) <= (max_sent - 6'd1 - ack_base);
-  assign ack_accept   = in_good && !holding && running_after && ack_in_range;
-  assign ack_advance  = ack_accept && ack_next_ptr != ack_ptr;
-  assign send_behind  = (send_ptr - ack_ptr) < (ack_next_ptr - ack_ptr);
-
-  logic [5:0] send_after_ack;
-  assign send_after_ack = (ack_advance && send_behind) ? ack_next_ptr : send_ptr;
+  assign ack_accept  = heard && running_after && in_offset <= max_count;
+  assign ack_advance = ack_accept && in_offset != 6'd0;
+  assign send_behind = sent_count < in_offset;
 
   // ==========================================================================
   // Replay decision
@@ -191,7 +241,6 @@ module cfec_retry
   logic        nak_replay;
   logic        timer_replay;
   logic        replay;
-  logic [5:0]  replay_start;
   logic        flush;
 
   // The register value is copied next to the timer, and the expiry is a flop,
@@ -200,42 +249,63 @@ module cfec_retry
   logic [11:0] timeout_copy;
   logic        timer_due;
   logic        timer_restart;
+  logic        timer_active;
 
   always_ff @(posedge clk) begin
     timeout_copy <= replay_timeout;
   end
 
   assign timer_limit   = (timeout_copy == 12'd0) ? 12'd1 : timeout_copy;
-  assign timer_running = ack_ptr != send_ptr && !restart_pending && !ack_owed && !holding;
-  assign timer_expired = timer_running && timer_due;
+  assign timer_running = sent_count != 6'd0 && !restart_pending && !ack_owed && !holding;
+  assign timer_expired = timer_running && timer_active && timer_due;
 
-  assign nak_replay = ack_accept && in_nak && ack_next_ptr != send_after_ack
-                      && !(last_nak_valid && !ack_advance && last_nak == in_ack)
+  // A nak finds something to replay when send_ptr lies beyond ack + 1, which
+  // also means that the ack did not move send_ptr.
+  assign nak_replay = ack_accept && in_nak && sent_count > in_offset
+                      && !(last_nak_valid && !ack_advance && in_same_nak)
                       && replay_wait == 2'd0;
   assign timer_replay = timer_expired && !nak_replay && !ack_advance && !timer_restart
                         && running_after && replay_wait == 2'd0;
   assign replay       = nak_replay || timer_replay;
-  assign replay_start = nak_replay ? ack_next_ptr : ack_ptr;
   assign flush        = replay || restart_clear;
 
   // ==========================================================================
   // Token issue and SRAM port
   // ==========================================================================
 
+  // A replay starts at the new ack_ptr: ack + 1 for a nak, ack_ptr for the
+  // timer. An ack that passes send_ptr moves it to ack + 1 as well.
+  logic       jump;
+  logic       rewind;
   logic       credit_return;
   logic       credit_ready;
   logic       token;
   logic       running_now;
   logic [5:0] issue_ptr;
+  logic       issue_free;
   logic       data_token;
-  logic [5:0] outstanding;
+
+  assign jump   = nak_replay || (ack_advance && send_behind);
+  assign rewind = jump || timer_replay;
+
+  always_comb begin
+    if (jump) begin
+      issue_ptr  = in_ack_next;
+      issue_free = in_offset != fill_count;
+    end else if (timer_replay) begin
+      issue_ptr  = ack_ptr;
+      issue_free = fill_count != 6'd0;
+    end else begin
+      issue_ptr  = send_ptr;
+      issue_free = sent_count != fill_count;
+    end
+  end
 
   assign credit_return = in_take && in_take_epoch == epoch;
   assign credit_ready  = flush || credits != 2'd0 || credit_return;
   assign running_now   = running_after && !restart_clear;
   assign token         = credit_ready && !holding;
-  assign issue_ptr     = replay ? replay_start : send_after_ack;
-  assign data_token    = token && running_now && issue_ptr != fill_ptr;
+  assign data_token    = token && running_now && issue_free;
 
   // The decision is registered before it reaches the SRAM, one cycle that
   // keeps the replay logic and the port mux out of one stage.
@@ -262,33 +332,83 @@ module cfec_retry
 
   // A flit from the NoC is stored when fewer than 63 are outstanding and the
   // port is free, since a read always wins it.
-  assign outstanding  = fill_ptr - ack_ptr;
-  assign write_enable = write_pending && !read_enable && !restart_clear && outstanding != 6'd63;
+  assign write_enable = write_pending && !read_enable && !restart_clear && fill_count != 6'd63;
 
   // ==========================================================================
   // Sender registers
   // ==========================================================================
 
+  // Every next value is one of a few candidates formed from flops, and the
+  // late decision only selects. max_sent moves to the issued flit's
+  // successor when that lies beyond it, counted from ack_ptr.
+  logic       max_advance;
+  logic [5:0] issue_after;
   logic [5:0] send_next;
-  logic [5:0] max_candidate;
+  logic [5:0] sent_next;
+  logic [5:0] ack_ptr_plus;
+  logic [5:0] send_ptr_plus;
+  logic [5:0] sent_plus;
+  logic [5:0] sent_less;
+  logic [5:0] sent_less_plus;
+  logic [5:0] max_less;
+  logic [5:0] fill_less;
 
-  assign send_next     = data_token ? issue_ptr + 6'd1 : issue_ptr;
-  assign max_candidate = (data_token && (send_next - ack_ptr) > (max_sent - ack_ptr)) ? send_next : max_sent;
+  assign ack_ptr_plus   = ack_ptr + 6'd1;
+  assign send_ptr_plus  = send_ptr + 6'd1;
+  assign sent_plus      = sent_count + 6'd1;
+  assign sent_less      = sent_count - in_offset;
+  assign sent_less_plus = sent_count - in_offset + 6'd1;
+  assign max_less       = max_count - in_offset;
+  assign fill_less      = fill_count - in_offset;
+
+  always_comb begin
+    if (jump) begin
+      issue_after = in_ack_after;
+      max_advance = in_offset >= max_count && in_offset != 6'd63;
+    end else if (timer_replay) begin
+      issue_after = ack_ptr_plus;
+      max_advance = max_count == 6'd0;
+    end else begin
+      issue_after = send_ptr_plus;
+      max_advance = sent_count >= max_count && sent_count != 6'd63;
+    end
+  end
+
+  assign send_next = data_token ? issue_after : issue_ptr;
+
+  always_comb begin
+    if (rewind)
+      sent_next = {5'd0, data_token};
+    else if (ack_advance)
+      sent_next = data_token ? sent_less_plus : sent_less;
+    else
+      sent_next = data_token ? sent_plus : sent_count;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart_clear) begin
       ack_ptr        <= 6'd0;
       send_ptr       <= 6'd0;
       fill_ptr       <= 6'd0;
-      max_sent       <= 6'd0;
+      sent_count     <= 6'd0;
+      max_count      <= 6'd0;
+      fill_count     <= 6'd0;
       last_nak_valid <= 1'b0;
     end else begin
       if (ack_advance)
-        ack_ptr <= ack_next_ptr;
-      send_ptr <= send_next;
-      max_sent <= max_candidate;
+        ack_ptr <= in_ack_next;
+      send_ptr   <= send_next;
+      sent_count <= sent_next;
+      if (data_token && max_advance)
+        max_count <= sent_next;
+      else if (ack_advance)
+        max_count <= max_less;
       if (write_enable)
         fill_ptr <= fill_ptr + 6'd1;
+      if (ack_advance)
+        fill_count <= write_enable ? fill_less + 6'd1 : fill_less;
+      else if (write_enable)
+        fill_count <= fill_count + 6'd1;
       if (nak_replay)
         last_nak_valid <= 1'b1;
       else if (ack_advance || timer_replay)
@@ -309,6 +429,7 @@ module cfec_retry
       timer         <= 12'd0;
       timer_due     <= 1'b0;
       timer_restart <= 1'b0;
+      timer_active  <= 1'b0;
     end else begin
       if (flush)
         epoch <= !epoch;
@@ -323,10 +444,12 @@ module cfec_retry
       else if (replay_wait != 2'd0)
         replay_wait <= replay_wait - 2'd1;
 
-      // The restart acts one cycle late, which keeps the ack decision out of
-      // the timer's own stage, and the stale expiry is masked meanwhile.
+      // The restart and the running condition act one cycle late, which
+      // keeps the ack decision and the pointer compare out of the timer's own
+      // stage. A stale expiry is masked by both meanwhile.
       timer_restart <= ack_advance || flush;
-      if (!timer_running || timer_restart) begin
+      timer_active  <= timer_running;
+      if (!timer_active || timer_restart) begin
         timer     <= 12'd0;
         timer_due <= 1'b0;
       end else begin
@@ -345,7 +468,7 @@ module cfec_retry
   logic lock_lost;
   logic known_loss;
 
-  assign data_expected   = in_good && !holding && running_after && in_data && in_seq == expected;
+  assign data_expected   = heard && running_after && in_data && in_seq_match;
   assign rx_write_enable = data_expected && rx_room;
   assign rx_write_payload = in_head[PAYLOAD_BITS-1:0];
 
@@ -357,11 +480,13 @@ module cfec_retry
     if (!rst_n || restart_clear) begin
       expected    <= 6'd0;
       nak_pending <= 1'b0;
-    end else if (rx_write_enable) begin
-      expected    <= expected + 6'd1;
-      nak_pending <= 1'b0;
-    end else if (known_loss) begin
-      nak_pending <= 1'b1;
+    end else begin
+      if (rx_write_enable)
+        expected <= expected + 6'd1;
+      if (known_loss)
+        nak_pending <= 1'b1;
+      else if (rx_write_enable)
+        nak_pending <= 1'b0;
     end
   end
 
@@ -370,11 +495,14 @@ module cfec_retry
       restart_pending <= 1'b1;
       ack_owed        <= 1'b0;
       holdoff         <= 9'(HOLDOFF_CYCLES);
+      holding         <= 1'b1;
     end else begin
       restart_pending <= restart_pending_next;
       ack_owed        <= ack_owed_next;
       if (holding)
         holdoff <= holdoff - 9'd1;
+      if (holdoff == 9'd1)
+        holding <= 1'b0;
     end
   end
 
@@ -433,13 +561,14 @@ module cfec_retry
     if (!rst_n) begin
       txf_valid <= 1'b0;
       txf_flush <= 1'b0;
-      txf_epoch <= 1'b0;
     end else begin
       txf_valid <= push_valid;
       txf_flush <= flush;
-      txf_epoch <= flush ? !epoch : epoch;
     end
   end
+
+  // The epoch register changes with the flush, so it drives txf_epoch as is
+  assign txf_epoch = epoch;
 
   always_ff @(posedge clk) begin
     txf_flit <= push_head;
@@ -449,9 +578,10 @@ module cfec_retry
   // Status and events
   // ==========================================================================
 
+  assign status = {restart_pending, nak_pending, expected, fill_ptr, send_ptr, ack_ptr};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status            <= 32'd0;
       evt_corrected     <= 1'b0;
       evt_uncorrectable <= 1'b0;
       evt_crc_error     <= 1'b0;
@@ -460,15 +590,13 @@ module cfec_retry
       evt_dropped       <= 6'd0;
       evt_rx_flit       <= 1'b0;
     end else begin
-      status            <= {restart_pending, nak_pending, expected,
-                            2'b00, fill_ptr, 2'b00, send_ptr, 2'b00, ack_ptr};
       evt_corrected     <= in_valid && in_status[STATUS_CORRECTED];
       evt_uncorrectable <= in_valid && in_status[STATUS_UNCORRECT];
       evt_crc_error     <= in_valid && !in_status[STATUS_UNCORRECT]
                            && (in_status[STATUS_CRC] || in_status[STATUS_HEADER]);
       evt_replay        <= replay;
       evt_restart       <= restart_clear;
-      evt_dropped       <= restart_clear ? outstanding : 6'd0;
+      evt_dropped       <= restart_clear ? fill_count : 6'd0;
       evt_rx_flit       <= rx_write_enable;
     end
   end

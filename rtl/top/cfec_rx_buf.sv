@@ -18,10 +18,13 @@ module cfec_rx_buf (
 
   logic [6:0]   write_ptr;
   logic [6:0]   read_ptr;
+  logic [6:0]   count;
+  logic         write_request;
   logic         stored;
   logic         fetch;
   logic         fetching;
   logic         fetch_clock;
+  logic         take;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [255:0] macro_read_data;
@@ -34,19 +37,40 @@ module cfec_rx_buf (
   // Seven-bit pointers, so the buffer holds all 64 entries. An entry is free
   // again once its read is issued, because the flit then moves to the output
   // register.
-  assign room   = (write_ptr ^ read_ptr) != 7'b1000000;
-  assign stored = write_ptr != read_ptr;
+  assign count  = write_ptr - read_ptr;
+  assign stored = count != 7'd0;
+  assign room   = count != 7'd64 && !(write_request && count == 7'd63);
+
+  // The write is granted in one cycle and reaches the SRAM in the next, so
+  // that the retry decision and the port mux sit in separate stages. The
+  // retry unit holds the payload meanwhile.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_request <= 1'b0;
+    else
+      write_request <= write_enable;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       write_ptr <= 7'd0;
-    else if (write_enable)
+    else if (write_request)
       write_ptr <= write_ptr + 7'd1;
   end
 
+  // The take comes from the arbiter at the stream's pins and is registered
+  // here before it steers the SRAM port.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      take <= 1'b0;
+    else
+      take <= flit_take;
+  end
+
   // The receive path cannot wait, so its write wins the port and the fetch
-  // tries again in the next cycle.
-  assign fetch = stored && !flit_valid && !fetching && !write_enable;
+  // tries again in the next cycle. The next fetch may start in the cycle in
+  // which the take of the held flit arrives.
+  assign fetch = stored && (!flit_valid || take) && !fetching && !write_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -61,9 +85,9 @@ module cfec_rx_buf (
 
   cfec_sram_64x256 u_sram (
     .clk        (clk),
-    .enable     (write_enable || fetch),
-    .write      (write_enable),
-    .address    (write_enable ? write_ptr[5:0] : read_ptr[5:0]),
+    .enable     (write_request || fetch),
+    .write      (write_request),
+    .address    (write_request ? write_ptr[5:0] : read_ptr[5:0]),
     .write_data ({32'd0, write_payload}),
     .read_data  (macro_read_data)
   );
@@ -84,7 +108,7 @@ module cfec_rx_buf (
       flit_valid <= 1'b0;
     else if (fetching)
       flit_valid <= 1'b1;
-    else if (flit_take)
+    else if (take)
       flit_valid <= 1'b0;
   end
 

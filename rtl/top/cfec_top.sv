@@ -75,9 +75,9 @@ module cfec_top (
   logic [7:0]           txf_take;
   logic [7:0]           txf_take_epoch;
   logic [7:0]           lane_locked;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]           lane_slip;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0][1:0]      lane_grade_threshold;
+  logic [7:0]           group_locked;
 
   logic [7:0]           write_pending;
   logic [7:0]           write_load;
@@ -96,7 +96,8 @@ module cfec_top (
   logic [7:0][223:0]    flit_payload;
   logic [7:0]           flit_take;
 
-  logic [7:0][31:0]     group_status;
+  logic [7:0][25:0]     group_status;
+  logic [7:0][38:0]     report_near;
   logic [7:0]           evt_corrected;
   logic [7:0]           evt_uncorrectable;
   logic [7:0]           evt_crc_error;
@@ -113,6 +114,9 @@ module cfec_top (
   logic [31:0]          register_read_data;
   logic [1:0]           grade_threshold;
   logic [11:0]          replay_timeout;
+  logic [1:0]           stream_rst_n;
+  logic [1:0][13:0]     config_near;
+  logic [1:0][13:0]     config_far;
 
   // ==========================================================================
   // Reset synchronizers
@@ -144,13 +148,26 @@ module cfec_top (
 
   for (genvar g = 0; g < 8; g++) begin : g_group
 
-    // The synchronized reset is registered again in each group, because one
-    // net from the middle of the block to all eight groups misses a cycle.
-    logic group_rst_n;
+    // Each group synchronizes core_rst_n itself, so that it stops in the same
+    // cycle as its lane, and no net from the middle of the block has to reach
+    // group 0 or 7 within a cycle. Its reset is registered once more, like
+    // each stream's. A group whose synchronizer resolves a cycle late still
+    // leaves reset by the first edge at which its demultiplexer can load it.
+    logic        group_sync_n;
+    logic        group_rst_n;
+    logic [13:0] group_config;
+
+    cfec_reset_sync u_reset_sync (
+      .clk       (core_clk),
+      .rst_n_in  (core_rst_n),
+      .rst_n_out (group_sync_n)
+    );
 
     always_ff @(posedge core_clk) begin
-      group_rst_n <= core_rst_sync_n;
+      group_rst_n <= group_sync_n;
     end
+
+    assign group_config = (g == 0 || g == 7) ? config_far[g / 4] : config_near[g / 4];
 
     cfec_lane u_lane (
       .core_clk            (core_clk),
@@ -172,7 +189,7 @@ module cfec_top (
       .txf_epoch           (txf_epoch[g]),
       .txf_take            (txf_take[g]),
       .txf_take_epoch      (txf_take_epoch[g]),
-      .cfg_grade_threshold (grade_threshold),
+      .cfg_grade_threshold (lane_grade_threshold[g]),
       .evt_locked          (lane_locked[g]),
       .evt_slip            (lane_slip[g]),
       .scan_en             (scan_en),
@@ -181,38 +198,42 @@ module cfec_top (
     );
 
     cfec_retry u_retry (
-      .clk               (core_clk),
-      .rst_n             (group_rst_n),
-      .rxf_valid         (rxf_valid[g]),
-      .rxf_flit          (rxf_flit[g]),
-      .rxf_status        (rxf_status[g]),
-      .lane_locked       (lane_locked[g]),
-      .lane_slip         (lane_slip[g]),
-      .txf_take          (txf_take[g]),
-      .txf_take_epoch    (txf_take_epoch[g]),
-      .txf_valid         (txf_valid[g]),
-      .txf_flit          (txf_flit[g]),
-      .txf_flush         (txf_flush[g]),
-      .txf_epoch         (txf_epoch[g]),
-      .write_pending     (write_pending[g]),
-      .write_enable      (write_enable[g]),
-      .fill_ptr          (fill_ptr[g]),
-      .read_enable       (read_enable[g]),
-      .read_address      (read_address[g]),
-      .read_capture      (read_capture[g]),
-      .read_payload      (read_payload[g]),
-      .rx_write_enable   (rx_write_enable[g]),
-      .rx_write_payload  (rx_write_payload[g]),
-      .rx_room           (rx_room[g]),
-      .replay_timeout    (replay_timeout),
-      .status            (group_status[g]),
-      .evt_corrected     (evt_corrected[g]),
-      .evt_uncorrectable (evt_uncorrectable[g]),
-      .evt_crc_error     (evt_crc_error[g]),
-      .evt_replay        (evt_replay[g]),
-      .evt_restart       (evt_restart[g]),
-      .evt_dropped       (evt_dropped[g]),
-      .evt_rx_flit       (evt_rx_flit[g])
+      .clk                 (core_clk),
+      .rst_n               (group_rst_n),
+      .scan_en             (scan_en),
+      .rxf_valid           (rxf_valid[g]),
+      .rxf_flit            (rxf_flit[g]),
+      .rxf_status          (rxf_status[g]),
+      .lane_locked         (lane_locked[g]),
+      .lane_slip           (lane_slip[g]),
+      .txf_take            (txf_take[g]),
+      .txf_take_epoch      (txf_take_epoch[g]),
+      .txf_valid           (txf_valid[g]),
+      .txf_flit            (txf_flit[g]),
+      .txf_flush           (txf_flush[g]),
+      .txf_epoch           (txf_epoch[g]),
+      .cfg_grade_threshold (lane_grade_threshold[g]),
+      .write_pending       (write_pending[g]),
+      .write_enable        (write_enable[g]),
+      .fill_ptr            (fill_ptr[g]),
+      .read_enable         (read_enable[g]),
+      .read_address        (read_address[g]),
+      .read_capture        (read_capture[g]),
+      .read_payload        (read_payload[g]),
+      .rx_write_enable     (rx_write_enable[g]),
+      .rx_write_payload    (rx_write_payload[g]),
+      .rx_room             (rx_room[g]),
+      .grade_threshold     (group_config[13:12]),
+      .replay_timeout      (group_config[11:0]),
+      .status              (group_status[g]),
+      .locked              (group_locked[g]),
+      .evt_corrected       (evt_corrected[g]),
+      .evt_uncorrectable   (evt_uncorrectable[g]),
+      .evt_crc_error       (evt_crc_error[g]),
+      .evt_replay          (evt_replay[g]),
+      .evt_restart         (evt_restart[g]),
+      .evt_dropped         (evt_dropped[g]),
+      .evt_rx_flit         (evt_rx_flit[g])
     );
 
     cfec_replay_buf u_replay_buf (
@@ -242,6 +263,27 @@ module cfec_top (
       .flit_take     (flit_take[g])
     );
 
+    // Status, lock and events reach the register block through copy
+    // registers that stand in the gaps between the lanes, one for each cycle
+    // of wire: two from groups 0 and 7, one from the others.
+    logic [38:0] report;
+
+    assign report = {group_status[g], group_locked[g], evt_corrected[g], evt_uncorrectable[g],
+                     evt_crc_error[g], evt_replay[g], evt_restart[g], evt_dropped[g], evt_rx_flit[g]};
+
+    if (g == 0 || g == 7) begin : g_far
+      logic [38:0] report_far;
+
+      always_ff @(posedge core_clk) begin
+        report_far     <= report;
+        report_near[g] <= report_far;
+      end
+    end else begin : g_near
+      always_ff @(posedge core_clk) begin
+        report_near[g] <= report;
+      end
+    end
+
   end
 
   // ==========================================================================
@@ -261,20 +303,30 @@ module cfec_top (
 
   for (genvar s = 0; s < 2; s++) begin : g_stream
 
+    // Each stream registers the synchronized reset. The control registers go
+    // out to the groups of each half through copy registers in the gaps
+    // between the lanes, like the status.
+    always_ff @(posedge core_clk) begin
+      stream_rst_n[s] <= core_rst_sync_n;
+      config_near[s]  <= {grade_threshold, replay_timeout};
+      config_far[s]   <= config_near[s];
+    end
+
     cfec_noc_tx_demux u_noc_tx_demux (
-      .clk        (core_clk),
-      .rst_n      (core_rst_sync_n),
-      .noc_valid  (noc_tx_valid[s]),
-      .noc_ready  (noc_tx_ready[s]),
-      .noc_data   (noc_tx_data[s]),
-      .group_busy (write_pending[4*s +: 4]),
-      .group_load (write_load[4*s +: 4]),
-      .payload    (write_payload[s])
+      .clk         (core_clk),
+      .rst_n       (stream_rst_n[s]),
+      .ready_rst_n (core_rst_sync_n),
+      .noc_valid   (noc_tx_valid[s]),
+      .noc_ready   (noc_tx_ready[s]),
+      .noc_data    (noc_tx_data[s]),
+      .group_busy  (write_pending[4*s +: 4]),
+      .group_load  (write_load[4*s +: 4]),
+      .payload     (write_payload[s])
     );
 
     cfec_noc_rx_arb u_noc_rx_arb (
       .clk          (core_clk),
-      .rst_n        (core_rst_sync_n),
+      .rst_n        (stream_rst_n[s]),
       .flit_valid   (flit_valid[4*s +: 4]),
       .flit_payload (flit_payload[4*s +: 4]),
       .flit_take    (flit_take[4*s +: 4]),
@@ -323,15 +375,7 @@ module cfec_top (
     .read_data         (register_read_data),
     .grade_threshold   (grade_threshold),
     .replay_timeout    (replay_timeout),
-    .locked            (lane_locked),
-    .group_status      (group_status),
-    .evt_corrected     (evt_corrected),
-    .evt_uncorrectable (evt_uncorrectable),
-    .evt_crc_error     (evt_crc_error),
-    .evt_replay        (evt_replay),
-    .evt_restart       (evt_restart),
-    .evt_dropped       (evt_dropped),
-    .evt_rx_flit       (evt_rx_flit)
+    .group_reports     (report_near)
   );
 
   // ==========================================================================
