@@ -40,6 +40,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL*
 export CFEC_LANE_SPACING = 8.0
 export CFEC_CHANNEL      = 9.72
 
+# Groups 1 to 6 share their columns with a stream or the register block,
+# and keep this much of the column above the channel.
+export CFEC_GROUP_COLUMN = 20.0
+
 export PRE_FLOORPLAN_TCL   = $(CFEC_ROOT)/flow/cfec_top/outline.tcl
 export POST_FLOORPLAN_TCL  = $(CFEC_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(CFEC_ROOT)/flow/cfec_top/macros.tcl
@@ -57,5 +61,15 @@ export MAX_ROUTING_LAYER     = M7
 # -----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.55
+
+# The placer keeps every cell that it adds out of the fences, so it adds none:
+# no port buffers, and no repair during global placement. Design and setup
+# repair follow once the fences are released.
+export DONT_BUFFER_PORTS     = 1
+export GPL_KEEP_OVERFLOW     = 0
+export POST_RESIZE_TCL       = $(CFEC_ROOT)/flow/cfec_top/resize.tcl
 export CFEC_SCAN_CHAINS      = core_clk {32 33 34 35 36 37} hclk 38
 export POST_GLOBAL_PLACE_TCL = $(CFEC_ROOT)/flow/cfec_top/global_place.tcl
+
+# Clock tree, routing and final stages
+-include $(CFEC_ROOT)/flow/cfec_top/route.mk

@@ -1,11 +1,20 @@
 # =============================================================================
-# global_place.tcl  Top PHY ports unbuffered, scan chains stitched
+# global_place.tcl  Top fences released, PHY ports unbuffered, chains stitched
 # =============================================================================
+
+# The fences hold through global placement only, so that repair may
+# put its buffers wherever a net needs them.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 # A PHY port meets its lane's pin at the die edge, and the lane buffers it
 # inside, so the port buffers that the flow has put on these nets are taken
 # out again and the nets are kept from repair.
-set block [ord::get_db_block]
 set removed 0
 for {set pass 0} {$pass < 8} {incr pass} {
     set port_buffers {}
