@@ -317,13 +317,13 @@ range 1 to 4) is set inside the lane.
 port                  dir  width  clock     description
 ====================  ===  =====  ========  ================================================
 core_clk              in   1                core clock
-core_rst_n            in   1      async     core reset
+core_rst_n            in   1      async     core reset (Cunner-FEC specification, 8.4)
 rx_fclk               in   1                forwarded receive clock
-rx_rst_n              in   1      async     receive reset
+rx_rst_n              in   1      async     receive reset (Cunner-FEC specification, 8.4)
 rx_data               in   80     rx_fclk   one row, subchannel s on [16s+15:16s]
 rx_grade              in   10     rx_fclk   grade of subchannel s on [2s+1:2s]
 tx_clk                in   1                transmit clock
-tx_rst_n              in   1      async     transmit reset
+tx_rst_n              in   1      async     transmit reset (Cunner-FEC specification, 8.4)
 tx_fwd_clk            out  1                tx_clk inverted
 tx_data               out  80     tx_clk    one row, launched on tx_clk rising
 rxf_valid             out  1      core_clk  a received flit this cycle

@@ -762,6 +762,128 @@ pin, together with ``set_false_path -hold``. The bits of a Gray pointer then
 arrive within one period of each other, and held data settles before the
 synchronized pointer or request that announces it is used.
 
+8.4 First transfer after a reset and losses at a reset
+------------------------------------------------------
+
+The edges of a domain's clock after its reset input rises are counted from
+E1, the first rising edge at which the first flop of ``cfec_reset_sync``
+samples the input high. The synchronizer's output rises after E2, so the
+logic behind it is still reset at E2, and E3 is the first edge at which the
+domain operates. A transfer presented at E3 is accepted if the port is
+otherwise ready, and the domain's outputs keep their reset values until E3.
+A reset input that rises within the setup or hold window of an edge may be
+taken one edge later, so a testbench that releases a reset near an edge must
+accept E3 or E4.
+
+The lane's input registers belong to their domain. The valid flag of the
+push register is reset like every other valid flag (section 8.1), so a push
+sampled at E2 or earlier is dropped, and the first push accepted is the one
+sampled at E3. The capture bank is a data register with no valid flag, and
+the RX FIFO writes whatever it holds. The first row written at E3 is
+therefore the row that the pins carried at E2, one rx_fclk stage earlier
+(section 4.1).
+
+Each side of an asynchronous FIFO accepts no data until it sees both sides
+out of reset. It sees its own reset end at its own E3. The other side's
+synchronized reset rises after that side's E2 and reaches this side through
+the two flops of a ``cfec_sync2``, so this side operates from the third edge
+of its own clock after the other side's E2, or from the fourth when the
+first flop samples the change within its window. The side starts at the
+later of the two. The four sides are listed below.
+
+=============  ========  ==========  ================================
+FIFO side      clock     waits for   time after the other side's E2
+=============  ========  ==========  ================================
+RX FIFO write  rx_fclk   core reset  3 edges, at most 3,000 ps
+                                     (4 edges, 4,000 ps)
+RX FIFO read   core_clk  rx reset    3 edges, at most 2,027 ps
+                                     (4 edges, 2,703 ps)
+TX FIFO write  core_clk  tx reset    3 edges, at most 2,027 ps
+                                     (4 edges, 2,703 ps)
+TX FIFO read   tx_clk    core reset  3 edges, at most 3,000 ps
+                                     (4 edges, 4,000 ps)
+=============  ========  ==========  ================================
+
+A core reset alone drops every flit that was pushed and not completely
+launched. The two credits allow at most two flits in the input register and
+the staging slots together, the CRC generator holds two flits in its stages,
+and the TX FIFO holds three frames, among them the frame on the line. At most
+7 flits are therefore lost, and at most 5 of them had been taken. The TX
+FIFO's read side finds no frame once it sees the write side's reset.
+``core_rst_n`` does not reset the launch's row count, so a frame in progress
+is completed with null rows at its own alignment. The partner may therefore
+see one broken frame for each core reset, after which the launch sends null
+frames until the first new frame arrives.
+
+On the receive side a core reset clears the RX FIFO's read side, the
+framer, the decoders and the check at its first edge. A flit reaches
+``rxf_valid`` at most 8,756 ps after its last row was at the pins (section
+4.1), so at most three flits already in the lane are lost. The RX FIFO's
+write side writes again from the third rx_fclk edge after core E2, and the
+framer hunts from the first row that it writes, the row captured one edge
+earlier.
+
+A tx reset alone drops the frames in the TX FIFO, at most 3 flits. The
+FIFO's read side is cleared as the synchronized reset falls, so the frame on
+the line is cut at the next tx_clk edge, and the launch then repeats row 0
+of the null flit until E3. From E3 the line carries whole frames, null
+frames first. The core side keeps the flits in its staging slots and CRC
+stages and writes again from the third core_clk edge after tx E2. The
+partner may therefore see one broken frame for each tx reset, followed by
+the repeated row.
+
+An rx reset alone drops the rows in the RX FIFO and in flight. The read
+side sees the write side's reset within 4 core_clk edges of the assertion
+(2,703 ps), and the framer then drops lock and ignores the status of every
+flit framed before. The receive latency and this delay together span
+11,459 ps, less than three frames, so at most three flits already in the
+lane are lost. The framer hunts again from the first row written at rx E3,
+the row at the pins at rx E2.
+
+A flit's status is known 7 core cycles (4,729 ps) after the framer takes its
+last row, one cycle in the framer, four in the decoders and two in the
+check. The framer takes at most five more rows in that time, because a row
+can be read up to one core cycle early against the 1,000 ps row period. When
+that status makes the framer slip, those rows hold at most one whole flit
+at the old alignment, which the framer ignores by its tag, and the flit in
+assembly, which is discarded. A slip therefore costs at most two flits
+besides the bad flit, two more than a framer that judged each flit at once
+would lose.
+
+The hunt of section 4.2 tries the four alignments in turn. At a wrong
+alignment it loses the flit judged bad and the two flits of its slip. At the
+right alignment it needs four good flits, and the fourth completes the lock
+without being delivered (section 4.3). The eight bad flits that end a lock
+are delivered with their status and are not counted. The flits lost from
+the slip or reset until lock is regained are listed below.
+
+========================  =========================================  =======
+event                     flits lost until lock                      at most
+========================  =========================================  =======
+slip while hunting        the bad flit and two more                  3
+lock loss                 two after the eighth bad flit, three at    15
+                          each of up to three wrong alignments,
+                          four at the right one
+hunt after a reset        three at each of up to three wrong         13
+                          alignments, four at the right one
+========================  =========================================  =======
+
+The first transfer accepted after each reset alone, and the flits that each
+reset can lose, are summarized below.
+
+==========  ===================================  ==============================
+reset       first transfer accepted              flits lost at most
+==========  ===================================  ==============================
+core_rst_n  push sampled at core E3, row         7 pushed (5 taken) with one
+            written at the third rx_fclk edge    broken frame, 3 received,
+            after core E2                        and the hunt
+rx_rst_n    row at the pins at rx E2, written    3 received, and the hunt
+            at rx E3
+tx_rst_n    whole null frame from tx E3, frames  3 taken, with one broken
+            written from the third core_clk      frame
+            edge after tx E2
+==========  ===================================  ==============================
+
 ===========
 9 Floorplan
 ===========
