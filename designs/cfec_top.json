@@ -53,7 +53,8 @@
       "+test=backpressure +seed=8",
       "+test=registers +seed=4",
       "+test=resets +seed=5",
-      "+test=sweep +seed=6"
+      "+test=sweep +seed=6",
+      "+test=directed +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

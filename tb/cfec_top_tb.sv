@@ -542,6 +542,9 @@ module cfec_top_tb;
       fault_kind[g]        = FAULT_NONE;
       fault_on_data[g]     = 1;
       fault_index[g]       = -1;
+      fault_codeword[g]    = 0;
+      fault_first[g]       = 0;
+      fault_second[g]      = 1;
       seen_kind[g]         = SEEN_NONE;
       seen_on_data[g]      = 1;
       seen_index[g]        = -1;
@@ -903,6 +906,7 @@ module cfec_top_tb;
       "registers":   run_registers();
       "resets":      run_resets();
       "sweep":       run_sweep();
+      "directed":    run_directed();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -25,6 +25,7 @@
   localparam int FAULT_LOSE         = 8;
   localparam int FAULT_GARBAGE      = 9;
   localparam int FAULT_IDLE_PAYLOAD = 10;
+  localparam int FAULT_ERASE_TWO    = 11;
 
   // Faults on the partner's receive side
   localparam int SEEN_NONE   = 0;
@@ -68,6 +69,9 @@
   int          fault_kind     [8];
   bit          fault_on_data  [8];
   int          fault_index    [8];
+  int          fault_codeword [8];
+  int          fault_first    [8];
+  int          fault_second   [8];
   int          seen_kind      [8];
   bit          seen_on_data   [8];
   int          seen_index     [8];
@@ -306,7 +310,7 @@
 
   // Applies one fault to a frame and returns 1 when the result is allowed:
   // the DUT either recovers the flit or sees it as bad.
-  function automatic bit apply_fault(input int kind, input logic [255:0] flit,
+  function automatic bit apply_fault(input int g, input int kind, input logic [255:0] flit,
                                      inout logic [319:0] frame, inout logic [39:0] grades,
                                      output logic [3:0] status);
     logic [255:0] decoded;
@@ -347,6 +351,20 @@
         grades[10 * row + 2 * s2 +: 2] = low_grade();
         frame[80 * row + 16 * s +: 16]  ^= 16'(next_random());
         frame[80 * row + 16 * s2 +: 16] ^= 16'(next_random());
+      end
+      // Symbols fault_first and fault_second of one codeword are erased and
+      // both corrupted. Each grade also erases one symbol of codeword c + 2,
+      // which stays within two erasures.
+      FAULT_ERASE_TWO: begin
+        c = fault_codeword[g];
+        for (int n = 0; n < 2; n++) begin
+          k      = n == 0 ? fault_first[g] : fault_second[g];
+          offset = symbol_offset(c, k);
+          row    = offset / 80;
+          s      = k / 2;
+          grades[10 * row + 2 * s +: 2] = low_grade();
+          frame[offset +: 8] ^= nonzero_byte();
+        end
       end
       FAULT_ERASE_ROW: begin
         row = next_random() % 4;
@@ -470,7 +488,7 @@
       for (int attempt = 0; attempt < 32 && !faulted; attempt++) begin
         trial_frame  = frame;
         trial_grades = grades;
-        if (apply_fault(fault_kind[g], flit, trial_frame, trial_grades, status))
+        if (apply_fault(g, fault_kind[g], flit, trial_frame, trial_grades, status))
           faulted = 1;
       end
       if (!faulted)

@@ -801,3 +801,166 @@
 
     finish_checks(0);
   endtask
+
+  // ---------------------------------------------------------------------------
+  // directed: rare line patterns, counter clears, timer and ack timing
+  // ---------------------------------------------------------------------------
+
+  // REPLAY_TIMEOUT for the timer measurement, with bits in the upper half set
+  // so that a wrong bit moves the replay period by a whole number of slots.
+  localparam int  TIMER_SETTING = 12'h0C0;
+  localparam real TIMER_WINDOW  = 1000.0;
+
+  task automatic run_directed();
+    logic [31:0] value;
+    int          replays_start [8];
+    int          replays_end;
+    int          duplicates [8];
+    int          corrected;
+    int          held;
+    real         period;
+    real         expected;
+    watchdog_ns = 16000.0;
+    power_on(20);
+    start_link();
+
+    // Light traffic, so that acks come back while one to four flits are in
+    // flight. With no fault and the timer above the round trip, the DUT never
+    // replays and the partner never sees a duplicate.
+    traffic_on(SOURCE_RANDOM, SINK_READY);
+    for (int s = 0; s < 2; s++)
+      source_rate[s] = 10;
+    wait_ns(200.0);
+    for (int g = 0; g < 8; g++) begin
+      read_replays(g, replays_start[g]);
+      duplicates[g] = p_duplicates[g];
+    end
+    wait_ns(1500.0);
+    for (int g = 0; g < 8; g++) begin
+      read_replays(g, replays_end);
+      if (replays_end != replays_start[g] || p_duplicates[g] != duplicates[g])
+        fail($sformatf("group %0d: %0d replays and %0d duplicates in light clean traffic", g,
+                       replays_end - replays_start[g], p_duplicates[g] - duplicates[g]));
+    end
+
+    // An illegal type on an idle flit, whose payload is zero, so that only
+    // the type marks it
+    traffic_on(SOURCE_FULL, SINK_READY);
+    wait_ns(200.0);
+    count_armed = 1;
+    for (int g = 0; g < 8; g++)
+      p_data_enable[g] = 0;
+    wait_ns(40.0);
+    inject_all(FAULT_ILLEGAL, 0);
+    inject_all(FAULT_ILLEGAL, 0);
+    for (int g = 0; g < 8; g++)
+      p_data_enable[g] = 1;
+
+    // Two erasures in one codeword, every pair of symbols in every codeword.
+    // The flits are corrected, so they may follow each other.
+    corrected = expect_corrected.sum();
+    for (int c = 0; c < 4; c++)
+      for (int first = 0; first < 10; first++)
+        for (int second = first + 1; second < 10; second++) begin
+          for (int g = 0; g < 8; g++) begin
+            fault_codeword[g] = c;
+            fault_first[g]    = first;
+            fault_second[g]   = second;
+            fault_on_data[g]  = 1;
+            fault_kind[g]     = FAULT_ERASE_TWO;
+          end
+          for (int g = 0; g < 8; g++)
+            while (fault_kind[g] != FAULT_NONE)
+              #(SLOT_NS);
+        end
+    wait_ns(100.0);
+    if (expect_corrected.sum() - corrected != 8 * 180)
+      fail($sformatf("%0d of %0d double erasures predicted as corrected", expect_corrected.sum() - corrected,
+                     8 * 180));
+    check_error_counters();
+
+    // every counter cleared by a write, with the link at rest so that the
+    // receive count starts from zero
+    drain(3000.0);
+    clear_counters();
+    check_error_counters();
+    traffic_on(SOURCE_FULL, SINK_READY);
+
+    // A receive reset of each group alone. The framer hunts again and
+    // delivers no bad flit meanwhile.
+    reg_write(REG_EVENTS, 32'hFFFF_FFFF);
+    for (int g = 0; g < 8; g++) begin
+      rx_reset_request[g] = RX_RESET_CYCLES;
+      wait_ns(150.0 + 0.5 * g);
+      reg_read(REG_EVENTS, value);
+      if (value[15:8] != 8'((2 << g) - 1))
+        fail($sformatf("EVENTS %h after a receive reset of group %0d alone", value, g));
+    end
+    wait_ns(300.0);
+    reg_expect(REG_LOCKED, 32'h0000_00FF, 32'hFFFF_FFFF);
+    reg_write(REG_EVENTS, 32'hFFFF_FFFF);
+    check_error_counters();
+
+    // Replay timer on every group: acks held, two flits outstanding, and the
+    // replays counted over a fixed window. A replay restarts the timer, which
+    // expires after REPLAY_TIMEOUT cycles and starts the next replay a few
+    // cycles later.
+    drain(3000.0);
+    reg_write(REG_REPLAY_TIMEOUT, 32'(TIMER_SETTING));
+    for (int g = 0; g < 8; g++) begin
+      p_held_ack[g] = preceding(p_expected[g]);
+      p_hold_ack[g] = 1;
+      tx_limit[g]   = noc_tx_count[g] + 2;
+    end
+    wait_ns(300.0);
+    for (int g = 0; g < 8; g++)
+      read_replays(g, replays_start[g]);
+    wait_ns(TIMER_WINDOW);
+    period   = (TIMER_SETTING + 4) * core_period_ns;
+    expected = TIMER_WINDOW / period;
+    for (int g = 0; g < 8; g++) begin
+      read_replays(g, replays_end);
+      if (replays_end - replays_start[g] < int'(expected - 1.5) ||
+          replays_end - replays_start[g] > int'(expected + 1.5))
+        fail($sformatf("group %0d: %0d timer replays in %0.0f ns, expected %0.1f with REPLAY_TIMEOUT %0d", g,
+                       replays_end - replays_start[g], TIMER_WINDOW, expected, TIMER_SETTING));
+    end
+    $display("timer replays in %0.0f ns: expected %0.1f", TIMER_WINDOW, expected);
+    for (int g = 0; g < 8; g++)
+      p_hold_ack[g] = 0;
+    wait_ns(300.0);
+    reg_write(REG_REPLAY_TIMEOUT, 32'h200);
+
+    // the replay counters, cleared and quiet once the acks flow
+    for (int g = 0; g < 8; g++) begin
+      reg_write(12'(group_register(g, REG_G_REPLAYS)), 32'h0);
+      reg_expect(12'(group_register(g, REG_G_REPLAYS)), 0, 32'hFFFF_FFFF);
+    end
+
+    // Full receive buffers on stream 1. Each group holds 64 flits in its
+    // buffer and one in the buffer's output register, and the stream's output
+    // register holds one more of some group.
+    drain(3000.0);
+    for (int g = 4; g < 8; g++) begin
+      reg_write(12'(group_register(g, REG_G_RX_FLITS)), 32'h0);
+      rx_delivered[g] = 0;
+    end
+    traffic_on(SOURCE_FULL, SINK_READY);
+    sink_mode[1] = SINK_HOLD;
+    wait_ns(800.0);
+    held = 0;
+    for (int g = 4; g < 8; g++) begin
+      reg_read(12'(group_register(g, REG_G_RX_FLITS)), value);
+      if (value < 65 || value > 66)
+        fail($sformatf("group %0d: %0d flits written with the stream held, expected 65 or 66", g, value));
+      held += int'(value);
+    end
+    if (held != 4 * 65 + 1)
+      fail($sformatf("stream 1: %0d flits written with the stream held, expected %0d", held, 4 * 65 + 1));
+    sink_mode[1] = SINK_READY;
+    wait_ns(300.0);
+
+    finish_checks(1);
+    for (int g = 0; g < 8; g++)
+      reg_expect(12'(group_register(g, REG_G_REPLAYS)), 0, 32'hFFFF_FFFF);
+  endtask
