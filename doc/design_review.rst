@@ -152,3 +152,38 @@ R22   Replayed duplicates raise new naks    moderate  Nak is set only on a known
       idle flit starts a train of replays             seq is dropped without a nak, and     checking throughput.
       and halves the group's throughput.              the timer covers the rest.
 ====  ====================================  ========  ====================================  ================================
+
+Results of the covering runs
+============================
+
+The rows whose test is a layout, a sign-off run or a check of the
+project's own stand as follows at commit 5fc9d5a and its parents. Every
+bench test named in the table passes there (lane bench 11 of 11 runs, top
+bench 10 of 10). The Murphi models passed when last run, before the retry's
+request register was added, and have not been run since.
+
+=====  ===============================================  =====================
+row    result                                           state
+=====  ===============================================  =====================
+R1     448.0 Gb/s each way in the top bench's workload  met
+       run
+R9     ``make check-scan-lane`` and ``check-scan-top``  met
+       shift through all 4 lane chains and 39 top
+       chains, on the routed lane's netlist too
+R10    workload runs at 448.0 Gb/s; lane bench 11 of    met
+       11 runs
+R12    8.755 ns against 9.78 ns (``make                 met
+       check-latency``)
+R14    lane at sign-off: TX window setup +13.6 ps,      open: lane hold side,
+       hold -3.4 ps at SS (run L3); the top and flat    no routed top
+       timing wait for a routed top
+R15    lane routed at 71.6%, no overflow, no DRC (L3)   met
+R16    lane 16,015 cells, top 41,943 (T13)              recorded
+R17    lane 0.58% static drop against 1% (L3); top not  open at the top
+       routed
+R18    placed core_clk: lane +11.0 ps, top +43.3 ps;    met at the lane,
+       lane routed +83.9 ps                             open at the top
+R19    lane core_clk insertion 149.4 ps, skew 5.6 ps    met at the lane,
+       (``make check-clocks-lane``); top estimated at   open at the top
+       472 to 478 ps to lane flops (C6), not routed
+=====  ===============================================  =====================

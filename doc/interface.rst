@@ -284,7 +284,7 @@ receive write and NoC fetch at a           the write wins, the fetch is issued i
 receive buffer port                        cycle
 nak and replay timer expiry                one replay, from the nak's ack + 1
 ack and nak in one flit                    the ack is taken first, then the nak
-a replay within two cycles of another      waits until two cycles have passed, and a nak
+a replay within three cycles of another    waits until three cycles have passed, and a nak
                                            held off so is not recorded
 restart flit while an acknowledgement is   nothing, a die clears once per exchange
 owed

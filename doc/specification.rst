@@ -390,32 +390,48 @@ from the edge at which the lane presents a received header or a take.
 edge  register                    content
 ====  ==========================  ==============================================
 0     lane north outputs          ``rxf_*``, ``txf_take``, ``txf_take_epoch``
-1     top input register          header fields, status good, take, take epoch
-2     SRAM port and read tag      read address, tag {valid, idle, seq, epoch}
-3     SRAM output register        payload and tag
-4     push register               ``txf_valid``, ``txf_flit``, ``txf_epoch``,
+1     top input register          header fields and their compares with
+                                  ack_ptr, the last nak and the expected
+                                  sequence number, status good, take, take
+                                  epoch
+2     request register            read valid, idle, seq and epoch
+3     SRAM port and read tag      the macro's address register, tag {valid,
+                                  idle, seq, epoch}
+4     SRAM output register        payload and tag
+5     push register               ``txf_valid``, ``txf_flit``, ``txf_epoch``,
                                   ``txf_flush``
-5     lane input register         the flit can be taken, or is stored
+6     lane input register         the flit can be taken, or is stored
+7     lane staging slot           the flit waits for the CRC stage
 ====  ==========================  ==============================================
 
 Between edges 1 and 2 the retry logic accepts acks, decides a replay,
-updates the credits and arbitrates the SRAM port. The port serves a replay
-read first, then a send read (which needs a credit), then the NoC write. An
-idle flit goes down the same stages without a read, so that order and
-credits are uniform. The ack, nak and restart fields of every pushed flit
-are filled in at the push register from the current receive state.
+updates the credits and chooses the next read. The decision compares only
+flops: the distances of send_ptr, max_sent and fill_ptr from ack_ptr are
+kept in registers of their own, and the header's compares are made as it
+enters the input register. This relies on the lane presenting ``rxf_valid``
+at most once in any two core cycles, which the framer ensures (one flit in
+four rx_fclk rows). The request register keeps the decision and the SRAM
+port's mux out of one stage. The port serves a replay read first, then a
+send read (which needs a credit), then the NoC write. An idle flit goes
+down the same stages without a read, so that order and credits are uniform.
+The ack, nak and restart fields of every pushed flit are filled in at the
+push register from the current receive state.
 
 A replay decided after edge 1 sets send_ptr to the replay start at edge 2,
 toggles the epoch and sets the credits to two, less the replay read issued
-in that cycle. Tags in the SRAM stage and the output register then hold the
+in that cycle. Tags in the request, SRAM and output registers then hold the
 old epoch and are loaded into the push register as invalid. The push
 register carries ``txf_flush`` with the new epoch at edge 2, the lane
 registers it at edge 3 and empties its queue at edge 4. A flit taken at edge
 4 still leaves, and its take reports the old epoch and is ignored.
 
-A nak is therefore turned around in 5 core cycles, from the lane's output
-register (edge 0) to the first replayed flit in the staging queue (edge 5),
-against the specification's limit of 8.
+A nak is therefore turned around in 7 core cycles, from the lane's output
+register (edge 0) to the first replayed flit in the lane's staging slot
+(edge 7), and in 6 to the lane's input register, against the
+specification's limit of 8. The check ``make check-turnaround`` measures it
+in the top testbench's error runs, from every nak at a lane's north port to
+the first replayed flit loaded into the staging slot, and gave 7 cycles on
+every group.
 
 ====================
 6 Go-back-N protocol
@@ -504,8 +520,8 @@ ack + 1.
 
 A replay sets send_ptr to its start, toggles the epoch, returns both credits,
 makes every read in flight stale, pushes ``txf_flush`` with the new epoch and
-issues the read of the start in the same cycle. It sets replay_wait to 2, so
-no replay starts in the next two cycles, and counts in G_REPLAYS. An ack can
+issues the read of the start in the same cycle. It sets replay_wait to 3, so
+no replay starts in the next three cycles, and counts in G_REPLAYS. An ack can
 free an entry whose flit is already in the pipeline or the staging queue.
 That flit is still sent as a duplicate, and send_ptr jumps over the
 acknowledged flits.
@@ -657,7 +673,11 @@ nak replay follows a real loss, and that every state can reach one with all
 flits acknowledged. The pipeline model checks that credits are conserved
 across flushes, that the staging queue never overflows, that the flits
 pushed follow go-back-N order with the data written from the NoC, and that
-a nak reaches the staging queue in exactly 5 cycles. With the NoC always
+a replayed flit reaches the lane's input register exactly 5 cycles after
+the nak and its staging slot 6 cycles after it. The model predates the
+request register of section 5.3, which adds one cycle to every read and to
+the turnaround (6 and 7 cycles, as ``make check-turnaround`` measures), and
+it has not yet been run with that register. With the NoC always
 offering a flit, the encoder never finds the queue empty while it takes
 every 3 cycles or more, against one take per 5.92 cycles at line rate, and a
 take every 2 cycles starves it.
