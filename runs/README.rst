@@ -20,7 +20,17 @@ L1     cfec_lane  4309bb7  placement  +11.0 (tx_fwd_clk     -3,788       +18.4  
 T1     cfec_top   4f4bdb0  placement  -607.7                -242,064     +20.4     n/a       n/a  37,084  56,428  top-01.rst
 T2     cfec_top   (a)      placement  -498.0                -36,816      +15.7     n/a       n/a  37,575  56,523  top-01.rst
 T3     cfec_top   6101914  placement  -588.7                -51,961      +22.1     n/a       n/a  37,575  56,523  top-01.rst
+L2     cfec_lane  08cb2d8  routed     +82.8 (TX +4.3 /      0            +7.3      none      0    16,043  2,764   lane-02.rst
+                                      +7.1 hold)
+L3     cfec_lane  6ab2fe6  sign-off   +83.9 (TX +13.6 /     0            -3.4      none      0    16,015  3,549   lane-03.rst
+                                      -3.4 hold)
+T4     cfec_top   (b)      placement  -505.0                -133,729     +21.0     n/a       n/a  42,379  59,493  top-02.rst
+T13    cfec_top   5fc9d5a  placement  +43.3                 0            +14.4     n/a       n/a  41,943  n/a     top-02.rst
+C6     cfec_top   a01d840  clock      -17.5 (estimated)     -99.2        +10.0     26%       n/a  41,943  n/a     top-03.rst
+                           tree, GR                                                (C5)
 =====  =========  =======  =========  ====================  ===========  ========  ========  ===  ======  ======  ===========
 
 Cells and area are those of synthesis (um2). (a) T2 ran on the work tree of
-6101914 without the late timer restart, which that commit added.
+6101914 without the late timer restart, which that commit added. (b) T4
+ran on the work tree before 6f33467. L3's area is sign-off's routed cell
+area. T5 to T12 and C1 to C5 are in their records.

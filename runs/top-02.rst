@@ -163,7 +163,9 @@ caught 23 of the 30 mutants drawn over all modules, against 26 required.
 Four survivors lie in the new RTL: a counter clear, a copy of
 REPLAY_TIMEOUT for group 7, and two compares of the retry decision
 (``sent_count < in_offset`` and ``in_offset != fill_count``), which the
-bench does not reach. The synthesized netlist of T13 is equivalent to the
+bench did not reach then. A directed run added to the bench afterwards
+(``test=directed``) raised the count to 27 of 30 and 18 of 20 in control
+logic, which passes. The synthesized netlist of T13 is equivalent to the
 RTL (``make equivalence-top``, eqcheck exit 0).
 
 5 Open
