@@ -25,10 +25,11 @@ sign-off run, which fails one item (the TX window's hold side by 3.4 ps).
 The top is placed at 1.48 GHz with its clock tree built, but its global
 route overflows, so it has no routed layout and no whole sign-off run.
 
-The figures below come from commit `5fc9d5a` and its parents: the lane's
-whole sign-off run L3 (the lane of commit `6ab2fe6`), the top's placement
-T13, the clock tree runs C1 to C6 and the project's own checks, as named
-in the last column. `runs/` holds the records.
+The figures below come from the test sequence (`make test`) at commit
+`832f4a8` and from the runs named in the last column: the lane's whole
+sign-off run L3 (the lane of commit `6ab2fe6`), the top's placement T13
+(`5fc9d5a`) and its clock tree runs C1 to C6 (`a01d840`). `runs/` holds
+their records and `runs/signoff.csv` the lane's recorded figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -72,7 +73,10 @@ Open, each listed in `signoff/pending`:
 - the top's global route overflows by 26%: east-west tracks are short
   where the NoC and register buses cross lanes and SRAMs
   (`runs/top-03.rst`), so the top has no detailed route, GDS, views, flat
-  timing, final equivalence or whole sign-off run;
+  timing, final equivalence or whole sign-off run. Signals on M8 brought
+  the overflow to 11% in a trial; the rest needs fewer east-west nets,
+  which may change how the streams reach their groups, so RTL freeze waits
+  for it;
 - the retry pipeline model has not been run with the request register
   that the RTL added after it (the turnaround is measured in simulation
   instead);
