@@ -159,8 +159,8 @@ Results of the covering runs
 The rows whose test is a layout, a sign-off run or a check of the
 project's own stand as follows at commit 5fc9d5a and its parents. Every
 bench test named in the table passes there (lane bench 11 of 11 runs, top
-bench 10 of 10). The Murphi models passed when last run, before the retry's
-request register was added, and have not been run since.
+bench 10 of 10). The Murphi models pass with the retry's request register
+in the pipeline model (``make model``).
 
 =====  ===============================================  =====================
 row    result                                           state

@@ -673,11 +673,11 @@ nak replay follows a real loss, and that every state can reach one with all
 flits acknowledged. The pipeline model checks that credits are conserved
 across flushes, that the staging queue never overflows, that the flits
 pushed follow go-back-N order with the data written from the NoC, and that
-a replayed flit reaches the lane's input register exactly 5 cycles after
-the nak and its staging slot 6 cycles after it. The model predates the
-request register of section 5.3, which adds one cycle to every read and to
-the turnaround (6 and 7 cycles, as ``make check-turnaround`` measures), and
-it has not yet been run with that register. With the NoC always
+a replayed flit reaches the lane's input register exactly 6 cycles after
+the nak and its staging slot 7 cycles after it, with the request register
+of section 5.3 in the pipeline (3,328,681 states in 268 s on 4 threads). The
+same 6 and 7 cycles are measured in simulation by ``make
+check-turnaround``. With the NoC always
 offering a flit, the encoder never finds the queue empty while it takes
 every 3 cycles or more, against one take per 5.92 cycles at line rate, and a
 take every 2 cycles starves it.

@@ -16,8 +16,8 @@ const
   -- The specification allows 8 cycles from a nak at the lane's north port to
   -- the replayed flit in TX staging. The checks hold the pipeline to the
   -- cycles that it is built for, so that any added stage shows up here.
-  PIN_TURNAROUND : 5;
-  TURNAROUND     : 6;
+  PIN_TURNAROUND : 6;
+  TURNAROUND     : 7;
   WARM_UP        : 12;
   REPLAY_GAP     : 3;
 
@@ -90,6 +90,7 @@ var
   -- top datapath
   memory         : array [seq_t] of token_t;
   skid_count     : skid_t;
+  request_stage  : flit_t;
   read_stage     : flit_t;
   output_stage   : flit_t;
   push           : push_t;
@@ -415,7 +416,8 @@ begin
   fill_ptr := next_fill_ptr;
   max_sent := next_max_sent;
   skid_count := next_skid;
-  read_stage := next_read;
+  read_stage := request_stage;
+  request_stage := next_read;
   output_stage := next_output;
   push := next_push;
   if warm < WARM_UP then
@@ -472,6 +474,7 @@ begin
 
   shift_flit(slot_a, offset, lead);
   shift_flit(slot_b, offset, lead);
+  shift_flit(request_stage, offset, lead);
   shift_flit(read_stage, offset, lead);
   shift_flit(output_stage, offset, lead);
   shift_push(push, offset, lead);
@@ -548,6 +551,7 @@ begin
   replay_wait := 0;
   undefine memory;
   skid_count := 0;
+  empty_flit(request_stage);
   empty_flit(read_stage);
   empty_flit(output_stage);
   empty_flit(push.flit);
@@ -572,7 +576,7 @@ end;
 -- a staging slot or by a take on its way back.
 invariant "credits conserved"
   (lane_epoch = epoch & !push.flush & !pin.flush) ->
-    credits + stage_count(read_stage) + stage_count(output_stage) + stage_count(push.flit)
+    credits + stage_count(request_stage) + stage_count(read_stage) + stage_count(output_stage) + stage_count(push.flit)
     + stage_count(pin.flit) + (slot_a.valid ? 1 : 0) + (slot_b.valid ? 1 : 0)
     + (take_valid & take_epoch = epoch ? 1 : 0)
     + (in_take_valid & in_take_epoch = epoch ? 1 : 0)

@@ -119,8 +119,8 @@ credit_errors="credits conserved\\|credit count out of range"
 
 check pipeline                  cfec_retry_pipeline.m pass
 check pipeline_feed             cfec_retry_pipeline.m pass SUSTAINED_FEED=true
-check pipeline_pin_turnaround_4 cfec_retry_pipeline.m "nak turnaround to the pin register over the limit" PIN_TURNAROUND=4
-check pipeline_turnaround_5     cfec_retry_pipeline.m "nak turnaround to slot A over the limit" TURNAROUND=5
+check pipeline_pin_turnaround_5 cfec_retry_pipeline.m "nak turnaround to the pin register over the limit" PIN_TURNAROUND=5
+check pipeline_turnaround_6     cfec_retry_pipeline.m "nak turnaround to slot A over the limit" TURNAROUND=6
 check pipeline_replay_gap_2     cfec_retry_pipeline.m "$credit_errors" REPLAY_GAP=2
 check pipeline_feed_interval_3  cfec_retry_pipeline.m "encoder waited on an empty staging queue" SUSTAINED_FEED=true TAKE_INTERVAL=3
 

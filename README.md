@@ -77,9 +77,6 @@ Open, each listed in `signoff/pending`:
   the overflow to 11% in a trial; the rest needs fewer east-west nets,
   which may change how the streams reach their groups, so RTL freeze waits
   for it;
-- the retry pipeline model has not been run with the request register
-  that the RTL added after it (the turnaround is measured in simulation
-  instead);
 - the TX multicycle paths (setup 0, hold -1 against the forwarded clock's
   falling edge) have their reason in the constraints but no proof or
   testbench assertion yet;
