@@ -115,18 +115,28 @@ The rules below hold for both directions.
 Each data flit accepted on noc_tx is delivered once, in order among the
 flits of its group, at the partner's noc_rx. The only exception is a
 restart (Cunner-FEC specification, section 6.5), which discards the flits
-that the partner had not acknowledged and counts them in G_DROPPED. Flits of different groups
-interleave. On noc_rx the stream serves its four receive buffers round robin,
-starting after the group served last (group 0 first after reset), so a group
-with a flit waits for at most three other transfers.
+that the partner had not acknowledged and counts them in G_DROPPED. Flits of
+different groups interleave.
 
-The skid buffer of noc_tx holds two flits and passes them to their groups in
-arrival order. The head flit moves to its group's write register when that
-register is empty. The write register is stored into the replay buffer at
-fill_ptr in a cycle in which the SRAM port is free and fewer than 63 of the
-group's flits are outstanding. A flit whose group's write register is still
-full holds up the whole stream, so a group whose partner stops
-acknowledging stops its stream once the skid buffer fills.
+On noc_rx the stream's four groups are served by a chain in two halves
+(Cunner-FEC specification, section 5.4). In each half the inner group
+alternates between its own flits and the outer group's, and the output
+stage alternates between the two halves, so when all four groups have flits
+each gets one transfer in four. noc_rx valid rises 2 core cycles after a
+flit is in the receive buffer output register of group 4s+1 or 4s+2, and 3
+cycles after one of group 4s or 4s+3, when nothing is stalled.
+
+The skid buffer of noc_tx holds two flits and passes each, in arrival order,
+toward its group on a broadcast bus through two flow-controlled hops a half.
+A flit reaches the write register of group 4s+1 or 4s+2 3 core cycles after
+its transfer, and of group 4s or 4s+3 4 cycles after, when nothing is
+stalled. The write register is stored into the replay buffer at fill_ptr in
+a cycle in which the SRAM port is free and fewer than 63 of the group's
+flits are outstanding. A flit whose group's write register is still full
+waits at its group's hop and holds up the flits behind it in that half of
+the stream, and noc_tx ready falls once the skid buffer is full, so a group
+whose partner stops acknowledging stops its stream. No accepted flit is
+ever dropped for want of room.
 
 At line rate each stream carries 1.0 Gflit/s, or 0.676 flit per core
 cycle, in each direction.
@@ -137,7 +147,9 @@ cycle, in each direction.
 While core_rst_n is in effect, noc_rx valid and noc_tx ready are 0.
 noc_tx ready rises at the third core_clk edge after core_rst_n rises, one
 cycle after the synchronized reset is released. Flits held in the skid
-buffers and receive buffers are discarded by the reset.
+buffers, the hops and the receive buffers are discarded by the reset; a
+flit accepted on noc_tx that has not reached its replay buffer was never
+given a sequence number and is lost with the link state.
 
 After a core reset each group holds off for 256 core cycles, during which
 it sends null flits and discards what it receives, and then runs the
@@ -169,7 +181,7 @@ cycles of the data phase.
 access                              data phase      response
 ==================================  ==============  ==============================
 ID                                  2 cycles        OKAY, 1 wait state
-core register                       6 or 7 cycles   OKAY, 5 or 6 wait states
+core register                       10 or 11 cycles OKAY, 9 or 10 wait states
 illegal size, unaligned, unmapped   3 cycles        ERROR
 core register, core in reset or     3 cycles        ERROR
 handshake not idle
@@ -179,8 +191,9 @@ core reset during the access        3 or more       ERROR
 An ERROR response is the standard two-cycle response, with ahb_hresp at 1
 and ahb_hreadyout at 0 in the first cycle and 1 in the second. A
 core-register access crosses to core_clk through a toggle handshake. The
-core side toggles the acknowledge up to 4 core_clk cycles (2,703 ps) after
-the request, and the acknowledge returns through two hclk flops, so the
+core side toggles the acknowledge 12 core_clk cycles after the request
+toggle reaches its synchronizer (7,432 to 8,107 ps after the request), since
+the access goes out to every group and back on the register chain, and the acknowledge returns through two hclk flops, so the
 count of wait states depends on the phase of the two clocks. Read data is
 valid in the cycle in which ahb_hreadyout is 1.
 
@@ -263,9 +276,11 @@ G_RX_FLITS        15:0    COUNT             data flits written to the receive bu
 
 Counters saturate at 0xFFFF. Events and counters are taken from a register
 one core cycle after the event, and a lane's LOCKED bit one cycle after the
-lane's ``evt_locked``. A CTRL write reaches the lanes within a few core
-cycles, and flits in flight at that time may be decoded with either
-threshold.
+lane's ``evt_locked``, in the group's own register stage. A read returns
+the values held when the request passed the group, between 2 and 5 core
+cycles after the access started on core_clk. A CTRL write reaches every
+group and its lane before the write's OKAY, and flits in flight at that time
+may be decoded with either threshold.
 
 =================================
 5 Outcomes of colliding requests
@@ -301,6 +316,18 @@ write-1-to-clear of an EVENTS bit in the   the bit stays 1
 cycle its event sets
 G_STATUS read while the pointers move      the value of one core cycle, order free
 CTRL write while flits are decoded         flits in flight use either threshold, order free
+flit for a group whose write register is   the flit waits at that group's transmit hop; the
+full, while a flit for another group       flits behind it in the same half wait too, the
+waits behind it                            other half's hops keep moving, none is dropped
+noc_rx ready low with flits in every       every hop keeps its flits; each group's order is
+receive hop                                kept and the round robin resumes where it stopped
+core reset with flits in the hops          the flits in the hops, skid buffers and receive
+                                           buffers are discarded, like the link state
+hresetn pulse while a register read is on  the read's return is refused by its tag; the
+the register chain                         next access gets its own return
+AHB access in the first cycle after a      served as usual, with data from this access
+minimum-length hresetn pulse that ended
+a read
 =========================================  ====================================================
 
 ============

@@ -352,17 +352,29 @@ module              per     function
 cfec_retry          group   go-back-N state, ack and nak, replay timer, TX feed
 cfec_replay_buf     group   64x256 SRAM, written from the NoC, read to send
 cfec_rx_buf         group   64x256 SRAM, written with in-order data flits
-cfec_noc_rx_arb     stream  round robin of four receive buffers onto a stream
-cfec_noc_tx_demux   stream  two-entry skid buffer that steers flits to groups
+cfec_noc_rx_hop     group   receive hop: the group's stage of its stream's
+                            receive chain (section 5.4)
+cfec_noc_tx_hop     group   transmit hop: the group's stage of its stream's
+                            broadcast bus (section 5.4)
+cfec_group_regs     group   the group's counters, events and control copy, and
+                            its stage of the register chain (section 5.5)
+cfec_noc_rx_arb     stream  round robin of the two chain halves into the
+                            stream's output stage
+cfec_noc_tx_demux   stream  two-entry skid buffer at the NoC pins, root of the
+                            broadcast bus
 cfec_ahb_slave      block   AHB-Lite slave on hclk, ID register
-cfec_regs           block   register file on core_clk
+cfec_regs           block   core side of the handshake, CTRL and
+                            REPLAY_TIMEOUT, root of the register chain
 ==================  ======  ====================================================
 
 Stream s serves groups 4s to 4s+3. NoC data bits 223:0 are the payload and
-bits 225:224 the group within the stream. The AHB slave serves the ID
-register on hclk, and the other registers live on core_clk behind a toggle
-handshake (section 13.5). The NoC streams and the registers are specified in
-the Cunner-FEC interface specification.
+bits 225:224 the group within the stream. No east-west bus grows with the
+number of groups: one 226-bit bus with its valid and ready crosses each group
+boundary in each direction of a stream, and one register chain crosses every
+boundary (sections 5.4 and 5.5). The AHB slave serves the ID register on
+hclk, and the other registers live on core_clk behind a toggle handshake
+(section 13.5). The NoC streams and the registers are specified in the
+Cunner-FEC interface specification.
 
 5.2 Buffers
 -----------
@@ -371,14 +383,14 @@ Each group keeps three 6-bit pointers into its replay buffer, ack_ptr (the
 oldest flit not acknowledged), send_ptr (the next flit to send) and fill_ptr
 (the next free entry). A flit from the NoC is written at fill_ptr while fewer
 than 63 flits are outstanding, so sequence numbers never alias. The write
-waits in a register of the replay buffer until the port is free, and the
-group refuses the next flit meanwhile. Because the skid buffer steers in
-order, a group that cannot take a flit holds up its whole stream.
+waits in a register of the replay buffer (the write register) until the
+port is free and fewer than 63 flits are outstanding, and the group's
+transmit hop gives it no other flit meanwhile (section 5.4).
 
 The receive buffer holds up to 64 flits with 7-bit pointers. The receive
 path's write has priority over the fetch toward the NoC, because the lane
 cannot wait. A fetched flit waits in the buffer's output register until the
-arbiter takes it.
+group's receive hop takes it.
 
 5.3 Retry pipeline
 ------------------
@@ -432,6 +444,119 @@ specification's limit of 8. The check ``make check-turnaround`` measures it
 in the top testbench's error runs, from every nak at a lane's north port to
 the first replayed flit loaded into the staging slot, and gave 7 cycles on
 every group.
+
+5.4 Stream hops
+---------------
+
+Each stream's NoC pins, its receive output stage (``cfec_noc_rx_arb``) and
+its transmit skid buffer (``cfec_noc_tx_demux``) stand together in the north
+band over the boundary between groups 4s+1 and 4s+2, which is the middle of
+the stream. The groups of a stream form two halves: the west half, outer
+group 4s and inner group 4s+1, and the east half, inner group 4s+2 and outer
+group 4s+3.
+
+Every hop that holds a flit is a flow-controlled stage of two entries: a
+head register, which drives the stage's output, and a spare register. The
+stage's ready toward its source is a flop, set while the spare register is
+empty at the end of the cycle, so a flit offered while ready is 1 always
+has an entry, and a stage whose output is refused keeps both its flits. Each
+stage moves one flit a cycle when nothing ahead of it stalls. A stage never
+drops or reorders a flit. A stage's data registers are not reset; its two
+valid flags are.
+
+Receive. A group's receive hop takes from the group's receive buffer. The
+outer group's hop takes only its own flits. The inner group's hop takes
+either the outer hop's head or its own buffer's flit and alternates between
+them when both are offered, starting with the outer group's after reset. The
+stream's output stage takes either inner hop's head and alternates between
+the two halves when both are offered, starting with the west half after
+reset. Its head register drives ``noc_rx*_valid`` and ``noc_rx*_data``, and
+``noc_rx*_ready`` pops it with no register between, which is the only net
+from a port to more than one flop on this path. When all four groups have
+flits, each therefore gets one transfer in four; a group's flit waits behind
+at most the flits already in the stages ahead of it (two per stage) and one
+flit of the other source at each of its two merges. Flits of one group stay
+in order, since each stage keeps order and each group's flits take one
+path.
+
+Transmit. The skid buffer's head drives one 226-bit bus with a valid, which
+runs both ways from the middle of the stream to the two inner hops. A flit
+for group 4s or 4s+1 is offered to the west inner hop, one for 4s+2 or
+4s+3 to the east inner hop, and the skid buffer pops it when that hop is
+ready. An inner hop's head, if addressed to its own group, moves into the
+group's write register when that register is empty; otherwise it moves to
+the outer hop when that hop is ready. The outer hop's head moves into the
+outer group's write register when it is empty. A group that is full (63
+flits outstanding) or whose SRAM port is taken by a send or replay read
+keeps its write register full, so the flit addressed to it waits at its own
+hop, with every flit behind it on that half; the flits already in the other
+half's hops keep moving. When the skid buffer's head is for the stalled
+half and that half's inner hop is full, the whole stream waits and
+``noc_tx*_ready`` falls once the skid buffer is full. Because the full flag,
+the port arbitration and the write register are all within the group, no
+flit is accepted that finds no entry.
+
+Latency, in core cycles with no stall, from the edge at which a flit is in a
+group's receive buffer output register (receive) or is accepted at the pins
+(transmit):
+
+=========  ==========================================  =====  =====
+direction  path                                        inner  outer
+=========  ==========================================  =====  =====
+receive    buffer output register to ``noc_rx*_valid``  2      3
+transmit   pins to the group's write register           3      4
+=========  ==========================================  =====  =====
+
+A core reset clears every stage's valid flags, so the flits in the hops are
+discarded with those in the skid buffers and receive buffers (interface
+specification, section 2.4). The hops of group g are reset by the group's
+reset and the stream's stages by the stream's reset, which are released
+within one cycle of each other; no stage holds a flit while any of them is
+in reset, so the skew of their release loses nothing.
+
+5.5 Register chain
+------------------
+
+The group registers (G_STATUS, the six counters, the group's EVENTS and
+LOCKED bits) live in each group's ``cfec_group_regs``, beside the retry unit
+that feeds them, and so does the group's copy of CTRL and REPLAY_TIMEOUT.
+The core side of the handshake (``cfec_regs``) stands in the north band at
+the middle of the block and keeps CTRL and REPLAY_TIMEOUT for reads. It sends
+each access out on a request chain in two halves, west through groups 3, 2,
+1 and 0 and east through groups 4, 5, 6 and 7, with one register a group:
+valid, a 2-bit tag, write, the word address and the write data (43 bits).
+Each group acts on the request in the cycle after its register holds it: a
+write to one of its counters clears it, a write to EVENTS clears its own
+bits where the data has a 1, a write to CTRL or REPLAY_TIMEOUT updates its
+copy, and a read loads the group's contribution, which is its selected word
+when the address is one of its own registers, its bits g and g+8 of EVENTS or
+bit g of LOCKED for those registers, and 0 otherwise.
+
+The return chain runs back the other way, 32 bits of data with a valid and
+the tag, one register a group. The outer group of each half (0 and 7)
+starts it one cycle after it has acted, and each group on the way in ORs
+its held contribution into the passing word. The register block takes the
+two halves' returns only when both are valid with the tag of the access that
+it waits for, ORs them, and then loads the read data and toggles the
+acknowledge. Every access, write or read, waits for its return, so a write's
+effect in every group precedes its OKAY.
+
+The tag is the handshake's request toggle and a one-bit count of accesses
+that the core side keeps and only core_rst_n resets. An ``hresetn`` pulse
+clears the core side of the handshake but not the chain, so a return left
+in flight can arrive after the pulse. Its tag differs from that of the next
+access in the toggle or the count: the toggle restarts at 0 on both sides
+after the pulse, so the next access carries toggle 1, and it carries the
+next count, while the access left in flight carried the previous count.
+A return whose tag does not match is ignored.
+
+From the detect edge C3 of section 13.5, the request registers of groups 3
+and 4 load at C4 and those of the outer groups 0 and 7 at C7. Each group
+loads its contribution one edge after its request, so the outer groups'
+return registers load at C8, groups 1 and 6 pass the return at C9, groups
+2 and 5 at C10 and groups 3 and 4 at C11. The register block loads the read
+data and toggles the acknowledge at C12, 8 core cycles later than without
+the chain (section 13.5).
 
 ====================
 6 Go-back-N protocol
@@ -767,7 +892,10 @@ alone has no hclk, so there core_rst_n needs 3 x 675.6 + 4 x 1000 =
 
 For hresetn the binding case is the return of the cleared acknowledge. The
 core side clears it within one core cycle, and two hclk flops bring it back,
-which takes 3,176 ps and lies inside the 6 cycles. Every clock must run
+which takes 3,176 ps and lies inside the 6 cycles. The register chain
+of section 5.5 is not cleared by hresetn: a return left in flight by an
+hresetn pulse is refused by its tag, so the minimum length need not cover
+the chain's round trip. Every clock must run
 while a reset is asserted.
 
 8.3 Crossings
@@ -959,30 +1087,75 @@ every decoder takes symbols from every row and subchannel.
 
 The eight lanes stand in a row along the south edge in group order, each at
 R0 with its south edge on the die edge, s = 8 um apart. Above them runs a
-channel of c = 9.72 um (at most 10 um), and above it stand the groups'
-SRAMs. With the margin m on the east, west and north edges the outline
-follows::
+channel of c = 9.72 um (at most 10 um), above it stand the groups' SRAMs,
+and above these lies the north band of b = 26.46 um of standard-cell rows,
+free of macros. With the margin m = 1.08 um on the east, west and north
+edges the outline follows::
 
     W_top = 8 W + 7 s + 2 m
-    H_top = H + c + 46.8 um + m
+    H_top = H + c + 46.8 um + b + m
 
-The lane of run L1 gives 981.828 x 105.030 um, after rounding to the site
-and row grid.
+The lane of run L1 (115.452 x 46.170 um) gives about 981.8 x 130.2 um,
+after rounding to the site and row grid. Lanes and SRAMs stand on the
+routing track grid of every layer that their pins use, and the lane gaps
+carry placement blockages over the lanes' full height, so that only the
+routes between neighbouring groups use them.
+
+Over a lane the top has no horizontal routing layer: the lane's abstract
+closes M1 to M6, and M7 runs north to south. Over an SRAM only M6 runs east
+to west. Every bus that runs between groups therefore lies in the band,
+and the band's height is set by the east-west demand at the worst group
+boundary, which is the boundary between the outer and the inner group of a
+stream:
+
+==============================================  =====
+nets crossing the boundary                       count
+==============================================  =====
+receive chain: 226 data, valid, ready            228
+transmit broadcast: 226 data, valid, ready       228
+register request chain (section 5.5)             43
+register return chain                            35
+core_rst_n, scan enable, the top's scan chains   8
+allowance for repair buffers' detours            58
+total                                            600
+==============================================  =====
+
+The band's horizontal tracks are M2 at 36 nm, M4 at 48 nm and M6 at 64 nm
+pitch. The band's own cells take about two thirds of M2 for their pins,
+rails and local nets, and the M6 supply straps (two 0.288 um straps every
+4.32 um) take 16% of M6. The global router keeps back a quarter of every
+layer. That leaves, per micron of band height::
+
+    M2  27.8 x 1/3 x 0.75   =  7.0
+    M4  20.8 x 0.75         = 15.6
+    M6  15.6 x 0.84 x 0.75  =  9.8
+    total                     32.4 tracks
+
+With 30% of them kept free, 600 nets need 600 / (32.4 x 0.7) = 26.4 um,
+which is 98 rows of 0.27 um, or b = 26.46 um. The global route's use per
+layer at that boundary is compared with this count in the run record of the
+top's first routed pass.
 
 The SRAM (fakeram7_64x256) is 33.25 um wide and 46.8 um tall, with all its
 signal pins on the west edge on M4. The receive buffer stands in the west of
 the group, mirrored so that its pins face east, and the replay buffer in the
-east at R0, with its pins facing west. The group's retry and buffer logic sits
-between them over the lane's north pins, in a region W - 66.5 um (49 um)
-less two halos wide and 46.8 um tall. The NoC pins of stream s lie on the north edge over groups 4s
-to 4s+3, and the AHB, ``core_clk`` and ``hclk`` pins at its middle.
+east at R0, with its pins facing west. The group's retry and buffer logic
+sits between them over the lane's north pins, in a region W - 66.5 um (49
+um) less two halos wide and 46.8 um tall, and in the channel over its lane.
+The group's receive and transmit hops and its register stage stand in the
+band over the group. Each stream's NoC pins lie on the north edge over the
+boundary between groups 4s+1 and 4s+2, with the stream's receive output
+stage and transmit skid buffer in the band under them, and the AHB,
+``core_clk`` and ``hclk`` pins at the middle of the north edge, with the
+register block and the AHB slave in the band under them.
 
 9.4 Routing layers
 ------------------
 
 The lane routes signals on M1 to M6, and its M6 supply straps are its supply
 pins. The top routes signals on M1 to M7 and uses M8 and M9 for its supply
-grid, which reaches the lanes' M6 straps through M7.
+grid only, which reaches the lanes' M6 straps through M7; no signal uses M8
+or M9.
 
 ============
 10 Clocking
@@ -1232,7 +1405,8 @@ output register therefore sits at the NoC pins.
 -----------------------
 
 A core-register access crosses to core_clk and back through a toggle
-handshake with held address and data. Its steps are listed below, with H1
+handshake with held address and data, and on core_clk it goes out and back
+on the register chain of section 5.5. Its steps are listed below, with H1
 the hclk edge that ends the first data-phase cycle.
 
 ==================  ==========================================  ==============
@@ -1241,20 +1415,23 @@ edge                event                                       time after H1
 H0                  address phase sampled, HREADYOUT falls      -1250 ps
 H1                  write data held, request toggles            0
 C1, C2              request through two core_clk flops          up to 1,351 ps
-C3                  address captured, access starts             up to 2,027 ps
-C4                  register written or read data held,         up to 2,703 ps
-                    acknowledge toggles
+C3                  address captured, request register loaded   up to 2,027 ps
+C4 to C7            request through the groups' registers
+C8 to C11           return through the groups' registers
+C12                 register written or read data held,         7,432 to
+                    acknowledge toggles                         8,107 ps
 Ha, Ha + 1          acknowledge through two hclk flops
 Ha + 2              HREADYOUT rises, HRDATA loaded
 Ha + 3              transfer completes
 ==================  ==========================================  ==============
 
-C4 falls between 2,027 and 2,703 ps after H1, so Ha is the second or the
-third hclk edge after H1, and the data phase lasts 6 or 7 hclk cycles (5 or 6
-wait states). The held address and data are stable for at least one core
-cycle before the core side reads them, and the held read data for at least
-one hclk cycle before the slave loads it, which the crossing bound of
-section 8.3 keeps.
+C12 falls between 7,432 and 8,107 ps after H1, so Ha is the sixth or the
+seventh hclk edge after H1, and the data phase lasts 10 or 11 hclk cycles
+(9 or 10 wait states). The held address and data are stable for at least
+one core cycle before the core side reads them, and the held read data for
+at least one hclk cycle before the slave loads it, which the crossing bound
+of section 8.3 keeps. A write reaches the groups' copies of CTRL and
+REPLAY_TIMEOUT between C5 and C8, before its OKAY.
 
 13.6 Retry window
 -----------------
