@@ -39,3 +39,9 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Partition outline: the 5:2 rectangle that holds the routed cells at 72%
+# utilization (115.452 x 46.170 um at the routed lane), for die cost
+[[goal]]
+figure = "die_area_um2"
+max    = 5340.0
