@@ -122,20 +122,22 @@ On noc_rx the stream's four groups are served by a chain in two halves
 (Cunner-FEC specification, section 5.4). In each half the inner group
 alternates between its own flits and the outer group's, and the output
 stage alternates between the two halves, so when all four groups have flits
-each gets one transfer in four. noc_rx valid rises 2 core cycles after a
+each gets one transfer in four. A flit can wait for up to 17 other
+transfers when every stage ahead of it is full. noc_rx valid rises 2 core cycles after a
 flit is in the receive buffer output register of group 4s+1 or 4s+2, and 3
 cycles after one of group 4s or 4s+3, when nothing is stalled.
 
 The skid buffer of noc_tx holds two flits and passes each, in arrival order,
 toward its group on a broadcast bus through two flow-controlled hops a half.
-A flit reaches the write register of group 4s+1 or 4s+2 3 core cycles after
-its transfer, and of group 4s or 4s+3 4 cycles after, when nothing is
-stalled. The write register is stored into the replay buffer at fill_ptr in
+A flit reaches the write register of group 4s+1 or 4s+2 2 core cycles after
+the edge of its transfer, and of group 4s or 4s+3 3 cycles after, when
+nothing is stalled. The write register is stored into the replay buffer at fill_ptr in
 a cycle in which the SRAM port is free and fewer than 63 of the group's
 flits are outstanding. A flit whose group's write register is still full
 waits at its group's hop and holds up the flits behind it in that half of
 the stream, and noc_tx ready falls once the skid buffer is full, so a group
-whose partner stops acknowledging stops its stream. No accepted flit is
+whose partner stops acknowledging stops its stream. A NoC that must keep
+the other groups moving needs flow control of its own for each group. No accepted flit is
 ever dropped for want of room.
 
 At line rate each stream carries 1.0 Gflit/s, or 0.676 flit per core
@@ -145,8 +147,9 @@ cycle, in each direction.
 ---------
 
 While core_rst_n is in effect, noc_rx valid and noc_tx ready are 0.
-noc_tx ready rises at the third core_clk edge after core_rst_n rises, one
-cycle after the synchronized reset is released. Flits held in the skid
+noc_tx ready rises at the third or fourth core_clk edge after core_rst_n
+rises, depending on where its two-flop synchronizer resolves, one cycle
+after the synchronized reset is released. Flits held in the skid
 buffers, the hops and the receive buffers are discarded by the reset; a
 flit accepted on noc_tx that has not reached its replay buffer was never
 given a sequence number and is lost with the link state.

@@ -432,8 +432,10 @@ push register from the current receive state.
 A replay decided after edge 1 sets send_ptr to the replay start at edge 2,
 toggles the epoch and sets the credits to two, less the replay read issued
 in that cycle. Tags in the request, SRAM and output registers then hold the
-old epoch and are loaded into the push register as invalid. The push
-register carries ``txf_flush`` with the new epoch at edge 2, the lane
+old epoch and are loaded into the push register as invalid, and the push
+register loads no flit at all at the edge that carries the flush, whatever
+the epoch of the flit in the output register. The push register carries
+``txf_flush`` with the new epoch at edge 2, the lane
 registers it at edge 3 and empties its queue at edge 4. A flit taken at edge
 4 still leaves, and its take reports the old epoch and is ignored.
 
@@ -464,6 +466,13 @@ stage moves one flit a cycle when nothing ahead of it stalls. A stage never
 drops or reorders a flit. A stage's data registers are not reset; its two
 valid flags are.
 
+Where a stage takes from two sources (a merge), it keeps one ready flop for
+each source and sets at most one of them for the next cycle, from the round
+robin and from each source's valid as it will be after the edge. A source
+therefore pops on its own valid and its own ready flop, and no flop's
+enable depends on a valid flag of another group through the arbiter in the
+same cycle.
+
 Receive. A group's receive hop takes from the group's receive buffer. The
 outer group's hop takes only its own flits. The inner group's hop takes
 either the outer hop's head or its own buffer's flit and alternates between
@@ -473,9 +482,11 @@ the two halves when both are offered, starting with the west half after
 reset. Its head register drives ``noc_rx*_valid`` and ``noc_rx*_data``, and
 ``noc_rx*_ready`` pops it with no register between, which is the only net
 from a port to more than one flop on this path. When all four groups have
-flits, each therefore gets one transfer in four; a group's flit waits behind
-at most the flits already in the stages ahead of it (two per stage) and one
-flit of the other source at each of its two merges. Flits of one group stay
+flits, each therefore gets one transfer in four. A flit waits for every flit
+already in the stages ahead of it on its path (two per stage), and each of
+those alternates with the other source at each merge: with every stage full
+and both round robins against it, a flit of an outer group can wait for
+about 17 other transfers. Flits of one group stay
 in order, since each stage keeps order and each group's flits take one
 path.
 
@@ -484,9 +495,10 @@ runs both ways from the middle of the stream to the two inner hops. A flit
 for group 4s or 4s+1 is offered to the west inner hop, one for 4s+2 or
 4s+3 to the east inner hop, and the skid buffer pops it when that hop is
 ready. An inner hop's head, if addressed to its own group, moves into the
-group's write register when that register is empty; otherwise it moves to
+group's write register when that register is empty or is stored into the
+SRAM in that cycle, so a group can take one flit a cycle; otherwise it moves to
 the outer hop when that hop is ready. The outer hop's head moves into the
-outer group's write register when it is empty. A group that is full (63
+outer group's write register on the same rule. A group that is full (63
 flits outstanding) or whose SRAM port is taken by a send or replay read
 keeps its write register full, so the flit addressed to it waits at its own
 hop, with every flit behind it on that half; the flits already in the other
@@ -494,17 +506,22 @@ half's hops keep moving. When the skid buffer's head is for the stalled
 half and that half's inner hop is full, the whole stream waits and
 ``noc_tx*_ready`` falls once the skid buffer is full. Because the full flag,
 the port arbitration and the write register are all within the group, no
-flit is accepted that finds no entry.
+flit is accepted that finds no entry. The single valid and ready of each
+stream cannot refuse one group's flits alone, so a group whose partner stops
+acknowledging stops the other three groups of its stream until it drains.
+A NoC that must keep the other groups moving meanwhile needs flow control
+of its own for each group, which the block's ports do not carry.
 
 Latency, in core cycles with no stall, from the edge at which a flit is in a
 group's receive buffer output register (receive) or is accepted at the pins
-(transmit):
+(transmit), counting the edge at which the flit enters the skid buffer as
+0 (transmit):
 
 =========  ==========================================  =====  =====
 direction  path                                        inner  outer
 =========  ==========================================  =====  =====
 receive    buffer output register to ``noc_rx*_valid``  2      3
-transmit   pins to the group's write register           3      4
+transmit   pins to the group's write register           2      3
 =========  ==========================================  =====  =====
 
 A core reset clears every stage's valid flags, so the flits in the hops are
@@ -1396,10 +1413,11 @@ tx_fwd_clk
 others              30% of the period
 ==================  ==========================  ===========================
 
-``noc_rx*_ready`` drives the load enable of the stream's output register and
-the take of the four receive buffers with no register between, so it has
-675.6 - 20.3 - 300 - 30 = 325 ps to reach about 230 flops. The stream's
-output register therefore sits at the NoC pins.
+``noc_rx*_ready`` drives the load enable of the head register of the
+stream's output stage with no register between, so it has
+675.6 - 20.3 - 300 - 30 = 325 ps to reach about 230 flops. The output stage
+therefore sits at the NoC pins. Every other ready on the receive and
+transmit paths is a flop (section 5.4).
 
 13.5 Register handshake
 -----------------------
