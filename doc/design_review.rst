@@ -9,7 +9,11 @@ Cunner-FEC design review
 The plan was reviewed against the requirements by working concrete cases
 through it, and each row below gives a failing case with its severity, the
 fix and the test or run that covers it (rows R20 to R22 come from a second
-review of the protocol, whose fixes the protocol model settles).
+review of the protocol, whose fixes the protocol model settles). Rows R23 to
+R27 come from the first top's global route, and rows R28 to R36 from a review
+of the changed top (specification sections 5, 9.3 and 13), made before its
+RTL by a reviewer who had no part in it and read only the requirements and
+those sections.
 
 ====  ====================================  ========  ====================================  ================================
 id    failing case                          severity  fix, or reason for none               covered by
@@ -151,6 +155,83 @@ R22   Replayed duplicates raise new naks    moderate  Nak is set only on a known
       at the receiver, so one corrupted               good data flit with an unexpected     with one corrupted idle flit,
       idle flit starts a train of replays             seq is dropped without a nak, and     checking throughput.
       and halves the group's throughput.              the timer covers the rest.
+
+R23   The plan gave the top no east-west    serious   A band of standard-cell rows north    The top's global route with zero
+      capacity: 3,350 nets had to cross               of the SRAM row for the stream        overflow and its congestion map
+      where the router counted 1,641                  units, the register block and every   in the run record.
+      tracks; over a lane no horizontal               bus between groups; receive select
+      layer is free, over an SRAM only M6.            chained through the groups,
+                                                      transmit as one broadcast bus,
+                                                      register reads on one chain.
+
+R24   Spreading a stream's NoC pins over    serious   Each stream's pins, output stage      The east-west demand count of
+      its four groups re-created the                  and skid buffer stand over the        the specification (section 9.3)
+      convergence: about 113 result bits              boundary between groups 4s+1 and      against the global route's use
+      ran back across the middle                      4s+2; the receive chain runs as two   per layer at that boundary.
+      boundary besides the chain's 227,               halves meeting there and the
+      and the band needed about 820 nets.             broadcast starts there; the band is
+                                                      sized for 600 nets.
+
+R25   Registered receive hops lost a flit   serious   Every hop that holds a flit is a      Top bench run rx_backpressure:
+      under backpressure: the output                  two-entry flow-controlled stage       random noc_rx ready on all
+      register holds flit A and a hop                 with its ready from a flop, and a     groups at full load, every flit
+      holds B when noc_rx0_ready falls;               group inserts only when its own       checked in order per group.
+      the hop loads the next slot and B,              stage is ready.
+      already acknowledged, is lost.
+
+R26   The broadcast delivered flits to a    serious   The broadcast stalls hop by hop       Top bench run group_full: a
+      full group: the full flag returned              with the same stages; the addressed   burst to one group until its
+      over three hops and the stream's                group holds the bus at its own        replay buffer is full, with
+      ready fell about 9 cycles after                 stage while 63 flits are              replays running, checking that
+      acceptance, so up to 8 accepted                 outstanding or a read has the port.   no flit is lost or overwritten.
+      flits found no entry.
+
+R27   A short hresetn left a register       moderate  Each read carries a tag, the          Top bench run hreset_read:
+      read in flight on the chain, and              handshake's request toggle and a      hresetn at its minimum length
+      the next access could take the old              one-bit access count, and only a      during a status read, then a
+      return with OKAY.                               matching return is taken.             read in the first cycle after
+                                                                                            release.
+
+R28   After a replay decision an old-epoch  serious   None needed in the design: the push   Retry pipeline model (a push in
+      flit could be pushed with the flush             register loads no flit at the flush   flight at the flush). Top bench
+      and kept as the first flit of the               edge. The specification (section      error runs, checking order after
+      new epoch (review case F1).                     5.3) now says so.                     every replay.
+
+R29   At a merge the pop was decided        moderate  One ready flop per source at every    Placed and routed timing of the
+      through the arbiter over about                  merge, at most one set for the next   top at SS, by path class.
+      240 um of wire to 452 load enables              cycle, so a source pops on its own
+      in one cycle (F2).                              valid and ready flop.
+
+R30   One group whose partner stops         moderate  None: one valid and ready per         Top bench run group_full, which
+      acknowledging stops the other three             stream cannot refuse one group        shows the stall and the resume.
+      groups of its stream on noc_tx (F3).            alone. Stated in the specification    Listed as a limitation.
+                                                      (section 5.4) and the interface
+                                                      specification (section 2.3).
+
+R31   A write register that loads only      moderate  The write register takes a flit       Top bench workload run at 448
+      when empty passes one flit every                when empty or when it is stored in    Gb/s; group_full run with
+      other cycle to a group, so bursts               that cycle.                           bursts to one group.
+      to one group run at 0.5 flit a
+      cycle (F4).
+
+R32   The stated worst wait on noc_rx       minor     Bound restated as about 17            Specification section 5.4.
+      missed the alternation of every                 transfers.
+      flit ahead (F5).
+
+R33   Transmit latency one cycle high       minor     Corrected to 2 and 3 cycles.          Specification section 5.4;
+      (F6).                                                                                 top bench runs.
+
+R34   Section 13.4 still had noc_rx ready   minor     Phrase removed; every other ready     Specification section 13.4;
+      driving the receive buffers' take               is a flop.                            placed timing of the top.
+      (F7).
+
+R35   noc_tx ready rises at the third or    minor     Interface specification section       Top bench resets run.
+      the fourth edge after core_rst_n,               2.4 states both.
+      not always the third (F8).
+
+R36   The hops add about 9,000 flops to     minor     Cell count recorded after             Synthesis of the top, recorded
+      the top, with no new size estimate              synthesis.                            in the run record.
+      (F9).
 ====  ====================================  ========  ====================================  ================================
 
 Results of the covering runs
