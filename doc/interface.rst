@@ -102,9 +102,8 @@ The rules below hold for both directions.
 * noc_rx valid, once 1, stays 1 with data unchanged until the transfer.
 * noc_rx valid and data come from flops and do not depend on noc_rx ready
   in the same cycle.
-* noc_rx ready may change in any cycle. It drives the stream's output
-  register and the receive buffers' take directly, so it must meet the
-  300 ps input delay.
+* noc_rx ready may change in any cycle. It drives the load of the stream's
+  output stage directly, so it must meet the 300 ps input delay.
 * noc_tx ready comes from a flop. The block accepts a flit on any edge at
   which noc_tx valid and ready are 1, and places no rule on noc_tx valid
   between transfers.

@@ -1242,9 +1242,45 @@ common-path credit, which leaves about 6 ps. The design therefore splits the
 launch clocks and the forwarded clock at the lane's ``tx_clk`` pin, so that
 no common path is lost. ``tx_fwd_clk`` leaves through ``cfec_clock_inverter``
 beside the launch bank, with its delay matched to the launch flops'
-clock-to-output and output buffer. Each path stays under about 100 ps, which
-leaves D a range of 41 ps (68 to 110 ps at C = 100 ps), and the launch bank's
-skew stays under 15 ps. Fast-Vt cells serve both paths.
+clock-to-output and output buffer, and the launch bank's skew stays under
+15 ps. Fast-Vt cells serve both paths, the buffers of the tx_clk tree from
+the pin to the launch bank among them, because the range left for D shrinks
+as the paths grow. On the routed lane each path takes 110 to 140 ps at SS,
+from early to late, and the window's setup and hold slacks add up to about
+12 ps. With RVT tree buffers both paths were about 30 ps longer, and the
+slacks added up to about 2 ps.
+
+The PHY captures on the rising edge of ``tx_fwd_clk`` (Cunner-FEC
+integration notes, section 4), while the constraints time tx_data against
+its falling edge. Let tx_clk rise at the lane's pin at time 0, with period T
+= 1000 ps. The row that this edge launches stands at the data pins from D
+until T + D, and the falling edge of ``tx_fwd_clk`` that the same edge makes
+reaches its pin at C. The next rising edge of ``tx_fwd_clk`` follows at C +
+L, where L is the low time of tx_clk (500 ps at an even duty cycle). The PHY
+sees there::
+
+    setup:  C + L - D      >=  350 ps
+    hold:   T + D - C - L  >=  150 ps
+
+With D - C between -50 and +50 ps and L = 500 ps, these leave at least 100
+ps of setup and 300 ps of hold. That margin must cover the chip's routing
+mismatch from the pins to the PHY, the forwarded branch's difference between
+its rising and falling delays, and any error in L. The row launched by tx_clk
+edge N is therefore captured on the rising edge of ``tx_fwd_clk`` half a
+period after the falling edge that edge N makes. The rising edge half a
+period earlier still holds row N - 1.
+
+That falling edge coincides with the launch. Without exceptions the timer
+would check setup against the next falling edge, one period later, and hold
+against this one. A setup multicycle of 0 moves the setup check back to the
+falling edge that the launching edge makes, and a hold multicycle of -1 keeps
+the hold check on that edge, since it otherwise lies one period before the
+setup edge. Both checks then compare D with C of one tx_clk edge, as in the
+inequalities above, so a met window means a met capture. The lane testbench
+checks the capture at the ports. On each rising edge of ``tx_fwd_clk``,
+tx_data must hold the row launched half a period before, unchanged from 350
+ps before the edge until 150 ps after it. Sampled on the falling edge
+instead, the check fails on every row.
 
 10.4 Clock gates
 ----------------
@@ -1413,10 +1449,10 @@ tx_fwd_clk
 others              30% of the period
 ==================  ==========================  ===========================
 
-``noc_rx*_ready`` drives the load enable of the head register of the
-stream's output stage with no register between, so it has
-675.6 - 20.3 - 300 - 30 = 325 ps to reach about 230 flops. The output stage
-therefore sits at the NoC pins. Every other ready on the receive and
+``noc_rx*_ready`` drives the load of the head register of the stream's
+output stage with no register between, so it has 675.6 - 20.3 - 300 - 30 =
+325 ps to reach the head's clock gate and the stage's valid and ready flops.
+The output stage therefore sits at the NoC pins. Every other ready on the receive and
 transmit paths is a flop (section 5.4).
 
 13.5 Register handshake

@@ -1,109 +1,124 @@
 // ============================================================================
-// cfec_noc_rx_arb.sv : round robin of four receive buffers onto a stream
+// cfec_noc_rx_arb.sv : stream output stage over two chain halves
 // ============================================================================
 
 module cfec_noc_rx_arb (
-  input  logic               clk,
-  input  logic               rst_n,
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
 
-  input  logic [3:0]         flit_valid,
-  input  logic [3:0][223:0]  flit_payload,
-  output logic [3:0]         flit_take,
+  input  logic         west_valid,
+  input  logic         west_refill,
+  input  logic [225:0] west_data,
+  output logic         west_ready,
 
-  output logic               noc_valid,
-  input  logic               noc_ready,
-  output logic [255:0]       noc_data
+  input  logic         east_valid,
+  input  logic         east_refill,
+  input  logic [225:0] east_data,
+  output logic         east_ready,
+
+  output logic         noc_valid,
+  input  logic         noc_ready,
+  output logic [255:0] noc_data
 );
 
-  logic [1:0]          last_group;
-  logic [1:0]          next_group;
-  logic                any_valid;
-  logic                load;
-  logic [223:0]        payload;
-  logic [3:0]          valid_sample;
-  logic [3:0][223:0]   payload_sample;
-  logic [3:0]          take;
-  logic [3:0]          take_previous;
-  logic [3:0]          blocked;
-  logic [3:0]          eligible;
+  logic         head_valid;
+  logic         spare_valid;
+  logic [225:0] head;
+  logic [225:0] spare;
+  logic [225:0] in_data;
+  logic         accept;
+  logic         pop;
+  logic         head_load;
+  logic         spare_load;
+  logic         spare_valid_next;
+  logic         head_clock;
+  logic         spare_clock;
+  logic         room;
+  logic         west_after;
+  logic         east_after;
+  logic         grant_west;
+  logic         grant_east;
+  logic         prefer_west;
 
   // ==========================================================================
-  // Requests
+  // Entries
   // ==========================================================================
 
-  // The receive buffers lie up to half a stream away, so their valid flags
-  // and payloads are sampled here, and the take goes back from a flop that
-  // the buffer registers again. A sampled flag stays high for three cycles
-  // after a take, and the takes of those three cycles mask it, gathered in
-  // one flop. A payload sample changes only after its flag has fallen.
+  // noc_ready pops the head with no register between. It is the only port on
+  // the receive path that reaches more than one flop, so the stage stands
+  // at the pins.
+  assign accept     = (west_valid && west_ready) || (east_valid && east_ready);
+  assign pop        = head_valid && noc_ready;
+  assign head_load  = (!head_valid || pop) && (spare_valid || accept);
+  assign spare_load = accept && head_valid && !pop;
+
+  assign spare_valid_next = (spare_valid && !pop) || spare_load;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_sample  <= 4'd0;
-      flit_take     <= 4'd0;
-      take_previous <= 4'd0;
-      blocked       <= 4'd0;
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      valid_sample  <= flit_valid;
-      flit_take     <= take;
-      take_previous <= flit_take;
-      blocked       <= take | flit_take | take_previous;
+      head_valid  <= (head_valid && !pop) || spare_valid || accept;
+      spare_valid <= spare_valid_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    payload_sample <= flit_payload;
+  assign in_data = west_ready ? west_data : east_data;
+
+  cfec_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  cfec_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head <= spare_valid ? spare : in_data;
   end
 
-  assign eligible = valid_sample & ~blocked;
+  always_ff @(posedge spare_clock) begin
+    spare <= in_data;
+  end
 
   // ==========================================================================
   // Round robin
   // ==========================================================================
 
-  always_comb begin
-    next_group = last_group;
-    any_valid  = 1'b0;
-    for (int step = 4; step >= 1; step--) begin
-      if (eligible[2'(last_group + 2'(step))]) begin
-        next_group = 2'(last_group + 2'(step));
-        any_valid  = 1'b1;
-      end
+  // One ready flop for each half, at most one of them set, chosen from each
+  // inner hop's valid as it will be after the edge.
+  assign room       = !spare_valid_next;
+  assign west_after = (west_valid && !west_ready) || west_refill;
+  assign east_after = (east_valid && !east_ready) || east_refill;
+  assign grant_west = room && west_after && (prefer_west || !east_after);
+  assign grant_east = room && east_after && !grant_west;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_ready  <= 1'b0;
+      east_ready  <= 1'b0;
+      prefer_west <= 1'b1;
+    end else begin
+      west_ready <= grant_west;
+      east_ready <= grant_east;
+      if (grant_west || grant_east)
+        prefer_west <= grant_east;
     end
   end
 
   // ==========================================================================
-  // Output register
+  // Output
   // ==========================================================================
 
-  // noc_ready enables the load with no register between, so that a flit can
-  // move on every cycle. The group field is the round-robin pointer itself.
-  assign load = noc_ready || !noc_valid;
-
-  always_comb begin
-    take = 4'd0;
-    if (load && any_valid)
-      take[next_group] = 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      noc_valid <= 1'b0;
-    else if (load)
-      noc_valid <= any_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      last_group <= 2'd3;
-    else if (load && any_valid)
-      last_group <= next_group;
-  end
-
-  always_ff @(posedge clk) begin
-    if (load && any_valid)
-      payload <= payload_sample[next_group];
-  end
-
-  assign noc_data = {30'd0, last_group, payload};
+  assign noc_valid = head_valid;
+  assign noc_data  = {30'd0, head};
 
 endmodule

@@ -1,11 +1,12 @@
 // ============================================================================
-// cfec_noc_tx_demux.sv : stream skid buffer steering flits to groups
+// cfec_noc_tx_demux.sv : stream skid buffer at the transmit pins
 // ============================================================================
 
 module cfec_noc_tx_demux (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         ready_rst_n,
+  input  logic         scan_en,
 
   input  logic         noc_valid,
   output logic         noc_ready,
@@ -13,9 +14,10 @@ module cfec_noc_tx_demux (
   input  logic [255:0] noc_data,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  input  logic [3:0]   group_busy,
-  output logic [3:0]   group_load,
-  output logic [223:0] payload
+  output logic         flit_valid,
+  output logic [225:0] flit_data,
+  input  logic         west_ready,
+  input  logic         east_ready
 );
 
   logic [225:0] head;
@@ -25,38 +27,44 @@ module cfec_noc_tx_demux (
   logic         accept;
   logic         pop;
   logic         head_load;
-  logic         spare_load;
   logic         spare_valid_next;
-  logic [3:0]   busy_sample;
-  logic [3:0]   load_previous;
-  logic [3:0]   busy;
+  logic         head_clock;
+  logic         spare_clock;
 
   // ==========================================================================
   // Skid buffer
   // ==========================================================================
 
-  // Two entries behind a registered ready. The head flit always sits in the
-  // same register, so the payload goes to the four groups' write registers
-  // with no entry select after the flop. Bits 255:226 of the stream are not
-  // stored. Ready is low whenever the spare entry is full, so a flit is only
-  // accepted into an empty spare. Each entry loads whenever it is free, valid
-  // or not, so that noc_valid, which arrives late from the pins, steers only
-  // the valid flags and not the 452 data flops.
-  assign accept     = noc_valid && noc_ready;
-  assign pop        = head_valid && !busy[head[225:224]];
-  assign head_load  = !head_valid || pop;
-  assign spare_load = accept && head_valid && !pop;
+  // Two entries behind a registered ready. Bits 255:226 of the stream are
+  // not stored. Each entry loads whenever it is free, valid or not, so that
+  // noc_valid, which arrives late from the pins, steers only the valid flags
+  // and not the clock gates of the data.
+  assign accept    = noc_valid && noc_ready;
+  assign pop       = head_valid && (head[225] ? east_ready : west_ready);
+  assign head_load = !head_valid || pop;
 
-  assign spare_valid_next = (spare_valid && !pop) || spare_load;
+  assign spare_valid_next = (spare_valid && !pop) || (accept && head_valid && !pop);
 
-  always_ff @(posedge clk) begin
-    if (head_load)
-      head <= spare_valid ? spare : noc_data[225:0];
+  cfec_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  cfec_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (!spare_valid),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head <= spare_valid ? spare : noc_data[225:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (!spare_valid)
-      spare <= noc_data[225:0];
+  always_ff @(posedge spare_clock) begin
+    spare <= noc_data[225:0];
   end
 
   always_ff @(posedge clk) begin
@@ -71,8 +79,8 @@ module cfec_noc_tx_demux (
 
   // The stream's own reset follows the synchronized reset by one cycle, like
   // the groups'. Ready takes the synchronized reset itself, so that it rises
-  // at the third edge after core reset, and the skid entries are out of
-  // reset by the first edge at which a flit can be accepted.
+  // at the first edge after the synchronizer releases, and the skid entries
+  // are out of reset by the first edge at which a flit can be accepted.
   always_ff @(posedge clk) begin
     if (!ready_rst_n)
       noc_ready <= 1'b0;
@@ -81,32 +89,12 @@ module cfec_noc_tx_demux (
   end
 
   // ==========================================================================
-  // Steering
+  // Broadcast bus
   // ==========================================================================
 
-  // The head flit leaves when its group's write register is empty. A group
-  // whose replay window is full therefore holds up the whole stream. The
-  // groups lie up to half a stream away, so their busy flags are sampled
-  // here, and a load of the last cycle, which the sample cannot show yet,
-  // counts as busy.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      busy_sample   <= 4'd0;
-      load_previous <= 4'd0;
-    end else begin
-      busy_sample   <= group_busy;
-      load_previous <= group_load;
-    end
-  end
-
-  assign busy = busy_sample | load_previous;
-
-  assign payload = head[223:0];
-
-  always_comb begin
-    group_load = 4'd0;
-    if (pop)
-      group_load[head[225:224]] = 1'b1;
-  end
+  // The head runs to both inner hops. Each takes only its own half's flits,
+  // and the head pops on the ready flop of the hop that it is offered to.
+  assign flit_valid = head_valid;
+  assign flit_data  = head;
 
 endmodule

@@ -12,8 +12,9 @@ module cfec_rx_buf (
   output logic         room,
 
   output logic         flit_valid,
+  output logic         flit_refill,
   output logic [223:0] flit_payload,
-  input  logic         flit_take
+  input  logic         flit_ready
 );
 
   logic [6:0]   write_ptr;
@@ -38,7 +39,7 @@ module cfec_rx_buf (
   // again once its read is issued, because the flit then moves to the output
   // register.
   assign count  = write_ptr - read_ptr;
-  assign stored = count != 7'd0;
+  assign stored = write_ptr != read_ptr;
   assign room   = count != 7'd64 && !(write_request && count == 7'd63);
 
   // The write is granted in one cycle and reaches the SRAM in the next, so
@@ -58,18 +59,11 @@ module cfec_rx_buf (
       write_ptr <= write_ptr + 7'd1;
   end
 
-  // The take comes from the arbiter at the stream's pins and is registered
-  // here before it steers the SRAM port.
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      take <= 1'b0;
-    else
-      take <= flit_take;
-  end
-
-  // The receive path cannot wait, so its write wins the port and the fetch
-  // tries again in the next cycle. The next fetch may start in the cycle in
-  // which the take of the held flit arrives.
+  // The group's receive hop takes the held flit on its own ready flop. The
+  // receive path cannot wait, so its write wins the port and the fetch tries
+  // again in the next cycle. The next fetch may start in the cycle of the
+  // take.
+  assign take  = flit_valid && flit_ready;
   assign fetch = stored && (!flit_valid || take) && !fetching && !write_request;
 
   always_ff @(posedge clk) begin
@@ -122,5 +116,7 @@ module cfec_rx_buf (
   always_ff @(posedge fetch_clock) begin
     flit_payload <= macro_read_data[223:0];
   end
+
+  assign flit_refill = fetching;
 
 endmodule

@@ -81,7 +81,7 @@ module cfec_top (
 
   logic [7:0]           write_pending;
   logic [7:0]           write_load;
-  logic [1:0][223:0]    write_payload;
+  logic [7:0][223:0]    write_payload;
   logic [7:0]           write_enable;
   logic [7:0][5:0]      fill_ptr;
   logic [7:0]           read_enable;
@@ -93,11 +93,25 @@ module cfec_top (
   logic [7:0][223:0]    rx_write_payload;
   logic [7:0]           rx_room;
   logic [7:0]           flit_valid;
+  logic [7:0]           flit_refill;
   logic [7:0][223:0]    flit_payload;
-  logic [7:0]           flit_take;
+  logic [7:0]           flit_ready;
+
+  logic [7:0]           rx_hop_valid;
+  logic [7:0]           rx_hop_refill;
+  logic [7:0][225:0]    rx_hop_data;
+  logic [7:0]           rx_hop_ready;
+  logic [1:0]           tx_bus_valid;
+  logic [1:0][225:0]    tx_bus_data;
+  logic [7:0]           tx_hop_ready;
+  // Only the inner hops have a hop beyond them
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]           rx_outer_ready;
+  logic [7:0]           tx_outer_valid;
+  logic [7:0][225:0]    tx_outer_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [7:0][25:0]     group_status;
-  logic [7:0][38:0]     report_near;
   logic [7:0]           evt_corrected;
   logic [7:0]           evt_uncorrectable;
   logic [7:0]           evt_crc_error;
@@ -112,11 +126,23 @@ module cfec_top (
   logic [31:0]          register_write_data;
   logic                 register_acknowledge;
   logic [31:0]          register_read_data;
-  logic [1:0]           grade_threshold;
-  logic [11:0]          replay_timeout;
+  logic                 register_root_valid;
+  logic [1:0]           register_root_tag;
+  logic                 register_root_write;
+  logic [8:2]           register_root_address;
+  logic [31:0]          register_root_data;
+  // The outer groups pass no request on
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]           register_request_valid;
+  logic [7:0][1:0]      register_request_tag;
+  logic [7:0]           register_request_write;
+  logic [7:0][8:2]      register_request_address;
+  logic [7:0][31:0]     register_request_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]           register_return_valid;
+  logic [7:0][1:0]      register_return_tag;
+  logic [7:0][31:0]     register_return_data;
   logic [1:0]           stream_rst_n;
-  logic [1:0][13:0]     config_near;
-  logic [1:0][13:0]     config_far;
 
   // ==========================================================================
   // Reset synchronizers
@@ -151,11 +177,13 @@ module cfec_top (
     // Each group synchronizes core_rst_n itself, so that it stops in the same
     // cycle as its lane, and no net from the middle of the block has to reach
     // group 0 or 7 within a cycle. Its reset is registered once more, like
-    // each stream's. A group whose synchronizer resolves a cycle late still
-    // leaves reset by the first edge at which its demultiplexer can load it.
+    // each stream's. A group whose synchronizer resolves a cycle late keeps
+    // its hops' ready flops low until it leaves reset, so no flit is handed
+    // to it meanwhile.
     logic        group_sync_n;
     logic        group_rst_n;
-    logic [13:0] group_config;
+    logic [1:0]  grade_threshold;
+    logic [11:0] replay_timeout;
 
     cfec_reset_sync u_reset_sync (
       .clk       (core_clk),
@@ -166,8 +194,6 @@ module cfec_top (
     always_ff @(posedge core_clk) begin
       group_rst_n <= group_sync_n;
     end
-
-    assign group_config = (g == 0 || g == 7) ? config_far[g / 4] : config_near[g / 4];
 
     cfec_lane u_lane (
       .core_clk            (core_clk),
@@ -223,8 +249,8 @@ module cfec_top (
       .rx_write_enable     (rx_write_enable[g]),
       .rx_write_payload    (rx_write_payload[g]),
       .rx_room             (rx_room[g]),
-      .grade_threshold     (group_config[13:12]),
-      .replay_timeout      (group_config[11:0]),
+      .grade_threshold     (grade_threshold),
+      .replay_timeout      (replay_timeout),
       .status              (group_status[g]),
       .locked              (group_locked[g]),
       .evt_corrected       (evt_corrected[g]),
@@ -241,7 +267,7 @@ module cfec_top (
       .rst_n         (group_rst_n),
       .scan_en       (scan_en),
       .write_load    (write_load[g]),
-      .write_payload (write_payload[g / 4]),
+      .write_payload (write_payload[g]),
       .write_pending (write_pending[g]),
       .write_enable  (write_enable[g]),
       .fill_ptr      (fill_ptr[g]),
@@ -259,30 +285,130 @@ module cfec_top (
       .write_payload (rx_write_payload[g]),
       .room          (rx_room[g]),
       .flit_valid    (flit_valid[g]),
+      .flit_refill   (flit_refill[g]),
       .flit_payload  (flit_payload[g]),
-      .flit_take     (flit_take[g])
+      .flit_ready    (flit_ready[g])
     );
 
-    // Status, lock and events reach the register block through copy
-    // registers that stand in the gaps between the lanes, one for each cycle
-    // of wire: two from groups 0 and 7, one from the others.
-    logic [38:0] report;
+    // Stream hops: groups 4s and 4s+3 are the outer hops of the two halves,
+    // and g ^ 1 is the other hop of the same half.
+    cfec_noc_rx_hop #(
+      .GROUP (2'(g % 4)),
+      .OUTER (g % 4 == 0 || g % 4 == 3)
+    ) u_rx_hop (
+      .clk            (core_clk),
+      .rst_n          (group_rst_n),
+      .scan_en        (scan_en),
+      .buffer_valid   (flit_valid[g]),
+      .buffer_refill  (flit_refill[g]),
+      .buffer_payload (flit_payload[g]),
+      .buffer_ready   (flit_ready[g]),
+      .outer_valid    (rx_hop_valid[g ^ 1]),
+      .outer_refill   (rx_hop_refill[g ^ 1]),
+      .outer_data     (rx_hop_data[g ^ 1]),
+      .outer_ready    (rx_outer_ready[g]),
+      .out_valid      (rx_hop_valid[g]),
+      .out_refill     (rx_hop_refill[g]),
+      .out_data       (rx_hop_data[g]),
+      .out_ready      (rx_hop_ready[g])
+    );
 
-    assign report = {group_status[g], group_locked[g], evt_corrected[g], evt_uncorrectable[g],
-                     evt_crc_error[g], evt_replay[g], evt_restart[g], evt_dropped[g], evt_rx_flit[g]};
-
-    if (g == 0 || g == 7) begin : g_far
-      logic [38:0] report_far;
-
-      always_ff @(posedge core_clk) begin
-        report_far     <= report;
-        report_near[g] <= report_far;
-      end
-    end else begin : g_near
-      always_ff @(posedge core_clk) begin
-        report_near[g] <= report;
-      end
+    if (g % 4 == 0 || g % 4 == 3) begin : g_rx_outer
+      assign rx_hop_ready[g] = rx_outer_ready[g ^ 1];
     end
+
+    cfec_noc_tx_hop #(
+      .GROUP (2'(g % 4)),
+      .OUTER (g % 4 == 0 || g % 4 == 3)
+    ) u_tx_hop (
+      .clk           (core_clk),
+      .rst_n         (group_rst_n),
+      .scan_en       (scan_en),
+      .in_valid      ((g % 4 == 0 || g % 4 == 3) ? tx_outer_valid[g ^ 1] : tx_bus_valid[g / 4]),
+      .in_data       ((g % 4 == 0 || g % 4 == 3) ? tx_outer_data[g ^ 1] : tx_bus_data[g / 4]),
+      .in_ready      (tx_hop_ready[g]),
+      .outer_valid   (tx_outer_valid[g]),
+      .outer_data    (tx_outer_data[g]),
+      .outer_ready   (tx_hop_ready[g ^ 1]),
+      .write_pending (write_pending[g]),
+      .write_enable  (write_enable[g]),
+      .write_load    (write_load[g]),
+      .write_payload (write_payload[g])
+    );
+
+    // Register chain: requests come from the middle of the block, returns
+    // from the outer group of the half
+    logic        request_valid_in;
+    logic [1:0]  request_tag_in;
+    logic        request_write_in;
+    logic [8:2]  request_address_in;
+    logic [31:0] request_data_in;
+    logic        return_valid_in;
+    logic [1:0]  return_tag_in;
+    logic [31:0] return_data_in;
+
+    if (g == 3 || g == 4) begin : g_chain_root
+      assign request_valid_in   = register_root_valid;
+      assign request_tag_in     = register_root_tag;
+      assign request_write_in   = register_root_write;
+      assign request_address_in = register_root_address;
+      assign request_data_in    = register_root_data;
+    end else begin : g_chain_request
+      localparam int INNER = g < 4 ? g + 1 : g - 1;
+
+      assign request_valid_in   = register_request_valid[INNER];
+      assign request_tag_in     = register_request_tag[INNER];
+      assign request_write_in   = register_request_write[INNER];
+      assign request_address_in = register_request_address[INNER];
+      assign request_data_in    = register_request_data[INNER];
+    end
+
+    if (g == 0 || g == 7) begin : g_chain_end
+      assign return_valid_in = 1'b0;
+      assign return_tag_in   = 2'd0;
+      assign return_data_in  = 32'd0;
+    end else begin : g_chain_return
+      localparam int OUTER = g < 4 ? g - 1 : g + 1;
+
+      assign return_valid_in = register_return_valid[OUTER];
+      assign return_tag_in   = register_return_tag[OUTER];
+      assign return_data_in  = register_return_data[OUTER];
+    end
+
+    cfec_group_regs #(
+      .GROUP (g),
+      .OUTER (g == 0 || g == 7)
+    ) u_group_regs (
+      .clk                (core_clk),
+      .rst_n              (group_rst_n),
+      .request_valid_in   (request_valid_in),
+      .request_tag_in     (request_tag_in),
+      .request_write_in   (request_write_in),
+      .request_address_in (request_address_in),
+      .request_data_in    (request_data_in),
+      .request_valid      (register_request_valid[g]),
+      .request_tag        (register_request_tag[g]),
+      .request_write      (register_request_write[g]),
+      .request_address    (register_request_address[g]),
+      .request_data       (register_request_data[g]),
+      .return_valid_in    (return_valid_in),
+      .return_tag_in      (return_tag_in),
+      .return_data_in     (return_data_in),
+      .return_valid       (register_return_valid[g]),
+      .return_tag         (register_return_tag[g]),
+      .return_data        (register_return_data[g]),
+      .status             (group_status[g]),
+      .locked             (group_locked[g]),
+      .evt_corrected      (evt_corrected[g]),
+      .evt_uncorrectable  (evt_uncorrectable[g]),
+      .evt_crc_error      (evt_crc_error[g]),
+      .evt_replay         (evt_replay[g]),
+      .evt_restart        (evt_restart[g]),
+      .evt_dropped        (evt_dropped[g]),
+      .evt_rx_flit        (evt_rx_flit[g]),
+      .grade_threshold    (grade_threshold),
+      .replay_timeout     (replay_timeout)
+    );
 
   end
 
@@ -303,36 +429,40 @@ module cfec_top (
 
   for (genvar s = 0; s < 2; s++) begin : g_stream
 
-    // Each stream registers the synchronized reset. The control registers go
-    // out to the groups of each half through copy registers in the gaps
-    // between the lanes, like the status.
+    // Each stream registers the synchronized reset
     always_ff @(posedge core_clk) begin
       stream_rst_n[s] <= core_rst_sync_n;
-      config_near[s]  <= {grade_threshold, replay_timeout};
-      config_far[s]   <= config_near[s];
     end
 
     cfec_noc_tx_demux u_noc_tx_demux (
       .clk         (core_clk),
       .rst_n       (stream_rst_n[s]),
       .ready_rst_n (core_rst_sync_n),
+      .scan_en     (scan_en),
       .noc_valid   (noc_tx_valid[s]),
       .noc_ready   (noc_tx_ready[s]),
       .noc_data    (noc_tx_data[s]),
-      .group_busy  (write_pending[4*s +: 4]),
-      .group_load  (write_load[4*s +: 4]),
-      .payload     (write_payload[s])
+      .flit_valid  (tx_bus_valid[s]),
+      .flit_data   (tx_bus_data[s]),
+      .west_ready  (tx_hop_ready[4*s + 1]),
+      .east_ready  (tx_hop_ready[4*s + 2])
     );
 
     cfec_noc_rx_arb u_noc_rx_arb (
-      .clk          (core_clk),
-      .rst_n        (stream_rst_n[s]),
-      .flit_valid   (flit_valid[4*s +: 4]),
-      .flit_payload (flit_payload[4*s +: 4]),
-      .flit_take    (flit_take[4*s +: 4]),
-      .noc_valid    (noc_rx_valid[s]),
-      .noc_ready    (noc_rx_ready[s]),
-      .noc_data     (noc_rx_data[s])
+      .clk         (core_clk),
+      .rst_n       (stream_rst_n[s]),
+      .scan_en     (scan_en),
+      .west_valid  (rx_hop_valid[4*s + 1]),
+      .west_refill (rx_hop_refill[4*s + 1]),
+      .west_data   (rx_hop_data[4*s + 1]),
+      .west_ready  (rx_hop_ready[4*s + 1]),
+      .east_valid  (rx_hop_valid[4*s + 2]),
+      .east_refill (rx_hop_refill[4*s + 2]),
+      .east_data   (rx_hop_data[4*s + 2]),
+      .east_ready  (rx_hop_ready[4*s + 2]),
+      .noc_valid   (noc_rx_valid[s]),
+      .noc_ready   (noc_rx_ready[s]),
+      .noc_data    (noc_rx_data[s])
     );
 
   end
@@ -373,9 +503,17 @@ module cfec_top (
     .write_data        (register_write_data),
     .acknowledge       (register_acknowledge),
     .read_data         (register_read_data),
-    .grade_threshold   (grade_threshold),
-    .replay_timeout    (replay_timeout),
-    .group_reports     (report_near)
+    .request_valid     (register_root_valid),
+    .request_tag       (register_root_tag),
+    .request_write     (register_root_write),
+    .request_address   (register_root_address),
+    .request_data      (register_root_data),
+    .west_valid        (register_return_valid[3]),
+    .west_tag          (register_return_tag[3]),
+    .west_data         (register_return_data[3]),
+    .east_valid        (register_return_valid[4]),
+    .east_tag          (register_return_tag[4]),
+    .east_data         (register_return_data[4])
   );
 
   // ==========================================================================
