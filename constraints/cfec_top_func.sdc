@@ -114,11 +114,14 @@ set_input_delay  {*}$bus -min   0.0 [get_ports hresetn]
 # The reset inputs are asynchronous, and the common constraints bound them by
 # set_max_delay. Each also gets an input delay of 0 on its own domain's
 # clock, because the lanes' timing views check their reset pins against that
-# clock and leave a pin with an unclocked arrival unconstrained.
-set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports core_rst_n]
+# clock and leave a pin with an unclocked arrival unconstrained. The delay
+# counts from the clock's edge at its port and not from the mean arrival,
+# because the bound ignores clock latency: it then holds the reset's wire
+# and buffers from the port to each synchronizer and lane pin.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 for {set group 0} {$group < 8} {incr group} {
-    set_input_delay {*}[at_mean_arrival rx_fclk_$group] 0.0 [get_ports "rx_rst_n\[$group\]"]
-    set_input_delay {*}[at_mean_arrival tx_clk_$group]  0.0 [get_ports "tx_rst_n\[$group\]"]
+    set_input_delay -clock rx_fclk_$group 0.0 [get_ports "rx_rst_n\[$group\]"]
+    set_input_delay -clock tx_clk_$group  0.0 [get_ports "tx_rst_n\[$group\]"]
 }
 
 # -----------------------------------------------------------------------------

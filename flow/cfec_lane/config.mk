@@ -67,6 +67,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(CFEC_ROOT)/flow/cfec_lane/clock_tree.tcl
 export CFEC_FORWARD_BUFFER    = BUFx2_ASAP7_75t_SL
 
+# Clock buffers are RVT at every level of the tree, as the specification's
+# threshold plan has them. Left to choose, the tree builder took LVT and
+# SLVT cells. The list is set in the hook before the tree, because the tree's
+# own options come whole from the make call.
+export PRE_CTS_TCL            = $(CFEC_ROOT)/flow/cfec_lane/clock_tree_prepare.tcl
+export CFEC_CLOCK_BUFFERS     = BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R \
+                                BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export CFEC_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_R
+
 # Hold is kept 10 ps over, because the top's flat timing reads hold inside a
 # block a few ps worse than the block's own.
 export SETUP_SLACK_MARGIN = 5

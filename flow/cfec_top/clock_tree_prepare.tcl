@@ -5,6 +5,9 @@
 source $::env(CFEC_ROOT)/flow/cfec_top/route_common.tcl
 cfec_clock_wires
 
+# RVT clock buffers only
+set_cts_config -buf_list $::env(CFEC_CLOCK_BUFFERS) -root_buf $::env(CFEC_CLOCK_ROOT_BUFFER)
+
 # -----------------------------------------------------------------------------
 # SRAM clock pins
 # -----------------------------------------------------------------------------

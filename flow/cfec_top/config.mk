@@ -17,9 +17,10 @@ export CFEC_SDC            = $(SDC_FILE)
 
 # The lanes enter as placed blocks, each corner's view written apart. The
 # SRAM has a typical view only, which serves every corner.
-export CFEC_LANE_VIEWS = $(CFEC_BUILD)/cfec_lane/views
-export CFEC_SRAM_LIB   = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(CFEC_LANE_VIEWS)/cfec_lane.lef
+export CFEC_LANE_VIEWS  = $(CFEC_BUILD)/cfec_lane/views
+export CFEC_SRAM_MASTER = fakeram7_64x256
+export CFEC_SRAM_LIB    = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(CFEC_LANE_VIEWS)/cfec_lane.lef
 
 # RVT comes first, so that flops, taps and clock buffers are RVT.
 export ASAP7_USE_VT   = RVT LVT SLVT
@@ -36,13 +37,19 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL*
 
 # Eight lanes in a row on the south edge, 8 um apart, and above each its
 # receive and replay buffers across a channel of 36 rows, within the
-# specification's 10 um between partitions.
-export CFEC_LANE_SPACING = 8.0
-export CFEC_CHANNEL      = 9.72
+# specification's 10 um between partitions. Each lane and SRAM moves east
+# or up by less than a track pitch from these figures, so that its pins
+# stand on the tracks. Above the SRAMs lies the band of 98 rows for the
+# east-west buses, whose fences are sized for their cells at the band
+# density.
+export CFEC_LANE_SPACING  = 8.0
+export CFEC_CHANNEL       = 9.72
+export CFEC_BAND          = 26.46
+export CFEC_BAND_DENSITY  = 0.5
 
-# Groups 1 to 6 share their columns with a stream or the register block,
-# and keep this much of the column above the channel.
-export CFEC_GROUP_COLUMN = 20.0
+# North pins in M5 tracks between neighbours
+export CFEC_STREAM_PIN_TRACKS  = 2
+export CFEC_CONTROL_PIN_TRACKS = 10
 
 export PRE_FLOORPLAN_TCL   = $(CFEC_ROOT)/flow/cfec_top/outline.tcl
 export POST_FLOORPLAN_TCL  = $(CFEC_ROOT)/flow/scan_swap.tcl

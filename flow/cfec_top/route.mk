@@ -2,8 +2,6 @@
 # route.mk  Top clock tree, routing and final settings
 # =============================================================================
 
-export CFEC_SRAM_MASTER = fakeram7_64x256
-
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
@@ -17,10 +15,17 @@ export POST_CTS_TCL           = $(CFEC_ROOT)/flow/cfec_top/clock_tree.tcl
 export CFEC_SETUP_MARGIN      = 5
 export CFEC_HOLD_MARGIN       = 10
 
+# Clock buffers are RVT at every level of the tree, as the specification's
+# threshold plan has them. Left to choose, the tree builder took LVT and
+# SLVT cells.
+export CFEC_CLOCK_BUFFERS     = BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R \
+                                BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export CFEC_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_R
+
 # Each SRAM clock pin is driven by a buffer of its own from the register tree,
 # fed one level above its leaf where that level switches less than the step
 # (ps) earlier.
-export CFEC_SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export CFEC_SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
 export CFEC_SRAM_CLOCK_STEP   = 40
 export CFEC_SRAM_CLOCK_LEAD   = 10
 
