@@ -30,7 +30,7 @@ buffers, two network-on-chip (NoC) flit streams in each direction and a
 level  module      instances               planned cells  synthesized     outline
 =====  ==========  ======================  =============  ==============  ===========================
 lane   cfec_lane   u_lane[0] to u_lane[7]  38,000 each    16,043 each     115.452 x 46.170 um, 5:2
-top    cfec_top    1                       30,000 own     (pending)       981.828 x 105.030 um
+top    cfec_top    1                       30,000 own     54,776          981.828 x 130.410 um
 =====  ==========  ======================  =============  ==============  ===========================
 
 The rates follow from the line format of section 3 and are listed below.
@@ -1103,8 +1103,10 @@ every decoder takes symbols from every row and subchannel.
 ---------------
 
 The eight lanes stand in a row along the south edge in group order, each at
-R0 with its south edge on the die edge, s = 8 um apart. Above them runs a
-channel of c = 9.72 um (at most 10 um), above it stand the groups' SRAMs,
+R0 with its south edge on the die edge, s = 8 um apart, rounded up to the
+M5 track grid that their pins use (8.004 um). Above them runs a channel of c
+= 9.72 um, rounded up to the M4 track grid of the SRAMs' pins (9.75 um, at
+most 10 um), above it stand the groups' SRAMs,
 and above these lies the north band of b = 26.46 um of standard-cell rows,
 free of macros. With the margin m = 1.08 um on the east, west and north
 edges the outline follows::
@@ -1112,8 +1114,8 @@ edges the outline follows::
     W_top = 8 W + 7 s + 2 m
     H_top = H + c + 46.8 um + b + m
 
-The lane of run L1 (115.452 x 46.170 um) gives about 981.8 x 130.2 um,
-after rounding to the site and row grid. Lanes and SRAMs stand on the
+The routed lane (115.452 x 46.170 um) gives 981.828 x 130.410 um, after
+rounding to the site, track and row grids. Lanes and SRAMs stand on the
 routing track grid of every layer that their pins use, and the lane gaps
 carry placement blockages over the lanes' full height, so that only the
 routes between neighbouring groups use them.
