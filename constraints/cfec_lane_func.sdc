@@ -55,7 +55,9 @@ set_input_delay -clock rx_fclk -min  80.0 $phy_receive
 # tx_data and tx_fwd_clk must reach the pins within 50 ps of each other. The
 # data is compared with the forwarded clock's falling edge, the one that the
 # launching tx_clk edge makes, so setup moves back to that edge (multicycle 0)
-# and hold follows it (multicycle -1).
+# and hold follows it (multicycle -1). The PHY captures the row on the rising
+# edge half a period later, whose setup and hold the window guarantees
+# (Cunner-FEC specification, section 10.3).
 set phy_transmit [get_ports {tx_data[*]}]
 set_output_delay -clock tx_fwd_clk -clock_fall -max -50.0 $phy_transmit
 set_output_delay -clock tx_fwd_clk -clock_fall -min  50.0 $phy_transmit

@@ -22,6 +22,8 @@ module cfec_lane_tb;
   localparam int  MAX_VECTORS       = 512;
   localparam int  MAX_ERRORS_SHOWN  = 40;
   localparam real EDGE_WINDOW       = 0.100;
+  localparam real PHY_SETUP         = 0.350;
+  localparam real PHY_HOLD          = 0.150;
 
   // Minimum reset lengths of the lane alone, in cycles of the reset's own clock
   localparam real CORE_RESET_CYCLES = 9.0;
@@ -680,6 +682,12 @@ module cfec_lane_tb;
   bit     core_quiet_check  = 1'b0;
   bit     judging           = 1'b0;
 
+  // The top's retry decision compares only registers, which holds while a
+  // lane presents a flit at most once in any two core cycles.
+  rxf_valid_apart: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+                                    rxf_valid |=> !rxf_valid)
+    else fail("rxf_valid high in two successive core cycles");
+
   always @(negedge core_clk) begin : receive_monitor
     decoded_t  seen;
     expected_t wanted;
@@ -1169,6 +1177,48 @@ module cfec_lane_tb;
     #(0.1);
     if (tx_fwd_clk !== 1'b1)
       fail("tx_fwd_clk not high while tx_clk is low");
+  end
+
+  // The PHY takes a row on the rising edge of tx_fwd_clk, half a cycle after
+  // the tx_clk edge that launched it, with 350 ps of setup and 150 ps of
+  // hold. That row must be the one launched, settled over the whole window.
+  // The falling edge, against which the constraints time tx_data, lies at
+  // the launch itself and would fail here.
+  logic [79:0] launched_row;
+  bit          launched        = 1'b0;
+  realtime     tx_data_changed = 0.0;
+  int          phy_captures    = 0;
+
+  // An event loop, because the simulator left an always @(tx_data) block
+  // whose body does not read tx_data asleep.
+  initial forever begin
+    @(tx_data);
+    tx_data_changed = $realtime;
+  end
+
+  always @(posedge tx_clk) begin
+    #(0.001);
+    launched_row = tx_data;
+    launched     = 1'b1;
+  end
+
+  always @(posedge tx_fwd_clk) begin : phy_capture
+    logic [79:0] captured;
+    realtime     capture_time;
+    captured     = tx_data;
+    capture_time = $realtime;
+    if (launched) begin
+      phy_captures++;
+      if (capture_time - tx_data_changed < PHY_SETUP)
+        fail($sformatf("tx_data changed %0.3f ns before the PHY's capture edge, inside its setup",
+                       capture_time - tx_data_changed));
+      if (captured !== launched_row)
+        fail($sformatf("PHY captures tx_data %h, launched row %h", captured, launched_row));
+      #(PHY_HOLD);
+      if (tx_data_changed >= capture_time)
+        fail($sformatf("tx_data changed %0.3f ns after the PHY's capture edge, inside its hold",
+                       tx_data_changed - capture_time));
+    end
   end
 
   task automatic wait_transmit_drained(input string where, input real limit_ns);
@@ -2136,6 +2186,8 @@ module cfec_lane_tb;
         fail($sformatf("launch edges met only the core_clk phase eighths %b", latency_phases));
       $display("FIGURE rx_latency_ns %0.3f", latency_max);
     end
+    if (phy_captures == 0)
+      fail("no row captured on tx_fwd_clk");
     if (line_rate_flits > 1)
       $display("FIGURE lane_tx_payload_gbps %0.2f",
                224.0 * (line_rate_flits - 1) / (line_rate_last - line_rate_first));
