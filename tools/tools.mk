@@ -115,6 +115,9 @@ grt-lane:   $(LANE_RESULTS)/5_1_grt.odb
 route-lane: $(LANE_RESULTS)/5_route.odb
 final-lane: $(LANE_RESULTS)/6_final.odb
 
+# The forwarded clock's ECO stands between routing and the final stage
+include tools/lane_eco.mk
+
 # Timing of the routed lane by mode and corner, one corner in each session
 $(BUILD)/cfec_lane/final_%.txt: $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef \
                                 flow/cfec_lane/report_layout.tcl
