@@ -54,7 +54,9 @@
       "+test=registers +seed=4",
       "+test=resets +seed=5",
       "+test=sweep +seed=6",
-      "+test=directed +seed=9"
+      "+test=directed +seed=9",
+      "+test=hops +seed=10",
+      "+test=recovery +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

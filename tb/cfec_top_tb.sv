@@ -142,6 +142,12 @@ module cfec_top_tb;
     $finish;
   endfunction
 
+  function automatic void seed_random(input string name, input int value);
+    random_state = 32'h1234_5678 ^ (32'(value) * 32'h0101_0101) ^ 32'(name.len());
+    if (random_state == 0)
+      random_state = 1;
+  endfunction
+
   function automatic void load_settings();
     if (settings_loaded)
       return;
@@ -151,9 +157,7 @@ module cfec_top_tb;
       seed = 0;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 0.6756;
-    random_state    = 32'h1234_5678 ^ (32'(seed) * 32'h0101_0101) ^ 32'(test_name.len());
-    if (random_state == 0)
-      random_state = 1;
+    seed_random(test_name, seed);
     settings_loaded = 1;
   endfunction
 
@@ -340,9 +344,15 @@ module cfec_top_tb;
   int  source_turn  [2];
   int  ready_low_run  [2];
   int  ready_low_worst [2];
+  int  source_favor [2];
+  int  source_favor_rate [2];
 
   function automatic int pick_group(input int s);
     int candidate;
+    candidate = source_favor[s];
+    if (candidate >= 0 && noc_tx_count[candidate] < tx_limit[candidate] &&
+        int'(next_random() % 100) < source_favor_rate[s])
+      return candidate;
     for (int i = 0; i < 4; i++) begin
       if (source_mode[s] == SOURCE_RANDOM)
         candidate = 4 * s + int'(next_random() % 4);
@@ -398,16 +408,78 @@ module cfec_top_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Replay window bound
+  // ---------------------------------------------------------------------------
+
+  // A group takes at most 63 flits past its ack_ptr into its replay buffer,
+  // one into its write register and two into each of its own hop, the inner
+  // hop of its half and the skid buffer. The partner's last ack bounds the
+  // DUT's ack_ptr from above, so it bounds what the NoC may hand over.
+  localparam int WINDOW_IN_HOPS = 7;
+
+  int window_group;
+  int window_excess_worst;
+
+  initial begin
+    int excess;
+    wait (bench_ready);
+    forever begin
+      @(negedge core_clk);
+      if (window_group >= 0) begin
+        excess = noc_tx_count[window_group] - p_ack_index[window_group];
+        if (excess > window_excess_worst)
+          window_excess_worst = excess;
+        if (excess > WINDOW + WINDOW_IN_HOPS)
+          fail($sformatf("group %0d: %0d flits accepted past the partner's last ack, at most %0d fit",
+                         window_group, excess, WINDOW + WINDOW_IN_HOPS));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // NoC receive sinks
   // ---------------------------------------------------------------------------
 
   localparam int SINK_READY  = 0;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_HOLD   = 2;
+  localparam int SINK_BURST  = 3;
 
   int sink_mode  [2];
   int sink_rate  [2];
   int rx_delivered [8];
+
+  // Burst sink: runs of ready high and low, the duty drawn from 30 to 70%
+  // every 256 cycles. Low runs last one to eight cycles, and one in sixteen
+  // lasts 16 to 47 so that every hop of the stream fills.
+  int sink_run_left   [2];
+  bit sink_run_high   [2];
+  int sink_duty       [2];
+  int sink_duty_left  [2];
+  int sink_ready_cycles [2];
+  int sink_cycles     [2];
+
+  function automatic bit sink_burst_ready(input int s);
+    int spread;
+    if (sink_run_left[s] == 0) begin
+      if (sink_duty_left[s] <= 0) begin
+        sink_duty[s]      = 30 + int'(next_random() % 41);
+        sink_duty_left[s] = 256;
+      end
+      sink_run_high[s] = !sink_run_high[s];
+      if (sink_run_high[s]) begin
+        spread           = 9 * sink_duty[s] / (100 - sink_duty[s]);
+        sink_run_left[s] = 1 + int'(next_random() % spread);
+      end else if (next_random() % 16 == 0) begin
+        sink_run_left[s] = 16 + int'(next_random() % 32);
+      end else begin
+        sink_run_left[s] = 1 + int'(next_random() % 8);
+      end
+    end
+    sink_run_left[s]--;
+    sink_duty_left[s]--;
+    return sink_run_high[s];
+  endfunction
 
   function automatic void sink_take(input int s, input logic [255:0] data);
     int           g;
@@ -455,8 +527,12 @@ module cfec_top_tb;
         case (sink_mode[s])
           SINK_READY:  noc_rx_ready[s] = 1;
           SINK_RANDOM: noc_rx_ready[s] = int'(next_random() % 100) < sink_rate[s];
+          SINK_BURST:  noc_rx_ready[s] = sink_burst_ready(s);
           default:     noc_rx_ready[s] = 0;
         endcase
+        sink_cycles[s]++;
+        if (noc_rx_ready[s])
+          sink_ready_cycles[s]++;
 
         @(posedge core_clk);
         if (core_quiet_check && noc_rx_valid[s] !== 1'b0)
@@ -588,6 +664,10 @@ module cfec_top_tb;
       window_dut_idles[g]  = 0;
       tx_limit[g]          = 0;
       rx_delivered[g]      = 0;
+      p_ack_delay[g]       = 0;
+      p_ack_sent[g]        = 63;
+      p_ack_index[g]       = 0;
+      p_slots[g]           = 0;
       rx_reset_request[g]  = 0;
       tx_reset_request[g]  = 0;
       tx_reset_edges[g]    = 0;
@@ -615,7 +695,17 @@ module cfec_top_tb;
       noc_rx_ready[s]    = 0;
       ready_low_run[s]   = 0;
       ready_low_worst[s] = 0;
+      source_favor[s]      = -1;
+      source_favor_rate[s] = 0;
+      sink_run_left[s]     = 0;
+      sink_run_high[s]     = 0;
+      sink_duty[s]         = 50;
+      sink_duty_left[s]    = 0;
+      sink_ready_cycles[s] = 0;
+      sink_cycles[s]       = 0;
     end
+    window_group        = -1;
+    window_excess_worst = 0;
     clean_grade_min   = 1;
     dut_threshold     = 1;
     count_armed       = 0;
@@ -705,6 +795,16 @@ module cfec_top_tb;
       if (tx_skip_low[g] >= 0 && noc_tx_count[g] > tx_skip_high[g])
         tx_skip_high[g] = noc_tx_count[g];
   endfunction
+
+  // Every reset asserted and the bench's state rebuilt as at time 0, so that
+  // a second run can start from its own power-on. A receive or transmit reset
+  // still in progress ends first, because its process would otherwise
+  // release it during the next power-on.
+  task automatic restart_bench();
+    wait (rx_reset_request.sum() == 0 && tx_reset_request.sum() == 0);
+    @(negedge core_clk);
+    init_state();
+  endtask
 
   task automatic core_reset(input int cycles);
     dut_core_reset_bookkeeping();
@@ -887,7 +987,8 @@ module cfec_top_tb;
   // ---------------------------------------------------------------------------
 
   initial begin
-    int checked;
+    int    checked;
+    string parts [2];
     load_settings();
     init_state();
     code_init();
@@ -898,17 +999,42 @@ module cfec_top_tb;
              core_period_ns, checked);
     bench_ready = 1;
 
+    // Two runs in one simulation, each from its own power-on. Each draws its
+    // random numbers as from a run of its own, the second from the next
+    // seed, so that neither sequence depends on how long the other took.
+    // Every run task is called from this one place, because the simulator
+    // builds a copy of a task at each call.
     case (test_name)
-      "workload":    run_workload();
-      "errors":      run_errors();
-      "restart":     run_restart();
-      "backpressure": run_backpressure();
-      "registers":   run_registers();
-      "resets":      run_resets();
-      "sweep":       run_sweep();
-      "directed":    run_directed();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "hops":     parts = '{"rx_backpressure", "group_full"};
+      "recovery": parts = '{"hreset_read", "nak_repeat"};
+      default:    parts = '{test_name, ""};
     endcase
+    for (int part = 0; part < 2 && parts[part] != "" && !failed; part++) begin
+      if (part > 0) begin
+        report_statistics();
+        $display("part %s passed at %0.1f ns", parts[0], $realtime);
+        restart_bench();
+        $display("part %s from seed %0d", parts[part], seed + part);
+      end
+      if (parts[1] != "")
+        seed_random(parts[part], seed + part);
+
+      case (parts[part])
+        "workload":        run_workload();
+        "errors":          run_errors();
+        "restart":         run_restart();
+        "backpressure":    run_backpressure();
+        "registers":       run_registers();
+        "resets":          run_resets();
+        "sweep":           run_sweep();
+        "directed":        run_directed();
+        "rx_backpressure": run_rx_backpressure();
+        "group_full":      run_group_full();
+        "hreset_read":     run_hreset_read();
+        "nak_repeat":      run_nak_repeat();
+        default:           fail($sformatf("unknown test %s", parts[part]));
+      endcase
+    end
 
     if (!failed) begin
       report_statistics();

@@ -194,11 +194,13 @@
     return addr != REG_ID;
   endfunction
 
-  // Expected data-phase length of an OKAY access, in hclk cycles
+  // Expected data-phase length of an OKAY access, in hclk cycles. A core
+  // register's access goes out and back on the register chain, and the
+  // phase of the two clocks decides between 10 and 11.
   function automatic bit okay_length(input logic [11:0] addr, input int cycles);
     if (addr == REG_ID)
       return cycles == 2;
-    return cycles == 6 || cycles == 7;
+    return cycles == 10 || cycles == 11;
   endfunction
 
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] value);

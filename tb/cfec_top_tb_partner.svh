@@ -51,6 +51,11 @@
   bit          p_data_enable  [8];
   bit          p_hold_ack     [8];
   int          p_held_ack     [8];
+  int          p_ack_delay    [8];
+  int          p_ack_history  [8][128];
+  int          p_slots        [8];
+  int          p_ack_sent     [8];
+  int          p_ack_index    [8];
 
   // receiver
   int          p_expected     [8];
@@ -287,6 +292,23 @@
     end
   endfunction
 
+  // Ack of the flit built now, delayed by p_ack_delay flit slots. A delayed
+  // ack never steps back behind one already sent, since the DUT would read a
+  // step back as a jump forward.
+  function automatic int delayed_ack(input int g);
+    int current;
+    int ack;
+    current = preceding(p_expected[g]);
+    p_ack_history[g][p_slots[g] % 128] = current;
+    p_slots[g]++;
+    if (p_ack_delay[g] == 0)
+      return current;
+    ack = p_slots[g] > p_ack_delay[g] ? p_ack_history[g][(p_slots[g] - 1 - p_ack_delay[g]) % 128] : p_ack_sent[g];
+    if (distance(p_ack_sent[g], ack) > distance(p_ack_sent[g], current))
+      ack = p_ack_sent[g];
+    return ack;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Transmit: one flit every four rows
   // ---------------------------------------------------------------------------
@@ -457,7 +479,9 @@
     end
 
     // head
-    ack     = p_hold_ack[g] ? p_held_ack[g] : preceding(p_expected[g]);
+    ack     = p_hold_ack[g] ? p_held_ack[g] : delayed_ack(g);
+    p_ack_sent[g]  = ack;
+    p_ack_index[g] = dut_next[g] - distance(following(ack), p_expected[g]);
     is_data = partner_running(g) && p_send[g] != p_fill[g] && p_data_enable[g];
     if (is_data) begin
       index = p_buffer[g][p_send[g]];

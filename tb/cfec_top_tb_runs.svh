@@ -701,9 +701,9 @@
   // sweep: resets at their minimum length across a register access and a flit
   // ---------------------------------------------------------------------------
 
-  // Sixteen core cycles span the address phase and the longest data phase of
-  // a core-register access.
-  localparam int SWEEP_STEPS = 16;
+  // Twenty-three core cycles span the address phase and the longest data
+  // phase of a core-register access (12 hclk cycles, 15 ns).
+  localparam int SWEEP_STEPS = 23;
 
   task automatic run_sweep();
     logic [31:0] value;
@@ -811,6 +811,11 @@
   localparam int  TIMER_SETTING = 12'h0C0;
   localparam real TIMER_WINDOW  = 1000.0;
 
+  // Flits that a held receive stream keeps per group in the buffer and its
+  // output register, and in the stream's hops and output stage together
+  localparam int  HELD_BUFFERED = 65;
+  localparam int  HELD_STAGED   = 10;
+
   task automatic run_directed();
     logic [31:0] value;
     int          replays_start [8];
@@ -818,6 +823,9 @@
     int          duplicates [8];
     int          corrected;
     int          held;
+    int          group_held [4];
+    int          half_held [2];
+    int          least;
     real         period;
     real         expected;
     watchdog_ns = 16000.0;
@@ -937,9 +945,13 @@
       reg_expect(12'(group_register(g, REG_G_REPLAYS)), 0, 32'hFFFF_FFFF);
     end
 
-    // Full receive buffers on stream 1. Each group holds 64 flits in its
-    // buffer and one in the buffer's output register, and the stream's output
-    // register holds one more of some group.
+    // Full receive buffers on stream 1, with noc_rx ready held low. Each
+    // group holds 64 flits in its buffer and one in the buffer's output
+    // register, and each of the stream's five stages holds two. An outer
+    // group's own hop holds only its flits, an inner hop those of its half
+    // and the output stage those of any group, so an outer group has 67 to
+    // 71 written, an inner group 65 to 69, a half 134 to 136 and the stream
+    // exactly 4 x 65 + 10 = 270.
     drain(3000.0);
     for (int g = 4; g < 8; g++) begin
       reg_write(12'(group_register(g, REG_G_RX_FLITS)), 32'h0);
@@ -949,18 +961,396 @@
     sink_mode[1] = SINK_HOLD;
     wait_ns(800.0);
     held = 0;
+    for (int half = 0; half < 2; half++)
+      half_held[half] = 0;
     for (int g = 4; g < 8; g++) begin
       reg_read(12'(group_register(g, REG_G_RX_FLITS)), value);
-      if (value < 65 || value > 66)
-        fail($sformatf("group %0d: %0d flits written with the stream held, expected 65 or 66", g, value));
-      held += int'(value);
+      least = g == 4 || g == 7 ? HELD_BUFFERED + 2 : HELD_BUFFERED;
+      if (value < least || value > least + 4)
+        fail($sformatf("group %0d: %0d flits written with the stream held, expected %0d to %0d", g, value, least,
+                       least + 4));
+      group_held[g - 4]       = int'(value);
+      half_held[(g - 4) / 2] += int'(value);
+      held                   += int'(value);
     end
-    if (held != 4 * 65 + 1)
-      fail($sformatf("stream 1: %0d flits written with the stream held, expected %0d", held, 4 * 65 + 1));
+    for (int half = 0; half < 2; half++)
+      if (half_held[half] < 2 * HELD_BUFFERED + 4 || half_held[half] > 2 * HELD_BUFFERED + 6)
+        fail($sformatf("stream 1: %0d flits written to the %s half with the stream held, expected %0d to %0d",
+                       half_held[half], half == 0 ? "west" : "east", 2 * HELD_BUFFERED + 4, 2 * HELD_BUFFERED + 6));
+    if (held != 4 * HELD_BUFFERED + HELD_STAGED)
+      fail($sformatf("stream 1: %0d flits written with the stream held, expected %0d", held,
+                     4 * HELD_BUFFERED + HELD_STAGED));
+    $display("stream 1 held: groups 4 to 7 wrote %0d, %0d, %0d and %0d flits, %0d in all", group_held[0],
+             group_held[1], group_held[2], group_held[3], held);
     sink_mode[1] = SINK_READY;
     wait_ns(300.0);
 
     finish_checks(1);
     for (int g = 0; g < 8; g++)
       reg_expect(12'(group_register(g, REG_G_REPLAYS)), 0, 32'hFFFF_FFFF);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // rx_backpressure: bursts of noc_rx ready low on both streams at line rate
+  // ---------------------------------------------------------------------------
+
+  localparam int RX_BURST_FLITS = 220;
+
+  task automatic run_rx_backpressure();
+    int      least;
+    int      share;
+    int      stream_total;
+    realtime start;
+    watchdog_ns = $realtime + 9000.0;
+    power_on(20);
+    start_link();
+
+    // Every group of the partner sends at line rate, more than either stream
+    // drains, so the receive buffers fill and the hops hold flits whenever
+    // ready is low.
+    traffic_on(SOURCE_RANDOM, SINK_BURST);
+    source_rate[0] = 40;
+    source_rate[1] = 40;
+    start = $realtime;
+    do begin
+      #(50.0);
+      least = rx_delivered[0];
+      for (int g = 1; g < 8; g++)
+        if (rx_delivered[g] < least)
+          least = rx_delivered[g];
+      if ($realtime - start > 5000.0)
+        fail($sformatf("a group delivered only %0d flits in 5 us with noc_rx ready in bursts", least));
+    end while (least < RX_BURST_FLITS);
+
+    // With every buffer full, each group gets about one transfer in four.
+    for (int s = 0; s < 2; s++) begin
+      stream_total = 0;
+      for (int g = 4 * s; g < 4 * s + 4; g++)
+        stream_total += rx_delivered[g];
+      for (int g = 4 * s; g < 4 * s + 4; g++) begin
+        share = 100 * rx_delivered[g] / stream_total;
+        if (share < 20)
+          fail($sformatf("stream %0d: group %0d got %0d%% of %0d transfers", s, g, share, stream_total));
+      end
+      $display("stream %0d: ready %0d%% of %0d cycles, %0d flits", s, 100 * sink_ready_cycles[s] / sink_cycles[s],
+               sink_cycles[s], stream_total);
+    end
+
+    // Every flit that the partner made arrives once and in order
+    finish_checks(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // group_full: one replay buffer full while its stream carries other groups
+  // ---------------------------------------------------------------------------
+
+  localparam int FULL_GROUP = 3;
+
+  task automatic run_group_full();
+    logic [31:0] value;
+    int          g;
+    int          base;
+    int          accepted;
+    int          pending_west;
+    int          pending_east;
+    int          replays_start;
+    int          replays_end;
+    int          duplicates;
+    realtime     start;
+    watchdog_ns = $realtime + 12000.0;
+    g = FULL_GROUP;
+    power_on(20);
+    start_link();
+    reg_write(REG_REPLAY_TIMEOUT, 32'd200);
+
+    // Most flits of stream 0 go to the east outer group
+    traffic_on(SOURCE_FULL, SINK_READY);
+    source_favor[0]      = g;
+    source_favor_rate[0] = 60;
+    window_group         = g;
+    wait_ns(300.0);
+
+    // Acks withheld: the group fills its 63 entries, its timer replays, and
+    // the stream stops with every hop toward the group full. In the second
+    // round a nak also starts replays.
+    for (int round = 0; round < 2; round++) begin
+      read_replays(g, replays_start);
+      duplicates    = p_duplicates[g];
+      base          = dut_next[g];
+      p_held_ack[g] = preceding(p_expected[g]);
+      p_hold_ack[g] = 1;
+      if (round == 1) begin
+        wait_ns(150.0);
+        seen_on_data[g] = 1;
+        seen_index[g]   = -1;
+        seen_kind[g]    = SEEN_BAD;
+        while (seen_kind[g] != SEEN_NONE)
+          #(0.5);
+
+        // The nak carries the withheld ack, so no new flit can follow it
+        // until the acks return.
+        replay_clean[g] = 0;
+      end
+      wait_ns(600.0);
+
+      reg_read(12'(group_register(g, REG_G_STATUS)), value);
+      if (distance(int'(value[5:0]), int'(value[21:16])) != WINDOW || int'(value[5:0]) != following(p_held_ack[g]))
+        fail($sformatf("group %0d: G_STATUS %h with acks withheld at %0d, expected 63 outstanding", g, value,
+                       p_held_ack[g]));
+      // Once the stream stops, the write register, the group's own hop and
+      // the head of the east inner hop hold flits of the group, so at least
+      // four lie past the 63 in the buffer.
+      accepted = noc_tx_count[g] - base;
+      if (accepted < WINDOW + 4 || accepted > WINDOW + WINDOW_IN_HOPS)
+        fail($sformatf("group %0d: %0d flits accepted past ack_ptr with the group full, expected %0d to %0d", g,
+                       accepted, WINDOW + 4, WINDOW + WINDOW_IN_HOPS));
+      if (ready_low_run[0] < 100)
+        fail($sformatf("stream 0: ready low for only %0d cycles with group %0d full", ready_low_run[0], g));
+
+      // Flits of the other groups are all delivered, but for those queued
+      // behind the full group's in the skid buffer and the east inner hop.
+      pending_west = noc_tx_count[0] - dut_next[0] + noc_tx_count[1] - dut_next[1];
+      pending_east = noc_tx_count[2] - dut_next[2];
+      if (pending_west > 1 || pending_west + pending_east > 3)
+        fail($sformatf("stream 0: %0d west and %0d group 2 flits stuck behind full group %0d", pending_west,
+                       pending_east, g));
+      read_replays(g, replays_end);
+      if (replays_end == replays_start || p_duplicates[g] == duplicates)
+        fail($sformatf("group %0d: no replay while full (%0d counted, %0d duplicates)", g,
+                       replays_end - replays_start, p_duplicates[g] - duplicates));
+      $display("round %0d: %0d accepted past ack_ptr, %0d replays, %0d duplicates, ready low %0d cycles", round,
+               accepted, replays_end - replays_start, p_duplicates[g] - duplicates, ready_low_run[0]);
+
+      // Acks return and the stream moves again
+      p_hold_ack[g] = 0;
+      start = $realtime;
+      while (noc_tx_count[g] - base < WINDOW + WINDOW_IN_HOPS + 8) begin
+        #(SLOT_NS);
+        if ($realtime - start > 400.0)
+          fail($sformatf("stream 0: group %0d took no flit 400 ns after its acks returned", g));
+      end
+      wait_ns(200.0);
+    end
+
+    // Short releases of the acks while timer replays run, so that entries
+    // free while reads and NoC writes meet at the port
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      p_held_ack[g] = preceding(p_expected[g]);
+      p_hold_ack[g] = 1;
+      wait_ns(150.0 + next_random() % 250);
+      p_hold_ack[g] = 0;
+      wait_ns(8.0 + next_random() % 60);
+    end
+
+    // Acks delayed past the window: the group stays at 63 outstanding while
+    // each ack frees an entry or two
+    wait_ns(200.0);
+    p_ack_delay[g] = 72;
+    wait_ns(800.0);
+    p_ack_delay[g] = 0;
+
+    source_favor[0] = -1;
+    finish_checks(0);
+    window_group = -1;
+    for (int i = 0; i < 8; i++)
+      reg_expect(12'(group_register(i, REG_G_DROPPED)), 0, 32'hFFFF_FFFF);
+    reg_expect(REG_EVENTS, 0, 32'hFFFF_FFFF);
+    $display("group %0d: at most %0d flits accepted past the partner's last ack", g, window_excess_worst);
+    $display("stream 0: ready low for up to %0d cycles", ready_low_worst[0]);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // hreset_read: hresetn pulse while a group register read is on the chain
+  // ---------------------------------------------------------------------------
+
+  // Steps of one core cycle from the read's address phase to past its
+  // longest data phase
+  localparam int HRESET_STEPS = 24;
+
+  task automatic run_hreset_read();
+    logic [31:0] status [8];
+    logic [31:0] flight_value;
+    logic [31:0] second_value;
+    logic [31:0] timeout;
+    logic [31:0] written;
+    logic [11:0] flight;
+    logic [11:0] second;
+    bit          second_write;
+    watchdog_ns = $realtime + 8000.0;
+    power_on(20);
+    start_link();
+
+    // A burst of a different length on each group, then a quiet link, so
+    // that the group registers hold known values, no two alike, that differ
+    // from the timeouts written below
+    traffic_on(SOURCE_FULL, SINK_READY);
+    for (int g = 0; g < 8; g++) begin
+      tx_limit[g]       = 40 + 3 * g;
+      p_source_limit[g] = 30 + 5 * g;
+    end
+    wait_ns(200.0);
+    drain(3000.0);
+    check_quiet_status();
+    check_rx_flits();
+    for (int g = 0; g < 8; g++)
+      reg_read(12'(group_register(g, REG_G_STATUS)), status[g]);
+
+    for (int step = 0; step < HRESET_STEPS; step++) begin
+      case (step % 3)
+        0: begin
+          flight       = 12'(group_register(0, REG_G_STATUS));
+          flight_value = status[0];
+        end
+        1: begin
+          flight       = 12'(group_register(0, REG_G_RX_FLITS));
+          flight_value = 32'(rx_delivered[0]);
+        end
+        default: begin
+          flight       = 12'(group_register(0, REG_G_REPLAYS));
+          flight_value = 32'h0;
+        end
+      endcase
+      timeout      = 32'(12'h900 + 12'(37 * step));
+      written      = 32'(12'h600 + 12'(29 * step));
+      second_write = step % 2;
+      second       = second_write ? 12'(REG_REPLAY_TIMEOUT) : 12'(group_register(7, REG_G_STATUS));
+      second_value = second_write ? written : status[7];
+      if (timeout == flight_value || timeout == second_value || second_value == flight_value)
+        fail($sformatf("step %0d: register values not distinct", step));
+      reg_write(REG_REPLAY_TIMEOUT, timeout);
+
+      // The read starts, and hresetn falls one core cycle later each step
+      ahb_clear();
+      void'(ahb_queue(flight, 0, 0, 3'b010, 0));
+      fork
+        ahb_run();
+        begin
+          @(negedge hclk);
+          #(core_period_ns * step);
+          hresetn = 0;
+          repeat (HCLK_RESET_CYCLES) @(posedge hclk);
+          @(negedge hclk);
+          hresetn = 1;
+        end
+      join
+
+      // A read in the first cycle after the release, and an access right
+      // behind it
+      ahb_clear();
+      void'(ahb_queue(REG_REPLAY_TIMEOUT, 0, 0, 3'b010, 0));
+      void'(ahb_queue(second, second_write, written, 3'b010, 0));
+      ahb_run(1);
+      if (ahb_resp[0] != RESP_OKAY || ahb_rdata[0] != timeout)
+        fail($sformatf("step %0d: first read after hresetn gave %h (response %0d), expected %h, in flight %h", step,
+                       ahb_rdata[0], ahb_resp[0], timeout, flight_value));
+      if (ahb_resp[1] != RESP_OKAY || (!second_write && ahb_rdata[1] != second_value))
+        fail($sformatf("step %0d: second access %s %h gave %h (response %0d), expected %h", step,
+                       second_write ? "write" : "read", second, ahb_rdata[1], ahb_resp[1], second_value));
+      for (int i = 0; i < 2; i++)
+        if (!okay_length(ahb_addr[i], ahb_cycles[i]))
+          fail($sformatf("step %0d: access %0d after hresetn took %0d cycles", step, i, ahb_cycles[i]));
+      reg_expect(REG_REPLAY_TIMEOUT, second_write ? written : timeout, 32'hFFFF_FFFF);
+    end
+
+    reg_write(REG_REPLAY_TIMEOUT, 32'h200);
+    for (int g = 0; g < 8; g++)
+      reg_expect(12'(group_register(g, REG_G_STATUS)), status[g], 32'hFFFF_FFFF);
+    traffic_on(SOURCE_FULL, SINK_READY);
+    wait_ns(150.0);
+    finish_checks(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // nak_repeat: a nak with the ack of the last nak acted on, one lap later
+  // ---------------------------------------------------------------------------
+
+  // Arms the partner to lose the data flit lost[g] of group g, which must
+  // still lie ahead, and returns the ack that its nak will carry.
+  function automatic int arm_loss(input int g, input int index, input int lap);
+    if (index <= dut_next[g] + 2)
+      fail($sformatf("group %0d: lap %0d starts too late, index %0d already sent", g, lap, index));
+    seen_on_data[g] = 1;
+    seen_index[g]   = index;
+    seen_kind[g]    = SEEN_BAD;
+    return preceding(p_expected[g] + index - dut_next[g]);
+  endfunction
+
+  task automatic run_nak_repeat();
+    int      lost [8];
+    int      ack [8];
+    int      replays_start [8];
+    int      replays_end;
+    bit      done [8];
+    int      waiting;
+    realtime delay;
+    realtime worst;
+    watchdog_ns = $realtime + 9000.0;
+    power_on(20);
+    start_link();
+
+    // The timer lies far beyond the wait below, so that only a nak can
+    // bring the lost flit back in time.
+    reg_write(REG_REPLAY_TIMEOUT, 32'hFFF);
+    traffic_on(SOURCE_FULL, SINK_READY);
+    wait_ns(300.0);
+
+    // The partner loses one data flit of each group, then the flit one lap
+    // of 64 later, and one lap later again. Each nak carries the same ack as
+    // the one before, while acks in between have moved ack_ptr past it. The
+    // next loss is armed as soon as a lap is over, because reading the
+    // replay counters takes about half a lap.
+    for (int g = 0; g < 8; g++)
+      read_replays(g, replays_start[g]);
+    for (int g = 0; g < 8; g++) begin
+      lost[g] = dut_next[g] + 4 + g;
+      ack[g]  = arm_loss(g, lost[g], 0);
+    end
+    for (int lap = 0; lap < 3; lap++) begin
+      for (int g = 0; g < 8; g++)
+        done[g] = 0;
+
+      worst   = 0;
+      waiting = 8;
+      while (waiting > 0) begin
+        #(0.5);
+        for (int g = 0; g < 8; g++)
+          if (!done[g] && seen_kind[g] == SEEN_NONE) begin
+            delay = $realtime - seen_time[g];
+            if (dut_next[g] > lost[g]) begin
+              done[g] = 1;
+              waiting--;
+              if (delay > worst)
+                worst = delay;
+            end else if (delay > NAK_REPLAY_LIMIT) begin
+              fail($sformatf("group %0d: nak with ack %0d not acted on %0.0f ns after the loss (lap %0d)", g, ack[g],
+                             NAK_REPLAY_LIMIT, lap));
+            end
+          end
+      end
+      $display("lap %0d: lost flit back at the partner within %0.1f ns of its loss on every group", lap, worst);
+
+      // One replay for each loss, although the partner repeats its nak
+      // until the flit arrives. The last naks reach the DUT before the
+      // counters are read, and the next loss comes after.
+      if (lap < 2)
+        for (int g = 0; g < 8; g++) begin
+          lost[g] += 64;
+          if (arm_loss(g, lost[g], lap + 1) != ack[g])
+            fail($sformatf("group %0d: lap %0d would nak another ack", g, lap + 1));
+        end
+      wait_ns(40.0);
+      for (int g = 0; g < 8; g++) begin
+        read_replays(g, replays_end);
+        if (lap < 2 && seen_kind[g] == SEEN_NONE)
+          fail($sformatf("group %0d: the loss of lap %0d came before the replays of lap %0d were read", g, lap + 1,
+                         lap));
+        if (replays_end - replays_start[g] != 1)
+          fail($sformatf("group %0d: %0d replays for the nak with ack %0d (lap %0d)", g, replays_end - replays_start[g],
+                         ack[g], lap));
+        replays_start[g] = replays_end;
+      end
+    end
+
+    reg_write(REG_REPLAY_TIMEOUT, 32'h200);
+    finish_checks(0);
   endtask
