@@ -14,12 +14,15 @@ utilization  the routed lane's standard cells over its core, as the flow
              class CORE SPACER), so taps and tie cells count. The core is
              the floorplan's core area. The figure must lie within one
              point of 72%.
-vt           per level, the SLVT share of the logic cells, by count and by
-             area, each at most 32%. Logic cells are those of LEF class
-             CORE and its tie cells; fill, decap and tap cells carry no
-             logic and are left out, and so are blocks and memories. The
+vt           per level, the SLVT share of the logic cells counted in
+             cells, below 32%. The share of their area is printed beside
+             it without a verdict. Logic cells are those of LEF class CORE
+             and its tie cells; fill, decap and tap cells carry no logic
+             and are left out, and so are blocks and memories. The
              threshold voltage is read from the master's suffix (_R, _L,
-             _SL).
+             _SL). Where a level holds blocks whose census is given too
+             (the top's lanes), the share over the whole block is printed
+             as well.
 
 One FIGURE line is printed per figure, then a one-line verdict. The exit
 status is 1 when a target is missed, or a census is missing, truncated, or
@@ -39,7 +42,8 @@ from check_clocks import ReportError, number, read_figures
 UTILIZATION_PCT = 72.0
 UTILIZATION_TOLERANCE_PCT = 1.0
 
-# Cunner-FEC specification, section 11.4
+# Cunner-FEC specification, section 11.4 (Threshold voltages): SLVT cells
+# stay below 32% of the cells at each level
 SLVT_SHARE_PCT = 32.0
 
 CELL_LINE = re.compile(r"^cell (\S+) (\S+) (\d+) (\d+\.\d+)$")
@@ -91,7 +95,10 @@ def check_utilization(path):
 def vt_shares(path, cells):
     count = {}
     area = {}
+    blocks = {}
     for master, kind, number, total in cells:
+        if kind == "BLOCK":
+            blocks[master] = blocks.get(master, 0) + number
         if kind in PHYSICAL_CLASSES:
             continue
         if kind not in LOGIC_CLASSES:
@@ -104,31 +111,55 @@ def vt_shares(path, cells):
         area[vt] = area.get(vt, 0.0) + total
     if not count:
         raise ReportError(f"{path}: no logic cells")
-    return count, area
+    return count, area, blocks
 
 
 def check_vt(entries):
     misses = []
-    levels = []
+    levels = {}
     for entry in entries:
         level, _, path = entry.partition("=")
         if not level or not path:
             raise ReportError(f"--census {entry}: give LEVEL=FILE")
+        if level in levels:
+            raise ReportError(f"--census {level} given twice")
         design, core, cells = read_census(path)
-        count, area = vt_shares(path, cells)
-        count_share = 100.0 * count.get("SLVT", 0) / sum(count.values())
+        count, area, blocks = vt_shares(path, cells)
+        levels[level] = (design, count, area, blocks)
+        cell_share = 100.0 * count.get("SLVT", 0) / sum(count.values())
         area_share = 100.0 * area.get("SLVT", 0.0) / sum(area.values())
         print(f"FIGURE {level}_logic_cells {sum(count.values())}")
-        print(f"FIGURE {level}_slvt_cell_share_pct {count_share:.1f}")
-        print(f"FIGURE {level}_slvt_area_share_pct {area_share:.1f}")
-        for share, kind in ((count_share, "cells"), (area_share, "cell area")):
-            if share > SLVT_SHARE_PCT:
-                misses.append(f"{level} {share:.1f}% of {kind} over {SLVT_SHARE_PCT:.0f}%")
-        levels.append(level)
+        print(f"FIGURE {level}_slvt_cells {count.get('SLVT', 0)}")
+        print(f"FIGURE {level}_slvt_cell_share_pct {cell_share:.2f}")
+        print(f"FIGURE {level}_slvt_area_share_pct {area_share:.2f}")
+        if cell_share >= SLVT_SHARE_PCT:
+            misses.append(f"{level} {cell_share:.2f}% of cells, not below {SLVT_SHARE_PCT:.0f}%")
+
+    # The whole block, each level's cells counted once per instance
+    designs = {design: (count, area) for design, count, area, blocks in levels.values()}
+    for level, (design, count, area, blocks) in levels.items():
+        blocks = {block: instances for block, instances in blocks.items() if block in designs}
+        if not blocks:
+            continue
+        total_count = dict(count)
+        total_area = dict(area)
+        for block, instances in blocks.items():
+            for vt, number in designs[block][0].items():
+                total_count[vt] = total_count.get(vt, 0) + instances * number
+            for vt, value in designs[block][1].items():
+                total_area[vt] = total_area.get(vt, 0.0) + instances * value
+        held = ", ".join(f"{instances} {block}" for block, instances in sorted(blocks.items()))
+        print(f"FIGURE {level}_with_blocks_logic_cells {sum(total_count.values())}")
+        print(f"FIGURE {level}_with_blocks_slvt_cell_share_pct "
+              f"{100.0 * total_count.get('SLVT', 0) / sum(total_count.values()):.2f}")
+        print(f"FIGURE {level}_with_blocks_slvt_area_share_pct "
+              f"{100.0 * total_area.get('SLVT', 0.0) / sum(total_area.values()):.2f}")
+        print(f"NOTE {level}_with_blocks counts {design} with {held}")
+
     if misses:
         print(f"FAIL vt: {'; '.join(misses)}")
         return 1
-    print(f"PASS vt: SLVT at most {SLVT_SHARE_PCT:.0f}% of cells and cell area at {', '.join(levels)}")
+    print(f"PASS vt: SLVT below {SLVT_SHARE_PCT:.0f}% of the cells at {', '.join(levels)}")
     return 0
 
 

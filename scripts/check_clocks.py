@@ -1,21 +1,35 @@
 #!/usr/bin/env python3
 # =============================================================================
-# check_clocks.py  Lane clock insertion and skew against their limits
+# check_clocks.py  Clock insertion and skew against their limits
 # =============================================================================
-"""Hold the lane's clock trees to the limits of the clocking section.
+"""Hold the clock trees of the lane or of the whole block to the limits of
+the clocking section.
 
-usage: check_clocks.py --report CORNER=FILE [--report CORNER=FILE ...]
+usage: check_clocks.py [--level lane|top] --report CORNER=FILE [--report CORNER=FILE ...]
 
-Each FILE is the output of scripts/lane_timing.tcl for one corner (slow or
-fast). Arrivals at register clock pins are taken midway between early and
-late, without the 5% derate. Insertion is the latest arrival, skew the
-spread of the arrivals over the named registers.
+At the lane level each FILE is the output of scripts/lane_timing.tcl for one
+corner (slow or fast). At the top level it is the output of
+scripts/flat_timing.tcl in functional mode, with the lanes' netlists under
+the top. Arrivals at register clock pins are taken midway between early and
+late, without the 5% derate, and count from the clock's edge at the level's
+own pin. Insertion is the latest arrival, skew the spread of the arrivals
+over the named registers.
 
+Lane level:
   core_clk    every edge-triggered register (clock gates aside)
   rx_fclk     every register of the clock, and its capture bank, which is
               found from the paths that start at rx_data and rx_grade
   tx_clk      the launch bank, found from the paths that end at tx_data,
               and the arrival of the forwarded clock's edge at tx_fwd_clk
+
+Top level, for each of the eight lanes and groups:
+  core_clk    insertion to each lane's flops, skew within each lane, and
+              skew over the block (the top's registers, the SRAMs and
+              every lane's flops); the arrival at each lane's pin and the
+              top's own registers are reported too
+  rx_fclk_g   insertion to every register of the clock, and skew over the
+              group's capture bank
+  tx_clk_g    skew over the group's launch bank
 
 One FIGURE line is printed per figure and corner, then a one-line verdict.
 The exit status is 1 when a limit is missed or a report is missing,
@@ -30,21 +44,32 @@ import sys
 # Limits in ps
 # -----------------------------------------------------------------------------
 
-# Cunner-FEC specification, section 10.1: the lane's share of the core_clk
-# insertion, and the skew within a partition (its tree aims at 30 ps)
-CORE_INSERTION_PS = 250.0
+# Cunner-FEC specification, section 10.1 (Core clock): insertion to the
+# partition flops, its shares inside the lane and at the top, skew within a
+# partition and across the block, and the lane tree's aim
+CORE_INSERTION_PS = 650.0
+CORE_LANE_SHARE_PS = 250.0
+CORE_TOP_SHARE_PS = 400.0
 CORE_SKEW_PS = 60.0
+CORE_BLOCK_SKEW_PS = 120.0
 CORE_SKEW_AIM_PS = 30.0
 
-# Cunner-FEC specification, section 10.2
+# Cunner-FEC specification, section 10.2 (Forwarded receive clock)
 RX_INSERTION_PS = 380.0
 RX_CAPTURE_SKEW_PS = 60.0
 
-# Cunner-FEC specification, section 10.3: launch bank skew, and the length of
-# the launch and forwarded paths, which is given as about 100 ps and is
-# reported without a verdict
+# Cunner-FEC specification, section 10.3 (Transmit window): launch bank skew,
+# and the length of the launch and forwarded paths, which is given as about
+# 100 ps and is reported without a verdict
 TX_LAUNCH_SKEW_PS = 15.0
 TX_PATH_ABOUT_PS = 100.0
+
+# Registers of a group at the PHY pins (80 data and 10 grade bits in, 80
+# data bits out), and the block's lanes and SRAMs
+CAPTURE_REGISTERS = 90
+LAUNCH_REGISTERS = 80
+LANES = 8
+SRAMS = 16
 
 CORNERS = ("slow", "fast")
 
@@ -174,12 +199,12 @@ def check_corner(verdict, figures, path, corner):
     for group in ("core_clk", "rx_fclk", "rx_capture", "tx_clk", "tx_launch"):
         if value(f"{group}.sinks") < 1:
             verdict.fail(f"no {group} registers at {corner}")
-    if value("rx_capture.sinks") != 90:
-        verdict.fail(f"{value('rx_capture.sinks'):.0f} capture registers at {corner}, not 90")
-    if value("tx_launch.sinks") != 80:
-        verdict.fail(f"{value('tx_launch.sinks'):.0f} launch registers at {corner}, not 80")
+    if value("rx_capture.sinks") != CAPTURE_REGISTERS:
+        verdict.fail(f"{value('rx_capture.sinks'):.0f} capture registers at {corner}, not {CAPTURE_REGISTERS}")
+    if value("tx_launch.sinks") != LAUNCH_REGISTERS:
+        verdict.fail(f"{value('tx_launch.sinks'):.0f} launch registers at {corner}, not {LAUNCH_REGISTERS}")
 
-    verdict.at_most(f"core_clk_insertion_{corner}_ps", value("core_clk.insertion"), CORE_INSERTION_PS,
+    verdict.at_most(f"core_clk_insertion_{corner}_ps", value("core_clk.insertion"), CORE_LANE_SHARE_PS,
                     f"core_clk insertion at {corner}")
     verdict.at_most(f"core_clk_skew_{corner}_ps", value("core_clk.skew"), CORE_SKEW_PS,
                     f"core_clk skew at {corner}")
@@ -206,16 +231,104 @@ def check_corner(verdict, figures, path, corner):
         verdict.note(f"the {corner} figures rest on wires estimated from placement")
 
 
+# -----------------------------------------------------------------------------
+# Block clocks
+# -----------------------------------------------------------------------------
+
+def check_top_corner(verdict, figures, path, corner):
+    def value(name):
+        return number(figures, name, path)
+
+    if figures.get("mode") != "func":
+        raise ReportError(f"{path}: the report is for mode {figures.get('mode')}, not func")
+    if value("lane_instances") != LANES:
+        raise ReportError(f"{path}: {figures['lane_instances']} lane instances, not {LANES}")
+
+    # core_clk in each lane, from the block's pin
+    for lane in range(LANES):
+        prefix = f"core_clk.lane.{lane}"
+        if value(f"{prefix}.sinks") < 1:
+            verdict.fail(f"no core_clk flops in lane {lane} at {corner}")
+            continue
+        tag = f"lane{lane}_{corner}"
+        insertion = value(f"{prefix}.insertion")
+        verdict.at_most(f"top_core_clk_insertion_{tag}_ps", insertion, CORE_INSERTION_PS,
+                        f"core_clk insertion in lane {lane} at {corner}")
+        verdict.at_most(f"top_core_clk_skew_{tag}_ps", value(f"{prefix}.skew"), CORE_SKEW_PS,
+                        f"core_clk skew in lane {lane} at {corner}")
+        pin = value(f"{prefix}.pin")
+        verdict.figure(f"top_core_clk_lane_pin_{tag}_ps", pin)
+        verdict.figure(f"top_core_clk_inside_{tag}_ps", insertion - pin)
+        if pin > CORE_TOP_SHARE_PS:
+            verdict.note(f"core_clk reaches lane {lane}'s pin {pin:.1f} ps after the block's pin at {corner}, "
+                         f"over the top's share of {CORE_TOP_SHARE_PS:.0f} ps")
+        if insertion - pin > CORE_LANE_SHARE_PS:
+            verdict.note(f"core_clk takes {insertion - pin:.1f} ps inside lane {lane} at {corner}, "
+                         f"over the lane's share of {CORE_LANE_SHARE_PS:.0f} ps")
+    if len({value(f"core_clk.lane.{lane}.sinks") for lane in range(LANES)}) != 1:
+        verdict.fail(f"the lanes hold different numbers of core_clk flops at {corner}")
+
+    # core_clk at the top's registers and SRAMs, and over the block
+    if value("core_clk.top.sinks") < 1:
+        verdict.fail(f"no core_clk registers at the top at {corner}")
+    if value("core_clk.sram.sinks") != SRAMS:
+        verdict.fail(f"{value('core_clk.sram.sinks'):.0f} SRAM clock pins at {corner}, not {SRAMS}")
+    for group in ("top", "sram"):
+        verdict.figure(f"top_core_clk_insertion_{group}_{corner}_ps", value(f"core_clk.{group}.insertion"))
+        verdict.figure(f"top_core_clk_earliest_{group}_{corner}_ps", value(f"core_clk.{group}.earliest"))
+        verdict.figure(f"top_core_clk_skew_{group}_{corner}_ps", value(f"core_clk.{group}.skew"))
+    expected = (value("core_clk.top.sinks") + value("core_clk.sram.sinks")
+                + sum(value(f"core_clk.lane.{lane}.sinks") for lane in range(LANES)))
+    if value("core_clk.block.sinks") != expected:
+        verdict.fail(f"the block's skew covers {value('core_clk.block.sinks'):.0f} clock pins at {corner}, "
+                     f"not the {expected:.0f} of the top, the SRAMs and the lanes")
+    verdict.figure(f"top_core_clk_block_sinks_{corner}", int(value("core_clk.block.sinks")))
+    verdict.at_most(f"top_core_clk_skew_block_{corner}_ps", value("core_clk.block.skew"), CORE_BLOCK_SKEW_PS,
+                    f"core_clk skew over the block at {corner}")
+    if value("core_clk.block.skew") > CORE_BLOCK_SKEW_PS:
+        verdict.note(f"at {corner} core_clk reaches {figures.get('core_clk.block.earliest_pin')} first "
+                     f"({value('core_clk.block.earliest'):.1f} ps) and {figures.get('core_clk.block.latest_pin')} "
+                     f"last ({value('core_clk.block.insertion'):.1f} ps)")
+
+    # Each group's forwarded and transmit clocks
+    for group in range(LANES):
+        if value(f"rx_fclk.{group}.sinks") < 1:
+            verdict.fail(f"no rx_fclk_{group} registers at {corner}")
+        if value(f"rx_capture.{group}.sinks") != CAPTURE_REGISTERS:
+            verdict.fail(f"group {group} has {value(f'rx_capture.{group}.sinks'):.0f} capture registers "
+                         f"at {corner}, not {CAPTURE_REGISTERS}")
+        if value(f"tx_launch.{group}.sinks") != LAUNCH_REGISTERS:
+            verdict.fail(f"group {group} has {value(f'tx_launch.{group}.sinks'):.0f} launch registers "
+                         f"at {corner}, not {LAUNCH_REGISTERS}")
+        tag = f"{group}_{corner}"
+        verdict.at_most(f"top_rx_fclk_insertion_{tag}_ps", value(f"rx_fclk.{group}.insertion"), RX_INSERTION_PS,
+                        f"rx_fclk_{group} insertion at {corner}")
+        verdict.at_most(f"top_rx_capture_skew_{tag}_ps", value(f"rx_capture.{group}.skew"), RX_CAPTURE_SKEW_PS,
+                        f"group {group} capture skew at {corner}")
+        verdict.figure(f"top_rx_capture_insertion_{tag}_ps", value(f"rx_capture.{group}.insertion"))
+        verdict.at_most(f"top_tx_launch_skew_{tag}_ps", value(f"tx_launch.{group}.skew"), TX_LAUNCH_SKEW_PS,
+                        f"group {group} launch skew at {corner}")
+
+    if figures.get("top_wires") != "extracted":
+        verdict.note(f"the {corner} figures rest on the top's wires estimated before routing")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter,
                                      usage=argparse.SUPPRESS)
+    parser.add_argument("--level", choices=("lane", "top"), default="lane")
     parser.add_argument("--report", action="append", required=True, metavar="CORNER=FILE")
     arguments = parser.parse_args()
 
-    verdict = Verdict("clocks-lane")
+    verdict = Verdict(f"clocks-{arguments.level}")
+    check = check_corner if arguments.level == "lane" else check_top_corner
     try:
-        for corner, path in corner_reports(arguments.report).items():
-            check_corner(verdict, read_corner(path, corner), path, corner)
+        reports = corner_reports(arguments.report)
+        for corner in CORNERS:
+            if corner not in reports:
+                raise ReportError(f"no report for the {corner} corner")
+        for corner, path in reports.items():
+            check(verdict, read_corner(path, corner), path, corner)
     except ReportError as error:
         verdict.fail(str(error))
     return verdict.finish()

@@ -7,22 +7,22 @@
 usage: check_flat_timing.py --report MODE_CORNER=FILE ...
 
 Each FILE is the output of scripts/flat_timing.tcl for one mode (func or
-shift) and corner (slow or fast), and all four must be given. Per session:
+shift) and corner (slow or fast), and all four must be given. Per session,
+the worst (WNS) and total negative (TNS) setup and hold slack must be at
+least 0:
 
-  slack     worst (WNS) and total negative (TNS) setup and hold slack of
-            the endpoints that each clock captures, at least 0
-Per functional session, with arrivals at register clock pins taken midway
-between early and late:
-  core_clk  insertion at each lane's flops at most 650 ps, skew within each
-            lane at most 60 ps, and over every flop of the block at most
-            120 ps
-  rx_fclk   per group, insertion at most 380 ps and skew over the capture
-            bank at most 60 ps
-  tx_clk    per group, launch bank skew at most 15 ps
-  window    per group, as scripts/check_tx_window.py judges it
+  by clock  over the endpoints that each clock captures
+  by class  over the endpoints of each path class of flat_timing.tcl
+            (scan, resets, SRAM inputs and outputs, retry loop, stream
+            hops, register chain, PHY pins, inside a lane, other)
 
-One FIGURE line is printed per figure, then a one-line verdict. The exit
-status is 1 when a limit is missed, or a report is missing, truncated, or
+The figures are those of the flat netlist, as timed. No allowance is made
+for the difference between flat timing and the lane's own timing through
+its abstract.
+
+One FIGURE line is printed per figure, a table per session, and a one-line
+verdict. The exit status is 1 when a slack is negative, or a report is
+missing, truncated, is for another session or reads other parasitics, or
 holds a line that cannot be read.
 """
 
@@ -31,26 +31,49 @@ import re
 import sys
 
 from check_clocks import ReportError, Verdict, number, read_figures
-from check_tx_window import check_window
 
-# Cunner-FEC specification, section 10.1
-CORE_INSERTION_PS = 650.0
-CORE_LANE_SKEW_PS = 60.0
-CORE_BLOCK_SKEW_PS = 120.0
-
-# Cunner-FEC specification, section 10.2
-RX_INSERTION_PS = 380.0
-RX_CAPTURE_SKEW_PS = 60.0
-
-# Cunner-FEC specification, section 10.3
-TX_LAUNCH_SKEW_PS = 15.0
-
-GROUPS = 8
 SESSIONS = ("func_slow", "func_fast", "shift_slow", "shift_fast")
+CHECKS = ("setup", "hold")
+CLASSES = ("scan", "resets", "sram_inputs", "sram_outputs", "retry_loop", "stream_hops", "register_chain",
+           "phy", "lane", "other")
+LANES = 8
+
 SLACK_FIGURE = re.compile(r"^slack\.(setup|hold)\.(\S+)\.wns$")
+PATH_LINE = re.compile(r"^path (setup|hold) (\S+) (-?\d+\.\d+) (\S+) (\S+)$")
 
 
-def check_slack(verdict, figures, path, session):
+def read_paths(path):
+    """Worst path of each class and check, from the report's path lines."""
+    paths = {}
+    with open(path) as handle:
+        for line_number, line in enumerate(handle, 1):
+            if not line.startswith("path"):
+                continue
+            match = PATH_LINE.match(line.rstrip("\n"))
+            if not match or match.group(2) not in CLASSES:
+                raise ReportError(f"{path}:{line_number}: cannot read '{line.strip()}'")
+            check, name, slack, start, end = match.groups()
+            paths[(check, name)] = (float(slack), start, end)
+    return paths
+
+
+def check_inputs(verdict, figures, path, session, corner):
+    if number(figures, "lane_instances", path) != LANES:
+        verdict.fail(f"{path}: {figures['lane_instances']} lane instances, not {LANES}")
+    if number(figures, "unannotated_drivers", path) > 0:
+        verdict.fail(f"{figures['unannotated_drivers']} driven nets without parasitics in {session}")
+    wires = figures.get("top_wires")
+    if wires == "extracted":
+        if corner not in figures.get("top_spef", ""):
+            verdict.fail(f"{session} read the top's parasitics from {figures.get('top_spef')}, "
+                         f"not from the {corner} corner's file")
+    elif wires == "estimated":
+        verdict.note(f"{session} rests on the top's wires estimated before routing")
+    else:
+        verdict.fail(f"{path}: top_wires is '{wires}'")
+
+
+def check_clock_slack(verdict, figures, path, session):
     clocks = 0
     idle = {}
     for name in sorted(figures):
@@ -74,31 +97,39 @@ def check_slack(verdict, figures, path, session):
         verdict.note(f"no path ends at {names} in {session}")
 
 
-def check_clocks(verdict, figures, path, corner):
-    def value(name):
-        return number(figures, name, path)
+def check_class_slack(verdict, figures, paths, path, session):
+    """Slack of every path class, and a table of them."""
+    rows = []
+    for name in CLASSES:
+        row = [name]
+        for check in CHECKS:
+            key = f"class.{check}.{name}"
+            endpoints = number(figures, f"{key}.endpoints", path)
+            tns = number(figures, f"{key}.tns", path)
+            failing = number(figures, f"{key}.failing", path)
+            if figures.get(f"{key}.wns") == "none":
+                if endpoints != 0:
+                    raise ReportError(f"{path}: {key} has {endpoints:.0f} endpoints and no WNS")
+                row += ["-", "-", "0"]
+                continue
+            wns = number(figures, f"{key}.wns", path)
+            if (check, name) not in paths:
+                raise ReportError(f"{path}: no worst path of {key}")
+            tag = f"{session}_{name}"
+            verdict.at_least(f"flat_class_{check}_wns_{tag}_ps", wns, 0.0, f"{check} WNS of {name} in {session}")
+            verdict.figure(f"flat_class_{check}_tns_{tag}_ps", tns)
+            if wns < 0:
+                slack, start, end = paths[(check, name)]
+                verdict.note(f"{session} {name} {check} {slack:.1f} ps ({failing:.0f} endpoints): {start} to {end}")
+            row += [f"{wns:.1f}", f"{tns:.1f}", f"{endpoints:.0f}"]
+        rows.append(row)
+    if all(row[1] == "-" and row[4] == "-" for row in rows if row[0] != "other"):
+        raise ReportError(f"{path}: no path in any class")
 
-    for group in range(GROUPS):
-        if value(f"core_clk.lane.{group}.sinks") < 1:
-            verdict.fail(f"no core_clk flops in lane {group} at {corner}")
-        verdict.at_most(f"flat_core_clk_insertion_lane{group}_{corner}_ps", value(f"core_clk.lane.{group}.insertion"),
-                        CORE_INSERTION_PS, f"core_clk insertion in lane {group} at {corner}")
-        verdict.at_most(f"flat_core_clk_skew_lane{group}_{corner}_ps", value(f"core_clk.lane.{group}.skew"),
-                        CORE_LANE_SKEW_PS, f"core_clk skew in lane {group} at {corner}")
-    verdict.figure(f"flat_core_clk_insertion_top_{corner}_ps", value("core_clk.top.insertion"))
-    verdict.at_most(f"flat_core_clk_skew_block_{corner}_ps", value("core_clk.block.skew"), CORE_BLOCK_SKEW_PS,
-                    f"core_clk skew over the block at {corner}")
-
-    for group in range(GROUPS):
-        if value(f"rx_capture.{group}.sinks") != 90 or value(f"tx_launch.{group}.sinks") != 80:
-            verdict.fail(f"group {group} has {value(f'rx_capture.{group}.sinks'):.0f} capture and "
-                         f"{value(f'tx_launch.{group}.sinks'):.0f} launch registers at {corner}, not 90 and 80")
-        verdict.at_most(f"flat_rx_fclk_insertion_{group}_{corner}_ps", value(f"rx_fclk.{group}.insertion"),
-                        RX_INSERTION_PS, f"rx_fclk_{group} insertion at {corner}")
-        verdict.at_most(f"flat_rx_capture_skew_{group}_{corner}_ps", value(f"rx_capture.{group}.skew"),
-                        RX_CAPTURE_SKEW_PS, f"group {group} capture skew at {corner}")
-        verdict.at_most(f"flat_tx_launch_skew_{group}_{corner}_ps", value(f"tx_launch.{group}.skew"),
-                        TX_LAUNCH_SKEW_PS, f"group {group} launch skew at {corner}")
+    print(f"{session:<14} {'setup WNS':>10} {'TNS':>10} {'endpoints':>10} {'hold WNS':>10} {'TNS':>10} "
+          f"{'endpoints':>10}")
+    for row in rows:
+        print(f"{row[0]:<14} " + " ".join(f"{cell:>10}" for cell in row[1:]))
 
 
 def main():
@@ -122,17 +153,13 @@ def main():
             path = reports[session]
             mode, corner = session.split("_")
             figures = read_figures(path)
+            paths = read_paths(path)
             if (figures.get("mode"), figures.get("corner")) != (mode, corner):
                 raise ReportError(f"{path}: the report is for {figures.get('mode')} at {figures.get('corner')}, "
                                   f"not {mode} at {corner}")
-            check_slack(verdict, figures, path, session)
-            if mode == "func":
-                check_clocks(verdict, figures, path, corner)
-                check_window(verdict, figures, path, corner, GROUPS, prefix="flat_")
-            if figures.get("top_wires") != "extracted":
-                verdict.note(f"{session} rests on the top's wires estimated from placement")
-            if number(figures, "unannotated_drivers", path) > 0:
-                verdict.fail(f"{figures['unannotated_drivers']} driven nets without parasitics in {session}")
+            check_inputs(verdict, figures, path, session, corner)
+            check_clock_slack(verdict, figures, path, session)
+            check_class_slack(verdict, figures, paths, path, session)
     except ReportError as error:
         verdict.fail(str(error))
     return verdict.finish()

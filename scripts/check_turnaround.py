@@ -108,7 +108,8 @@ def main():
     parser.add_argument("--monitor", default="tests/turnaround")
     parser.add_argument("--models", default="sim/models", help="simulation models of kit cells and macros")
     parser.add_argument("--work", default="build/checks_a/turnaround")
-    parser.add_argument("--runs", default="test=errors", help="runs whose plusargs contain this")
+    parser.add_argument("--runs", action="append", help="runs whose plusargs contain this (repeatable, "
+                        "default test=errors)")
     parser.add_argument("--limit", type=int, default=8, help="core cycles")
     parser.add_argument("--groups", type=int, default=8)
     parser.add_argument("--verilator", default="verilator")
@@ -121,9 +122,11 @@ def main():
         fail(f"missing {args.design}")
     design = json.load(open(args.design))
     os.makedirs(args.work, exist_ok=True)
-    selected = [entry for entry in design["bench"]["plusargs"] if "+" + args.runs in entry]
+    patterns = args.runs or ["test=errors"]
+    selected = [entry for entry in design["bench"]["plusargs"]
+                if any("+" + pattern in entry for pattern in patterns)]
     if not selected:
-        fail(f"no run of {args.design} matches {args.runs}")
+        fail(f"no run of {args.design} matches {' or '.join(patterns)}")
     period_ns = design["clocks"][0]["period_ns"]
 
     binary = build(design, args)

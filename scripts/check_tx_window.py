@@ -24,10 +24,10 @@ holds a line that cannot be read.
 import argparse
 import sys
 
-from check_clocks import ReportError, Verdict, corner_reports, number, read_corner
+from check_clocks import CORNERS, ReportError, Verdict, corner_reports, number, read_corner
 
-# Cunner-FEC specification, section 10.3: data and forwarded clock within
-# 50 ps of each other at the pins
+# Cunner-FEC specification, section 10.3 (Transmit window): data and
+# forwarded clock within 50 ps of each other at the pins
 WINDOW_PS = 50.0
 GROUP_PINS = 80
 
@@ -60,11 +60,17 @@ def main():
 
     verdict = Verdict("tx-window")
     try:
-        for corner, path in corner_reports(arguments.report).items():
+        reports = corner_reports(arguments.report)
+        for corner in CORNERS:
+            if corner not in reports:
+                raise ReportError(f"no report for the {corner} corner")
+        for corner, path in reports.items():
             figures = read_corner(path, corner)
+            if figures.get("mode", "func") != "func":
+                raise ReportError(f"{path}: the report is for mode {figures['mode']}, not func")
             check_window(verdict, figures, path, corner, arguments.groups)
             if figures.get("parasitics", figures.get("top_wires")) != "extracted":
-                verdict.note(f"the {corner} figures rest on wires estimated from placement")
+                verdict.note(f"the {corner} figures rest on wires estimated before routing")
     except ReportError as error:
         verdict.fail(str(error))
     return verdict.finish()

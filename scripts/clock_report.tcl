@@ -77,18 +77,31 @@ proc clock_arrival {pin} {
     return [expr {($late + $early) / 2.0}]
 }
 
-# Count, latest and earliest arrival, and their spread, as NAME.sinks,
-# NAME.insertion, NAME.earliest and NAME.skew
+# Count, latest and earliest arrival, their spread, and the pins that see
+# them, as NAME.sinks, NAME.insertion, NAME.earliest, NAME.skew,
+# NAME.latest_pin and NAME.earliest_pin
 proc report_sinks {name pins} {
     if {![llength $pins]} {
         puts "figure $name.sinks 0"
         return
     }
-    set arrivals [lmap pin $pins {clock_arrival $pin}]
-    set latest   [tcl::mathfunc::max {*}$arrivals]
-    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest ""
+    set earliest ""
+    foreach pin $pins {
+        set arrival [clock_arrival $pin]
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+            set latest_pin $pin
+        }
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+            set earliest_pin $pin
+        }
+    }
     puts "figure $name.sinks [llength $pins]"
     puts [format "figure %s.insertion %.1f" $name $latest]
     puts [format "figure %s.earliest %.1f" $name $earliest]
     puts [format "figure %s.skew %.1f" $name [expr {$latest - $earliest}]]
+    puts "figure $name.latest_pin [get_full_name $latest_pin]"
+    puts "figure $name.earliest_pin [get_full_name $earliest_pin]"
 }

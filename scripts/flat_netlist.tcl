@@ -3,9 +3,10 @@
 # =============================================================================
 
 # Before the top is routed, flat timing reads its netlist and wires from a
-# placed database, or one with its clock tree. CFEC_DB names that database,
-# CFEC_LANE_LIB the lane's slow timing view, and CFEC_OUT the folder that
-# receives cfec_top.v and cfec_top.spef. Wires are estimated from placement.
+# placed database, one with its clock tree, or one with its global route.
+# CFEC_DB names that database, CFEC_LANE_LIB the lane's slow timing view, and
+# CFEC_OUT the folder that receives cfec_top.v and cfec_top.spef. CFEC_WIRES
+# (placement or global_routing) says what the wires are estimated from.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -22,8 +23,12 @@ read_liberty $::env(CFEC_LANE_LIB)
 read_db $::env(CFEC_DB)
 source $platform/setRC.tcl
 
+set wires $::env(CFEC_WIRES)
+if {$wires ni {placement global_routing}} {
+    error "flat_netlist: CFEC_WIRES is $wires, not placement or global_routing"
+}
 file mkdir $::env(CFEC_OUT)
-estimate_parasitics -placement -spef_file $::env(CFEC_OUT)/cfec_top.spef
+estimate_parasitics -$wires -spef_file $::env(CFEC_OUT)/cfec_top.spef
 
 # Taps and fill have no timing view, so they are left out of the netlist
 set physical {}

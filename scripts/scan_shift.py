@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# scan_shift.py  Scan chains traced and shifted in a placed netlist
+# scan_shift.py  Scan chains traced and shifted in a gate netlist
 # =============================================================================
 """Trace every scan chain of a netlist from scan_out back to scan_in, check
 that each holds one clock domain and does not end on a synchronizer's first
