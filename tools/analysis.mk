@@ -26,9 +26,11 @@ LANE_CHECK_SPEF ?= $(LANE_RESULTS)/6_final.spef
 LANE_ANALYSIS    = $(ANALYSIS)/cfec_lane
 
 # Each session takes seconds, so the reports are made afresh every time.
-$(LANE_ANALYSIS)/timing_slow.txt $(LANE_ANALYSIS)/timing_fast.txt: $(LANE_ANALYSIS)/timing_%.txt: \
-        $(LANE_CHECK_DB) $(LANE_CHECK_SPEF) FORCE
+# The database and parasitics are not prerequisites, so that a check never
+# starts a layout stage, and a missing one fails the check.
+$(LANE_ANALYSIS)/timing_slow.txt $(LANE_ANALYSIS)/timing_fast.txt: $(LANE_ANALYSIS)/timing_%.txt: FORCE
 	mkdir -p $(@D)
+	for input in $(LANE_CHECK_DB) $(LANE_CHECK_SPEF); do test -s $$input || { echo "missing $$input"; exit 1; }; done
 	CFEC_DB=$(abspath $(LANE_CHECK_DB)) CFEC_SPEF=$(if $(LANE_CHECK_SPEF),$(abspath $(LANE_CHECK_SPEF))) \
 	    CFEC_CORNER=$* CFEC_SDC=constraints/cfec_lane_func.sdc \
 	    $(call ANALYSIS_SESSION,$(LANE_TIMEOUT)) scripts/lane_timing.tcl > $@.log 2>&1 \
@@ -48,18 +50,23 @@ check-tx-window-lane: $(LANE_ANALYSIS)/timing_slow.txt $(LANE_ANALYSIS)/timing_f
 # Utilization and threshold voltages
 # -----------------------------------------------------------------------------
 
+# The routed databases of both levels. A census takes seconds and is made
+# afresh every time, from the database named, which is not a prerequisite,
+# so that a check never starts a layout stage.
 TOP_CHECK_DB ?= $(ROUTE_RESULTS)/6_final.odb
 
-$(LANE_ANALYSIS)/census.txt: $(LANE_CHECK_DB) FORCE
+$(LANE_ANALYSIS)/census.txt: FORCE
 	mkdir -p $(@D)
-	CFEC_DB=$(abspath $<) $(call ANALYSIS_SESSION,$(LANE_TIMEOUT)) scripts/cell_census.tcl > $@.log 2>&1 \
-	    || { tail -30 $@.log; exit 1; }
+	test -s $(LANE_CHECK_DB) || { echo "missing $(LANE_CHECK_DB)"; exit 1; }
+	CFEC_DB=$(abspath $(LANE_CHECK_DB)) $(call ANALYSIS_SESSION,$(LANE_TIMEOUT)) scripts/cell_census.tcl \
+	    > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 	mv $@.log $@
 
-$(ANALYSIS)/cfec_top/census.txt: $(TOP_CHECK_DB) FORCE
+$(ANALYSIS)/cfec_top/census.txt: FORCE
 	mkdir -p $(@D)
-	CFEC_DB=$(abspath $<) $(call ANALYSIS_SESSION,$(LANE_TIMEOUT)) scripts/cell_census.tcl > $@.log 2>&1 \
-	    || { tail -30 $@.log; exit 1; }
+	test -s $(TOP_CHECK_DB) || { echo "missing $(TOP_CHECK_DB)"; exit 1; }
+	CFEC_DB=$(abspath $(TOP_CHECK_DB)) $(call ANALYSIS_SESSION,$(LANE_TIMEOUT)) scripts/cell_census.tcl \
+	    > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 	mv $@.log $@
 
 .PHONY: check-utilization-lane check-vt
@@ -83,11 +90,11 @@ check-latency:
 	    $(addprefix --log ,$(or $(LANE_LATENCY_LOG),$(BUILD)/signoff/cfec_lane.bench/bench/run.test=latency.log))
 
 # -----------------------------------------------------------------------------
-# Flat timing of the top
+# Flat timing, clocks and transmit window of the top
 # -----------------------------------------------------------------------------
 
-# The routed top's netlist and parasitics, with the lane's hand-off netlist
-# and parasitics under each lane instance
+# The routed top's hand-off netlist and each corner's parasitics, with the
+# lane's hand-off netlist and parasitics under each lane instance
 FLAT_TOP_NETLIST   ?= $(TOP_FINAL)/cfec_top.v
 FLAT_TOP_SPEF_SLOW ?= $(TOP_FINAL)/cfec_top_slow.spef
 FLAT_TOP_SPEF_FAST ?= $(TOP_FINAL)/cfec_top_fast.spef
@@ -102,14 +109,17 @@ FLAT_SCRIPTS = scripts/flat_timing.tcl scripts/clock_report.tcl scripts/tx_windo
                $(wildcard constraints/cfec_top_*.sdc)
 FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
 
-# A session takes minutes, so a report is made again only when its inputs,
-# or the names of its inputs, change.
+# A session takes minutes, so a report is made again only when the names,
+# sizes or dates of its inputs change. The inputs are listed here rather
+# than as prerequisites, so that a check never starts a layout stage, and a
+# missing input fails the listing.
 $(FLAT_ANALYSIS)/flat.inputs: FORCE
 	@mkdir -p $(@D)
-	@echo '$(abspath $(FLAT_INPUTS)) $(FLAT_TOP_WIRES)' > $@.new
+	@echo 'top wires $(FLAT_TOP_WIRES)' > $@.new
+	@ls -lL --time-style=full-iso $(abspath $(FLAT_INPUTS)) >> $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-$(FLAT_ANALYSIS)/flat_%.txt: $(FLAT_ANALYSIS)/flat.inputs $(FLAT_INPUTS) $(FLAT_SCRIPTS)
+$(FLAT_ANALYSIS)/flat_%.txt: $(FLAT_ANALYSIS)/flat.inputs $(FLAT_SCRIPTS)
 	CFEC_MODE=$(word 1,$(subst _, ,$*)) CFEC_CORNER=$(word 2,$(subst _, ,$*)) \
 	    CFEC_SDC=constraints/cfec_top_$(word 1,$(subst _, ,$*)).sdc \
 	    CFEC_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
@@ -120,31 +130,47 @@ $(FLAT_ANALYSIS)/flat_%.txt: $(FLAT_ANALYSIS)/flat.inputs $(FLAT_INPUTS) $(FLAT_
 	    || { tail -30 $@.log; exit 1; }
 	mv $@.log $@
 
-.PHONY: check-flat-timing check-tx-window-top
+FLAT_FUNC_REPORTS = --report slow=$(FLAT_ANALYSIS)/flat_func_slow.txt --report fast=$(FLAT_ANALYSIS)/flat_func_fast.txt
+
+.PHONY: check-flat-timing check-clocks-top check-tx-window-top
 check-flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_ANALYSIS)/flat_$(session).txt)
 	$(PYTHON) scripts/check_flat_timing.py $(foreach session,$(FLAT_SESSIONS), \
 	    --report $(session)=$(FLAT_ANALYSIS)/flat_$(session).txt)
 
+check-clocks-top: $(FLAT_ANALYSIS)/flat_func_slow.txt $(FLAT_ANALYSIS)/flat_func_fast.txt
+	$(PYTHON) scripts/check_clocks.py --level top $(FLAT_FUNC_REPORTS)
+
 check-tx-window-top: $(FLAT_ANALYSIS)/flat_func_slow.txt $(FLAT_ANALYSIS)/flat_func_fast.txt
-	$(PYTHON) scripts/check_tx_window.py --groups 8 --report slow=$(word 1,$^) --report fast=$(word 2,$^)
+	$(PYTHON) scripts/check_tx_window.py --groups 8 $(FLAT_FUNC_REPORTS)
 
-# Before the top is routed, its netlist and wires are written from a placed
-# database, or one with its clock tree, and the same checks run on them with
-# the top's wires estimated.
-FLAT_ESTIMATE_DB ?= $(TOP_RESULTS)/3_place.odb
-FLAT_LANE_LIB    ?= $(LANE_VIEWS)/cfec_lane_slow.lib
-FLAT_ESTIMATE     = $(ANALYSIS)/cfec_top_estimate
+# Before the top is routed, its netlist and wires are written from a copy of
+# its global route (or of an earlier database, with FLAT_ESTIMATE_WIRES set
+# to placement), and the same checks run on them with the top's wires
+# estimated. Both corners then read the same estimate.
+FLAT_ESTIMATE_DB    ?= $(ROUTE_RESULTS)/5_1_grt.odb
+FLAT_ESTIMATE_WIRES ?= global_routing
+FLAT_LANE_LIB       ?= $(LANE_VIEWS)/cfec_lane_slow.lib
+FLAT_ESTIMATE        = $(ANALYSIS)/cfec_top_estimate
 
-$(FLAT_ESTIMATE)/cfec_top.v $(FLAT_ESTIMATE)/cfec_top.spef &: $(FLAT_ESTIMATE_DB) $(FLAT_LANE_LIB) \
-                                                              scripts/flat_netlist.tcl
-	mkdir -p $(FLAT_ESTIMATE)
-	CFEC_DB=$(abspath $(FLAT_ESTIMATE_DB)) CFEC_LANE_LIB=$(abspath $(FLAT_LANE_LIB)) \
-	    CFEC_OUT=$(abspath $(FLAT_ESTIMATE)) \
+$(FLAT_ESTIMATE)/estimate.inputs: FORCE
+	@mkdir -p $(@D)
+	@echo 'wires $(FLAT_ESTIMATE_WIRES)' > $@.new
+	@ls -lL --time-style=full-iso $(abspath $(FLAT_ESTIMATE_DB) $(FLAT_LANE_LIB)) >> $@.new \
+	    || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(FLAT_ESTIMATE)/cfec_top.v $(FLAT_ESTIMATE)/cfec_top.spef &: $(FLAT_ESTIMATE)/estimate.inputs scripts/flat_netlist.tcl
+	cp $(FLAT_ESTIMATE_DB) $(FLAT_ESTIMATE)/estimate.odb
+	CFEC_DB=$(abspath $(FLAT_ESTIMATE))/estimate.odb CFEC_LANE_LIB=$(abspath $(FLAT_LANE_LIB)) \
+	    CFEC_OUT=$(abspath $(FLAT_ESTIMATE)) CFEC_WIRES=$(FLAT_ESTIMATE_WIRES) \
 	    $(call ANALYSIS_SESSION,$(FLAT_TIMEOUT)) scripts/flat_netlist.tcl > $(FLAT_ESTIMATE)/netlist.log 2>&1 \
 	    || { tail -30 $(FLAT_ESTIMATE)/netlist.log; exit 1; }
+	rm -f $(FLAT_ESTIMATE)/estimate.odb
 
-.PHONY: check-flat-timing-estimate
-check-flat-timing-estimate: $(FLAT_ESTIMATE)/cfec_top.v $(FLAT_ESTIMATE)/cfec_top.spef
-	$(MAKE) --no-print-directory check-flat-timing FLAT_ANALYSIS=$(FLAT_ESTIMATE) \
+FLAT_ESTIMATE_CHECKS = check-flat-timing-estimate check-clocks-top-estimate check-tx-window-top-estimate
+
+.PHONY: $(FLAT_ESTIMATE_CHECKS)
+$(FLAT_ESTIMATE_CHECKS): %-estimate: $(FLAT_ESTIMATE)/cfec_top.v $(FLAT_ESTIMATE)/cfec_top.spef
+	$(MAKE) --no-print-directory $* FLAT_ANALYSIS=$(FLAT_ESTIMATE) \
 	    FLAT_TOP_NETLIST=$(FLAT_ESTIMATE)/cfec_top.v FLAT_TOP_SPEF_SLOW=$(FLAT_ESTIMATE)/cfec_top.spef \
 	    FLAT_TOP_SPEF_FAST=$(FLAT_ESTIMATE)/cfec_top.spef FLAT_TOP_WIRES=estimated

@@ -13,7 +13,8 @@ CHECK_JOBS   ?= 4
 # -----------------------------------------------------------------------------
 
 check-turnaround:
-	$(PYTHON) scripts/check_turnaround.py --work $(CHECKS_WORK)/turnaround --jobs $(CHECK_JOBS)
+	$(PYTHON) scripts/check_turnaround.py --work $(CHECKS_WORK)/turnaround --jobs $(CHECK_JOBS) \
+	    --runs test=errors --runs test=recovery
 
 # -----------------------------------------------------------------------------
 # Four-state reset of each level
@@ -59,12 +60,25 @@ check-scan-lane: $(SCAN_LANE_NETLIST)
 	    --config flow/cfec_lane/config.mk --platform $(PLATFORM_DIR) --work $(SCAN_LANE_WORK) \
 	    --jobs $(CHECK_JOBS)
 
-# The top reads the lane's netlist for the structure of its chains, and
-# simulates each lane as shift registers of those lengths, which the lane's
-# own check has shifted through its gates.
-SCAN_TOP_WORK    = $(CHECKS_WORK)/scan_top
-SCAN_TOP_NETLIST ?= $(SCAN_TOP_WORK)/cfec_top_place.v
+# The routed top's hand-off netlist, with the lane's hand-off netlist under
+# each lane instance, so that every chain shifts through the gates of both.
+# The build of the simulation takes about ten minutes. The netlists are not
+# prerequisites, so that a check never starts a layout stage, and a missing
+# netlist fails the check.
+SCAN_TOP_WORK         = $(CHECKS_WORK)/scan_top
+SCAN_TOP_NETLIST      ?= $(TOP_FINAL)/cfec_top.v
+SCAN_TOP_LANE_NETLIST ?= $(LANE_VIEWS)/cfec_lane.v
+SCAN_TOP_TIMEOUT      ?= 1800
 
+check-scan-top:
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_TOP_NETLIST) --top cfec_top \
+	    --config flow/cfec_top/config.mk --platform $(PLATFORM_DIR) --work $(SCAN_TOP_WORK) \
+	    --block cfec_lane=$(SCAN_TOP_LANE_NETLIST),flow/cfec_lane/config.mk --block-netlists \
+	    --jobs $(CHECK_JOBS) --timeout $(SCAN_TOP_TIMEOUT)
+
+# Before the top is routed, the same check runs on a copy of its placed
+# database, with the lane's netlist as SCAN_LANE_NETLIST names it.
+.PHONY: check-scan-top-placed
 $(SCAN_TOP_WORK)/cfec_top_place.v: $(TOP_RESULTS)/3_place.odb tests/scan/write_netlist.tcl
 	mkdir -p $(@D)
 	cp $< $(@D)/cfec_top_place.odb
@@ -72,7 +86,5 @@ $(SCAN_TOP_WORK)/cfec_top_place.v: $(TOP_RESULTS)/3_place.odb tests/scan/write_n
 	    $(LAYPNR) -exit tests/scan/write_netlist.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 	test -s $@
 
-check-scan-top: $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
-	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_TOP_NETLIST) --top cfec_top \
-	    --config flow/cfec_top/config.mk --platform $(PLATFORM_DIR) --work $(SCAN_TOP_WORK) \
-	    --block cfec_lane=$(SCAN_LANE_NETLIST),flow/cfec_lane/config.mk --jobs $(CHECK_JOBS)
+check-scan-top-placed: $(SCAN_TOP_WORK)/cfec_top_place.v $(SCAN_LANE_NETLIST)
+	$(MAKE) --no-print-directory check-scan-top SCAN_TOP_NETLIST=$< SCAN_TOP_LANE_NETLIST=$(SCAN_LANE_NETLIST)
