@@ -1346,7 +1346,10 @@ Every flop except those of the reset synchronizers is a mux-D scan flop.
 ``scan_en`` drives every scan enable and clock-gate test enable through a
 buffer tree straight from its port, and ``scan_in`` and ``scan_out`` meet the
 ends of the chains with no register between. Each chain holds one clock
-domain and is stitched by placement after global placement. No chain ends on
+domain and is stitched by placement after global placement. In the lane the
+chains are stitched again in clock-tree order once the tree is built, so
+that neighbours in a chain share the deepest branch and their shift paths
+need no hold buffers. No chain ends on
 the first stage of a synchronizer. The RTL ties the scan outputs to 0. The
 chains are listed below.
 

@@ -1,5 +1,5 @@
 # =============================================================================
-# scan_stitch.tcl  Scan chains stitched by placement
+# scan_stitch.tcl  Scan chains stitched by placement or clock tree
 # =============================================================================
 
 # CFEC_SCAN_CHAINS pairs each clock port with the chain numbers of its
@@ -7,6 +7,12 @@
 # runs down the west half of its flops and back up the east half, so that
 # both of its ends lie near the north edge, and never ends on a
 # synchronizer's first stage.
+#
+# Sourced again once the clock tree is built, with ::scan_order set to
+# clock_tree, it stitches the same chains anew in the order of a walk down
+# the tree. Neighbours in a chain then share a leaf buffer, or the deepest
+# branch that they can, so that a shift path does not see the skew and
+# derates of two branches that split near the root.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -15,12 +21,15 @@ set dbu   [$block getDbUnitsPerMicron]
 # Procedures
 # -----------------------------------------------------------------------------
 
-# Clock port that reaches a clock pin, through buffers, inverters and gates
-proc clock_root {net} {
+# Drivers from a clock pin's net up to the clock port, through buffers,
+# inverters and gates, ending with the port's name. Empty where no port is
+# reached.
+proc clock_branch {net} {
+    set branch {}
     for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
+                return [lappend branch [$bterm getName]]
             }
         }
         set driver ""
@@ -30,19 +39,25 @@ proc clock_root {net} {
             }
         }
         if {$driver eq ""} {
-            return ""
+            return {}
         }
         set inst [$driver getInst]
+        lappend branch [$inst getName]
         set input [$inst findITerm CLK]
         if {$input eq "NULL"} {
             set input [$inst findITerm A]
         }
         if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            return ""
+            return {}
         }
         set net [$input getNet]
     }
-    return ""
+    return {}
+}
+
+# Clock port that reaches a clock pin
+proc clock_root {net} {
+    return [lindex [clock_branch $net] end]
 }
 
 # Flops of one half in serpentine order through horizontal bands of 2.16 um
@@ -58,6 +73,69 @@ proc serpentine {flops direction} {
         set sense [expr {$sense eq "-increasing" ? "-decreasing" : "-increasing"}]
     }
     return $order
+}
+
+# Flops of one domain in the order of a walk down their clock tree from
+# (x, y). Every branch is finished before the next is entered, and the
+# nearest branch or flop comes next.
+proc tree_order {flops x y} {
+    set children {}
+    set centres  {}
+    set leaves   {}
+    foreach flop $flops {
+        lassign $flop inst flop_x flop_y
+        set node "flop [$inst getName]"
+        dict set leaves $node $flop
+        dict set centres $node [list $flop_x $flop_y 1]
+        foreach driver [clock_branch [[$inst findITerm CLK] getNet]] {
+            dict set children $driver $node 1
+            if {[dict exists $centres $driver]} {
+                lassign [dict get $centres $driver] sum_x sum_y count
+            } else {
+                lassign {0.0 0.0 0} sum_x sum_y count
+            }
+            dict set centres $driver [list [expr {$sum_x + $flop_x}] [expr {$sum_y + $flop_y}] [incr count]]
+            set node $driver
+        }
+    }
+    dict for {node centre} $centres {
+        lassign $centre sum_x sum_y count
+        dict set centres $node [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    set root [lindex [clock_branch [[[lindex $flops 0 0] findITerm CLK] getNet]] end]
+    set order {}
+    set here [list $x $y]
+    walk_branch $root $children $centres $leaves here order
+    return $order
+}
+
+# Flops below one node of the tree, appended to the order from here
+proc walk_branch {node children centres leaves here_var order_var} {
+    upvar $here_var here $order_var order
+    set pending [dict keys [dict get $children $node]]
+    while {[llength $pending]} {
+        lassign $here x y
+        set nearest -1
+        set best 0.0
+        set index 0
+        foreach child $pending {
+            lassign [dict get $centres $child] child_x child_y
+            set distance [expr {abs($child_x - $x) + abs($child_y - $y)}]
+            if {$nearest < 0 || $distance < $best} {
+                set nearest $index
+                set best $distance
+            }
+            incr index
+        }
+        set child [lindex $pending $nearest]
+        set pending [lreplace $pending $nearest $nearest]
+        if {[dict exists $leaves $child]} {
+            lappend order [dict get $leaves $child]
+            set here [lrange [dict get $centres $child] 0 1]
+        } else {
+            walk_branch $child $children $centres $leaves here order
+        }
+    }
 }
 
 # A buffer beside a port's pin, inside the core
@@ -120,7 +198,8 @@ proc chain_tail {block port} {
     return $input
 }
 
-# Removes a tie cell or buffer that drives nothing any more
+# Removes a tie cell, buffer or inverter that drives nothing any more. A
+# flop's output net is kept, because a restitch gives it its next load later.
 proc remove_dead_driver {net} {
     if {$net eq "NULL" || [llength [$net getBTerms]]} {
         return
@@ -136,6 +215,11 @@ proc remove_dead_driver {net} {
     }
     if {$loads} {
         return
+    }
+    foreach inst $drivers {
+        if {[$inst findITerm CLK] ne "NULL"} {
+            return
+        }
     }
     foreach inst $drivers {
         set input [$inst findITerm A]
@@ -173,20 +257,33 @@ foreach clock [dict keys $domains] {
     }
 }
 
+set order_by [expr {[info exists ::scan_order] ? $::scan_order : "placement"}]
+set old_links {}
+
 dict for {clock chains} $::env(CFEC_SCAN_CHAINS) {
     if {![dict exists $domains $clock]} {
         error "scan_stitch: no scan flop is clocked from $clock"
     }
-    set flops [lsort -real -index 1 [dict get $domains $clock]]
+    if {$order_by eq "clock_tree"} {
+        set port [[lindex [[$block findBTerm scan_in\[[lindex $chains 0]\]] getBPins] 0] getBBox]
+        set flops [tree_order [dict get $domains $clock] \
+                       [expr {double([$port xMin]) / $dbu}] [expr {double([$port yMin]) / $dbu}]]
+    } else {
+        set flops [lsort -real -index 1 [dict get $domains $clock]]
+    }
     set count [llength $chains]
     set per_chain [expr {([llength $flops] + $count - 1) / $count}]
 
     foreach chain $chains {
         set members [lrange $flops 0 [expr {$per_chain - 1}]]
         set flops   [lrange $flops $per_chain end]
-        set half    [expr {[llength $members] / 2}]
-        set order   [concat [serpentine [lrange $members 0 [expr {$half - 1}]] -decreasing] \
-                            [serpentine [lrange $members $half end] -increasing]]
+        if {$order_by eq "clock_tree"} {
+            set order $members
+        } else {
+            set half  [expr {[llength $members] / 2}]
+            set order [concat [serpentine [lrange $members 0 [expr {$half - 1}]] -decreasing] \
+                              [serpentine [lrange $members $half end] -increasing]]
+        }
 
         # A synchronizer's first stage must not drive the scan output, so the
         # nearest other flop takes the last place.
@@ -203,7 +300,15 @@ dict for {clock chains} $::env(CFEC_SCAN_CHAINS) {
         set net [chain_head $block scan_in\[$chain\]]
         foreach flop $order {
             set inst [lindex $flop 0]
-            [$inst findITerm SI] connect $net
+            set scan_input [$inst findITerm SI]
+            set old_net [$scan_input getNet]
+            if {$old_net ne "NULL"} {
+                $scan_input disconnect
+            }
+            $scan_input connect $net
+            if {$old_net ne "NULL" && $old_net ne $net} {
+                lappend old_links [$old_net getName]
+            }
             set net [[$inst findITerm QN] getNet]
             if {$net eq "NULL"} {
                 set net [odb::dbNet_create $block "[$inst getName]_scan"]
@@ -219,6 +324,12 @@ dict for {clock chains} $::env(CFEC_SCAN_CHAINS) {
 
         puts "Scan chain $chain on $clock: [llength $order] flops"
     }
+}
+
+# Buffers and inverters of the old links of a restitch, once every chain
+# has its new links
+foreach name [lsort -unique $old_links] {
+    remove_dead_driver [$block findNet $name]
 }
 
 # -----------------------------------------------------------------------------

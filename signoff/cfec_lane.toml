@@ -30,7 +30,7 @@ sdc  = ["constraints/cfec_lane_shift.sdc"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and stitched again in clock-tree order after the tree"
 
 # -----------------------------------------------------------------------------
 # Port budgets of the lane, derived from the top's

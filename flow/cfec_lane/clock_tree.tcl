@@ -12,6 +12,13 @@ estimate_parasitics -placement
 # Tree as built, before the hand edits
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
+# Scan chains again, in the order of the tree. Stitched by placement alone,
+# most neighbours in a chain hang on leaves that split near the root, and
+# their shift paths took about 1,200 hold buffers.
+set ::scan_order clock_tree
+source $::env(CFEC_ROOT)/flow/scan_stitch.tcl
+estimate_parasitics -placement
+
 # Forwarded clock
 source $::env(CFEC_ROOT)/flow/cfec_lane/forward_clock.tcl
 split_at_pin
