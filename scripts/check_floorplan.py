@@ -27,7 +27,9 @@ Rules
                the target, and below 60% it would need more than 20% growth
                to reach it, which means the outline is too loose. The top's
                outline is set by the lanes, so only the upper bound applies
-               to its free area (core less macros and halos).
+               to its cells over the core less macros and placement
+               blockages. Its core reaches the south edge under the lanes,
+               where no rows are left, so it is the box of rows and macros.
   pins         PHY ports (rx_*, tx_*) on the south edge, flit, register,
                clock, reset and scan ports on the north edge, none on the
                east or west edge, every signal port placed.
@@ -50,7 +52,10 @@ Rules
                it. Supply wiring reaches exactly M6 (lane, whose supply pins
                are M6) or M9 (top).
   macros       top only: eight cfec_lane at R0 with their south edge on the
-               die's, in group order west to east, 8 um apart. Above each
+               die's, in group order west to east, 8 um apart rounded up to
+               the track grid of the lanes' vertical pins: each gap is the
+               smallest at or above 8 um that keeps the lane width plus the
+               gap a whole number of track pitches. Above each
                lane its receive buffer (MY) at the west end and its replay
                buffer (R0) at the east end, both within the lane's span.
   channels     top only: the channels between lanes, and between a lane and
@@ -71,6 +76,7 @@ rule as not stitched and lets it pass. Without it an unstitched design fails.
 """
 
 import argparse
+import math
 import re
 import sys
 
@@ -135,6 +141,7 @@ class Master:
 
 def read_lef(paths):
     layers = []
+    directions = {}
     masters = {}
     sites = {}
     for path in paths:
@@ -163,6 +170,8 @@ def read_lef(paths):
                     layer = words[1]
                 elif words[0] == "TYPE" and layer and words[1] == "ROUTING":
                     layers.append(layer)
+                elif words[0] == "DIRECTION" and layer and len(words) >= 2:
+                    directions[layer] = words[1]
                 elif words[0] == "END" and len(words) == 2 and words[1] == layer:
                     layer = None
             elif words[0] == "CLASS" and master.kind == "":
@@ -172,7 +181,9 @@ def read_lef(paths):
                 master.height = float(words[3])
             elif words[0] == "PIN":
                 pin = words[1]
-                master.pins[pin] = {"direction": "INPUT", "use": "SIGNAL"}
+                master.pins[pin] = {"direction": "INPUT", "use": "SIGNAL", "layers": set()}
+            elif words[0] == "LAYER" and pin and len(words) >= 2:
+                master.pins[pin]["layers"].add(words[1])
             elif words[0] == "DIRECTION" and pin:
                 master.pins[pin]["direction"] = words[1]
             elif words[0] == "USE" and pin:
@@ -182,7 +193,7 @@ def read_lef(paths):
                     pin = None
                 elif words[1] == master.name:
                     master = None
-    return layers, masters, sites
+    return layers, directions, masters, sites
 
 
 # -----------------------------------------------------------------------------
@@ -222,6 +233,8 @@ class Design:
         self.signal_layers = set()
         self.blockages = []
         self.sites = {}
+        self.tracks = {}
+        self.directions = {}
 
 
 def statements(lines):
@@ -264,6 +277,10 @@ def read_def(path):
             design.die = numbers
         elif keyword == "ROW":
             design.rows.append(words)
+        elif keyword == "TRACKS" and len(words) >= 9:
+            # TRACKS axis start DO count STEP step LAYER name
+            design.tracks.setdefault((words[8], words[1]), []).append(
+                (int(words[2]), int(words[4]), int(words[6])))
         elif keyword in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES") and len(words) == 3:
             end = index
             while end < len(lines) and lines[end].split()[:2] != ["END", keyword]:
@@ -436,10 +453,41 @@ def check_outline(design):
            f"({100 * error:.2f}% off, limit 1%)")
 
 
+def union_area(boxes):
+    """Area covered by a set of rectangles, overlaps counted once"""
+    xs = sorted({value for box in boxes for value in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered = 0.0
+        top = None
+        for bottom, upper in spans:
+            if top is None or bottom > top:
+                covered += upper - bottom
+                top = upper
+            elif upper > top:
+                covered += upper - top
+                top = upper
+        area += covered * (right - left)
+    return area
+
+
+def clip(box, bounds):
+    left, bottom = max(box[0], bounds[0]), max(box[1], bounds[1])
+    right, top = min(box[2], bounds[2]), min(box[3], bounds[3])
+    return (left, bottom, right, top) if left < right and bottom < top else None
+
+
 def check_utilization(design, masters, level, window):
     rows = core_box(design)
-    core = (min(box[0] for box in rows), min(box[1] for box in rows),
-            max(box[2] for box in rows), max(box[3] for box in rows))
+    boxes = list(rows)
+    macros = []
+    if level == "top":
+        macros = [component_box(component, masters) for component in design.components.values()
+                  if masters[component["master"]].kind.startswith("BLOCK")]
+        boxes += macros
+    core = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
     cell_area = 0.0
@@ -466,10 +514,12 @@ def check_utilization(design, masters, level, window):
                f"{utilization:.1f}% of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core "
                f"({cell_area:.1f} um2 of cells), placed window {low:.0f} to {high:.0f}%")
     else:
-        free = core_area - macro_area
+        taken = [clipped for clipped in (clip(box, core) for box in macros + design.blockages) if clipped]
+        free = core_area - union_area(taken)
         utilization = 100.0 * cell_area / free
         report(utilization <= high, "utilization",
-               f"{utilization:.1f}% of the core less macros ({cell_area:.1f} of {free:.1f} um2), "
+               f"{utilization:.1f}% of the {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core "
+               f"less macros and {len(design.blockages)} blockages ({cell_area:.1f} of {free:.1f} um2), "
                f"limit {high:.0f}%")
     return core, outside
 
@@ -685,6 +735,29 @@ def check_layers(design, layers, settings, level):
            + (f": {'; '.join(problems)}" if problems else ""))
 
 
+def lane_spacing(design, masters):
+    """Smallest lane gap at or above LANE_SPACING_UM that is a whole number
+    of track pitches on every vertical layer of the lane's signal pins, less
+    the lane's width, and the name of that grid"""
+    lane = masters["cfec_lane"]
+    layers = sorted({layer for pin in lane.pins.values() if pin["use"] not in ("POWER", "GROUND")
+                     for layer in pin["layers"] if design.directions.get(layer) == "VERTICAL"})
+    if not layers:
+        raise InputError("the lane LEF has no signal pin on a vertical layer")
+    pitch = 1
+    for layer in layers:
+        steps = {step for start, count, step in design.tracks.get((layer, "X"), [])}
+        if len(steps) != 1:
+            raise InputError(f"DEF has no single TRACKS X step for {layer}")
+        step = steps.pop()
+        pitch = pitch * step // math.gcd(pitch, step)
+    width = round(lane.width * design.dbu)
+    wanted = round(LANE_SPACING_UM * design.dbu)
+    pitches = -(-(width + wanted) // pitch)
+    names = "/".join(layers)
+    return (pitches * pitch - width) / design.dbu, f"{names} track grid of {pitch / design.dbu:g} um"
+
+
 def check_macros(design, masters):
     lanes = {}
     buffers = {}
@@ -703,6 +776,7 @@ def check_macros(design, masters):
     problems = []
     channels = []
     boxes = [component_box(lanes[group][1], masters) for group in range(LANE_COUNT)]
+    spacing, grid = lane_spacing(design, masters)
     for group in range(LANE_COUNT):
         lane = lanes[group][1]
         box = boxes[group]
@@ -713,8 +787,8 @@ def check_macros(design, masters):
         if group > 0:
             gap = box[0] - boxes[group - 1][2]
             channels.append((f"lanes {group - 1} and {group}", gap))
-            if abs(gap - LANE_SPACING_UM) > GRID_TOLERANCE_UM:
-                problems.append(f"lanes {group - 1} and {group} {gap:.3f} um apart, not {LANE_SPACING_UM:g}")
+            if abs(gap - spacing) > GRID_TOLERANCE_UM:
+                problems.append(f"lanes {group - 1} and {group} {gap:.3f} um apart, not {spacing:.3f}")
         pair = buffers.get(group, {})
         if set(pair) != {"receive", "replay"}:
             problems.append(f"group {group} has buffers {sorted(pair)}")
@@ -735,8 +809,8 @@ def check_macros(design, masters):
             channels.append((f"lane {group} and its {kind} buffer", buffer[1] - box[3]))
 
     report(not problems, "macros",
-           "8 lanes at R0 on the south edge in group order, receive buffers MY west, "
-           "replay buffers R0 east"
+           f"8 lanes at R0 on the south edge in group order, {spacing:.3f} um apart ({LANE_SPACING_UM:g} um "
+           f"on the {grid}), receive buffers MY west, replay buffers R0 east"
            + (f": {len(problems)} problems, first: {problems[0]}" if problems else ""))
 
     wide = [(name, width) for name, width in channels if width > CHANNEL_MAX_UM + GRID_TOLERANCE_UM]
@@ -1017,9 +1091,10 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        layers, masters, sites = read_lef(arguments.lef)
+        layers, directions, masters, sites = read_lef(arguments.lef)
         design = read_def(arguments.def_path)
         design.sites = sites
+        design.directions = directions
         settings = read_config(arguments.config)
         unknown = sorted({component["master"] for component in design.components.values()} - set(masters))
         if unknown:

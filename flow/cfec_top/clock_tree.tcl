@@ -1,20 +1,21 @@
 # =============================================================================
-# clock_tree.tcl  Top SRAM clocks, constraints after the tree, repair
+# clock_tree.tcl  Top SRAM clocks, early clocks, constraints and repair
 # =============================================================================
 
 source $::env(CFEC_ROOT)/flow/cfec_top/route_common.tcl
 cfec_clock_wires
 
 # -----------------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# Tree navigation
 # -----------------------------------------------------------------------------
 
-# Nearest net up the tree with the same polarity, or NULL at the port
+# Nearest net up the tree with the same polarity, or NULL at the port or at a
+# driver that is no clock repeater
 proc cfec_parent_net {net} {
     set inverted 0
     while {1} {
         set driver [cfec_driver $net]
-        if {$driver eq "NULL"} {
+        if {$driver eq "NULL" || ![cfec_is_repeater [$driver getInst]]} {
             return NULL
         }
         set inst [$driver getInst]
@@ -38,16 +39,48 @@ proc cfec_net_arrival {net} {
                 arrival_max_rise]
 }
 
-proc cfec_sram_arrival {name} {
-    return [get_property [get_pins $name/clk] arrival_max_rise]
+proc cfec_input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
 }
 
+# Data pins of the registers that a clock gate's output reaches through
+# clock repeaters
+proc cfec_gated_data_pins {gate} {
+    set pins {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[cfec_is_repeater $inst]} {
+                lappend queue [[lindex [lmap output [$inst getITerms] {
+                    expr {[$output isOutputSignal] ? $output : [continue]}
+                }] 0] getNet]
+            } elseif {[[$inst getMaster] isSequential]} {
+                lappend pins [get_pins [string map {\\ {}} [$inst getName]]/D]
+            }
+        }
+    }
+    return $pins
+}
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# -----------------------------------------------------------------------------
+
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
-# ungated tree one level above the leaf whose driver stands nearest. The
-# nearest leaf alone is 20 to 40 um away and clocked the SRAMs about 30 ps
-# after the registers, which the SRAM's 50 ps of hold turned into four hold
-# buffers on every input. A level higher, without the buffer, the SRAMs'
-# wire loaded the tree and spread the registers by 77 ps.
+# ungated leaf whose driver stands nearest. A level higher without the
+# buffer, the SRAMs' wire loaded the tree and spread the registers by 77 ps.
+# How far up the tree the buffer is fed is settled by hold further below.
 proc cfec_hang_srams {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -60,7 +93,6 @@ proc cfec_hang_srams {} {
         }
     }
     lassign [cfec_stats $arrivals] count low high mean
-    puts [format "SRAM clock: registers at %.1f ps on average" $mean]
 
     # Leaves are the nets that clock registers late in the tree. Some nets
     # near the root clock a few registers too, and would clock an SRAM
@@ -68,8 +100,7 @@ proc cfec_hang_srams {} {
     set leaves {}
     foreach {net inverted} [cfec_buffered_clock_nets core_clk] {
         set driver [cfec_driver $net]
-        if {$inverted || $driver eq "NULL"
-            || [cfec_net_arrival $net] < $mean - 2 * $::env(CFEC_SRAM_CLOCK_STEP)} {
+        if {$inverted || $driver eq "NULL" || [cfec_net_arrival $net] < $mean - $::env(CFEC_SRAM_LEAF_WINDOW)} {
             continue
         }
         foreach iterm [$net getITerms] {
@@ -98,60 +129,46 @@ proc cfec_hang_srams {} {
         if {$best eq ""} {
             error "clock_tree: no register leaf for $name"
         }
-        # A parent far up the tree, as near the trunk, would clock the SRAM
-        # too early, so only one ordinary level is climbed.
-        set parent [cfec_parent_net $best]
-        if {$parent ne "NULL" && [$parent getName] ne "core_clk"
-            && [cfec_net_arrival $best] - [cfec_net_arrival $parent] < $::env(CFEC_SRAM_CLOCK_STEP)} {
-            set best $parent
-        }
         $pin connect $best
-        set sta_name [string map {\\ {}} $name]
-        insert_buffer -buffer_cell $::env(CFEC_SRAM_CLOCK_BUFFER) -load_pins [get_pins $sta_name/clk] \
+        insert_buffer -buffer_cell $::env(CFEC_EARLY_CLOCK_BUFFER) \
+            -load_pins [get_pins [string map {\\ {}} $name]/clk] \
             -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
             -buffer_name sram_clock_$index -net_name sram_clock_$index
         incr index
     }
-    detailed_placement
-    estimate_parasitics -placement
-
-    # Where the wire from the feeding net still makes an SRAM late, its
-    # buffer climbs the tree while that brings it closer to the registers'
-    # mean less CFEC_SRAM_CLOCK_LEAD.
-    set target [expr {$mean - $::env(CFEC_SRAM_CLOCK_LEAD)}]
-    foreach name $::cfec_sram_clocks {
-        set sta_name [string map {\\ {}} $name]
-        set pin [[$block findInst $name] findITerm clk]
-        set buffer [[cfec_driver [$pin getNet]] getInst]
-        set input [lindex [lmap iterm [$buffer getITerms] {
-            expr {[$iterm isInputSignal] ? $iterm : [continue]}
-        }] 0]
-        set arrival [cfec_sram_arrival $sta_name]
-        set levels 0
-        while {$arrival > $target} {
-            set feed [$input getNet]
-            set parent [cfec_parent_net $feed]
-            if {$parent eq "NULL" || [$parent getName] eq "core_clk"} {
-                break
-            }
-            $input disconnect
-            $input connect $parent
-            estimate_parasitics -placement
-            set higher [cfec_sram_arrival $sta_name]
-            if {abs($higher - $target) >= abs($arrival - $target)} {
-                $input disconnect
-                $input connect $feed
-                estimate_parasitics -placement
-                break
-            }
-            set arrival $higher
-            incr levels
-        }
-        puts [format "SRAM clock: %s at %.1f ps, %d levels climbed" $sta_name $arrival $levels]
-    }
 }
 
 cfec_hang_srams
+
+# -----------------------------------------------------------------------------
+# Clock gates of the NoC skid buffers
+# -----------------------------------------------------------------------------
+
+# The skid buffer's entries capture the NoC inputs, whose hold counts from
+# the mean clock arrival with no delay outside. Each entry's clock gate gets
+# a buffer of its own, so that it can be fed earlier in the tree below.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set skid_gates {}
+foreach inst [$block getInsts] {
+    if {[regexp {^g_stream\\?\[\d\\?\]\.u_noc_tx_demux/} [$inst getName]]
+        && [string match ICG* [[$inst getMaster] getName]]} {
+        lappend skid_gates $inst
+    }
+}
+if {[llength $skid_gates] != 4} {
+    error "clock_tree: found [llength $skid_gates] clock gates in the skid buffers, not 4"
+}
+set index 0
+foreach gate $skid_gates {
+    set name [string map {\\ {}} [$gate getName]]
+    lassign [[$gate findITerm CLK] getAvgXY] ok x y
+    insert_buffer -buffer_cell $::env(CFEC_EARLY_CLOCK_BUFFER) -load_pins [get_pins $name/CLK] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name skid_clock_$index -net_name skid_clock_$index
+    incr index
+}
+detailed_placement
 
 # -----------------------------------------------------------------------------
 # Constraints after the tree
@@ -159,11 +176,123 @@ cfec_hang_srams
 
 # Port budgets count from the built tree's mean arrival, so the constraints
 # are read again before any repair.
-set ::clock_tree_built 1
-read_sdc $::env(CFEC_SDC)
-set_propagated_clock [all_clocks]
-cfec_clock_wires
-estimate_parasitics -placement
+proc cfec_read_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(CFEC_SDC)
+    set_propagated_clock [all_clocks]
+    cfec_clock_wires
+    estimate_parasitics -placement
+}
+cfec_read_constraints
+
+# -----------------------------------------------------------------------------
+# Early clocks
+# -----------------------------------------------------------------------------
+
+# Worst slack in ps over the paths into the given pins
+proc cfec_worst_slack {pins side corner} {
+    set paths [find_timing_paths -to $pins -path_delay $side -corner $corner -group_path_count 1 \
+                   -endpoint_path_count 1]
+    if {![llength $paths]} {
+        return 1e6
+    }
+    return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+# Hold that the repair would have to add at the fast corner, in ps summed
+# over the ends, for the paths into the given pins and those out of the
+# given cells
+proc cfec_hold_debt {pins cells} {
+    set margin $::env(CFEC_HOLD_MARGIN)
+    set debt 0.0
+    foreach way [list [list -to $pins] [list -from $cells]] {
+        foreach path [find_timing_paths {*}$way -path_delay min -corner fast -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max $margin] {
+            set debt [expr {$debt + $margin - [$path slack] * 1e12}]
+        }
+    }
+    return $debt
+}
+
+# An SRAM needs about 55 ps of hold, and a skid entry takes its data from a
+# port with no delay outside, so both miss hold by tens of ps when clocked
+# with the registers that launch into them. The buffer in front of such a
+# clock pin is fed one level further up the tree while that lowers the hold
+# that the repair would add, into its data pins and out of its registers
+# alike, and leaves setup at those pins and at a gate's enable no worse than
+# CFEC_EARLY_SETUP_FLOOR.
+proc cfec_clock_early {label buffers hold_pins cells setup_pins} {
+    set inputs [lmap buffer $buffers {cfec_input_iterm $buffer}]
+    set debt [cfec_hold_debt $hold_pins $cells]
+    set start_debt $debt
+    set levels 0
+    while {$debt > 0.0} {
+        set feeds [lmap input $inputs {$input getNet}]
+        set parents [lmap feed $feeds {cfec_parent_net $feed}]
+        if {[lsearch -exact $parents NULL] >= 0
+            || [lsearch -exact [lmap parent $parents {$parent getName}] core_clk] >= 0} {
+            break
+        }
+        foreach input $inputs parent $parents {
+            $input disconnect
+            $input connect $parent
+        }
+        estimate_parasitics -placement
+        set higher [cfec_hold_debt $hold_pins $cells]
+        if {$higher >= $debt || [cfec_worst_slack $setup_pins max slow] < $::env(CFEC_EARLY_SETUP_FLOOR)} {
+            foreach input $inputs feed $feeds {
+                $input disconnect
+                $input connect $feed
+            }
+            estimate_parasitics -placement
+            break
+        }
+        set debt $higher
+        incr levels
+    }
+    puts [format "Early clock: %-36s %d levels up, hold debt %8.1f to %8.1f ps, worst hold in %6.1f ps, setup %6.1f ps" \
+              $label $levels $start_debt $debt [cfec_worst_slack $hold_pins min fast] \
+              [cfec_worst_slack $setup_pins max slow]]
+}
+
+foreach name $::cfec_sram_clocks {
+    set sta_name [string map {\\ {}} $name]
+    set pin [[$block findInst $name] findITerm clk]
+    set buffer [[cfec_driver [$pin getNet]] getInst]
+    set data {}
+    foreach input [get_pins -of_objects [get_cells $sta_name] -filter "direction == input"] {
+        if {[get_property $input lib_pin_name] ne "clk"} {
+            lappend data $input
+        }
+    }
+    cfec_clock_early $sta_name [list $buffer] $data [get_cells $sta_name] $data
+}
+
+# Both gates of a skid buffer climb together, since its spare entry feeds
+# its head.
+foreach stream [lsort -unique [lmap gate $skid_gates {
+    regsub {/.*} [string map {\\ {}} [$gate getName]] {}
+}]] {
+    set buffers {}
+    set data {}
+    set registers {}
+    set enables {}
+    foreach gate $skid_gates {
+        set name [string map {\\ {}} [$gate getName]]
+        if {[string first "$stream/" $name] != 0} {
+            continue
+        }
+        lappend buffers [[cfec_driver [[$gate findITerm CLK] getNet]] getInst]
+        set pins [cfec_gated_data_pins $gate]
+        lappend data {*}$pins
+        lappend registers {*}[get_cells -of_objects $pins]
+        lappend enables [get_pins $name/ENA]
+    }
+    cfec_clock_early $stream $buffers $data $registers [concat $data $enables]
+}
+
+# The mean arrival moves with the early branches, and the port budgets with it.
+cfec_read_constraints
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 puts "Clock tree before repair"

@@ -47,8 +47,11 @@ export CFEC_CHANNEL       = 9.72
 export CFEC_BAND          = 26.46
 export CFEC_BAND_DENSITY  = 0.5
 
-# North pins in M5 tracks between neighbours
-export CFEC_STREAM_PIN_TRACKS  = 2
+# North pins in M5 tracks between neighbours. A stream's stage is as wide as
+# its run of pins, 75 um at three tracks. At two tracks (50 um) its skid
+# buffer and the hold buffers on the NoC inputs filled the band's
+# horizontal layers over the stage beyond what the global router allows.
+export CFEC_STREAM_PIN_TRACKS  = 3
 export CFEC_CONTROL_PIN_TRACKS = 10
 
 export PRE_FLOORPLAN_TCL   = $(CFEC_ROOT)/flow/cfec_top/outline.tcl

@@ -218,18 +218,29 @@ proc bits {bus low high} {
     return $names
 }
 
+proc interleave {first second} {
+    set names {}
+    foreach one $first other $second {
+        lappend names $one $other
+    }
+    return $names
+}
+
 # Stream s's pins stand over the boundary between groups 4s+1 and 4s+2,
 # where its output stage and skid buffer are, one every
 # CFEC_STREAM_PIN_TRACKS tracks. The four handshake pins are in the middle,
-# the receive data on both sides of them and the transmit data outside. The
-# AHB port, the clocks, resets and scan enable, and the hclk chain lie over
-# the middle boundary, above the register block.
+# with bits 0 to 127 west and 128 to 255 east of them, the transmit and
+# receive pins of each bit side by side. With each direction's data in a
+# block of its own at one end of the run, its nets ran along the north edge
+# to entries spread over the whole stage and overflowed the horizontal
+# layers there. The AHB port, the clocks, resets and scan enable, and the
+# hclk chain lie over the middle boundary, above the register block.
 set runs {}
 for {set stream 0} {$stream < 2} {incr stream} {
     lappend runs [boundary [expr {4 * $stream + 2}]] $::env(CFEC_STREAM_PIN_TRACKS) \
-        [concat [bits noc_tx${stream}_data 0 127] [bits noc_rx${stream}_data 0 127] \
+        [concat [interleave [bits noc_tx${stream}_data 0 127] [bits noc_rx${stream}_data 0 127]] \
                 noc_rx${stream}_valid noc_rx${stream}_ready noc_tx${stream}_valid noc_tx${stream}_ready \
-                [bits noc_rx${stream}_data 128 255] [bits noc_tx${stream}_data 128 255]]
+                [interleave [bits noc_tx${stream}_data 128 255] [bits noc_rx${stream}_data 128 255]]]
 }
 lappend runs [boundary 4] $::env(CFEC_CONTROL_PIN_TRACKS) \
     [concat core_clk core_rst_n hclk hresetn ahb_hsel ahb_hready [bits ahb_haddr 0 11] \

@@ -22,12 +22,15 @@ export CFEC_CLOCK_BUFFERS     = BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP
                                 BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 export CFEC_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_R
 
-# Each SRAM clock pin is driven by a buffer of its own from the register tree,
-# fed one level above its leaf where that level switches less than the step
-# (ps) earlier.
-export CFEC_SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
-export CFEC_SRAM_CLOCK_STEP   = 40
-export CFEC_SRAM_CLOCK_LEAD   = 10
+# Each SRAM clock pin and each clock gate of the NoC skid buffers is driven
+# by a buffer of its own, fed a level further up the tree at a time while
+# that lowers the hold that repair would add around it, and while setup at
+# its data pins and the gate's enable stays above the floor (ps). SRAM
+# buffers start from the nearest ungated leaf that switches at most the
+# window (ps) before the registers' mean.
+export CFEC_EARLY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
+export CFEC_EARLY_SETUP_FLOOR  = 0
+export CFEC_SRAM_LEAF_WINDOW   = 80
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -35,9 +38,14 @@ export CFEC_SRAM_CLOCK_LEAD   = 10
 
 # The clock trunks run on M6 and M7, as the specification's clocking plan
 # has them.
-export PRE_GLOBAL_ROUTE_TCL = $(CFEC_ROOT)/flow/cfec_top/route_global.tcl
-export CFEC_TRUNK_LAYERS    = M6-M7
-export CFEC_TRUNK_SPAN      = 40
+export PRE_GLOBAL_ROUTE_TCL  = $(CFEC_ROOT)/flow/cfec_top/route_global.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CFEC_ROOT)/flow/cfec_top/route_global_report.tcl
+export CFEC_TRUNK_LAYERS     = M6-M7
+export CFEC_TRUNK_SPAN       = 40
+
+# Share of M6 that global routing keeps back for the detailed router, where
+# the other layers keep a quarter
+export CFEC_M6_ADJUSTMENT    = 0.10
 
 # -----------------------------------------------------------------------------
 # Final database

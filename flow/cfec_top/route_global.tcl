@@ -9,6 +9,18 @@ set ::env(SETUP_SLACK_MARGIN) $::env(CFEC_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN)  $::env(CFEC_HOLD_MARGIN)
 
 # -----------------------------------------------------------------------------
+# Layer reserve
+# -----------------------------------------------------------------------------
+
+# The band's east-west buses fill its horizontal layers to about 90% of what
+# the router leaves them with a quarter of each layer kept back, so a few
+# gcells over the streams overflowed. M6 holds no pin at this level (cell
+# pins are on M1, SRAM pins on M4 and lane pins on M5), and its supply
+# straps are blocked apart, so the detailed router needs little of it in
+# reserve: it keeps CFEC_M6_ADJUSTMENT of M6 back instead.
+set_global_routing_layer_adjustment M6 $::env(CFEC_M6_ADJUSTMENT)
+
+# -----------------------------------------------------------------------------
 # Clock trunks
 # -----------------------------------------------------------------------------
 
