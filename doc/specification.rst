@@ -1107,14 +1107,14 @@ R0 with its south edge on the die edge, s = 8 um apart, rounded up to the
 M5 track grid that their pins use (8.004 um). Above them runs a channel of c
 = 9.72 um, rounded up to the M4 track grid of the SRAMs' pins (9.75 um, at
 most 10 um), above it stand the groups' SRAMs,
-and above these lies the north band of b = 26.46 um of standard-cell rows,
+and above these lies the north band of b = 33.21 um of standard-cell rows,
 free of macros. With the margin m = 1.08 um on the east, west and north
 edges the outline follows::
 
     W_top = 8 W + 7 s + 2 m
     H_top = H + c + 46.8 um + b + m
 
-The routed lane (115.452 x 46.170 um) gives 981.828 x 130.410 um, after
+The routed lane (115.452 x 46.170 um) gives about 981.8 x 137.2 um, after
 rounding to the site, track and row grids. Lanes and SRAMs stand on the
 routing track grid of every layer that their pins use, and the lane gaps
 carry placement blockages over the lanes' full height, so that only the
@@ -1150,10 +1150,13 @@ layer. That leaves, per micron of band height::
     M6  15.6 x 0.84 x 0.75  =  9.8
     total                     32.4 tracks
 
-With 30% of them kept free, 600 nets need 600 / (32.4 x 0.7) = 26.4 um,
-which is 98 rows of 0.27 um, or b = 26.46 um. The global route's use per
-layer at that boundary is compared with this count in the run record of the
-top's first routed pass.
+With 30% of them kept free, 600 nets would need 600 / (32.4 x 0.7) = 26.4
+um (98 rows). The first routed top (run G9 of the run records) had that band
+and reached zero overflow only with no free capacity left: 721 nets crossed
+the outer-inner boundary and 745 the middle of a stream, because hold and
+repair buffers split many of the connections counted above. The band is
+therefore sized for 750 nets: 750 / (32.4 x 0.7) = 33.1 um, or 123 rows,
+b = 33.21 um.
 
 The SRAM (fakeram7_64x256) is 33.25 um wide and 46.8 um tall, with all its
 signal pins on the west edge on M4. The receive buffer stands in the west of

@@ -33,7 +33,7 @@ model = ["sim/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "cfec_lane"
 lef  = "build/cfec_lane/views/cfec_lane.lef"
-gds  = "build/cfec_lane/final/cfec_lane.gds"
+gds  = "build/cfec_lane/views/cfec_lane.gds"
 lib  = { slow = "build/cfec_lane/views/cfec_lane_slow.lib", typical = "build/cfec_lane/views/cfec_lane_typical.lib", fast = "build/cfec_lane/views/cfec_lane_fast.lib" }
 
 # -----------------------------------------------------------------------------
