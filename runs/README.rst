@@ -28,9 +28,14 @@ T4     cfec_top   (b)      placement  -505.0                -133,729     +21.0  
 T13    cfec_top   5fc9d5a  placement  +43.3                 0            +14.4     n/a       n/a  41,943  n/a     top-02.rst
 C6     cfec_top   a01d840  clock      -17.5 (estimated)     -99.2        +10.0     26%       n/a  41,943  n/a     top-03.rst
                            tree, GR                                                (C5)
+G9     cfec_top   c63ee1f  global     +5.8                  0            +10.1     0         n/a  54,776  n/a     top-04.rst
+                           route
+F11    cfec_top   1c020fc  routed     -6.1 (sign-off +2.7)  -6.1         +6.0      0         0    54,776  13,266  top-04.rst
+L10    cfec_lane  ff4107d  sign-off   +6.1 (TX window)      0            +5.6      none      0    16,015  3,544   lane-05.rst
+                                      PASS
 =====  =========  =======  =========  ====================  ===========  ========  ========  ===  ======  ======  ===========
 
 Cells and area are those of synthesis (um2). (a) T2 ran on the work tree of
 6101914 without the late timer restart, which that commit added. (b) T4
-ran on the work tree before 6f33467. L3's area is sign-off's routed cell
-area. T5 to T12 and C1 to C5 are in their records.
+ran on the work tree before 6f33467. L3's, F11's and L10's areas are
+routed cell areas (F11 without fill, taps and macros). T5 to T12 and C1 to C5 are in their records.
