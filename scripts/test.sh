@@ -90,13 +90,18 @@ step place-top             "synth-top"   make place-top
 step check-floorplan-top   "place-top"   make check-floorplan-top
 step check-flow-top        "place-top"   make check-flow-top
 step early-top             "place-top"   make early-top
-step check-scan-top        "place-top"   make check-scan-top
 step cts-top               "place-top"   make cts-top
-step check-vt              "cts-top"     make check-vt TOP_CHECK_DB=build/cfec_top/route/results/asap7/cfec_top/base/4_cts.odb
-
-# The top's global route overflows (see runs/top-03.rst), so its routing,
-# routed gate, final equivalence and flat timing are not run here. They are
-# listed in signoff/pending and in the README.
+step grt-top               "cts-top"     make grt-top
+step route-top             "grt-top"     make route-top
+step final-top             "route-top"   make final-top
+step views-top             "final-top"   make views-top
+step check-route-gate-top  "final-top"   make check-route-gate-top
+step equivalence-final-top "final-top"   make equivalence-final-top
+step check-vt              "final-top"   make check-vt
+step check-flat-timing     "views-top"   make check-flat-timing
+step check-clocks-top      "views-top"   make check-clocks-top
+step check-tx-window-top   "views-top"   make check-tx-window-top
+step check-scan-top        "views-top"   make check-scan-top
 
 echo "$passed passed, $opened open, $failed failed"
 [ "$failed" -eq 0 ]
