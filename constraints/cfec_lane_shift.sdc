@@ -53,12 +53,18 @@ set receive_inputs  [get_ports {rx_data[*] rx_grade[*] scan_in[0]}]
 set transmit_inputs [get_ports {scan_in[1]}]
 set core_inputs     [get_ports {txf_valid txf_flit[*] txf_flush txf_epoch cfg_grade_threshold[*] \
                                 scan_in[2] scan_in[3]}]
-set_input_delay {*}$receive  -max 3000.0 $receive_inputs
-set_input_delay {*}$transmit -max 3000.0 $transmit_inputs
 set_input_delay {*}$core     -max 3000.0 $core_inputs
-set_input_delay {*}$receive  -min    0.0 $receive_inputs
-set_input_delay {*}$transmit -min    0.0 $transmit_inputs
 set_input_delay {*}$core     -min    0.0 $core_inputs
+
+# The receive and transmit inputs count from the clock's edge at its pin,
+# earlier than the mean arrival by the lane's own insertion (under 300 ps).
+# At the top these ports are drawn on the lane's pins, and the top counts
+# their budget from its mean arrival at the lane's clock pin, which leaves
+# the lane's insertion out, so the lane must meet hold from the pin edge.
+set_input_delay -clock rx_fclk -max 3300.0 $receive_inputs
+set_input_delay -clock tx_clk  -max 3300.0 $transmit_inputs
+set_input_delay -clock rx_fclk -min    0.0 $receive_inputs
+set_input_delay -clock tx_clk  -min    0.0 $transmit_inputs
 
 set receive_outputs  [get_ports {scan_out[0]}]
 set transmit_outputs [get_ports {tx_data[*] scan_out[1]}]

@@ -67,14 +67,21 @@ set_input_delay  {*}$bus  -min    0.0 $bus_inputs
 set_output_delay {*}$bus  -max 3000.0 $bus_outputs
 set_output_delay {*}$bus  -min    0.0 $bus_outputs
 
-# Lane g's ports: its first chain on rx_fclk_g, its second chain and tx_data
-# on tx_clk_g, the other two chains on core_clk.
+# Lane g's ports: PHY and its first chain on rx_fclk_g, its second chain and
+# tx_data on tx_clk_g, the other two chains on core_clk.
 for {set group 0} {$group < 8} {incr group} {
     set receive  [at_mean_arrival rx_fclk_$group]
     set transmit [at_mean_arrival tx_clk_$group]
     set chain    [expr {4 * $group}]
 
-    set receive_inputs [list "scan_in\[$chain\]"]
+    set receive_inputs {}
+    for {set bit 0} {$bit < 80} {incr bit} {
+        lappend receive_inputs "rx_data\[[expr {80 * $group + $bit}]\]"
+    }
+    for {set bit 0} {$bit < 10} {incr bit} {
+        lappend receive_inputs "rx_grade\[[expr {10 * $group + $bit}]\]"
+    }
+    lappend receive_inputs "scan_in\[$chain\]"
     set transmit_outputs {}
     for {set bit 0} {$bit < 80} {incr bit} {
         lappend transmit_outputs "tx_data\[[expr {80 * $group + $bit}]\]"
@@ -95,22 +102,6 @@ for {set group 0} {$group < 8} {incr group} {
     set_output_delay {*}$receive  -min    0.0 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$transmit -min    0.0 [get_ports $transmit_outputs]
     set_output_delay {*}$core     -min    0.0 $lane_outputs
-}
-
-# The PHY keeps its receive window in scan shift: data valid 400 ps after
-# rx_fclk rises at the pin, held 80 ps past the next edge. The top has no
-# rx_fclk register, so a mean arrival would count from the pin and leave out
-# the lanes' own insertion, against which their views check these pins.
-for {set group 0} {$group < 8} {incr group} {
-    set phy_receive {}
-    for {set bit 0} {$bit < 80} {incr bit} {
-        lappend phy_receive "rx_data\[[expr {80 * $group + $bit}]\]"
-    }
-    for {set bit 0} {$bit < 10} {incr bit} {
-        lappend phy_receive "rx_grade\[[expr {10 * $group + $bit}]\]"
-    }
-    set_input_delay -clock rx_fclk_$group -max 400.0 [get_ports $phy_receive]
-    set_input_delay -clock rx_fclk_$group -min  80.0 [get_ports $phy_receive]
 }
 
 # -----------------------------------------------------------------------------

@@ -915,10 +915,12 @@ def trace_chain(netlist, index, clock_of):
     seen = set()
     for _ in range(200000):
         # Repair may put buffers or inverter pairs on a link, so a step is
-        # taken only where the inverters on the way cancel.
+        # taken only where the inverters on the way cancel. Hold repair puts
+        # a dozen or more buffers after a scan input, which its hold from the
+        # clock's pin edge needs.
         step = None
         frontier = [(net, 0)]
-        for _ in range(8):
+        for _ in range(48):
             next_frontier = []
             candidates = []
             for current, inversions in frontier:
