@@ -59,3 +59,26 @@ PHY's capture edge, and the lane bench's PHY capture checker fails when the
 data is sampled on the other edge. The surviving mutant (a framer discard
 flag, ``cfec_framer.sv`` line 92) is within the bar and still wants a
 better test. The deck ran on 36 of the die's 60 windows.
+
+4 Run L11
+=========
+
+At the routed top the PHY receive pins missed hold in scan shift by 42.1 ps
+(rx_data into lane 0), because the top counts their 30% budget from its
+mean arrival at the lane's clock pin, which leaves out the lane's own
+insertion. Commit 7d29cfa makes the lane meet hold on those inputs from the
+clock's pin edge, in its shift constraints and in repair, and the lane was
+built again and judged by a second whole run (``signoff run --record -j
+6``), which gave SIGNOFF PASS with 27 checks passed. Its figures replace
+L10's in ``runs/signoff.csv``.
+
+=============================  ===============  ===============
+figure                         L10              L11
+=============================  ===============  ===============
+cell area, utilization         3,544.2, 71.5%   3,583.8, 72.3%
+setup, func SS                 +6.1             +6.0
+hold, func SS / FF             +5.6 / +9.9      +5.8 / +9.4
+hold, shift FF                 +9.9             +9.4
+clock latency, skew            192.1, 12.9      192.1, 12.9
+IR drop, power                 0.63%, 8.45 mW   0.64%, 8.60 mW
+=============================  ===============  ===============

@@ -2,17 +2,17 @@ name,figure,value
 cfec_lane,bench_cycles,2547
 cfec_lane,bench_lane_tx_payload_gbps,56
 cfec_lane,bench_rx_latency_ns,8.755
-cfec_lane,cell_area_um2,3544.19
+cfec_lane,cell_area_um2,3583.84
 cfec_lane,core_area_um2,4985.98
 cfec_lane,die_area_um2,5330.42
 cfec_lane,excepted_endpoints,1936
 cfec_lane,exceptions,12
-cfec_lane,hold_slack_ns,0.005603
+cfec_lane,hold_slack_ns,0.005823
 cfec_lane,max_delays_ns,10.6756
 cfec_lane,multicycles,-1
 cfec_lane,period_ns,0.6756
-cfec_lane,power_mw,8.45186
-cfec_lane,setup_slack_ns,0.006068
+cfec_lane,power_mw,8.60184
+cfec_lane,setup_slack_ns,0.005963
 cfec_lane,synth_cells,16015
 cfec_lane,timed_endpoints,24106
-cfec_lane,wire_length_um,118665
+cfec_lane,wire_length_um,119583
