@@ -66,7 +66,7 @@ better test. The deck ran on 36 of the die's 60 windows.
 At the routed top the PHY receive pins missed hold in scan shift by 42.1 ps
 (rx_data into lane 0), because the top counts their 30% budget from its
 mean arrival at the lane's clock pin, which leaves out the lane's own
-insertion. Commit 7d29cfa makes the lane meet hold on those inputs from the
+insertion. Commit 686b74d makes the lane meet hold on those inputs from the
 clock's pin edge, in its shift constraints and in repair, and the lane was
 built again and judged by a second whole run (``signoff run --record -j
 6``), which gave SIGNOFF PASS with 27 checks passed. Its figures replace
