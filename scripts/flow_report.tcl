@@ -259,13 +259,93 @@ if {$::env(CFEC_LAYOUT)} {
     # Routing
     # -------------------------------------------------------------------------
 
+    # Pin shapes of a net's ports and instance pins, one list of
+    # {layer x0 y0 x1 y1 ...} for each, in die coordinates
+    proc terminal_shapes {net} {
+        set terminals {}
+        foreach bterm [$net getBTerms] {
+            set shapes {}
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                }
+            }
+            lappend terminals $shapes
+        }
+        foreach iterm [$net getITerms] {
+            set transform [[$iterm getInst] getTransform]
+            set shapes {}
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach box [$mpin getGeometry] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL"} {
+                        continue
+                    }
+                    set low [odb::new_Point [$box xMin] [$box yMin]]
+                    set high [odb::new_Point [$box xMax] [$box yMax]]
+                    $transform apply $low
+                    $transform apply $high
+                    lappend shapes [$layer getName] [expr {min([$low x], [$high x])}] \
+                        [expr {min([$low y], [$high y])}] [expr {max([$low x], [$high x])}] \
+                        [expr {max([$low y], [$high y])}]
+                }
+            }
+            lappend terminals $shapes
+        }
+        return $terminals
+    }
+
+    proc shapes_touch {first second} {
+        foreach {layer x0 y0 x1 y1} $first {
+            foreach {other u0 v0 u1 v1} $second {
+                if {$layer eq $other && $x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
+                    return 1
+                }
+            }
+        }
+        return 0
+    }
+
+    # 1 where the pin shapes alone join every terminal of the net, as where a
+    # port is drawn on a block's pin on the same layer
+    proc joined_by_shapes {net} {
+        set terminals [terminal_shapes $net]
+        set reached [list [lindex $terminals 0]]
+        set waiting [lrange $terminals 1 end]
+        set grown 1
+        while {$grown && [llength $waiting]} {
+            set grown 0
+            set still {}
+            foreach shapes $waiting {
+                set touches 0
+                foreach joined $reached {
+                    if {[shapes_touch $shapes $joined]} {
+                        set touches 1
+                        break
+                    }
+                }
+                if {$touches} {
+                    lappend reached $shapes
+                    set grown 1
+                } else {
+                    lappend still $shapes
+                }
+            }
+            set waiting $still
+        }
+        return [expr {![llength $waiting]}]
+    }
+
     # Signal nets with two pins or more. Their names go to CFEC_NETS where it
-    # is given, for the comparison with the extracted parasitics.
+    # is given, for the comparison with the extracted parasitics. A net
+    # without wires counts as unrouted unless its pin shapes join all its
+    # terminals.
     if {$::env(CFEC_NETS) ne ""} {
         set net_file [open $::env(CFEC_NETS) w]
     }
     set signal_nets 0
     set unrouted 0
+    set joined 0
     set first ""
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
@@ -278,7 +358,12 @@ if {$::env(CFEC_LAYOUT)} {
         if {[info exists net_file]} {
             puts $net_file [$net getName]
         }
-        if {[$net getWire] eq "NULL"} {
+        if {[$net getWire] ne "NULL"} {
+            continue
+        }
+        if {[joined_by_shapes $net]} {
+            incr joined
+        } else {
             incr unrouted
             if {$first eq ""} {
                 set first [$net getName]
@@ -288,6 +373,7 @@ if {$::env(CFEC_LAYOUT)} {
     if {[info exists net_file]} {
         close $net_file
     }
+    puts "Nets joined by their pin shapes alone: $joined"
     puts "figure signal_nets $signal_nets"
     puts "figure unrouted_nets $unrouted $first"
 }

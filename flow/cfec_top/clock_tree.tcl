@@ -221,6 +221,13 @@ proc cfec_hold_debt {pins cells} {
 # that the repair would add, into its data pins and out of its registers
 # alike, and leaves setup at those pins and at a gate's enable no worse than
 # CFEC_EARLY_SETUP_FLOOR.
+#
+# A buffer that climbs moves beside the driver of the net that it hangs on,
+# and drives the wire to its clock pin itself. Left beside the clock pin,
+# its wire loaded a net high in the tree and clocked every register below
+# it later: the skid buffer of stream 0 put 15 fF on such a net and made the
+# output stage's registers miss hold from noc_rx0_ready by 25 ps, with too
+# little setup left on the port's budget for the repair.
 proc cfec_clock_early {label buffers hold_pins cells setup_pins} {
     set inputs [lmap buffer $buffers {cfec_input_iterm $buffer}]
     set debt [cfec_hold_debt $hold_pins $cells]
@@ -233,16 +240,20 @@ proc cfec_clock_early {label buffers hold_pins cells setup_pins} {
             || [lsearch -exact [lmap parent $parents {$parent getName}] core_clk] >= 0} {
             break
         }
-        foreach input $inputs parent $parents {
+        set places [lmap buffer $buffers {$buffer getLocation}]
+        foreach input $inputs parent $parents buffer $buffers {
             $input disconnect
             $input connect $parent
+            lassign [[cfec_driver $parent] getAvgXY] ok x y
+            $buffer setLocation $x $y
         }
         estimate_parasitics -placement
         set higher [cfec_hold_debt $hold_pins $cells]
         if {$higher >= $debt || [cfec_worst_slack $setup_pins max slow] < $::env(CFEC_EARLY_SETUP_FLOOR)} {
-            foreach input $inputs feed $feeds {
+            foreach input $inputs feed $feeds buffer $buffers place $places {
                 $input disconnect
                 $input connect $feed
+                $buffer setLocation {*}$place
             }
             estimate_parasitics -placement
             break

@@ -39,12 +39,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL*
 # receive and replay buffers across a channel of 36 rows, within the
 # specification's 10 um between partitions. Each lane and SRAM moves east
 # or up by less than a track pitch from these figures, so that its pins
-# stand on the tracks. Above the SRAMs lies the band of 98 rows for the
+# stand on the tracks. Above the SRAMs lies the band of 123 rows for the
 # east-west buses, whose fences are sized for their cells at the band
 # density.
 export CFEC_LANE_SPACING  = 8.0
 export CFEC_CHANNEL       = 9.72
-export CFEC_BAND          = 26.46
+export CFEC_BAND          = 33.21
 export CFEC_BAND_DENSITY  = 0.5
 
 # North pins in M5 tracks between neighbours. A stream's stage is as wide as
@@ -73,8 +73,8 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY         = 0.55
 
 # The placer keeps every cell that it adds out of the fences, so it adds none:
-# no port buffers, and no repair during global placement. Design and setup
-# repair follow once the fences are released.
+# no port buffers, and no repair during global placement. Port buffers,
+# design and setup repair follow once the fences are released.
 export DONT_BUFFER_PORTS     = 1
 export GPL_KEEP_OVERFLOW     = 0
 export POST_RESIZE_TCL       = $(CFEC_ROOT)/flow/cfec_top/resize.tcl

@@ -1,5 +1,5 @@
 # =============================================================================
-# global_place.tcl  Top fences released, PHY ports unbuffered, chains stitched
+# global_place.tcl  Top fences released, port buffers, chains stitched
 # =============================================================================
 
 # The fences hold through global placement only, so that repair may
@@ -50,5 +50,26 @@ foreach bterm [$block getBTerms] {
 }
 set_dont_touch $phy_nets
 puts "PHY ports: $removed buffers removed, [llength $phy_nets] nets kept"
+
+# Every other port gets a buffer of its own, now that no fence keeps it
+# from the pin. The command passes over the held PHY nets, clock inputs,
+# which the tree buffers, and outputs driven by tie cells. The nets between
+# port and buffer are held too, because the repair after the clock tree
+# took one such buffer out and hung a gate on the port.
+set cells [llength [$block getInsts]]
+buffer_ports -inputs -outputs
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [lsearch -exact $phy_nets [$net getName]] >= 0} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        lappend port_nets [$net getName]
+    }
+}
+set_dont_touch $port_nets
+puts "Port buffers: [expr {[llength [$block getInsts]] - $cells}], [llength $port_nets] port nets kept"
 
 source $::env(CFEC_ROOT)/flow/scan_stitch.tcl

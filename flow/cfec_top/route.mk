@@ -23,12 +23,14 @@ export CFEC_CLOCK_BUFFERS     = BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP
 export CFEC_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_R
 
 # Each SRAM clock pin and each clock gate of the NoC skid buffers is driven
-# by a buffer of its own, fed a level further up the tree at a time while
-# that lowers the hold that repair would add around it, and while setup at
-# its data pins and the gate's enable stays above the floor (ps). SRAM
-# buffers start from the nearest ungated leaf that switches at most the
-# window (ps) before the registers' mean.
-export CFEC_EARLY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
+# by a buffer of its own, fed a level further up the tree at a time, and
+# moved beside that level's driver, while that lowers the hold that repair
+# would add around it, and while setup at its data pins and the gate's
+# enable stays above the floor (ps). SRAM buffers start from the nearest
+# ungated leaf that switches at most the window (ps) before the registers'
+# mean. A buffer that has climbed drives the whole wire from its driver to
+# its clock pin, so it is a strong one.
+export CFEC_EARLY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 export CFEC_EARLY_SETUP_FLOOR  = 0
 export CFEC_SRAM_LEAF_WINDOW   = 80
 
