@@ -238,10 +238,12 @@ Results of the covering runs
 ============================
 
 The rows whose test is a layout, a sign-off run or a check of the
-project's own stand as follows at commit 5fc9d5a and its parents. Every
-bench test named in the table passes there (lane bench 11 of 11 runs, top
-bench 10 of 10). The Murphi models pass with the retry's request register
-in the pipeline model (``make model``).
+project's own stand as follows. The bench figures come from the test
+sequence at commit fb976ef (lane bench 11 of 11 runs, top bench 12 of 12),
+the lane's from its whole sign-off run L11 (commit 686b74d, SIGNOFF PASS)
+and the top's from its routed layout of commit 45aaca5. The Murphi models
+pass with the retry's request register in the pipeline model (``make
+model``).
 
 =====  ===============================================  =====================
 row    result                                           state
@@ -250,21 +252,37 @@ R1     448.0 Gb/s each way in the top bench's workload  met
        run
 R9     ``make check-scan-lane`` and ``check-scan-top``  met
        shift through all 4 lane chains and 39 top
-       chains, on the routed lane's netlist too
+       chains, on the routed netlists
 R10    workload runs at 448.0 Gb/s; lane bench 11 of    met
        11 runs
 R12    8.755 ns against 9.78 ns (``make                 met
        check-latency``)
-R14    lane at sign-off: TX window setup +13.6 ps,      open: lane hold side,
-       hold -3.4 ps at SS (run L3); the top and flat    no routed top
-       timing wait for a routed top
-R15    lane routed at 71.6%, no overflow, no DRC (L3)   met
-R16    lane 16,015 cells, top 41,943 (T13)              recorded
-R17    lane 0.58% static drop against 1% (L3); top not  open at the top
-       routed
-R18    placed core_clk: lane +11.0 ps, top +43.3 ps;    met at the lane,
-       lane routed +83.9 ps                             open at the top
-R19    lane core_clk insertion 149.4 ps, skew 5.6 ps    met at the lane,
-       (``make check-clocks-lane``); top estimated at   open at the top
-       472 to 478 ps to lane flops (C6), not routed
+R14    TX window at the lane's pins +6.0 / +5.8 ps at   met
+       SS (L11), at the top's pins for all eight
+       groups (``make check-tx-window-top``)
+R15    lane routed at 72.3%, no overflow, no DRC (L11)  met
+R16    lane 16,015 cells, top 54,776                    recorded
+R17    lane 0.64% static drop against 1% (L11); top     met at the lane,
+       1.6% in the flow's estimate, sign-off pending    open at the top
+R18    routed core_clk setup: lane +6.0 ps at           met
+       sign-off, top +1.3 ps at sign-off, +6.6 ps in
+       flat timing
+R19    core_clk insertion to lane flops at most 579 ps  insertion met, block
+       at SS; the block's spread 155.8 ps against 120   skew open
+       (``make check-clocks-top``)
+R23    top's global route with zero overflow, map in    met
+       run G9's record
+R24    721 and 745 nets at the band's worst             band resized to 750
+       boundaries against 600 counted; zero overflow    nets (b = 33.21 um)
+       again with the taller band
+R25    top bench run hops, first part                   met
+R26    top bench run hops, second part                  met
+R27    top bench run recovery, first part               met
+R28    retry pipeline model; top bench error runs       met
+R29    routed top: stream hops +8.7 ps setup in flat    met
+       timing at SS (routed top of 1c020fc)
+R30    the stall and resume are seen in run hops        limitation, listed
+R31    workload 448.0 Gb/s, bursts in run hops          met
+R36    54,776 synthesized cells against the limit of    recorded
+       60,000
 =====  ===============================================  =====================
