@@ -145,7 +145,9 @@ cycle, in each direction.
 2.4 Reset
 ---------
 
-While core_rst_n is in effect, noc_rx valid and noc_tx ready are 0.
+While core_rst_n is in effect, noc_rx valid and noc_tx ready are 0 from
+the third core_clk edge after its assertion on; before that edge, from an
+unknown power-up state, they are undefined and no transfer may be taken.
 noc_tx ready rises at the third or fourth core_clk edge after core_rst_n
 rises, depending on where its two-flop synchronizer resolves, one cycle
 after the synchronized reset is released. Flits held in the skid

@@ -541,7 +541,12 @@ module cfec_top_tb;
             (noc_rx_valid[s] !== 1'b1 || noc_rx_data[s] !== held_data))
           fail($sformatf("stream %0d: noc_rx valid or data changed before the transfer", s));
         held_valid = 0;
-        if (noc_rx_valid[s] === 1'b1) begin
+
+        // A register comes out of core reset only once the synchronized
+        // reset reaches it, so from a random power-up state a stream may show
+        // a stray flit in the first edges of reset. The quiet check above
+        // covers the NoC ports from the third edge of reset on.
+        if (noc_rx_valid[s] === 1'b1 && core_rst_n) begin
           if (noc_rx_ready[s])
             sink_take(s, noc_rx_data[s]);
           else begin
