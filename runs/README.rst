@@ -33,6 +33,9 @@ G9     cfec_top   c63ee1f  global     +5.8                  0            +10.1  
 F11    cfec_top   1c020fc  routed     -6.1 (sign-off +2.7)  -6.1         +6.0      0         0    54,776  13,266  top-04.rst
 L10    cfec_lane  ff4107d  sign-off   +6.1 (TX window)      0            +5.6      none      0    16,015  3,544   lane-05.rst
                                       PASS
+G27    cfec_top   45aaca5  routed     +5.5 GR, +1.3 sign-off  0            +7.5      0         0    54,776  13,212  top-05.rst
+S1     cfec_top   45aaca5  sign-off   +1.3 (FAIL, 20        0            +7.5      0         0    54,776  13,212  top-05.rst
+                                      passed)
 L11    cfec_lane  686b74d  sign-off   +6.0 (TX window)      0            +5.8      none      0    16,015  3,584   lane-05.rst
                                       PASS
 =====  =========  =======  =========  ====================  ===========  ========  ========  ===  ======  ======  ===========

@@ -16,3 +16,16 @@ cfec_lane,setup_slack_ns,0.005963
 cfec_lane,synth_cells,16015
 cfec_lane,timed_endpoints,24106
 cfec_lane,wire_length_um,119583
+cfec_top,bench_rx_payload_gbps,448
+cfec_top,bench_tx_payload_gbps,448
+cfec_top,bench_window_end_ns,2970
+cfec_top,bench_window_start_ns,970
+cfec_top,cell_area_um2,13212.3
+cfec_top,core_area_um2,88081.9
+cfec_top,die_area_um2,134668
+cfec_top,hold_slack_ns,0.007462
+cfec_top,period_ns,0.6756
+cfec_top,power_mw,220.344
+cfec_top,setup_slack_ns,0.001336
+cfec_top,synth_cells,54752
+cfec_top,wire_length_um,1.16623e+06

@@ -10,84 +10,92 @@ decoders and encoders, CRC, launch bank) is hardened once and placed eight
 times under the top `cfec_top` (retry, sixteen 64x256 SRAM buffers, two
 network-on-chip streams each way, AHB-Lite registers).
 
+![Routed top, metal 4 to metal 7: the eight lanes along the south edge,
+their SRAMs above the channel, and the north band with the stream hops and
+the register chain](doc/images/cfec_top_routed.png)
+
 ![Routed lane, metal 3 to metal 6: the M6 supply straps run east to west,
 the receive region in the west is dense with the decoders' wiring, the
 transmit region lies in the east](doc/images/cfec_lane_routed.png)
 
-The picture is the routed lane of run L3, made by `make picture-lane`
-(`doc/images/cfec_lane_placed.png` shows the placed lane by unit).
+The pictures are the routed top of commit `45aaca5` (`make picture-top`)
+and the routed lane of run L3 (`make picture-lane`).
 
 ## Status
 
-The design is **not signed off** and RTL freeze has **not** been declared.
-The lane is routed to GDS with its hand-off views and has had a whole
-sign-off run, which fails one item (the TX window's hold side by 3.4 ps).
-The top is placed at 1.48 GHz with its clock tree built, but its global
-route overflows, so it has no routed layout and no whole sign-off run.
+**RTL freeze** is declared at commit `0e434c2`, the last commit that
+changed `rtl/`: the routed runs since then called for no RTL change. A later
+RTL change needs a reason from a report, a review or a failing test.
+
+The lane is **signed off**: its whole sign-off run L11 (commit `686b74d`)
+gave SIGNOFF PASS with 27 checks passed. The top is routed with zero
+global-route overflow and no DRC, with its GDS, views, routed gate and final
+equivalence. Its first whole sign-off run S1 (commit `45aaca5`) gave
+SIGNOFF FAIL with 20 checks passed, among them slack, DRC, LVS, IR drop,
+routing, bench, coverage and mutants; the misses are listed below and in
+`signoff/pending`.
 
 The figures below come from the test sequence (`make test`) at commit
-`832f4a8` and from the runs named in the last column: the lane's whole
-sign-off run L3 (the lane of commit `6ab2fe6`), the top's placement T13
-(`5fc9d5a`) and its clock tree runs C1 to C6 (`a01d840`). `runs/` holds
-their records and `runs/signoff.csv` the lane's recorded figures.
+`fb976ef` (the bench and the own checks), from the lane's run L11 and from
+the routed top of commit `45aaca5` (runs G9, F11 and their successor in
+`runs/`). `runs/signoff.csv` holds the figures of the whole sign-off runs.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| payload throughput, receive | at least 448 Gb/s | 448.0 Gb/s | top bench, workload run |
-| payload throughput, transmit | at least 448 Gb/s | 448.0 Gb/s | top bench, workload run |
-| RX latency, four codec pairs | 13 core + 1 rx_fclk cycle (9.78 ns) | 8.755 ns | lane bench latency run, `make check-latency` |
-| retry turnaround | at most 8 core cycles | 7 to the lane's staging slot (6 to its input register) | `make check-turnaround` |
-| lane cells | planned 38,000 | 16,015 at CODEC_PAIRS = 4 | run L3 |
-| top cells | planned 30,000 | 41,943 | run T13 synthesis |
-| lane outline and utilization | 5:2, 72% routed | 115.452 x 46.170 um, 71.6% (sign-off), 72.0% (own count with taps) | run L3, `make check-utilization-lane` |
-| core_clk setup, placed | within 5% (-34 ps) | lane +11.0 ps; top +43.3 ps (T13), +29.9 ps placed again on the lane of L3, both in the router's estimate; -358.3 ps in the flow gate's OpenROAD estimate | runs L1 and T13, `make report-place-top`, `make check-flow-top` (pending) |
-| lane setup, routed, SS | not negative | +11.1 ps (core_clk +83.9 ps) | run L3 |
-| lane hold, routed | not negative | -3.4 ps at SS, TX window; others +6.7 ps or more | run L3, open |
-| TX window, lane | 50 ps | setup +13.6 ps, hold -3.4 ps at SS | `make check-tx-window-lane`, open |
-| core_clk insertion and skew, lane | 250 ps share, 30 ps aim | 149.4 ps, 5.6 ps at SS | `make check-clocks-lane` |
-| rx_fclk insertion and capture skew | 380 ps, 60 ps | 132.5 ps, 2.0 ps at SS | `make check-clocks-lane` |
-| core_clk insertion to lane flops, top | 650 ps, 120 ps across the block | 472 to 478 ps, 55 ps over all sinks, estimated | run C6, no routed top |
-| IR drop, lane | 1% | 0.58% | run L3 |
-| DRC, LVS, antenna, lane | clean | clean (the kit has no antenna rules) | run L3 |
-| SLVT share | at most 32% | lane 8.7% of area, top 21.4% (placed) | `make check-vt` |
-| lane coverage | 90% lines and branches | 96.4% and 100% | run L3 |
-| lane mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | run L3 |
-| top coverage | 90% lines and branches | 98.6% and 99.3% | `make bench-top` |
-| top mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `make bench-top` |
-| flat timing, IR drop, DRC and LVS of the top | specification | not measured | no routed top |
+| payload throughput, each way | at least 448 Gb/s | 448.0 Gb/s | top bench, workload run |
+| RX latency, four codec pairs | 13 core + 1 rx_fclk cycle (9.78 ns) | 8.755 ns | `make check-latency`, run L11 |
+| retry turnaround | at most 8 core cycles | 7 to the staging slot (6 to the lane's input register) | `make check-turnaround` |
+| lane cells | planned 38,000 | 16,015 at CODEC_PAIRS = 4 | run L11 |
+| top cells | at most 60,000 synthesized | 54,776 (84,461 after routing, 13,212 um2) | synthesis, routed top |
+| lane outline | at most 5,340 um2, 5:2, 72% | 115.452 x 46.170 um, 72.3% | run L11 |
+| top outline | specification section 9.3 | 981.828 x 137.160 um, band 123 rows | routed top |
+| global-route overflow, top | none | 0 | routed top |
+| setup, SS | not negative | lane +6.0 ps (TX window), top +1.3 ps (sign-off slack check), flat +6.6 ps | L11, `signoff run --only slack`, `make check-flat-timing` |
+| hold, SS and FF | not negative | lane +5.8 / +9.4 ps; top +7.5 ps (sign-off), flat core_clk +17.2 / +7.1 ps | L11, as above |
+| TX window, every group at the top's pins | 50 ps | setup and hold met at SS and FF (lane +6.0 / +5.8 ps at SS) | `make check-tx-window-top` |
+| core_clk insertion to lane flops | 650 ps | at most 579 ps at SS | `make check-clocks-top` |
+| core_clk skew over the block | 120 ps | 155.8 ps at SS (SRAMs clocked early for their hold) | `make check-clocks-top`, open |
+| core_clk skew in each partition | 60 ps | lane 12.9 ps | L11, `make check-clocks-top` |
+| rx_fclk insertion and capture skew | 380 ps, 60 ps | about 152 ps, 3 ps at SS | `make check-clocks-top` |
+| IR drop | lane 1%, top 2% | both pass at sign-off | L11, S1 |
+| DRC, LVS | clean | clean at both levels | L11, S1 |
+| SLVT share | below 32% of cells | lane 4.8%, top 3.9% | `make check-vt` |
+| coverage, lane and top | 90% lines and branches | 96.4% / 100%, 98.6% / 99.3% | bench runs |
+| mutants, lane and top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; 27 of 30, 17 of 20 | bench runs |
 
 Closed: the specification, interface and integration documents and the
-review table (`doc/design_review.rst`); the reference model, its vectors and
-the two Murphi models; the RTL of both levels; both benches (lane 11 of 11
-runs, top 10 of 10); the constraints of both modes; the lane through clock
-trees, routing, GDS and its views for SS, TT and FF; the top through
-placement and its clock tree; the project's own checks listed below.
+review table (`doc/design_review.rst`, rows R1 to R36); the reference
+model, its vectors and the two Murphi models; the RTL of both levels; both
+benches (lane 11 runs, top 12); the constraints of both modes; the lane to
+its sign-off; the top through routing, GDS, views, the routed gate, final
+equivalence, flat timing and scan shift; the project's own checks listed
+below.
 
-Open, each listed in `signoff/pending`:
-- the lane's TX window misses its hold side by 3.4 ps at SS, because the
-  forwarded clock's delay buffers are matched on placement estimates in
-  steps of about 15 ps and routing moved the window by 8 ps (`runs/lane-02.rst`);
-- the flow gate's own estimate of the placed top (OpenROAD's placement
-  parasitics) reads core_clk -358.3 ps where the router's reads +29.9 ps;
-  global routing will settle which is nearer;
-- the top's global route overflows by 26%: east-west tracks are short
-  where the NoC and register buses cross lanes and SRAMs
-  (`runs/top-03.rst`), so the top has no detailed route, GDS, views, flat
-  timing, final equivalence or whole sign-off run. Signals on M8 brought
-  the overflow to 11% in a trial; the rest needs fewer east-west nets,
-  which may change how the streams reach their groups, so RTL freeze waits
-  for it;
-- the TX multicycle paths (setup 0, hold -1 against the forwarded clock's
-  falling edge) have their reason in the constraints but no proof or
-  testbench assertion yet;
-- surviving mutants within the bars: one in the lane (a framer discard flag
-  whose effect the loss bound of specification section 8.4 allows) and three
-  in the top (a framer judge count, a clock gate's clock in an RX FIFO
-  entry and a reset synchronizer's first flop), which no port shows in
-  zero-delay simulation;
-- the retry relies on each lane presenting `rxf_valid` at most once in two
-  core cycles, which the framer ensures; no assertion checks it yet, since
-  the bench may not reach inside the design.
+Open, each listed in `signoff/pending` with its figure:
+- the top's gate-level runs in S1 failed on a stray flit in the first
+  edges of core reset from a random start, which the bench took as a
+  transfer; the bench is corrected and not yet judged again;
+- four checks of the top (sdc, exceptions, clocks, constrained) were not
+  judged in S1, because their audit session did not finish within 60
+  minutes beside the test sequence;
+- the top's 1,400 PHY nets have no wire to extract (their ports lie on the
+  lanes' pins), which the parasitics check reads as unrouted, a row whose
+  reason starts with 'tool:';
+- the core_clk skew over the block is 155.8 ps at SS against 120 ps,
+  because the SRAMs and the skid buffers are clocked early to meet their
+  hold at the cause;
+- the 1,384 PHY ports of the top are drawn on the lanes' own pins and have
+  no buffer at the top, which sign-off's port buffer check cannot accept; a
+  row whose reason starts with 'tool:' keeps it open, and the stand-in is the
+  lane's own passing port buffer check;
+- the flow gate's estimate of the placed top (OpenROAD's placement
+  parasitics) reads far below zero where the router's own estimate and the
+  routed top meet setup;
+- surviving mutants within the bars: a framer discard flag in the lane; in
+  the top a framer judge count, a clock gate's clock in an RX FIFO entry, a
+  reset synchronizer's first flop, a retry issue-free compare, a receive
+  buffer's reset of its valid flag and the condition of a group's register
+  contribution.
 
 ## Checks of the project's own
 
@@ -104,10 +112,11 @@ a pending item, and one that passes while still listed fails.
 | `check-xprop-lane`, `check-xprop-top` | four-state simulation from an unknown start: no control output unknown after reset |
 | `check-scan-lane`, `check-scan-top` | a shift through every scan chain of the netlist, chains within one clock domain |
 | `check-clocks-lane`, `check-tx-window-lane` | insertion and skew of each lane clock, TX window at SS and FF on extracted wires |
+| `check-clocks-top`, `check-tx-window-top` | insertion and skew over the block and each partition, rx_fclk capture, TX window of each group at the top's pins |
 | `check-utilization-lane`, `check-vt` | routed utilization of the lane, SLVT share of each level |
 | `check-flow-*`, `check-route-gate-*` | the placed and routed flow gates: constraints, endpoints, macros, supplies, routing, DRC and slack |
 | `equivalence-*`, `equivalence-final-*` | the synthesized and routed netlists against the RTL |
-| `check-flat-timing` | the top with the eight routed lanes under it, both modes, SS and FF (waits for a routed top) |
+| `check-flat-timing` | the routed top with the eight routed lanes under it, both modes, SS and FF, by clock and path class |
 
 ## Use
 
@@ -125,10 +134,10 @@ Test command, as CI runs it:
 It runs the model's unit tests, the vector check, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the project's own RTL
 checks, the lane's flow at full size to GDS and its views with the checks
-above, and the top's flow through placement and its clock tree, with
-equivalence, the floorplan and flow checks and `signoff run --early` at each
-level. The top's routing is left out while its global route overflows. Stages rerun only when the content of their inputs
-changes. `make model` runs the two Murphi models (outside CI, needs rumur).
+above, and the top's flow to its routed layout, GDS and views, with
+equivalence, the floorplan, flow and routed gates, flat timing, clocks, TX
+window, SLVT share, scan shift and `signoff run --early` at each level.
+Stages rerun only when the content of their inputs change. `make model` runs the two Murphi models (outside CI, needs rumur).
 
 | folder | content |
 |---|---|
