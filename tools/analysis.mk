@@ -174,3 +174,57 @@ $(FLAT_ESTIMATE_CHECKS): %-estimate: $(FLAT_ESTIMATE)/cfec_top.v $(FLAT_ESTIMATE
 	$(MAKE) --no-print-directory $* FLAT_ANALYSIS=$(FLAT_ESTIMATE) \
 	    FLAT_TOP_NETLIST=$(FLAT_ESTIMATE)/cfec_top.v FLAT_TOP_SPEF_SLOW=$(FLAT_ESTIMATE)/cfec_top.spef \
 	    FLAT_TOP_SPEF_FAST=$(FLAT_ESTIMATE)/cfec_top.spef FLAT_TOP_WIRES=estimated
+
+# -----------------------------------------------------------------------------
+# Per-group skew reports
+# -----------------------------------------------------------------------------
+
+# Capture and launch figures of every group, from the same views as the flat
+# sessions, in functional mode at each corner. The reports and their summary
+# are written to $(SKEW_ANALYSIS), and the summary script fails on a missed
+# limit as well as on a missing or incomplete session.
+SKEW_ANALYSIS = $(FLAT_ANALYSIS)/skew
+SKEW_SCRIPTS  = scripts/skew_report.tcl scripts/clock_report.tcl scripts/tx_window.tcl \
+                $(wildcard constraints/cfec_top_*.sdc)
+
+$(SKEW_ANALYSIS)/skew_slow.txt $(SKEW_ANALYSIS)/skew_fast.txt: $(SKEW_ANALYSIS)/skew_%.txt: \
+        $(FLAT_ANALYSIS)/flat.inputs $(SKEW_SCRIPTS)
+	mkdir -p $(@D)
+	CFEC_CORNER=$* CFEC_SDC=constraints/cfec_top_func.sdc \
+	    CFEC_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
+	    CFEC_TOP_SPEF=$(abspath $(if $(filter slow,$*),$(FLAT_TOP_SPEF_SLOW),$(FLAT_TOP_SPEF_FAST))) \
+	    CFEC_LANE_NETLIST=$(abspath $(FLAT_LANE_NETLIST)) CFEC_LANE_SPEF=$(abspath $(FLAT_LANE_SPEF)) \
+	    CFEC_TOP_WIRES=$(FLAT_TOP_WIRES) \
+	    $(call ANALYSIS_SESSION,$(FLAT_TIMEOUT)) scripts/skew_report.tcl > $@.log 2>&1 \
+	    || { tail -30 $@.log; exit 1; }
+	mv $@.log $@
+
+.PHONY: skew-reports
+skew-reports: $(SKEW_ANALYSIS)/skew_slow.txt $(SKEW_ANALYSIS)/skew_fast.txt
+	$(PYTHON) scripts/skew_report.py --report slow=$(word 1,$^) --report fast=$(word 2,$^) \
+	    --output $(SKEW_ANALYSIS)
+
+# Each bad input must make the summary script fail, with the case's expected
+# miss among its lines.
+SKEW_CASES     = tests/cases/skew_report
+SKEW_CASE_WORK = $(BUILD)/checks/skew_report_cases
+
+define skew_case
+	mkdir -p $(SKEW_CASE_WORK)
+	$(PYTHON) scripts/skew_report.py $(2) --output $(SKEW_CASE_WORK)/$(1) > $(SKEW_CASE_WORK)/$(1).log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q -F -- '$(3)' $(SKEW_CASE_WORK)/$(1).log; then \
+	        echo "case $(1): fails as it must: $$(grep -F -m 1 -- '$(3)' $(SKEW_CASE_WORK)/$(1).log)"; \
+	    else \
+	        cat $(SKEW_CASE_WORK)/$(1).log; echo "case $(1): exit $$status, without '$(3)'"; exit 1; \
+	    fi
+endef
+
+.PHONY: check-skew-report-cases
+check-skew-report-cases:
+	$(call skew_case,wide_capture,--report slow=$(SKEW_CASES)/wide_capture_slow.txt \
+	    --report fast=$(SKEW_CASES)/wide_capture_fast.txt,group 2 capture skew at slow 75.0 ps over 60)
+	$(call skew_case,truncated,--report slow=$(SKEW_CASES)/wide_capture_slow.txt \
+	    --report fast=$(SKEW_CASES)/truncated_fast.txt,truncated_fast.txt: the report ends before its last figure)
+	$(call skew_case,garbled,--report slow=$(SKEW_CASES)/garbled_slow.txt \
+	    --report fast=$(SKEW_CASES)/wide_capture_fast.txt,garbled_slow.txt:4: cannot read)
