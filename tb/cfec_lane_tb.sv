@@ -115,9 +115,14 @@ module cfec_lane_tb;
     end
   endtask
 
+  // The PHY may hold its forwarded clock low between rows
+  bit rx_clock_hold = 1'b0;
+
   task automatic run_rx_clock();
     #(rx_phase);
     forever begin
+      while (rx_clock_hold)
+        #(LINE_PERIOD / 2.0);
       rx_fclk = 1'b1;
       #(LINE_PERIOD / 2.0);
       rx_fclk = 1'b0;
@@ -681,6 +686,8 @@ module cfec_lane_tb;
 
   bit     core_quiet_check  = 1'b0;
   bit     judging           = 1'b0;
+  int     watch_after_row   = -1;
+  int     first_after_row   = -1;
 
   // The top's retry decision compares only registers, which holds while a
   // lane presents a flit at most once in any two core cycles.
@@ -736,6 +743,8 @@ module cfec_lane_tb;
             rx_skipped++;
           end
           wanted = rx_expect.pop_front();
+          if (watch_after_row >= 0 && first_after_row < 0 && wanted.last_row > watch_after_row)
+            first_after_row = wanted.last_row;
           if (seen.status[2:0] == 3'b000)
             rx_skip_allowance = 0;
           if (wanted.result.status != seen.status || wanted.result.flit[255:16] != rxf_flit) begin
@@ -1909,6 +1918,42 @@ module cfec_lane_tb;
     queue_data_flits(30);
     wait_receive_drained();
     check_framer_events("bad flit while hunting");
+
+    // Eight bad flits in lock, then one row, and rx_fclk held low until the
+    // framer has slipped, so that this row alone is in assembly. The good
+    // flits that follow start one row later. The first of them completes
+    // the flit in assembly and is discarded, the next four lock, and the
+    // first delivery is the sixth.
+    begin
+      int held_row;
+      queue_data_flits(2);
+      for (int index = 0; index < 8; index++) begin
+        flit_t flit;
+        flit = with_crc(random_head(TYPE_DATA));
+        flit[0] = ~flit[0];
+        queue_rows(encode_flit(flit), clean_grades());
+      end
+      held_row = rx_rows_launched + rx_queue.size();
+      queue_garbage_rows(1);
+      queue_data_flits(24);
+      do begin
+        @(posedge rx_fclk);
+        #(0.1);
+      end while (rx_edge_count < held_row + 2 + rx_row_lag);
+      rx_clock_hold = 1'b1;
+      #(30.0 * core_period);
+      if (lane_slips - lane_slips_base != rx_framer.slips - model_slips_base)
+        fail("slip with rx_fclk held: evt_slip and the framer model differ");
+      watch_after_row = held_row;
+      first_after_row = -1;
+      rx_clock_hold   = 1'b0;
+      wait_receive_drained();
+      check_framer_events("slip with one row in assembly");
+      if (first_after_row != held_row + 24)
+        fail($sformatf("first delivery after the slip ends at row %0d, expected %0d", first_after_row,
+                       held_row + 24));
+      watch_after_row = -1;
+    end
 
     // Hunt after a core reset, with the flits starting at each row offset
     // from the framer's first row, then once on null flits alone

@@ -504,6 +504,8 @@ module cfec_top_tb;
     end
     if (index >= p_source[g])
       fail($sformatf("group %0d: index %0d delivered before the partner made it", g, index));
+    if (index < rx_floor[g])
+      fail($sformatf("group %0d: index %0d delivered after a core reset that discards it", g, index));
     if (rx_skip_low[g] >= 0 && (index != rx_next[g] || (rx_skip_high[g] >= 0 && index >= rx_skip_high[g]))) begin
       rx_skip_low[g]  = -1;
       rx_skip_high[g] = -1;
@@ -561,6 +563,20 @@ module cfec_top_tb;
   // ---------------------------------------------------------------------------
   // Core reset monitor
   // ---------------------------------------------------------------------------
+
+  // A core reset discards every flit held in the block, and a running
+  // partner drops what it has not had acknowledged when it takes the
+  // restart, so no flit that the partner made before the assertion may
+  // reach the NoC after it.
+  initial begin
+    wait (bench_ready);
+    forever begin
+      @(negedge core_rst_n);
+      for (int g = 0; g < 8; g++)
+        if (partner_running(g))
+          rx_floor[g] = p_source[g];
+    end
+  end
 
   // While core_rst_n is low the NoC ports must be quiet from the third edge
   // on. After the release, noc_tx ready must rise at exactly the third edge.
@@ -640,6 +656,12 @@ module cfec_top_tb;
       tx_frame[g]          = encode_frame(make_flit(240'h0));
       tx_grades[g]         = 40'hFF_FFFF_FFFF;
       tx_rows[g]           = 0;
+      script_good[g]       = 0;
+      script_bad[g]        = 0;
+      short_runs[g]        = 0;
+      run_left[g]          = 0;
+      rx_floor[g]          = 0;
+      idle_check[g]        = 0;
       noc_tx_count[g]      = 0;
       dut_next[g]          = 0;
       rx_next[g]           = 0;

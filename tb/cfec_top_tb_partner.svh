@@ -99,6 +99,13 @@
   logic [39:0]  tx_grades     [8];
   int           tx_rows       [8];
 
+  // line patterns toward the DUT: a script of good then bad flits, or runs
+  // of at most three good flits between single bad ones
+  int           script_good   [8];
+  int           script_bad    [8];
+  bit           short_runs    [8];
+  int           run_left      [8];
+
   // scoreboards
   int          noc_tx_count   [8];
   int          dut_next       [8];
@@ -109,6 +116,7 @@
   int          rx_skip_high   [8];
   int          tx_lost        [8];
   int          rx_lost        [8];
+  int          rx_floor       [8];
   realtime     p_send_time    [8][256];
 
   // statistics
@@ -121,6 +129,7 @@
   int          dut_naks       [8];
 
   // nak timing
+  bit          idle_check     [8];
   realtime     nak_deadline   [8];
   realtime     replay_deadline [8];
   bit          replay_arm     [8];
@@ -436,6 +445,45 @@
     return 1;
   endfunction
 
+  // A frame that the DUT must judge bad
+  function automatic void make_bad(input int g, input logic [255:0] flit, inout logic [319:0] frame,
+                                   inout logic [39:0] grades);
+    logic [319:0] trial_frame;
+    logic [39:0]  trial_grades;
+    logic [3:0]   status;
+    for (int attempt = 0; attempt < 32; attempt++) begin
+      trial_frame  = frame;
+      trial_grades = grades;
+      void'(apply_fault(g, FAULT_GARBAGE, flit, trial_frame, trial_grades, status));
+      if (status[2:0] != 0) begin
+        frame  = trial_frame;
+        grades = trial_grades;
+        return;
+      end
+    end
+    fail($sformatf("group %0d: no bad pattern found", g));
+  endfunction
+
+  // Line pattern: 1 when this flit goes out bad
+  function automatic bit pattern_bad(input int g);
+    if (script_good[g] > 0) begin
+      script_good[g]--;
+      return 0;
+    end
+    if (script_bad[g] > 0) begin
+      script_bad[g]--;
+      return 1;
+    end
+    if (!short_runs[g])
+      return 0;
+    if (run_left[g] > 0) begin
+      run_left[g]--;
+      return 0;
+    end
+    run_left[g] = next_random() % 4 == 0 ? 2 : 3;
+    return 1;
+  endfunction
+
   function automatic void partner_build(input int g);
     logic [239:0] head;
     logic [255:0] flit;
@@ -504,6 +552,8 @@
     frame  = encode_frame(flit);
     grades = clean_grades();
     status = 4'b0000;
+    if (pattern_bad(g))
+      make_bad(g, flit, frame, grades);
 
     // line fault
     faulted = 0;
@@ -620,6 +670,11 @@
       window_dut_idles[g]++;
     if (p_in_reset[g])
       return;
+
+    // A replay pushes the flit at its start first, and a group with data
+    // waiting never pushes an idle flit.
+    if (kind == TYPE_IDLE && idle_check[g] && p_nak_pending[g] && partner_running(g))
+      fail($sformatf("group %0d: idle flit from the DUT while its replay of seq %0d was due", g, p_expected[g]));
 
     // faults seen on this side
     if (seen_kind[g] != SEEN_NONE && seen_on_data[g] == (kind == TYPE_DATA) &&

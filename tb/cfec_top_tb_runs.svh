@@ -86,6 +86,113 @@
     #(40 * SLOT_NS);
   endtask
 
+  task automatic wait_locked(input logic [7:0] groups, input real limit_ns, input string what);
+    logic [31:0] value;
+    realtime     start;
+    start = $realtime;
+    do begin
+      reg_read(REG_LOCKED, value);
+      if ($realtime - start > limit_ns)
+        fail($sformatf("LOCKED %h: %s", value, what));
+    end while ((value[7:0] & groups) != groups);
+  endtask
+
+  task automatic read_bad_count(input int g, output int count);
+    logic [31:0] value;
+    reg_read(12'(group_register(g, REG_G_UNCORRECTABLE)), value);
+    count = int'(value);
+    reg_read(12'(group_register(g, REG_G_CRC_ERRORS)), value);
+    count += int'(value);
+  endtask
+
+  // Receive reset of one group, released on the falling edge of rx_fclk
+  // that puts the last row of a flit on the pins. E2 then samples the first
+  // row of the next flit, which the write side stores first at E3.
+  task automatic aligned_rx_reset(input int g);
+    @(negedge rx_fclk[g]);
+    rx_rst_n[g] = 0;
+    repeat (RX_RESET_CYCLES) @(posedge rx_fclk[g]);
+    while (tx_rows[g] % 4 != 3)
+      @(posedge rx_fclk[g]);
+    @(negedge rx_fclk[g]);
+    rx_rst_n[g]    = 1;
+    script_good[g] = 4;
+    script_bad[g]  = 16;
+  endtask
+
+  // The framer of group g after a receive reset. It hunts from the row
+  // written first and locks on the fourth good flit, so from an aligned
+  // release the four good flits lock it and the eight bad ones after them
+  // are delivered and counted before it slips. With at most three good
+  // flits in a row it never locks.
+  task automatic framer_checks(input int g);
+    int          count;
+    logic [31:0] value;
+    p_data_enable[g] = 0;
+    wait_ns(100.0);
+    reg_write(12'(group_register(g, REG_G_UNCORRECTABLE)), 32'h0);
+    reg_write(12'(group_register(g, REG_G_CRC_ERRORS)), 32'h0);
+    aligned_rx_reset(g);
+    wait_ns(200.0);
+    read_bad_count(g, count);
+    if (count != 8)
+      fail($sformatf("group %0d: %0d bad flits counted after an aligned receive reset, expected 8", g, count));
+    wait_locked(8'(1 << g), 1000.0, "no lock after the scripted flits");
+
+    short_runs[g] = 1;
+    rx_reset_request[g] = RX_RESET_CYCLES;
+    wait_ns(800.0);
+    reg_read(REG_LOCKED, value);
+    if (value[g])
+      fail($sformatf("group %0d: framer locked with at most three good flits in a row", g));
+    short_runs[g] = 0;
+    wait_locked(8'(1 << g), 1000.0, "no lock after the short runs");
+
+    reg_write(12'(group_register(g, REG_G_UNCORRECTABLE)), 32'h0);
+    reg_write(12'(group_register(g, REG_G_CRC_ERRORS)), 32'h0);
+    p_data_enable[g] = 1;
+    $display("group %0d: aligned receive reset counted %0d bad flits, no lock on short runs", g, count);
+  endtask
+
+  // Groups 3 and 4 hold a request in the same cycle, the first of each half
+  // of the register chain. Both lanes lose lock in one cycle when their
+  // receive resets fall together, so a read of LOCKED at any offset from
+  // the resets shows both bits alike. A group that sampled in another cycle
+  // would split them at several offsets.
+  localparam int TWIN_STEPS = 10;
+
+  task automatic locked_twins();
+    int split;
+    split = 0;
+    for (int step = 0; step < TWIN_STEPS; step++) begin
+      wait_locked(8'h18, 1000.0, "groups 3 and 4 did not lock again");
+      ahb_clear();
+      void'(ahb_queue(REG_LOCKED, 0, 0, 3'b010, 0));
+      fork
+        ahb_run();
+        begin
+          @(negedge hclk);
+          #(core_period_ns * step);
+          rx_rst_n[3] = 0;
+          rx_rst_n[4] = 0;
+          #(RX_RESET_CYCLES * 2.0 * LINE_HALF_NS + 1.0);
+          @(negedge rx_fclk[3]);
+          rx_rst_n[3] = 1;
+          @(negedge rx_fclk[4]);
+          rx_rst_n[4] = 1;
+        end
+      join
+      if (ahb_rdata[0][3] != ahb_rdata[0][4])
+        split++;
+    end
+    if (split > 1)
+      fail($sformatf("LOCKED bits 3 and 4 differed at %0d of %0d offsets from their common lock loss", split,
+                     TWIN_STEPS));
+    wait_locked(8'h18, 1000.0, "groups 3 and 4 did not lock again");
+    $display("LOCKED read across a common lock loss of groups 3 and 4: bits split at %0d of %0d offsets", split,
+             TWIN_STEPS);
+  endtask
+
   // ---------------------------------------------------------------------------
   // workload: full rate both ways, throughput figures
   // ---------------------------------------------------------------------------
@@ -186,8 +293,12 @@
       read_replays(i, replays_start[i]);
       episodes[i] = p_nak_episodes[i];
     end
+    for (int i = 0; i < 8; i++)
+      idle_check[i] = 1;
     for (int round = 0; round < 3; round++)
       see_all(SEEN_BAD, 1);
+    for (int i = 0; i < 8; i++)
+      idle_check[i] = 0;
     for (int i = 0; i < 8; i++) begin
       read_replays(i, replays_end);
       if (replays_end - replays_start[i] != p_nak_episodes[i] - episodes[i])
@@ -555,6 +666,9 @@
     wait_ns(100.0);
     check_error_counters();
 
+    locked_twins();
+    reg_write(REG_EVENTS, 32'hFFFF_FFFF);
+
     // LOCK_LOST from a receive reset, RESTART from a partner reset, W1C
     rx_reset_request[3] = 12;
     partner_reset(4, 24);
@@ -645,6 +759,9 @@
     set_threshold(1);
     wait_ns(300.0);
 
+    framer_checks(3);
+    reg_write(REG_EVENTS, 32'hFFFF_FFFF);
+
     // rx_rst_n alone on groups 1 and 5, at the minimum and longer
     rx_reset_request[1] = RX_RESET_CYCLES;
     wait_ns(73.0);
@@ -664,7 +781,10 @@
 
     // core_rst_n alone: core registers answer ERROR while it lasts, ID is
     // served, and after it the link restarts and the NoC takes a flit at the
-    // first edge that noc_tx ready allows
+    // first edge that noc_tx ready allows. Stream 0 is held first, so that
+    // its receive buffers and hops are full when the reset discards them.
+    sink_mode[0] = SINK_HOLD;
+    wait_ns(150.0);
     fork
       core_reset(40);
       begin
@@ -683,6 +803,7 @@
     if (value != 1)
       fail($sformatf("CTRL %h after core reset", value));
     reg_expect(REG_REPLAY_TIMEOUT, 32'h200, 32'hFFFF_FFFF);
+    sink_mode[0] = SINK_RANDOM;
     wait_links(2000.0);
 
     // all resets together at their minimum lengths in traffic
