@@ -199,6 +199,16 @@ proc cfec_worst_slack {pins side corner} {
     return [expr {[[lindex $paths 0] slack] * 1e12}]
 }
 
+# Earliest (min) or latest (max) late arrival at the slow corner over the
+# given clock pins, in ps; none gives a value that no bound reaches
+proc cfec_pins_arrival {pins side} {
+    if {![llength $pins]} {
+        return [expr {$side eq "max" ? -1e9 : 1e9}]
+    }
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    return [tcl::mathfunc::$side {*}$arrivals]
+}
+
 # Hold that the repair would have to add at the fast corner, in ps summed
 # over the ends, for the paths into the given pins and those out of the
 # given cells
@@ -228,12 +238,13 @@ proc cfec_hold_debt {pins cells} {
 # it later: the skid buffer of stream 0 put 15 fF on such a net and made the
 # output stage's registers miss hold from noc_rx0_ready by 25 ps, with too
 # little setup left on the port's budget for the repair.
-proc cfec_clock_early {label buffers hold_pins cells setup_pins} {
+proc cfec_clock_early {label buffers hold_pins cells setup_pins {clock_pins {}} {floor -1e9} {ceiling 1e9}} {
     set inputs [lmap buffer $buffers {cfec_input_iterm $buffer}]
     set debt [cfec_hold_debt $hold_pins $cells]
     set start_debt $debt
     set levels 0
-    while {$debt > 0.0} {
+    while {$debt > 0.0 || [cfec_pins_arrival $clock_pins max] > $ceiling} {
+        set late [expr {[cfec_pins_arrival $clock_pins max] > $ceiling}]
         set feeds [lmap input $inputs {$input getNet}]
         set parents [lmap feed $feeds {cfec_parent_net $feed}]
         if {[lsearch -exact $parents NULL] >= 0
@@ -249,7 +260,8 @@ proc cfec_clock_early {label buffers hold_pins cells setup_pins} {
         }
         estimate_parasitics -placement
         set higher [cfec_hold_debt $hold_pins $cells]
-        if {$higher >= $debt || [cfec_worst_slack $setup_pins max slow] < $::env(CFEC_EARLY_SETUP_FLOOR)} {
+        if {(!$late && $higher >= $debt) || [cfec_pins_arrival $clock_pins min] < $floor
+            || [cfec_worst_slack $setup_pins max slow] < $::env(CFEC_EARLY_SETUP_FLOOR)} {
             foreach input $inputs feed $feeds buffer $buffers place $places {
                 $input disconnect
                 $input connect $feed
@@ -261,10 +273,27 @@ proc cfec_clock_early {label buffers hold_pins cells setup_pins} {
         set debt $higher
         incr levels
     }
-    puts [format "Early clock: %-36s %d levels up, hold debt %8.1f to %8.1f ps, worst hold in %6.1f ps, setup %6.1f ps" \
+    puts [format "Early clock: %-36s %d levels up, hold debt %8.1f to %8.1f ps, worst hold in %6.1f ps, setup %6.1f ps, clock %6.1f ps" \
               $label $levels $start_debt $debt [cfec_worst_slack $hold_pins min fast] \
-              [cfec_worst_slack $setup_pins max slow]]
+              [cfec_worst_slack $setup_pins max slow] [cfec_pins_arrival $clock_pins max]]
 }
+
+# The specification's clocking section holds core_clk's skew across the
+# block to 120 ps, SRAMs included. An SRAM's clock pin is kept between the
+# top registers' latest arrival less CFEC_SRAM_EARLY_LIMIT and that latest
+# arrival: it climbs no higher than the floor for its hold, and a pin hung
+# later than the ceiling climbs until it is under it. What hold is left at
+# its data pins is repaired with buffers.
+set top_arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {$cell ne "cfec_lane" && $cell ne $::env(CFEC_SRAM_MASTER)} {
+        lappend top_arrivals [get_property $pin arrival_max_rise]
+    }
+}
+lassign [cfec_stats $top_arrivals] count low sram_ceiling mean
+set sram_floor [expr {$sram_ceiling - $::env(CFEC_SRAM_EARLY_LIMIT)}]
+puts [format "SRAM clock window: %.1f to %.1f ps" $sram_floor $sram_ceiling]
 
 foreach name $::cfec_sram_clocks {
     set sta_name [string map {\\ {}} $name]
@@ -276,7 +305,8 @@ foreach name $::cfec_sram_clocks {
             lappend data $input
         }
     }
-    cfec_clock_early $sta_name [list $buffer] $data [get_cells $sta_name] $data
+    cfec_clock_early $sta_name [list $buffer] $data [get_cells $sta_name] $data \
+        [get_pins $sta_name/clk] $sram_floor $sram_ceiling
 }
 
 # Both gates of a skid buffer climb together, since its spare entry feeds

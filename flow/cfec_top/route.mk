@@ -26,13 +26,20 @@ export CFEC_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_R
 # by a buffer of its own, fed a level further up the tree at a time, and
 # moved beside that level's driver, while that lowers the hold that repair
 # would add around it, and while setup at its data pins and the gate's
-# enable stays above the floor (ps). SRAM buffers start from the nearest
+# enable stays above the floor (ps). The floor is kept at 20 ps, because a
+# skid entry's input paths lost about that much from the tree's estimate to
+# the routed top's flat timing. SRAM buffers start from the nearest
 # ungated leaf that switches at most the window (ps) before the registers'
 # mean. A buffer that has climbed drives the whole wire from its driver to
 # its clock pin, so it is a strong one.
 export CFEC_EARLY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
-export CFEC_EARLY_SETUP_FLOOR  = 0
+export CFEC_EARLY_SETUP_FLOOR  = 20
 export CFEC_SRAM_LEAF_WINDOW   = 80
+
+# An SRAM's clock climbs no earlier than this (ps) before the top registers'
+# latest arrival, which keeps the block's core_clk skew under the
+# specification's 120 ps with room for what routing changes
+export CFEC_SRAM_EARLY_LIMIT   = 95
 
 # -----------------------------------------------------------------------------
 # Routing
