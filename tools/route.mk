@@ -44,7 +44,9 @@ $(eval $(call route_stamp,grt-top,$(ROUTE_RESULTS)/4_cts.odb, \
     $(ROUTE_SCRIPTS) $(wildcard flow/cfec_top/route_global*.tcl)))
 $(eval $(call route_stamp,route-top,$(ROUTE_RESULTS)/5_1_grt.odb, \
     $(ROUTE_SCRIPTS) $(wildcard flow/cfec_top/route_detail*.tcl)))
-$(eval $(call route_stamp,final-top,$(ROUTE_RESULTS)/5_route.odb, \
+$(eval $(call route_stamp,eco-top,$(ROUTE_RESULTS)/5_route.odb, \
+    $(LANE_VIEW_FILES) $(ROUTE_SCRIPTS) flow/cfec_top/eco.tcl constraints/cfec_top_func.sdc))
+$(eval $(call route_stamp,final-top,$(ROUTE_RESULTS)/5_4_eco.odb, \
     $(LANE_VIEWS)/cfec_lane.gds $(ROUTE_SCRIPTS) $(wildcard flow/cfec_top/final*.tcl)))
 $(eval $(call route_stamp,views-top,$(ROUTE_RESULTS)/6_final.odb $(ROUTE_RESULTS)/6_final.gds, \
     $(LANE_VIEW_FILES) $(ROUTE_SCRIPTS) flow/cfec_top/final_views.tcl \
@@ -70,14 +72,54 @@ $(ROUTE_RESULTS)/5_1_grt.odb: $(STAMPS)/grt-top
 $(ROUTE_RESULTS)/5_route.odb: $(STAMPS)/route-top
 	$(ROUTE_STAGES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(ROUTE_RESULTS)/6_final.odb: $(STAMPS)/final-top
-	$(ROUTE_STAGES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+# Hold buffers that the routed top's single-corner timing shows to be spare
+# come off the paths that miss setup by a few ps, in an ECO between routing
+# and the final stage. The SS session lists each path under the target with
+# the hold buffers on it, the FF session times hold through each of those
+# buffers, and a third session takes them off and routes the joined nets.
+# The last session times what is left.
+TOP_ECO         = $(BUILD)/cfec_top/eco
+TOP_ECO_TARGET  = 8
+TOP_ECO_SESSION = CFEC_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CFEC_LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
+                  CFEC_ECO_SETUP_TARGET=$(TOP_ECO_TARGET) CFEC_HOLD_MARGIN=10 \
+                  timeout 3600 $(LAYPNR) -threads $(THREADS) -exit flow/cfec_top/eco.tcl
+
+$(TOP_ECO)/setup.txt: $(STAMPS)/eco-top
+	rm -rf $(TOP_ECO)
+	mkdir -p $(TOP_ECO)
+	CFEC_ECO_STEP=measure CFEC_CORNER=slow CFEC_DB=$(abspath $(ROUTE_RESULTS))/5_route.odb \
+	    CFEC_TABLE=$(abspath $@) $(TOP_ECO_SESSION) > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+
+$(TOP_ECO)/hold.txt: $(TOP_ECO)/setup.txt
+	CFEC_ECO_STEP=measure CFEC_CORNER=fast CFEC_DB=$(abspath $(ROUTE_RESULTS))/5_route.odb \
+	    CFEC_CANDIDATES=$(abspath $<) CFEC_TABLE=$(abspath $@) $(TOP_ECO_SESSION) > $@.log 2>&1 \
+	    || { tail -30 $@.log; exit 1; }
+
+$(ROUTE_RESULTS)/5_4_eco.odb: $(TOP_ECO)/setup.txt $(TOP_ECO)/hold.txt
+	CFEC_ECO_STEP=apply CFEC_DB=$(abspath $(ROUTE_RESULTS))/5_route.odb CFEC_OUT=$(abspath $@) \
+	    CFEC_SETUP_TABLE=$(abspath $(TOP_ECO))/setup.txt CFEC_HOLD_TABLE=$(abspath $(TOP_ECO))/hold.txt \
+	    $(TOP_ECO_SESSION) > $(TOP_ECO)/apply.log 2>&1 || { tail -30 $(TOP_ECO)/apply.log; exit 1; }
+	grep '^ECO:' $(TOP_ECO)/apply.log
+
+$(TOP_ECO)/result.txt: $(ROUTE_RESULTS)/5_4_eco.odb
+	CFEC_ECO_STEP=measure CFEC_CORNER=slow CFEC_DB=$(abspath $<) \
+	    CFEC_TABLE=$(abspath $@) $(TOP_ECO_SESSION) > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+	@echo "ECO result: $$(grep -c '^setup' $@) endpoints under $(TOP_ECO_TARGET) ps at SS"
+
+# The stock final stage reads 6_1_fill.odb, which its fill step would copy
+# from 5_route.odb while metal fill is off. The ECO's database takes its
+# place, so that the final database and its views hold the ECO.
+$(ROUTE_RESULTS)/6_final.odb: $(STAMPS)/final-top $(TOP_ECO)/result.txt
+	cp $(ROUTE_RESULTS)/5_4_eco.odb $(ROUTE_RESULTS)/6_1_fill.odb
+	cp $(ROUTE_RESULTS)/5_route.sdc $(ROUTE_RESULTS)/6_1_fill.sdc
+	$(ROUTE_STAGES) do-6_final.sdc do-6_report do-gds
 	test -s $(ROUTE_RESULTS)/6_final.gds
 
 $(ROUTE_RESULTS)/6_final.gds $(ROUTE_RESULTS)/6_final.def $(ROUTE_RESULTS)/6_final.v: \
     $(ROUTE_RESULTS)/6_final.odb
 
-.PHONY: cts-top grt-top route-top final-top
+.PHONY: cts-top grt-top route-top eco-top final-top
+eco-top:   $(TOP_ECO)/result.txt
 cts-top:   $(ROUTE_RESULTS)/4_cts.odb
 grt-top:   $(ROUTE_RESULTS)/5_1_grt.odb
 route-top: $(ROUTE_RESULTS)/5_route.odb
