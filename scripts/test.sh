@@ -93,7 +93,8 @@ step early-top             "place-top"   make early-top
 step cts-top               "place-top"   make cts-top
 step grt-top               "cts-top"     make grt-top
 step route-top             "grt-top"     make route-top
-step final-top             "route-top"   make final-top
+step eco-top               "route-top"   make eco-top
+step final-top             "eco-top"     make final-top
 step views-top             "final-top"   make views-top
 step check-route-gate-top  "final-top"   make check-route-gate-top
 step equivalence-final-top "final-top"   make equivalence-final-top
@@ -102,6 +103,12 @@ step check-flat-timing     "views-top"   make check-flat-timing
 step check-clocks-top      "views-top"   make check-clocks-top
 step check-tx-window-top   "views-top"   make check-tx-window-top
 step check-scan-top        "views-top"   make check-scan-top
+step skew-reports          "views-top"   make skew-reports
+step check-skew-report-cases ""          make check-skew-report-cases
+step check-bump-sources    "views-top"   make check-bump-sources
+step check-bump-sources-cases "views-top" make check-bump-sources-cases
+step check-pin-map         "views-top"   bash -c 'make doc/pin_map.rst && git diff --exit-code doc/pin_map.rst'
+step handoff               "views-top"   make handoff
 
 echo "$passed passed, $opened open, $failed failed"
 [ "$failed" -eq 0 ]
