@@ -1313,15 +1313,17 @@ bumps to the lanes' pins and the top's own cells). At the typical corner's
 The bump array belongs to the chiplet. For the top's grid and its drop
 analysis an array is assumed with VDD and VSS bumps each on a square
 50 um pitch, the two arrays offset by 25 um in both directions, with VDD
-bumps at (25 + 50i, 25 + 50j) um from the block's origin. Each bump feeds
-the M9 straps under it. Chip integration must confirm the array or supply
-the real one (see the Cunner-FEC integration notes).
+bumps at (25 + 50i, 25 + 50j) um from the block's origin. Each bump is a
+25 um pad that feeds the M9 straps of its net under it, which the drop
+analysis models as three feed points on each such strap, at the pad's
+centre line and 8.3 um above and below it. Chip integration must confirm
+the array or supply the real one (see the Cunner-FEC integration notes).
 
 11.3 Drop estimate
 ------------------
 
 A VDD bump feeds an area of a^2 = 2,500 um^2. Let the top's M8 and M9
-straps be w = 1.6 um wide at a pitch of s = 10 um for each net, on a sheet
+straps be w = 1.6 um wide at a pitch of s = 10.8 um for each net, on a sheet
 resistance R_sq. A strap loaded with current density J and fed at both ends
 a apart drops at its middle by::
 
@@ -1330,7 +1332,7 @@ a apart drops at its middle by::
 The kit gives M8 and M9 no resistance, so R_sq = 0.4 ohm/sq is assumed from
 M7. With the whole block's power taken as P = 0.5 W (an estimate, to be
 replaced by the workload run's figure) over the top's 103,000 um^2 at
-0.70 V, J = 6.9 uA/um^2 and V = 5.4 mV, or 0.8% of the supply. The rest of the top's
+0.70 V, J = 6.9 uA/um^2 and V = 5.8 mV, or 0.8% of the supply. The rest of the top's
 2% is left for M7 and the vias to the lanes' M6 straps. The lanes' own drop
 is held to 1% by their M1 to M6 grid.
 

@@ -39,6 +39,8 @@ def read_straps(path):
                 size = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
                 net = words[1] if words[1] in straps else None
+            elif words[0] == "OBS" or (words[0] == "END" and words[1:2] == [net]):
+                net = None
             elif words[0] == "LAYER" and net:
                 layer = words[1]
             elif words[0] == "RECT" and net and layer == LAYER:
