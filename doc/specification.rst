@@ -1323,7 +1323,8 @@ the array or supply the real one (see the Cunner-FEC integration notes).
 ------------------
 
 A VDD bump feeds an area of a^2 = 2,500 um^2. Let the top's M8 and M9
-straps be w = 1.6 um wide at a pitch of s = 10.8 um for each net, on a sheet
+straps be w = 2.0 um wide (the kit's widest on M8) at a pitch of s = 10.8 um
+for each net, on a sheet
 resistance R_sq. A strap loaded with current density J and fed at both ends
 a apart drops at its middle by::
 
@@ -1332,7 +1333,7 @@ a apart drops at its middle by::
 The kit gives M8 and M9 no resistance, so R_sq = 0.4 ohm/sq is assumed from
 M7. With the whole block's power taken as P = 0.5 W (an estimate, to be
 replaced by the workload run's figure) over the top's 103,000 um^2 at
-0.70 V, J = 6.9 uA/um^2 and V = 5.8 mV, or 0.8% of the supply. The rest of the top's
+0.70 V, J = 6.9 uA/um^2 and V = 4.7 mV, or 0.7% of the supply. The rest of the top's
 2% is left for M7 and the vias to the lanes' M6 straps. The lanes' own drop
 is held to 1% by their M1 to M6 grid.
 

@@ -22,8 +22,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch  4.32 -offset 1.08
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch  4.32 -offset 1.08
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.80 -offset 2.16
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 3.800 -pitch 10.80 -offset 4.32
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 3.800 -pitch 10.80 -offset 4.32
+add_pdn_stripe -grid top -layer M8 -width 2.000 -spacing 3.400 -pitch 10.80 -offset 4.32
+add_pdn_stripe -grid top -layer M9 -width 2.000 -spacing 3.400 -pitch 10.80 -offset 4.32
 
 # Via pitches keep the cuts of V6 and V8 at the rule deck's spacing, which
 # the default arrays break.
