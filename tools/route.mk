@@ -30,7 +30,9 @@ ROUTE_SCRIPTS   = flow/cfec_top/route.mk flow/cfec_top/route_common.tcl tools/ro
                   tools/route_clock_tree.tcl tools/route_global.tcl
 
 # A stamp of content, rewritten only when that changes. The files named
-# first are made before the stamp is compared.
+# first are made before the stamp is compared, the lane's views among them,
+# since a clean build reaches the top's later stages with only the slow
+# Liberty that synthesis needed.
 define route_stamp
 $(STAMPS)/$(1): $(2) FORCE
 	@mkdir -p $(STAMPS)
@@ -38,18 +40,18 @@ $(STAMPS)/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "inputs of $(1) changed"; fi
 endef
 
-$(eval $(call route_stamp,cts-top,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc, \
-    $(LANE_VIEW_FILES) $(ROUTE_SCRIPTS) $(wildcard flow/cfec_top/clock_tree*.tcl constraints/cfec_top_*.sdc)))
+$(eval $(call route_stamp,cts-top,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(LANE_VIEW_FILES), \
+    $(ROUTE_SCRIPTS) $(wildcard flow/cfec_top/clock_tree*.tcl constraints/cfec_top_*.sdc)))
 $(eval $(call route_stamp,grt-top,$(ROUTE_RESULTS)/4_cts.odb, \
     $(ROUTE_SCRIPTS) $(wildcard flow/cfec_top/route_global*.tcl)))
 $(eval $(call route_stamp,route-top,$(ROUTE_RESULTS)/5_1_grt.odb, \
     $(ROUTE_SCRIPTS) $(wildcard flow/cfec_top/route_detail*.tcl)))
-$(eval $(call route_stamp,eco-top,$(ROUTE_RESULTS)/5_route.odb, \
-    $(LANE_VIEW_FILES) $(ROUTE_SCRIPTS) flow/cfec_top/eco.tcl constraints/cfec_top_func.sdc))
-$(eval $(call route_stamp,final-top,$(ROUTE_RESULTS)/5_4_eco.odb, \
-    $(LANE_VIEWS)/cfec_lane.gds $(ROUTE_SCRIPTS) $(wildcard flow/cfec_top/final*.tcl)))
-$(eval $(call route_stamp,views-top,$(ROUTE_RESULTS)/6_final.odb $(ROUTE_RESULTS)/6_final.gds, \
-    $(LANE_VIEW_FILES) $(ROUTE_SCRIPTS) flow/cfec_top/final_views.tcl \
+$(eval $(call route_stamp,eco-top,$(ROUTE_RESULTS)/5_route.odb $(LANE_VIEW_FILES), \
+    $(ROUTE_SCRIPTS) flow/cfec_top/eco.tcl constraints/cfec_top_func.sdc))
+$(eval $(call route_stamp,final-top,$(ROUTE_RESULTS)/5_4_eco.odb $(LANE_VIEWS)/cfec_lane.gds, \
+    $(ROUTE_SCRIPTS) $(wildcard flow/cfec_top/final*.tcl)))
+$(eval $(call route_stamp,views-top,$(ROUTE_RESULTS)/6_final.odb $(ROUTE_RESULTS)/6_final.gds \
+    $(LANE_VIEW_FILES), $(ROUTE_SCRIPTS) flow/cfec_top/final_views.tcl \
     $(wildcard constraints/cfec_top_*.sdc)))
 
 # -----------------------------------------------------------------------------
