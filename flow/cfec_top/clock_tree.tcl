@@ -310,7 +310,12 @@ foreach name $::cfec_sram_clocks {
 }
 
 # Both gates of a skid buffer climb together, since its spare entry feeds
-# its head.
+# its head. The entries capture NoC inputs, so sign-off holds their clocks
+# within 5% of the period (33.8 ps) of the mean arrival that the port
+# budgets count from: they climb no earlier than CFEC_PORT_SKEW_AIM before
+# the top registers' mean.
+set skid_floor [expr {$mean - $::env(CFEC_PORT_SKEW_AIM)}]
+puts [format "Skid clock floor: %.1f ps" $skid_floor]
 foreach stream [lsort -unique [lmap gate $skid_gates {
     regsub {/.*} [string map {\\ {}} [$gate getName]] {}
 }]] {
@@ -329,7 +334,8 @@ foreach stream [lsort -unique [lmap gate $skid_gates {
         lappend registers {*}[get_cells -of_objects $pins]
         lappend enables [get_pins $name/ENA]
     }
-    cfec_clock_early $stream $buffers $data $registers [concat $data $enables]
+    set clocks [lmap register $registers {get_pins [get_full_name $register]/CLK}]
+    cfec_clock_early $stream $buffers $data $registers [concat $data $enables] $clocks $skid_floor
 }
 
 # The mean arrival moves with the early branches, and the port budgets with it.

@@ -45,8 +45,17 @@ proc read_timing {} {
     file delete $spef
 }
 
+# Table lines hold the database's instance names, whose escaped brackets
+# a Tcl list would take apart, so they are split at white space.
+proc fields {line} {
+    return [regexp -all -inline {\S+} $line]
+}
+
+# Repair names a hold buffer holdN, after the module path of the cell that
+# it was placed for.
 proc is_hold_buffer {inst} {
-    return [expr {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
+    return [expr {[string match hold* [regsub {.*/} [$inst getName] {}]]
+                  && [string match BUF* [[$inst getMaster] getName]]}]
 }
 
 # -----------------------------------------------------------------------------
@@ -79,7 +88,7 @@ if {$step eq "measure" && $::env(CFEC_CORNER) eq "slow"} {
             set previous $arrival
         }
         puts $table [format "setup %s %.2f %s" [get_full_name [get_property $path endpoint]] \
-                         [get_property $path slack] $buffers]
+                         [get_property $path slack] [join $buffers " "]]
     }
     close $table
     puts "Setup under $target ps: [llength $paths] endpoints"
@@ -97,7 +106,7 @@ if {$step eq "measure" && $::env(CFEC_CORNER) eq "fast"} {
     set names {}
     set candidates [open $::env(CFEC_CANDIDATES)]
     while {[gets $candidates line] >= 0} {
-        foreach {name delay} [lrange $line 3 end] {
+        foreach {name delay} [lrange [fields $line] 3 end] {
             dict set names $name 1
         }
     }
@@ -131,7 +140,7 @@ if {$step eq "apply"} {
     set hold {}
     set table [open $::env(CFEC_HOLD_TABLE)]
     while {[gets $table line] >= 0} {
-        lassign $line kind name slack delay
+        lassign [fields $line] kind name slack delay
         dict set hold $name [list $slack $delay]
     }
     close $table
@@ -143,13 +152,13 @@ if {$step eq "apply"} {
     set removed {}
     set table [open $::env(CFEC_SETUP_TABLE)]
     while {[gets $table line] >= 0} {
-        set endpoint [lindex $line 1]
-        set slack [lindex $line 2]
+        set endpoint [lindex [fields $line] 1]
+        set slack [lindex [fields $line] 2]
         set chain {}
         set gained 0.0
         set lost 0.0
         set slacks {}
-        foreach {name delay} [lrange $line 3 end] {
+        foreach {name delay} [lrange [fields $line] 3 end] {
             lappend slacks [lindex [dict get $hold $name] 0]
             if {[dict exists $removed $name]} {
                 set gained [expr {$gained + $delay}]

@@ -41,6 +41,11 @@ export CFEC_SRAM_LEAF_WINDOW   = 80
 # specification's 120 ps with room for what routing changes
 export CFEC_SRAM_EARLY_LIMIT   = 95
 
+# A skid entry's clock climbs no earlier than this (ps) before the top
+# registers' mean, inside sign-off's 33.8 ps port skew with room for what
+# routing changes
+export CFEC_PORT_SKEW_AIM      = 22
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
