@@ -33,14 +33,24 @@ G9     cfec_top   c63ee1f  global     +5.8                  0            +10.1  
 F11    cfec_top   1c020fc  routed     -6.1 (sign-off +2.7)  -6.1         +6.0      0         0    54,776  13,266  top-04.rst
 L10    cfec_lane  ff4107d  sign-off   +6.1 (TX window)      0            +5.6      none      0    16,015  3,544   lane-05.rst
                                       PASS
-G27    cfec_top   45aaca5  routed     +5.5 GR, +1.3 sign-off  0            +7.5      0         0    54,776  13,212  top-05.rst
+G27    cfec_top   45aaca5  routed     +5.5 GR, +1.3         0            +7.5      0         0    54,776  13,212  top-05.rst
+                                      sign-off
 S1     cfec_top   45aaca5  sign-off   +1.3 (FAIL, 20        0            +7.5      0         0    54,776  13,212  top-05.rst
                                       passed)
 L11    cfec_lane  686b74d  sign-off   +6.0 (TX window)      0            +5.8      none      0    16,015  3,584   lane-05.rst
                                       PASS
+S2     cfec_top   45aaca5  sign-off   (--only: port skew    n/a          n/a       0         n/a  54,776  13,212  top-06.rst
+                           checks     69 ps over 33.8)
+G31    cfec_top   9cfb142  routed     +9.6 flat, block      0            +9.4      2 edges   0    54,923  n/a     top-06.rst
+                                      skew 94.0
+L12    cfec_lane  9cfb142  sign-off   +6.0 (TX window)      0            +5.8      none      0    16,015  3,584   top-06.rst
+                                      PASS
+S3     cfec_top   9cfb142  sign-off   +8.2 (OPEN, 26        0            +8.9      2 edges   0    54,899  14,086  top-06.rst
+                                      passed)
 =====  =========  =======  =========  ====================  ===========  ========  ========  ===  ======  ======  ===========
 
 Cells and area are those of synthesis (um2). (a) T2 ran on the work tree of
 6101914 without the late timer restart, which that commit added. (b) T4
 ran on the work tree before 6f33467. L3's, F11's and L10's areas are
-routed cell areas (F11 without fill, taps and macros). T5 to T12 and C1 to C5 are in their records.
+routed cell areas (F11 without fill, taps and macros), as is S3's. L12
+and S3 are release 1.0, made by make signoff from a clean checkout. T5 to T12 and C1 to C5 are in their records.
