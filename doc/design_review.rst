@@ -187,7 +187,7 @@ R26   The broadcast delivered flits to a    serious   The broadcast stalls hop b
       flits found no entry.
 
 R27   A short hresetn left a register       moderate  Each read carries a tag, the          Top bench run hreset_read:
-      read in flight on the chain, and              handshake's request toggle and a      hresetn at its minimum length
+      read in flight on the chain, and                handshake's request toggle and a      hresetn at its minimum length
       the next access could take the old              one-bit access count, and only a      during a status read, then a
       return with OKAY.                               matching return is taken.             read in the first cycle after
                                                                                             release.
@@ -261,15 +261,16 @@ R14    TX window at the lane's pins +6.0 / +5.8 ps at   met
        SS (L11), at the top's pins for all eight
        groups (``make check-tx-window-top``)
 R15    lane routed at 72.3%, no overflow, no DRC (L11)  met
-R16    lane 16,015 cells, top 54,776                    recorded
-R17    lane 0.64% static drop against 1% (L11); top     met at the lane,
-       1.6% in the flow's estimate, sign-off pending    open at the top
+R16    lane 16,015 cells, top 54,923 (release 1.0)      recorded
+R17    lane 0.64% static drop against 1% (L12); top     met
+       1.63% (VSS) against 2% with the
+       assumed bump array (S3)
 R18    routed core_clk setup: lane +6.0 ps at           met
-       sign-off, top +1.3 ps at sign-off, +6.6 ps in
-       flat timing
-R19    core_clk insertion to lane flops at most 579 ps  insertion met, block
-       at SS; the block's spread 155.8 ps against 120   skew open
-       (``make check-clocks-top``)
+       sign-off (L12), top +8.2 ps at sign-off
+       (S3), +9.6 ps in flat timing (G31)
+R19    core_clk insertion to lane flops at most 530.5   met
+       ps at SS; the block's spread 94.0 ps against
+       120 (``make check-clocks-top``, G31)
 R23    top's global route with zero overflow, map in    met
        run G9's record
 R24    721 and 745 nets at the band's worst             band resized to 750
@@ -283,6 +284,6 @@ R29    routed top: stream hops +8.7 ps setup in flat    met
        timing at SS (routed top of 1c020fc)
 R30    the stall and resume are seen in run hops        limitation, listed
 R31    workload 448.0 Gb/s, bursts in run hops          met
-R36    54,776 synthesized cells against the limit of    recorded
-       60,000
+R36    54,923 synthesized cells against the limit of    recorded
+       60,000 (release 1.0)
 =====  ===============================================  =====================

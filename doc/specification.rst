@@ -517,12 +517,12 @@ group's receive buffer output register (receive) or is accepted at the pins
 (transmit), counting the edge at which the flit enters the skid buffer as
 0 (transmit):
 
-=========  ==========================================  =====  =====
-direction  path                                        inner  outer
-=========  ==========================================  =====  =====
+=========  ===========================================  =====  =====
+direction  path                                         inner  outer
+=========  ===========================================  =====  =====
 receive    buffer output register to ``noc_rx*_valid``  2      3
 transmit   pins to the group's write register           2      3
-=========  ==========================================  =====  =====
+=========  ===========================================  =====  =====
 
 A core reset clears every stage's valid flags, so the flits in the hops are
 discarded with those in the skid buffers and receive buffers (interface
@@ -1324,18 +1324,17 @@ the array or supply the real one (see the Cunner-FEC integration notes).
 
 A VDD bump feeds an area of a^2 = 2,500 um^2. Let the top's M8 and M9
 straps be w = 2.0 um wide (the kit's widest on M8) at a pitch of s = 10.8 um
-for each net, on a sheet
-resistance R_sq. A strap loaded with current density J and fed at both ends
-a apart drops at its middle by::
+for each net, on a sheet resistance R_sq. A strap loaded with current
+density J and fed at both ends a apart drops at its middle by::
 
     V = J R_sq (s / w) a^2 / 8
 
 The kit gives M8 and M9 no resistance, so R_sq = 0.4 ohm/sq is assumed from
 M7. With the whole block's power taken as P = 0.5 W (an estimate, to be
 replaced by the workload run's figure) over the top's 103,000 um^2 at
-0.70 V, J = 6.9 uA/um^2 and V = 4.7 mV, or 0.7% of the supply. The rest of the top's
-2% is left for M7 and the vias to the lanes' M6 straps. The lanes' own drop
-is held to 1% by their M1 to M6 grid.
+0.70 V, J = 6.9 uA/um^2 and V = 4.7 mV, or 0.7% of the supply. The rest
+of the top's 2% is left for M7 and the vias to the lanes' M6 straps. The
+lanes' own drop is held to 1% by their M1 to M6 grid.
 
 11.4 Threshold voltages
 -----------------------
