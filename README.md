@@ -14,88 +14,94 @@ network-on-chip streams each way, AHB-Lite registers).
 their SRAMs above the channel, and the north band with the stream hops and
 the register chain](doc/images/cfec_top_routed.png)
 
-![Routed lane, metal 3 to metal 6: the M6 supply straps run east to west,
-the receive region in the west is dense with the decoders' wiring, the
-transmit region lies in the east](doc/images/cfec_lane_routed.png)
+The picture is the routed top of release 1.0, drawn from the release checkout's GDS (`make picture-top`). The
+integration notes (`doc/integration.rst`) give the pins, clocks, resets,
+budgets, supply and power that chip integration needs.
 
-The pictures are the routed top of commit `45aaca5` (`make picture-top`)
-and the routed lane of run L3 (`make picture-lane`).
+## Release 1.0
 
-## Status
+Release 1.0 is commit `9cfb142`, tagged `release-1.0`. A fresh clone of it
+ran `make signoff` on an empty build folder: every stage from synthesis to
+the views, then the two whole sign-off runs. The same checkout then ran
+`make handoff skew-reports`, which built the hand-off views of both levels
+into `build/handoff/` (manifest with commit `9cfb142` and no local change)
+and the per-group skew reports. Its figures are recorded as run L12 (lane)
+and S3 (top) in `runs/` and `runs/signoff.csv`.
 
-**RTL freeze** is declared at commit `0e434c2`, the last commit that
-changed `rtl/`: the routed runs since then called for no RTL change. A later
-RTL change needs a reason from a report, a review or a failing test.
+| level | verdict | checks |
+|---|---|---|
+| `cfec_lane` | SIGNOFF PASS | 26 passed, 8 not applicable |
+| `cfec_top` | SIGNOFF OPEN | 26 passed, parasitics and electrical open ('tool:' rows), 6 not applicable |
 
-The lane is **signed off**: its whole sign-off run L11 (commit `686b74d`)
-gave SIGNOFF PASS with 27 checks passed. The top is routed with zero
-global-route overflow and no DRC, with its GDS, views, routed gate and final
-equivalence. Its first whole sign-off run S1 (commit `45aaca5`) gave
-SIGNOFF FAIL with 20 checks passed, among them slack, DRC, LVS, IR drop,
-routing, bench, coverage and mutants; the misses are listed below and in
-`signoff/pending`.
+The top's verdict is OPEN: every check passed except two items that stand
+in `signoff/pending` with reasons that start with 'tool:', the parasitics
+of the 1,400 PHY nets and the port buffers of the 1,384 PHY ports, both
+drawn on the lanes' own pins (see below). The top is therefore not signed
+off. Excerpts of both runs' reports are in `runs/top-06.rst`.
 
-The figures below come from the test sequence (`make test`) at commit
-`fb976ef` (the bench and the own checks), from the lane's run L11 and from
-the routed top of commit `45aaca5` (runs G9, F11 and their successor in
-`runs/`). `runs/signoff.csv` holds the figures of the whole sign-off runs.
+## Targets and results
+
+The table gives each target of the requirements against the release's
+figures, with the run or check that measured it.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| payload throughput, each way | at least 448 Gb/s | 448.0 Gb/s | top bench, workload run |
-| RX latency, four codec pairs | 13 core + 1 rx_fclk cycle (9.78 ns) | 8.755 ns | `make check-latency`, run L11 |
+| payload throughput, each way | at least 448 Gb/s | 448.0 Gb/s | top bench workload run, S3 |
+| RX latency, four codec pairs | 13 core + 1 rx_fclk cycle (9.78 ns) | 8.755 ns | lane bench, L12; `make check-latency` |
 | retry turnaround | at most 8 core cycles | 7 to the staging slot (6 to the lane's input register) | `make check-turnaround` |
-| lane cells | planned 38,000 | 16,015 at CODEC_PAIRS = 4 | run L11 |
-| top cells | at most 60,000 synthesized | 54,776 (84,461 after routing, 13,212 um2) | synthesis, routed top |
-| lane outline | at most 5,340 um2, 5:2, 72% | 115.452 x 46.170 um, 72.3% | run L11 |
-| top outline | specification section 9.3 | 981.828 x 137.160 um, band 123 rows | routed top |
-| global-route overflow, top | none | 0 | routed top |
-| setup, SS | not negative | lane +6.0 ps (TX window), top +1.3 ps (sign-off slack check), flat +6.6 ps | L11, `signoff run --only slack`, `make check-flat-timing` |
-| hold, SS and FF | not negative | lane +5.8 / +9.4 ps; top +7.5 ps (sign-off), flat core_clk +17.2 / +7.1 ps | L11, as above |
-| TX window, every group at the top's pins | 50 ps | setup and hold met at SS and FF (lane +6.0 / +5.8 ps at SS) | `make check-tx-window-top` |
-| core_clk insertion to lane flops | 650 ps | at most 579 ps at SS | `make check-clocks-top` |
-| core_clk skew over the block | 120 ps | 155.8 ps at SS (SRAMs clocked early for their hold) | `make check-clocks-top`, open |
-| core_clk skew in each partition | 60 ps | lane 12.9 ps | L11, `make check-clocks-top` |
-| rx_fclk insertion and capture skew | 380 ps, 60 ps | about 152 ps, 3 ps at SS | `make check-clocks-top` |
-| IR drop | lane 1%, top 2% | both pass at sign-off | L11, S1 |
-| DRC, LVS | clean | clean at both levels | L11, S1 |
-| SLVT share | below 32% of cells | lane 4.8%, top 3.9% | `make check-vt` |
-| coverage, lane and top | 90% lines and branches | 96.4% / 100%, 98.6% / 99.3% | bench runs |
-| mutants, lane and top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; 27 of 30, 17 of 20 | bench runs |
+| lane cells | planned 38,000 | 16,015 synthesized at CODEC_PAIRS = 4, 19,336 placed | L12 |
+| top cells | at most 60,000 synthesized | 54,899 synthesized, 95,196 placed (14,086 um2) | S3 |
+| lane outline | at most 5,340 um2, 5:2, 72% | 115.452 x 46.170 um (5,330.4 um2), 72.3% | L12 |
+| top outline | specification section 9.3 | 981.828 x 137.160 um, band 123 rows | S3 |
+| setup, SS, both modes | not negative | lane +6.0 ps (TX window); top +8.2 ps (sign-off slack, both modes); flat top core_clk +9.6 ps | L12, S3, `make check-flat-timing` (G31) |
+| hold, SS and FF | not negative | lane +5.8 ps; top +8.9 ps; flat top core_clk +9.4 ps at FF | L12, S3, G31 |
+| TX window, every group at the top's pins | 50 ps | met at SS and FF, setup +5.8 / hold +5.7 ps at SS | `make skew-reports`, release checkout |
+| rx_fclk insertion and capture skew | 380 ps, 60 ps | 153.5 ps and 1.6 ps at SS, every group | `make skew-reports`, release checkout |
+| core_clk insertion to lane flops | 650 ps | at most 530.5 ps at SS | `make check-clocks-top` (G31) |
+| core_clk skew over the block | 120 ps | 94.0 ps at SS, 55.9 ps at FF | `make check-clocks-top` (G31) |
+| core_clk skew in each partition | 60 ps | lane 13.0 ps | L12 |
+| static drop, lane and top shares of 3% | 1% and 2% | lane 0.64%; top 1.63% (VSS) and 1.12% (VDD) with the assumed bump array | L12, S3 |
+| DRC, LVS | clean | clean at both levels | L12, S3 |
+| SLVT share | below 32% of cells | lane 6.1%, top 5.1% | `make check-vt` (G31) |
+| coverage, lane and top | 90% lines and branches | 96.4% / 100%; 98.6% / 99.3% | L12, S3 |
+| mutants, lane and top | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; 29 of 30, 20 of 20 | L12, S3 |
+| power, sustained workload | recorded | block 202 / 222 / 254 mW at SS / TT / FF (estimate: SRAMs as stated) | `doc/integration.rst` section 8 |
+
+G31 is the routed top of the release commit as built in the work tree
+before it (`runs/top-06.rst`), whose stages the release checkout repeated
+from committed files.
+
+## Closed and open
 
 Closed: the specification, interface and integration documents and the
 review table (`doc/design_review.rst`, rows R1 to R36); the reference
-model, its vectors and the two Murphi models; the RTL of both levels; both
-benches (lane 11 runs, top 12); the constraints of both modes; the lane to
-its sign-off; the top through routing, GDS, views, the routed gate, final
-equivalence, flat timing and scan shift; the project's own checks listed
-below.
+model, its vectors and the two Murphi models; the RTL of both levels
+(frozen at commit `0e434c2`); both benches; the constraints of both modes;
+the lane to SIGNOFF PASS; the top through routing, its ECO, GDS, views,
+the routed gate, final equivalence, flat timing, clocks, TX window and scan
+shift; the hand-off views and skew reports; the project's own checks below.
 
 Open, each listed in `signoff/pending` with its figure:
-- the top's gate-level runs in S1 failed on a stray flit in the first
-  edges of core reset from a random start, which the bench took as a
-  transfer; the bench is corrected and not yet judged again;
-- four checks of the top (sdc, exceptions, clocks, constrained) were not
-  judged in S1, because their audit session did not finish within 60
-  minutes beside the test sequence;
-- the top's 1,400 PHY nets have no wire to extract (their ports lie on the
-  lanes' pins), which the parasitics check reads as unrouted, a row whose
-  reason starts with 'tool:';
-- the core_clk skew over the block is 155.8 ps at SS against 120 ps,
-  because the SRAMs and the skid buffers are clocked early to meet their
-  hold at the cause;
-- the 1,384 PHY ports of the top are drawn on the lanes' own pins and have
-  no buffer at the top, which sign-off's port buffer check cannot accept; a
-  row whose reason starts with 'tool:' keeps it open, and the stand-in is the
-  lane's own passing port buffer check;
+- the top's 1,400 PHY nets have no wire to extract, because their ports lie
+  on the lanes' pins (specification section 9.3), which sign-off's
+  parasitics check reads as unrouted; a row whose reason starts with
+  'tool:' keeps it open, and the routed gate checks that each such port's
+  shape lies on its lane's pin;
+- the 1,384 PHY ports of the top have no buffer at the top for the same
+  reason, which sign-off's port buffer check cannot accept; a 'tool:' row
+  keeps it open, and the stand-in is the lane's own passing port buffer
+  check;
 - the flow gate's estimate of the placed top (OpenROAD's placement
   parasitics) reads far below zero where the router's own estimate and the
-  routed top meet setup;
-- surviving mutants within the bars: a framer discard flag in the lane; in
-  the top a framer judge count, a clock gate's clock in an RX FIFO entry, a
-  reset synchronizer's first flop, a retry issue-free compare, a receive
-  buffer's reset of its valid flag and the condition of a group's register
-  contribution.
+  routed top meet setup, and the forwarded clocks miss at placement with
+  ideal clocks, before the tree matches them;
+- the top's global route leaves 2 gcell edges over capacity, which the
+  detailed router clears with no violation (G30, `runs/top-06.rst`);
+- one surviving mutant of the top, the inverted clock of one RX FIFO
+  entry's clock gate, is argued to change nothing at the ports: the entry
+  then loads half a cycle early from a register that changes only on the
+  rising edge, and is read only after the synchronized write pointer
+  passes it. No test covers it.
 
 ## Checks of the project's own
 
@@ -138,6 +144,15 @@ above, and the top's flow to its routed layout, GDS and views, with
 equivalence, the floorplan, flow and routed gates, flat timing, clocks, TX
 window, SLVT share, scan shift and `signoff run --early` at each level.
 Stages rerun only when the content of their inputs change. `make model` runs the two Murphi models (outside CI, needs rumur).
+
+Other targets:
+
+| target | result |
+|---|---|
+| `make signoff` | every stage of both levels, then the lane's and the top's whole sign-off runs, figures to `runs/signoff.csv` |
+| `make handoff` | both levels' GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC of both modes in `build/handoff/`, with a manifest |
+| `make skew-reports` | per-group capture and launch reports at SS and FF in `build/analysis/cfec_top/skew/` |
+| `make pin-map`, `make picture-top` | the generated pin map of the integration notes and the layout picture |
 
 | folder | content |
 |---|---|
