@@ -33,13 +33,14 @@ G28    SRAM clocks in a 95 ps window               -3.7 (25)   +9.1       89.2  
 G29    skid gates keep 20 ps of setup              -2.1 (4)    +8.5       93.8        12,161 / 6,373
 G30    ECO: 129 spare hold buffers off             +11.4       +8.5       93.8        12,161 / 6,373
 G31    M8/M9 grid at 10.8 um; skid clocks within   +9.6        +9.4       94.0        13,850 / 5,952
-       22 ps of the mean; ECO by leaf name                                           (128 off)
+       22 ps of the mean; ECO by leaf name                                            (128 off)
 =====  ==========================================  ==========  =========  ==========  =============
 
 With the SRAMs no longer clocked far ahead of the registers that feed them,
 repair adds more hold buffers at their data pins: 19,674 in G31 after the
-ECO, against 15,515 in G27. Slack and skew are in ps from the flat top (``make check-flat-timing``,
-``make check-clocks-top``), with the count of failing ends in brackets.
+ECO, against 15,515 in G27. Slack and skew are in ps from the flat top
+(``make check-flat-timing``, ``make check-clocks-top``), with the count of
+failing ends in brackets.
 
 2 Skid inputs
 =============
