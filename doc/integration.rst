@@ -215,7 +215,7 @@ over the block, or have the analysis repeated with its real array.
 
 The limit of 3% of the supply is shared as 2% at the top and 1% in each
 lane, so that the drops of the levels add to at most 3%. The chip's package
-and bumps lie outside it. Each SRAM is assumed to draw 3 mW.
+and bumps lie outside it. Each SRAM draws the power given in section 8.
 
 The release run's drop analysis (S3) gave the figures below, at TT with
 the sustained workload's power, from the bumps to the lanes' supply pins
@@ -239,14 +239,19 @@ The worst sums of both levels are 1.76% on VDD and 2.27% on VSS, against
 The power below is the sustained workload's (both directions at full
 payload rate, the top bench's ``workload`` run) on the routed top, with the
 activity of its final netlist and extracted parasitics. Each lane counts
-with its own run's figure and each SRAM with 3 mW, so the figures are
-estimates.
+with its own run's figure, so the figures are estimates.
 
 The table below gives the power at each corner in mW. The top's own cells
-come from the top's power check at that corner, the lanes from the lane's
-power check at that corner (eight times one lane), and the SRAMs from their
-Liberty view and the assumed 3 mW each, which does not change with the
-corner.
+come from the top's power check at that corner and the lanes from the
+lane's power check at that corner (eight times one lane). The SRAMs' 114.2
+mW is made up of two parts, neither of which changes with the corner, since
+the SRAM has a typical view only. The SRAM view's own power tables give
+66.2 mW at the workload's activity (4.14 mW each: 3.99 internal, 0.02
+switching, 0.13 leakage), and sign-off adds the specification's assumed 3
+mW for each SRAM on top (48.0 mW). The two overlap, because both stand for
+the same arrays, so the block's figure is high by up to the smaller of
+them. With the specification's 3 mW alone in place of both, the block
+draws 136.2, 155.7 and 187.4 mW at SS, TT and FF.
 
 =======  =======  ===========  ===========  ===========  =====================
 corner   supply   top's cells  eight lanes  16 SRAMs     block

@@ -166,7 +166,7 @@ REPLAY_TIMEOUT for group 7, and two compares of the retry decision
 bench did not reach then. A directed run added to the bench afterwards
 (``test=directed``) raised the count to 27 of 30 and 18 of 20 in control
 logic, which passes. The synthesized netlist of T13 is equivalent to the
-RTL (``make equivalence-top``, eqcheck exit 0).
+RTL (``make equivalence-top``, exit status 0).
 
 5 Open
 ======

@@ -30,6 +30,11 @@ def main():
         sys.exit(f"gds_picture: {args.gds} has no top cell")
     view.max_hier()
 
+    # No texts, and no frames or names on cells drawn as outlines
+    view.set_config("text-visible", "false")
+    view.set_config("inst-visible", "false")
+    view.set_config("ghost-cells-visible", "false")
+
     # Only the named layers are shown
     if args.layers:
         wanted = set(args.layers)
