@@ -338,6 +338,18 @@ foreach stream [lsort -unique [lmap gate $skid_gates {
     cfec_clock_early $stream $buffers $data $registers [concat $data $enables] $clocks $skid_floor
 }
 
+# -----------------------------------------------------------------------------
+# Scan chains in tree order
+# -----------------------------------------------------------------------------
+
+# Stitched by placement alone, neighbours in a chain hang on leaves that
+# split near the root, and their shift paths need hold buffers for the
+# skew between those leaves.
+if {$::env(CFEC_SCAN_ORDER) eq "clock_tree"} {
+    set ::scan_order clock_tree
+    source $::env(CFEC_ROOT)/flow/scan_stitch.tcl
+}
+
 # The mean arrival moves with the early branches, and the port budgets with it.
 cfec_read_constraints
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
@@ -352,7 +364,8 @@ cfec_report_slack
 
 set ::env(SETUP_SLACK_MARGIN) $::env(CFEC_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN)  $::env(CFEC_HOLD_MARGIN)
-repair_timing_helper
+cfec_free_hold_cells
+repair_timing_helper {*}$::env(CFEC_HOLD_REPAIR_ARGS)
 detailed_placement
 estimate_parasitics -placement
 

@@ -55,7 +55,7 @@ proc fields {line} {
 # it was placed for.
 proc is_hold_buffer {inst} {
     return [expr {[string match hold* [regsub {.*/} [$inst getName] {}]]
-                  && [string match BUF* [[$inst getMaster] getName]]}]
+                  && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]}]
 }
 
 # -----------------------------------------------------------------------------
@@ -145,7 +145,7 @@ if {$step eq "apply"} {
     }
     close $table
 
-    # Each path loses the fewest buffers that bring it to the target. A
+    # Each path loses buffers in the order of its chain until it reaches the target. A
     # buffer's removal takes its FF delay off the hold slack of every path
     # through it, and the buffers of one path are in one chain, so the
     # smallest slack of the chain bounds the sum.
@@ -174,6 +174,8 @@ if {$step eq "apply"} {
             puts [format "ECO: %s setup %.1f ps, its hold buffers already off, about %+.1f ps at SS" $endpoint $slack $gained]
             continue
         }
+        # A buffer whose FF delay no longer fits is passed over for a
+        # smaller one further along the chain.
         set room [expr {[tcl::mathfunc::min {*}$slacks] - $margin}]
         set taken {}
         foreach {name delay} $chain {
@@ -182,7 +184,7 @@ if {$step eq "apply"} {
             }
             set fast_delay [lindex [dict get $hold $name] 1]
             if {$lost + $fast_delay > $room} {
-                break
+                continue
             }
             set gained [expr {$gained + $delay}]
             set lost [expr {$lost + $fast_delay}]
@@ -197,60 +199,58 @@ if {$step eq "apply"} {
     set names [dict keys $removed]
     if {![llength $names]} {
         puts "ECO: no buffer to take off"
-        write_db $::env(CFEC_OUT)
-        return
-    }
+    } else {
+        set_routing_layers -signal M2-M7 -clock M4-M7
+        set_global_routing_layer_adjustment M2-M7 0.25
+        global_route -start_incremental
 
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    set_global_routing_layer_adjustment M2-M7 0.25
-    global_route -start_incremental
-
-    # The joined nets are routed again from scratch.
-    set nets {}
-    foreach name $names {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || ![is_hold_buffer $inst]} {
-            error "eco: $name is not a hold buffer of the database"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                dict set nets [$net getName] 1
+        # The joined nets are routed again from scratch.
+        set nets {}
+        foreach name $names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![is_hold_buffer $inst]} {
+                error "eco: $name is not a hold buffer of the database"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    dict set nets [$net getName] 1
+                }
             }
         }
-    }
-    remove_buffers {*}$names
-    set rerouted 0
-    foreach name [dict keys $nets] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
+        remove_buffers {*}$names
+        set rerouted 0
+        foreach name [dict keys $nets] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+            }
         }
-    }
-    puts "ECO: [llength $names] hold buffers off, $rerouted nets routed again"
+        puts "ECO: [llength $names] hold buffers off, $rerouted nets routed again"
 
-    # Fillers close the gaps that the buffers leave, in the routing stage's
-    # order of masters.
-    set fillers {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[string match FILLER_* [$inst getName]] && ![dict exists $fillers [$master getName]]} {
-            set vt [lsearch {R L SL} [regsub {.*_ASAP7_75t_} [$master getName] {}]]
-            set decap [string match DECAP* [$master getName]]
-            dict set fillers [$master getName] [format "%d %06d %d %s" $vt [$master getWidth] $decap [$master getName]]
+        # Fillers close the gaps that the buffers leave, in the routing stage's
+        # order of masters.
+        set fillers {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[string match FILLER_* [$inst getName]] && ![dict exists $fillers [$master getName]]} {
+                set vt [lsearch {R L SL} [regsub {.*_ASAP7_75t_} [$master getName] {}]]
+                set decap [string match DECAP* [$master getName]]
+                dict set fillers [$master getName] [format "%d %06d %d %s" $vt [$master getWidth] $decap [$master getName]]
+            }
         }
-    }
-    set fillers [lmap key [lsort [dict values $fillers]] {lindex $key 3}]
+        set fillers [lmap key [lsort [dict values $fillers]] {lindex $key 3}]
 
-    global_route -end_incremental
-    set violations [file rootname $::env(CFEC_OUT)]_drc.rpt
-    detailed_route -output_drc $violations -droute_end_iter 64 -verbose 1
-    if {[file size $violations] > 0} {
-        error "eco: the router left violations, listed in $violations"
+        global_route -end_incremental
+        set violations [file rootname $::env(CFEC_OUT)]_drc.rpt
+        detailed_route -output_drc $violations -droute_end_iter 64 -verbose 1
+        if {[file size $violations] > 0} {
+            error "eco: the router left violations, listed in $violations"
+        }
+        filler_placement $fillers
+        global_connect
+        check_placement
     }
-    filler_placement $fillers
-    global_connect
-    check_placement
     write_db $::env(CFEC_OUT)
 }

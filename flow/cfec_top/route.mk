@@ -13,7 +13,25 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(CFEC_ROOT)/flow/cfec_top/clock_tree_prepare.tcl
 export POST_CTS_TCL           = $(CFEC_ROOT)/flow/cfec_top/clock_tree.tcl
 export CFEC_SETUP_MARGIN      = 5
-export CFEC_HOLD_MARGIN       = 10
+
+# Hold repair aims at the slack that the next stage's estimate may lose.
+# On release 1.0, routed and extracted hold at FF stood within 5.9 ps below
+# the global route's estimate for 99% of the ends under 40 ps, so that
+# stage keeps 8 ps. The tree stage keeps none, because global route repairs
+# what its estimate misses. CFEC_HOLD_REPAIR_ARGS holds the repair's own
+# options, which the router's make include sets.
+export CFEC_HOLD_MARGIN       = 0
+export CFEC_GRT_HOLD_MARGIN   = 8
+export CFEC_HOLD_REPAIR_ARGS ?=
+
+# The kit's delay cells give 2.4 times a BUFx2's hold delay at FF for 1.4
+# times its area, though the platform bars them with the weak cells.
+export CFEC_HOLD_CELLS        = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+                                HB4xp67_ASAP7_75t_R
+
+# Scan chains are stitched again in the order of the built tree, so that a
+# shift path's two flops share a leaf
+export CFEC_SCAN_ORDER        = clock_tree
 
 # Clock buffers are RVT at every level of the tree, as the specification's
 # threshold plan has them. Left to choose, the tree builder took LVT and

@@ -9,6 +9,14 @@ proc cfec_clock_wires {} {
     set_wire_rc -clock -layer M5
 }
 
+# Delay cells for hold repair. The global route stage reads the platform's
+# don't-use list again just before its repair, so they are freed at the call.
+proc cfec_free_hold_cells {} {
+    if {[llength $::env(CFEC_HOLD_CELLS)]} {
+        unset_dont_use [get_lib_cells $::env(CFEC_HOLD_CELLS)]
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Clock nets
 # -----------------------------------------------------------------------------

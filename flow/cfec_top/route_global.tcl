@@ -6,7 +6,16 @@ source $::env(CFEC_ROOT)/flow/cfec_top/route_common.tcl
 cfec_clock_wires
 
 set ::env(SETUP_SLACK_MARGIN) $::env(CFEC_SETUP_MARGIN)
-set ::env(HOLD_SLACK_MARGIN)  $::env(CFEC_HOLD_MARGIN)
+set ::env(HOLD_SLACK_MARGIN)  $::env(CFEC_GRT_HOLD_MARGIN)
+
+# The stage's repair gets the delay cells and the hold options
+if {[info procs ::cfec_stage_repair_timing] eq ""} {
+    rename ::repair_timing_helper ::cfec_stage_repair_timing
+    proc ::repair_timing_helper {args} {
+        cfec_free_hold_cells
+        ::cfec_stage_repair_timing {*}$::env(CFEC_HOLD_REPAIR_ARGS) {*}$args
+    }
+}
 
 # -----------------------------------------------------------------------------
 # Layer reserve
