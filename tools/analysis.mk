@@ -228,3 +228,14 @@ check-skew-report-cases:
 	    --report fast=$(SKEW_CASES)/truncated_fast.txt,truncated_fast.txt: the report ends before its last figure)
 	$(call skew_case,garbled,--report slow=$(SKEW_CASES)/garbled_slow.txt \
 	    --report fast=$(SKEW_CASES)/wide_capture_fast.txt,garbled_slow.txt:4: cannot read)
+
+# -----------------------------------------------------------------------------
+# Hold buffer census
+# -----------------------------------------------------------------------------
+
+# Hold buffers of both routed levels by the stage that added them and the
+# class of endpoint that they serve, with the slack before each repair
+.PHONY: hold-census
+hold-census: $(ROUTE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.odb
+	$(PYTHON) scripts/hold_census.py --router $(LAYPNR) --threads 4 --release . \
+	    --out $(BUILD)/analysis/hold_census

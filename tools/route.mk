@@ -17,10 +17,16 @@ ROUTE_REPORTS   = $(TOP_ROUTE_HOME)/reports/asap7/cfec_top/base
 # lanes' inside insertion counted at their pins. The router's own steps wrap
 # the top's hooks: a retune of the tree, and the trunk layers.
 CFEC_MAX_SKEW  = 30
+
+# laypnr's hold repair goes on padding ends that already meet its margin
+# unless told -hold_missed_only: 5,330 of the 5,909 buffers of release 1.0's
+# global route stage went to such ends.
+CFEC_HOLD_REPAIR_ARGS = -hold_missed_only
+
 TOP_ROUTE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cfec_top/config.mk \
                  WORK_HOME=$(abspath $(TOP_ROUTE_HOME)) CFEC_LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
                  CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew $(CFEC_MAX_SKEW)" \
-                 CFEC_MAX_SKEW=$(CFEC_MAX_SKEW) \
+                 CFEC_MAX_SKEW=$(CFEC_MAX_SKEW) CFEC_HOLD_REPAIR_ARGS=$(CFEC_HOLD_REPAIR_ARGS) \
                  POST_CTS_TCL=$(CURDIR)/tools/route_clock_tree.tcl \
                  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/route_global.tcl
 
