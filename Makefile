@@ -45,6 +45,7 @@ FORCE:
 .PHONY: all test picture-lane model model-test vectors vectors-check bench early \
         check-floorplan
 
+.DEFAULT_GOAL := all
 all: handoff
 
 # -----------------------------------------------------------------------------
