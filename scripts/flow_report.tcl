@@ -96,6 +96,35 @@ if {$::env(CFEC_SDC) ne ""} {
         source $::env(CFEC_RC)
         estimate_parasitics -placement
     }
+
+    # With ideal clocks OpenSTA takes a block's inside insertion, the clock
+    # tree path of its Liberty, at the slew that the unbuffered clock net
+    # gives the block's clock pin. At placement that is several ns, far past
+    # the table, and the lanes' core_clk insertion came out near ten times
+    # its value at a built tree's slew. The block clock pins get the clocks'
+    # own transition instead, as the registers' clock pins and checks do.
+    if {$::env(CFEC_CLOCKS) eq "ideal"} {
+        set block_clock_pins {}
+        foreach cell [get_cells -quiet -hierarchical -filter "is_macro == 1"] {
+            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                if {[sta::is_clock $pin]} {
+                    lappend block_clock_pins $pin
+                }
+            }
+        }
+        if {[llength $block_clock_pins]} {
+            foreach edge {rise fall} {
+                foreach side {min max} {
+                    set slew 0.0
+                    foreach clock [all_clocks] {
+                        set slew [expr {max($slew, [sta::time_sta_ui [$clock slew $edge $side]])}]
+                    }
+                    set_assigned_transition -$edge -$side $slew $block_clock_pins
+                }
+            }
+        }
+        puts "Block clock pins at the ideal slew: [llength $block_clock_pins]"
+    }
 }
 
 # -----------------------------------------------------------------------------
