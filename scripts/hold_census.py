@@ -202,7 +202,7 @@ class Netlist:
         return self.cells[inst][0]
 
     def is_hold(self, inst):
-        return leaf(inst).startswith("hold") and self.master(inst).startswith("BUF")
+        return leaf(inst).startswith("hold") and self.master(inst).startswith(("BUF", "HB"))
 
     def is_repeater(self, inst):
         return re.match(r"(BUF|INV|HB)", self.master(inst)) is not None
@@ -747,7 +747,7 @@ def read_excerpts(path):
         slack = re.search(r"([-\d.]+)\s+slack \((MET|VIOLATED)\)", block)
         hold_time = re.search(r"([-\d.]+)\s+[-\d.]+\s+library hold time", block)
         steps = re.findall(r"^\s+([-\d.]+)\s+([-\d.]+) [\^v] (\S+) \((\S+)\)", block, re.M)
-        buffers = sum(1 for step in steps if re.match(r"(BUF|INV)", step[3]))
+        buffers = sum(1 for step in steps if re.match(r"(BUF|INV|HB)", step[3]))
         if not (start and arrival and required and slack):
             excerpts[name] = f"{name}: report not read"
             continue

@@ -16,7 +16,7 @@ set ::env(PLATFORM_DIR) $platform
 # it was placed for. Registers of the design may start with hold too.
 proc is_hold_buffer {inst} {
     return [expr {[string match hold* [regsub {.*/} [$inst getName] {}]]
-                  && [string match BUF* [[$inst getMaster] getName]]}]
+                  && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]}]
 }
 
 proc net_pins {net} {
