@@ -13,7 +13,7 @@ review of the protocol, whose fixes the protocol model settles). Rows R23 to
 R27 come from the first top's global route, and rows R28 to R36 from a review
 of the changed top (specification sections 5, 9.3 and 13), made before its
 RTL by a reviewer who had no part in it and read only the requirements and
-those sections.
+those sections. Rows R37 to R39 come from the review of release 1.0.
 
 ====  ====================================  ========  ====================================  ================================
 id    failing case                          severity  fix, or reason for none               covered by
@@ -232,6 +232,17 @@ R35   noc_tx ready rises at the third or    minor     Interface specification se
 R36   The hops add about 9,000 flops to     minor     Cell count recorded after             Synthesis of the top, recorded
       the top, with no new size estimate              synthesis.                            in the run record.
       (F9).
+
+R37   The integration notes' power table    minor     The 114.2 mW is stated as the SRAM    Sign-off's power report of S3,
+      gives 114.2 mW for the 16 SRAMs,                view's own 66.2 mW plus the           instance by instance.
+      where the text and the                          specification's 3 mW each, which
+      specification assume 3 mW each.                 sign-off adds.
+
+R38   A run record names the equivalence    minor     Named by its make target.             Reading of the run records.
+      tool outside the tools folder.
+
+R39   The top's layout picture carries      minor     Pictures drawn without texts and      The committed pictures.
+      stray text across its middle.                   cell frames.
 ====  ====================================  ========  ====================================  ================================
 
 Results of the covering runs
@@ -286,4 +297,9 @@ R30    the stall and resume are seen in run hops        limitation, listed
 R31    workload 448.0 Gb/s, bursts in run hops          met
 R36    54,923 synthesized cells against the limit of    recorded
        60,000 (release 1.0)
+R37    section 8 of the integration notes: 66.2 mW      met
+       from the SRAM view, 48.0 mW added, 155.7 mW
+       block at TT without the overlap (S3)
+R38    the equivalence check named by its target only   met
+R39    pictures of both levels redrawn without texts    met
 =====  ===============================================  =====================
