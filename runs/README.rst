@@ -47,10 +47,17 @@ L12    cfec_lane  9cfb142  sign-off   +6.0 (TX window)      0            +5.8   
                                       PASS
 S3     cfec_top   9cfb142  sign-off   +8.2 (OPEN, 26        0            +8.9      2 edges   0    54,899  14,086  top-06.rst
                                       passed)
+G32    cfec_top   4175388  routed     +9.6 flat, block      0            +2.2      1 edge    0    54,899  n/a     top-07.rst
+                                      skew 96.4
+L13    cfec_lane  cc20dc5  sign-off   +6.0 (TX window)      0            +5.8      none      0    16,015  3,584   top-07.rst
+                                      PASS
+S4     cfec_top   cc20dc5  sign-off   +8.2 (OPEN, 26        0            +0.5      1 edge    0    54,899  12,630  top-07.rst
+                                      passed)
 =====  =========  =======  =========  ====================  ===========  ========  ========  ===  ======  ======  ===========
 
 Cells and area are those of synthesis (um2). (a) T2 ran on the work tree of
 6101914 without the late timer restart, which that commit added. (b) T4
 ran on the work tree before 6f33467. L3's, F11's and L10's areas are
 routed cell areas (F11 without fill, taps and macros), as is S3's. L12
-and S3 are release 1.0, made by make signoff from a clean checkout. T5 to T12 and C1 to C5 are in their records.
+and S3 are release 1.0, L13 and S4 release 1.1, each made by make signoff
+from a clean checkout. The hold runs H1 to H9 are in their record. T5 to T12 and C1 to C5 are in their records.

@@ -20,17 +20,17 @@ cfec_top,bench_rx_payload_gbps,448
 cfec_top,bench_tx_payload_gbps,448
 cfec_top,bench_window_end_ns,2970
 cfec_top,bench_window_start_ns,970
-cfec_top,cell_area_um2,14086.2
+cfec_top,cell_area_um2,12630.2
 cfec_top,core_area_um2,88081.9
 cfec_top,die_area_um2,134668
 cfec_top,excepted_endpoints,1696
 cfec_top,exceptions,14
-cfec_top,hold_slack_ns,0.008898
+cfec_top,hold_slack_ns,0.000456
 cfec_top,max_delays_ns,10.6756
 cfec_top,multicycles,-1
 cfec_top,period_ns,0.6756
-cfec_top,power_mw,221.909
+cfec_top,power_mw,220.788
 cfec_top,setup_slack_ns,0.008223
 cfec_top,synth_cells,54899
 cfec_top,timed_endpoints,101268
-cfec_top,wire_length_um,1.17321e+06
+cfec_top,wire_length_um,1.18533e+06
