@@ -167,7 +167,8 @@ and gives the setup and hold slack of every bit against the PHY window.
 Launch gives the arrival of every tx_data bit and of tx_fwd_clk at the pins
 and their distance from the forwarded clock's edge against the 50 ps
 window. The summary below comes from the release run of section 11
-(commit 9cfb142, ``make skew-reports`` in its checkout).
+(commit cc20dc5, ``make skew-reports`` in its checkout), whose figures
+equal release 1.0's.
 
 Insertion and skew are those of rx_fclk at the group's capture flops,
 against 380 ps and 60 ps. RX setup and hold are the worst slack of the
@@ -217,9 +218,9 @@ The limit of 3% of the supply is shared as 2% at the top and 1% in each
 lane, so that the drops of the levels add to at most 3%. The chip's package
 and bumps lie outside it. Each SRAM draws the power given in section 8.
 
-The release run's drop analysis (S3) gave the figures below, at TT with
+The release run's drop analysis (S4) gave the figures below, at TT with
 the sustained workload's power, from the bumps to the lanes' supply pins
-and the top's own cells. The lane's own drop comes from its run L12.
+and the top's own cells. The lane's own drop comes from its run L13.
 
 =========  ==============  =======================  =========
 net        drop            worst point              share
@@ -251,25 +252,29 @@ switching, 0.13 leakage), and sign-off adds the specification's assumed 3
 mW for each SRAM on top (48.0 mW). The two overlap, because both stand for
 the same arrays, so the block's figure is high by up to the smaller of
 them. With the specification's 3 mW alone in place of both, the block
-draws 136.2, 155.7 and 187.4 mW at SS, TT and FF.
+draws 135.5, 154.6 and 185.9 mW at SS, TT and FF.
 
 =======  =======  ===========  ===========  ===========  =====================
 corner   supply   top's cells  eight lanes  16 SRAMs     block
 =======  =======  ===========  ===========  ===========  =====================
-SS       0.63 V   31.4         56.8         114.2        202.4
-TT       0.70 V   38.9         68.8         114.2        221.9
-FF       0.77 V   49.9         89.4         114.2        253.6
+SS       0.63 V   30.7         56.8         114.2        201.7
+TT       0.70 V   37.8         68.8         114.2        220.8
+FF       0.77 V   48.5         89.4         114.2        252.1
 =======  =======  ===========  ===========  ===========  =====================
 
 The runs are the release checkout's ``signoff run --only power`` with
 ``signoff/cfec_top_power_ss.toml``, ``cfec_top_power_ff.toml``,
 ``cfec_lane_power_ss.toml`` and ``cfec_lane_power_ff.toml``, and the TT
-figures of the whole sign-off runs L12 and S3. The top's check counts each
-lane with its own run's TT figure (8.60 mW), so its totals at SS and FF
-(214.4 and 233.0 mW) are corrected here by the lanes' SS and FF figures
-(7.10 and 11.18 mW). Activity comes from a run without cell delays, so
-glitch power is left out. Leakage is 2.67 mW at SS, 2.14 mW at TT and 2.11
-mW at FF for the top's cells.
+figures of the whole sign-off runs L13 and S4 of release 1.1. The lane's
+SS and FF runs are release 1.0's, whose lane layout release 1.1 keeps. The
+top's check counts each lane with its own run's TT figure (8.60 mW), so
+its totals at SS and FF (213.7 and 231.5 mW) are corrected here by the
+lanes' SS and FF figures (7.10 and 11.18 mW). Activity comes from a run
+without cell delays, so glitch power is left out. The top's own cells leak
+0.65 mW at SS, 0.09 mW at TT and 0.06 mW at FF, and the SRAMs' views 2.06
+mW at every corner. Release 1.0's top cells drew 31.4, 38.9 and 49.9 mW at
+SS, TT and FF, and this section gave their leakage with the SRAMs'
+included (2.67, 2.14 and 2.11 mW).
 
 ======
 9 Scan
@@ -310,9 +315,10 @@ Integration must provide the following:
 11 What is not signed off
 =========================
 
-Release 1.0 is commit 9cfb142. Its ``make signoff`` from a clean checkout
-gave SIGNOFF PASS for the lane and SIGNOFF OPEN for the top, with 26 of
-the top's checks passed. The top is not signed off for the items below,
+Release 1.1 is commit cc20dc5 (release 1.0 was 9cfb142). Its ``make
+signoff`` from a clean checkout gave SIGNOFF PASS for the lane and SIGNOFF
+OPEN for the top, with 26 of the top's checks passed, as release 1.0's
+did. The top is not signed off for the items below,
 each listed in the project's pending list with its reason.
 
 * The 1,400 PHY nets of the top have no wire of the top's to extract,
