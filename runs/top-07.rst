@@ -267,6 +267,9 @@ wire length (m)                                              1.173         1.185
 ===============================  ============  ============  ============  ============
 
 The top's own cells draw 1.12 mW less at TT, the block 220.8 mW (221.9).
+Power-only runs at SS and FF in the same checkout
+(``signoff/cfec_top_power_ss.toml`` and ``cfec_top_power_ff.toml``) gave
+the top's cells 30.7 and 48.5 mW (31.4 and 49.9 in release 1.0).
 Hold at FF fell to +0.5 ps at sign-off, where the router's own extraction
 gave +3.6 ps for the same layout, since repair no longer keeps slack
 beyond the global route's 8 ps margin. Setup is unchanged at every corner
