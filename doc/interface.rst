@@ -232,6 +232,7 @@ offset                         name               access   reset
 0x008                          REPLAY_TIMEOUT     RW       0x00000200
 0x00C                          EVENTS             W1C      0x00000000
 0x010                          LOCKED             RO       0x00000000
+0x014                          REPLAY_FORCE       WO       0x00000000
 0x100 + 0x20g                  G_STATUS           RO       0x00000000
 0x104 + 0x20g                  G_CORRECTED        RC       0x00000000
 0x108 + 0x20g                  G_UNCORRECTABLE    RC       0x00000000
@@ -241,8 +242,8 @@ offset                         name               access   reset
 0x118 + 0x20g                  G_RX_FLITS         RC       0x00000000
 =============================  =================  =======  ============
 
-RC registers are cleared by a write of any value. ID is served on hclk and
-the others on core_clk. Reset values of core registers are set by
+RC registers are cleared by a write of any value. The WO register reads
+as 0. ID is served on hclk and the others on core_clk. Reset values of core registers are set by
 core_rst_n.
 
 4.2 Fields
@@ -256,11 +257,14 @@ register          bits    field             description
 ID                31:0    ID                constant 0x0CFEC001
 CTRL              1:0     GRADE_THRESHOLD   a symbol is an erasure when its grade is below
                                             this value, 0 turns erasures off
-REPLAY_TIMEOUT    11:0    TIMEOUT           replay timer in core cycles, 0 acts as 1
+REPLAY_TIMEOUT    11:0    TIMEOUT           replay timer in core cycles, 0 turns the
+                                            timer off
 EVENTS            7:0     RESTART           group g received a partner restart and
                                             dropped its go-back-N state
 EVENTS            15:8    LOCK_LOST         the framer of lane g lost lock
 LOCKED            7:0     LOCKED            the framer of lane g is locked
+REPLAY_FORCE      7:0     FORCE             a 1 in bit g starts a replay in group g
+                                            from ack_ptr, as a timer expiry does
 G_STATUS          5:0     ACK_PTR           oldest flit not acknowledged
 G_STATUS          13:8    SEND_PTR          next flit to send
 G_STATUS          21:16   FILL_PTR          next free replay buffer entry
@@ -272,7 +276,8 @@ G_CORRECTED       15:0    COUNT             flits with a corrected symbol
 G_UNCORRECTABLE   15:0    COUNT             flits with an uncorrectable codeword
 G_CRC_ERRORS      15:0    COUNT             flits with crc_error or header_error and
                                             no uncorrectable codeword
-G_REPLAYS         15:0    COUNT             replays started by a nak or the timer
+G_REPLAYS         15:0    COUNT             replays started by a nak, the timer or
+                                            REPLAY_FORCE
 G_DROPPED         15:0    COUNT             flits written and not acknowledged, sent or
                                             not, discarded at a partner's restart
 G_RX_FLITS        15:0    COUNT             data flits written to the receive buffer
@@ -285,6 +290,15 @@ the values held when the request passed the group, between 2 and 5 core
 cycles after the access started on core_clk. A CTRL write reaches every
 group and its lane before the write's OKAY, and flits in flight at that time
 may be decoded with either threshold.
+
+A REPLAY_FORCE write reaches every group's register stage before the
+write's OKAY, and a group acts on its bit as a replay timer expiry, at the
+earliest two core cycles later (Cunner-FEC specification, section 6.3). A
+force is dropped without a replay or a count when the group has nothing to
+replay or is not running. Each replay that a force starts adds 1 to
+G_REPLAYS, so software can tell from the count whether its force acted. A
+force that ends a stall is often followed by one nak replay, so the count
+then rises by 2.
 
 =================================
 5 Outcomes of colliding requests
@@ -302,6 +316,26 @@ group's replay buffer port                 register and the group accepts no fli
 receive write and NoC fetch at a           the write wins, the fetch is issued in a later
 receive buffer port                        cycle
 nak and replay timer expiry                one replay, from the nak's ack + 1
+REPLAY_FORCE and a nak                     one replay, from the nak's ack + 1, counted once
+REPLAY_FORCE and a replay timer expiry     one replay, from ack_ptr, counted once
+REPLAY_FORCE during replay_wait            the force waits until replay_wait is 0 and then
+                                           replays from ack_ptr; it is dropped if the group
+                                           has nothing to replay by then
+REPLAY_FORCE reaching the group in the     the force is spent by that replay
+cycle in which a replay is decided
+REPLAY_FORCE and an ack that advances      the force waits two cycles more and then replays
+ack_ptr                                    from the new ack_ptr, if anything is left
+REPLAY_FORCE with nothing to replay        dropped, with no replay and no count
+(ack_ptr equal to send_ptr)
+REPLAY_FORCE while R or K is set, or in    dropped, with no replay and no count
+the hold-off after a core reset
+REPLAY_FORCE while core_rst_n is asserted  ERROR, no register changes, as for every core
+                                           register
+REPLAY_TIMEOUT written to 0 while the      no expiry from then on, except one that starts in
+timer runs                                 the cycle after the write reaches the group, order
+                                           free
+REPLAY_TIMEOUT written from 0 while the    the count goes on from where it stopped (1), and
+timer runs                                 the timer expires when it reaches the new value
 ack and nak in one flit                    the ack is taken first, then the nak
 a replay within three cycles of another    waits until three cycles have passed, and a nak
                                            held off so is not recorded

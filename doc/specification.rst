@@ -655,10 +655,57 @@ this order:
 
 The replay timer runs while ack_ptr differs from send_ptr and restarts when
 ack_ptr advances. It expires after REPLAY_TIMEOUT core cycles (reset value
-512, or 346 ns, and 0 acts as 1), and then starts a replay from ack_ptr and
-forgets the last nak. An expiry while replay_wait is not 0 waits for it.
-When a nak and an expiry fall in one cycle, one replay starts, from
-ack + 1.
+512, or 346 ns), and then starts a replay from ack_ptr and forgets the last
+nak. An expiry while replay_wait is not 0 waits for it. When a nak and an
+expiry fall in one cycle, one replay starts, from ack + 1.
+
+A REPLAY_TIMEOUT of 0 turns the timer off, and no expiry starts. The count
+still runs while the timer would, but stops at 1, and a write to the
+register never restarts it. A nonzero value written while the count runs
+therefore expires once the count reaches it, immediately if the count
+already lies there or beyond. A 0 written while an expiry is due stops it,
+except that an expiry may still start in the cycle after the write reaches
+the group, order free.
+
+The timer off has a hazard. When the first flit of a nak replay misses the
+partner's receive buffer again, the receiver repeats the nak with the same
+ack, and the sender ignores it, because it acts on a repeated nak only once.
+This happens when the flit is corrupted or lost again, and also, with no
+link error, when the partner's receive buffer is still full. Only an
+accepted ack or an expiry forgets the last nak, so the group stalls with
+its flits held in the replay buffer. Software that turns the timer off must
+watch the group's ACK_PTR and recover a stall with REPLAY_FORCE. A force
+while the partner's receive buffer is still full ends in the same stall, so
+it is repeated until ACK_PTR moves. A core reset of either die also ends a
+stall, and the held flits are then dropped.
+
+A write to REPLAY_FORCE with bit g set leaves a force request in group g.
+The request acts as an expiry does, at the earliest two core cycles after
+the write reaches the group's register stage. It starts a replay from
+ack_ptr, forgets the last nak, restarts the timer and counts in G_REPLAYS,
+and it is held off by everything that holds off an expiry: replay_wait not
+0, a nak replay in the same cycle, and an ack that advanced ack_ptr in that
+cycle or in the two before. The request ends in one of three ways.
+
+* A replay of the group starts, by the request itself, a nak or an expiry.
+  One replay starts and is counted once. A force that reaches the group's
+  register stage in the cycle in which a replay is decided is spent by that
+  replay too.
+* The group was not running, or had nothing to replay (send_ptr equal to
+  ack_ptr), in the cycle before one in which replay_wait is 0. The request
+  is dropped without a replay or a count. send_ptr equals ack_ptr for a few
+  cycles after every replay, until the replayed flits are read, so a force
+  during replay_wait can also be dropped this way when the buffer holds no
+  further flit to read.
+* A core reset or a restart clear drops it.
+
+A force during replay_wait otherwise waits for it, and a second force
+while one is held joins it. A force while R or K is set, during the
+hold-off after a core reset, or with nothing to replay is dropped. A force
+recovers the stall above, since it forgets the last nak and replays from
+ack_ptr. The nak still standing at the receiver then acts once more, so a
+force that ends a stall is often followed by one nak replay, and G_REPLAYS
+rises by 1 or 2.
 
 A replay sets send_ptr to its start, toggles the epoch, returns both credits,
 makes every read in flight stale, pushes ``txf_flush`` with the new epoch and
@@ -770,11 +817,31 @@ a nak with nothing to replay    the real loss of the next flit, which repeats
 is recorded                     the same ack, is left to the timer
 ==============================  ===========================================
 
+The model also runs with the timer off (REPLAY_TIMEOUT at 0) and with no
+REPLAY_FORCE write, and progress then fails in the two cases below. In both,
+the first flit of a nak replay misses the receive buffer again, the
+receiver repeats the nak with the same ack, and the sender ignores it. Each
+is a top testbench case.
+
+====================  ====================================================
+cause                 failing case
+====================  ====================================================
+link error            flit n is corrupted, the nak replays from n, and
+                      flit n is corrupted again
+full receive buffer   flit n arrives good at a full receive buffer and is
+                      discarded, the nak replays from n, and flit n finds
+                      the buffer still full. No flit is lost
+====================  ====================================================
+
+With a force allowed at any time, every state can again reach one with all
+flits acknowledged. A core reset also ends either stall, by dropping the
+held flits, so these two runs allow no reset.
+
 6.7 What the models leave out
 -----------------------------
 
 The protocol model numbers flits modulo 4 with at most 3 outstanding, holds
-up to 2 flits on each link (1 in the progress run) and allows 2 core resets
+up to 2 flits on each link (1 in the progress runs) and allows 2 core resets
 in all. Data is written on one die only, while the other sends idle flits,
 which carry ack, nak and the restart fields as data flits do. A push enters
 the link at once, since the pipeline model covers the staging and the
@@ -783,11 +850,25 @@ CRC escapes are left out, and the counters and events are not modelled.
 Progress is checked as a reachable state with every written flit
 acknowledged and both dies running, which is not a proof under fairness.
 
+The force is a rule with the expiry's effect, enabled whenever the group is
+running and has something to replay. A force that is dropped changes no
+state and is left out, and so are its wait for replay_wait, its hold-off
+after an ack and its end by another replay, since the model has no cycles.
+The model's timer may already expire in any state, so with the timer on the
+force adds no state (2,153,018 states with it and without it). The timer
+off stands for REPLAY_TIMEOUT at 0 from reset, and a write of the register
+while the timer runs is left out.
+
 The pipeline model covers one group, numbers flits modulo 4 with at most 3
 outstanding, and takes received headers as abstract events (none, ack, nak
 with an ack from the valid range, timer expiry), at most one per cycle. It
 leaves out the restart exchange and the receive side, and lets the encoder
 take every 4 cycles or later.
+
+The pipeline model has no force event of its own and is unchanged. The
+force enters the retry pipeline as an expiry does, through the expiry
+flop, since a pending force is folded into the timer's due flag, and the
+pipeline model's timer event already covers that path.
 
 =================
 7 Protocol models
@@ -797,7 +878,8 @@ The protocol and the retry pipeline are model-checked in Murphi before the
 retry RTL is written. The models are in ``model/murphi/``, and ``make model``
 runs them with the rumur model checker on 4 threads, outside continuous
 integration. A run that takes more than five minutes fails, and so does a
-superseded rule that no longer yields its counterexample.
+superseded rule or a timer-off stall that no longer yields its
+counterexample.
 
 =========================  ================================================
 model                      content
@@ -812,7 +894,10 @@ The protocol model checks that data flits are delivered once and in order,
 that no entry is freed before its flit was delivered, that every good ack
 lies in range, that no data flit moves during a restart exchange, that a
 nak replay follows a real loss, and that every state can reach one with all
-flits acknowledged. The pipeline model checks that credits are conserved
+flits acknowledged. It runs with the force rule of section 6.3, and the
+progress check runs again with the timer off, once with the force, where it
+holds (212,538 states in 15 s), and once for each stall of section 6.6
+without it. The pipeline model checks that credits are conserved
 across flushes, that the staging queue never overflows, that the flits
 pushed follow go-back-N order with the data written from the NoC, and that
 a replayed flit reaches the lane's input register exactly 6 cycles after

@@ -53,6 +53,7 @@ class Endpoint:
         self.last_nak = 0
         self.last_nak_valid = False
         self.timer = 0
+        self.force_pending = False
         self.expected = 0
         self.nak_pending = False
 
@@ -100,22 +101,35 @@ class Endpoint:
             self.max_sent = self.send_ptr
         return flit.data_head(nak, 0, seq, ack, self.buffer[seq])
 
+    def force_replay(self):
+        """REPLAY_FORCE write, taken at the end of the slot as an expiry."""
+        self.force_pending = True
+
     def tick(self):
-        """End of a flit slot: hold-off and replay timer."""
+        """End of a flit slot: hold-off, replay timer and forced replay."""
         if self.holdoff:
             self.holdoff -= 1
+            self.force_pending = False
             return
         if not self.running or self.ack_ptr == self.send_ptr:
+            self.force_pending = False
             return
-        self.timer += 1
-        if self.timer >= max(1, self.timeout):
-            self.timer = 0
-            self.last_nak_valid = False
-            self._replay(self.ack_ptr)
+
+        # A timeout of 0 holds the count at 1, so a later nonzero timeout expires from there
+        if self.timeout or self.timer < 1:
+            self.timer += 1
+        if (self.timeout and self.timer >= self.timeout) or self.force_pending:
+            self._replay_from_ack_ptr()
+
+    def _replay_from_ack_ptr(self):
+        self.timer = 0
+        self.last_nak_valid = False
+        self._replay(self.ack_ptr)
 
     def _replay(self, start):
         self.send_ptr = start
         self.replays += 1
+        self.force_pending = False
 
     # ------------------------------------------------------------------------
     # Receive side

@@ -14,6 +14,13 @@ const
   RESET_LIMIT    : 2;
   BOTH_SEND_DATA : false;
   CHECK_PROGRESS : false;
+  LINK_ERRORS    : true;
+  RX_BUFFER_FULL : true;
+
+  -- REPLAY_TIMER false stands for REPLAY_TIMEOUT = 0, and REPLAY_FORCE false
+  -- for software that never writes REPLAY_FORCE.
+  REPLAY_TIMER   : true;
+  REPLAY_FORCE   : true;
 
   -- Each flag restores one superseded rule, so that its counterexample can be
   -- reproduced. Every flag is false in the design.
@@ -226,6 +233,13 @@ end;
 procedure replay(d: die_t);
 begin
   die[d].send_ptr := die[d].ack_ptr;
+end;
+
+procedure replay_from_ack_ptr(d: die_t);
+begin
+  replay(d);
+  die[d].last_nak_valid := false;
+  undefine die[d].last_nak;
 end;
 
 procedure take_header(r: die_t; f: flit_t);
@@ -458,19 +472,28 @@ ruleset d : die_t do
   end;
 
   rule "replay timer expires"
-    running(d) & die[d].ack_ptr != die[d].send_ptr
+    REPLAY_TIMER & running(d) & die[d].ack_ptr != die[d].send_ptr
   ==>
   begin
-    replay(d);
-    die[d].last_nak_valid := false;
-    undefine die[d].last_nak;
+    replay_from_ack_ptr(d);
+    normalize_all();
+  end;
+
+  -- A force that finds the group not running or with nothing to replay is
+  -- dropped, which leaves the state as it was, so only the replay is a rule.
+  rule "replay forced"
+    REPLAY_FORCE & running(d) & die[d].ack_ptr != die[d].send_ptr
+  ==>
+  begin
+    replay_from_ack_ptr(d);
     normalize_all();
   end;
 
   ruleset bad : boolean do
   ruleset buffer_full : boolean do
     rule "receive"
-      link[1-d].count > 0 & (!buffer_full | !bad)
+      link[1-d].count > 0 & (!buffer_full | !bad) &
+      (LINK_ERRORS | !bad) & (RX_BUFFER_FULL | !buffer_full)
     ==>
     var
       f : flit_t;
@@ -491,7 +514,7 @@ ruleset d : die_t do
   end;
 
   rule "link drops flits in flight"
-    link[1-d].count > 0
+    LINK_ERRORS & link[1-d].count > 0
   ==>
   begin
     undefine link[1-d].slot;

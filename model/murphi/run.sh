@@ -110,6 +110,14 @@ check protocol_old_ack_range    cfec_protocol.m "valid ack discarded after a rep
 check protocol_old_nak          cfec_protocol.m "replay started by a nak that no loss raised" OLD_NAK=true
 check protocol_short_reset      cfec_protocol.m "$restart_errors\\|receiver within the sent range" SHORT_RESET=true
 
+# Timer off. A core reset also ends the stall, by dropping the held flits, so
+# the two stall checks allow none and stop on a short trace.
+progress_error='liveness property "every written flit acknowledged" violated'
+
+check protocol_timer_off_loss   cfec_protocol.m "$progress_error" LINK_DEPTH=1 CHECK_PROGRESS=true REPLAY_TIMER=false REPLAY_FORCE=false RESET_LIMIT=0 RX_BUFFER_FULL=false
+check protocol_timer_off_full   cfec_protocol.m "$progress_error" LINK_DEPTH=1 CHECK_PROGRESS=true REPLAY_TIMER=false REPLAY_FORCE=false RESET_LIMIT=0 LINK_ERRORS=false
+check protocol_timer_off_force  cfec_protocol.m pass LINK_DEPTH=1 CHECK_PROGRESS=true REPLAY_TIMER=false
+
 # ----------------------------------------------------------------------------
 # Retry pipeline of one group
 # ----------------------------------------------------------------------------

@@ -258,6 +258,113 @@ class ScenarioTest(unittest.TestCase):
         self.assertEqual(len(end.received), 0)
 
 
+class ReplayControlTest(unittest.TestCase):
+
+    def running_end(self, timeout):
+        end = gbn.Endpoint(timeout=timeout)
+        end.holdoff = 0
+        end.restart_pending = False
+        for payload in range(4):
+            end.write(payload)
+            end.push()
+        return end
+
+    def test_timeout_zero_never_expires(self):
+        end = self.running_end(timeout=0)
+        for _ in range(5000):
+            end.tick()
+        self.assertEqual((end.replays, end.send_ptr, end.timer), (0, 4, 1))
+
+        # The count went on to 1 only, so a timeout of 3 expires two slots later
+        end.timeout = 3
+        end.tick()
+        self.assertEqual(end.replays, 0)
+        end.tick()
+        self.assertEqual((end.replays, end.send_ptr), (1, 0))
+
+    def test_forced_replay_after_double_loss(self):
+        # With the timer off the repeated nak is ignored, so only a force restarts the stream
+        traffic = Traffic(timeout=0)
+        traffic.start()
+        losses = []
+
+        def lose_seq_5_twice(direction, slot, head):
+            if direction != 0 or head is None or len(losses) == 2:
+                return False
+            fields = flit.unpack_head(head)
+            if fields.type == flit.TYPE_DATA and fields.seq == 5:
+                losses.append(slot)
+                return True
+            return False
+
+        traffic.link.corrupt = lose_seq_5_twice
+        traffic.run(200, limit=10)
+        sender = traffic.sender
+        self.assertEqual(len(losses), 2)
+        self.assertEqual(traffic.delivered, list(range(5)))
+        self.assertEqual((sender.ack_ptr, sender.send_ptr, sender.replays), (5, 10, 1))
+        self.assertTrue(traffic.receiver.nak_pending)
+
+        sender.force_replay()
+        traffic.run(2 * LATENCY + 10, limit=10)
+        self.assertEqual(traffic.delivered, list(range(10)))
+
+        # The force forgets the last nak, so the nak still in flight replays once more
+        self.assertEqual((sender.ack_ptr, sender.replays), (10, 3))
+        self.assertFalse(traffic.receiver.nak_pending)
+
+    def test_full_receive_buffer_with_timer_off(self):
+        # No flit is lost, yet the replay meets a still-full buffer and its repeated nak is ignored
+        traffic = Traffic(timeout=0)
+        traffic.start()
+        traffic.drain = False
+        traffic.run(150, limit=70)
+        sender = traffic.sender
+        self.assertEqual(len(traffic.receiver.received), gbn.RX_BUFFER_DEPTH)
+        self.assertEqual(sender.replays, 1)
+        traffic.drain = True
+        traffic.settle(200)
+        self.assertEqual(traffic.delivered, list(range(gbn.RX_BUFFER_DEPTH)))
+        self.assertEqual((gbn.distance(sender.ack_ptr, sender.fill_ptr), sender.replays), (6, 1))
+
+        sender.force_replay()
+        traffic.settle(2 * LATENCY + 10)
+        self.assertEqual(traffic.delivered, list(range(70)))
+        self.assertEqual(sender.ack_ptr, sender.fill_ptr)
+
+    def test_force_with_nothing_to_replay(self):
+        traffic = Traffic(timeout=0)
+        traffic.start()
+        traffic.run(2 * LATENCY + 10, limit=5)
+        sender = traffic.sender
+        self.assertEqual((sender.ack_ptr, sender.send_ptr), (5, 5))
+        sender.force_replay()
+        traffic.run(2 * LATENCY + 4, limit=5)
+        self.assertEqual((sender.replays, sender.send_ptr, sender.force_pending), (0, 5, False))
+        self.assertEqual(traffic.delivered, list(range(5)))
+
+    def test_force_while_restarting_is_dropped(self):
+        end = self.running_end(timeout=0)
+        end.restart_pending = True
+        end.force_replay()
+        end.tick()
+        end.restart_pending = False
+        end.tick()
+        self.assertEqual((end.replays, end.send_ptr), (0, 4))
+
+    def test_force_with_nak_or_expiry_replays_once(self):
+        end = self.running_end(timeout=0)
+        end.force_replay()
+        end.receive(flit.idle_head(1, 0, 0, 1), 0)
+        end.tick()
+        self.assertEqual((end.replays, end.ack_ptr, end.send_ptr), (1, 2, 2))
+
+        end = self.running_end(timeout=1)
+        end.force_replay()
+        end.tick()
+        self.assertEqual((end.replays, end.send_ptr), (1, 0))
+
+
 class RestartTest(unittest.TestCase):
 
     def test_both_dies_reset_together(self):
