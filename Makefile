@@ -39,6 +39,8 @@ $(eval $(call content_stamp,synth-top,$(TOP_SOURCES) $(wildcard constraints/cfec
 $(eval $(call content_stamp,layout-lane,$(LANE_LAYOUT_INPUTS) tools/tools.mk))
 $(eval $(call content_stamp,layout-top,$(TOP_LAYOUT_INPUTS) tools/tools.mk))
 
+include tools/eco.mk
+
 .PHONY: FORCE
 FORCE:
 
