@@ -53,7 +53,7 @@ check-tx-window-lane: $(LANE_ANALYSIS)/timing_slow.txt $(LANE_ANALYSIS)/timing_f
 # The routed databases of both levels. A census takes seconds and is made
 # afresh every time, from the database named, which is not a prerequisite,
 # so that a check never starts a layout stage.
-TOP_CHECK_DB ?= $(ROUTE_RESULTS)/6_final.odb
+TOP_CHECK_DB ?= $(ECO_RESULTS)/6_final.odb
 
 $(LANE_ANALYSIS)/census.txt: FORCE
 	mkdir -p $(@D)
@@ -95,9 +95,9 @@ check-latency:
 
 # The routed top's hand-off netlist and each corner's parasitics, with the
 # lane's hand-off netlist and parasitics under each lane instance
-FLAT_TOP_NETLIST   ?= $(TOP_FINAL)/cfec_top.v
-FLAT_TOP_SPEF_SLOW ?= $(TOP_FINAL)/cfec_top_slow.spef
-FLAT_TOP_SPEF_FAST ?= $(TOP_FINAL)/cfec_top_fast.spef
+FLAT_TOP_NETLIST   ?= $(SHIP_FINAL)/cfec_top.v
+FLAT_TOP_SPEF_SLOW ?= $(SHIP_FINAL)/cfec_top_slow.spef
+FLAT_TOP_SPEF_FAST ?= $(SHIP_FINAL)/cfec_top_fast.spef
 FLAT_TOP_WIRES     ?= extracted
 FLAT_LANE_NETLIST  ?= $(LANE_VIEWS)/cfec_lane.v
 FLAT_LANE_SPEF     ?= $(LANE_VIEWS)/cfec_lane.spef

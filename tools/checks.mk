@@ -66,7 +66,7 @@ check-scan-lane: $(SCAN_LANE_NETLIST)
 # prerequisites, so that a check never starts a layout stage, and a missing
 # netlist fails the check.
 SCAN_TOP_WORK         = $(CHECKS_WORK)/scan_top
-SCAN_TOP_NETLIST      ?= $(TOP_FINAL)/cfec_top.v
+SCAN_TOP_NETLIST      ?= $(SHIP_FINAL)/cfec_top.v
 SCAN_TOP_LANE_NETLIST ?= $(LANE_VIEWS)/cfec_lane.v
 SCAN_TOP_TIMEOUT      ?= 1800
 

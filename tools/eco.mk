@@ -131,3 +131,42 @@ eco:        $(ECO_FINAL)/views.done
 eco-frozen-names: $(ECO_LAYOUT)/eco.odb
 	@awk '$$1 == "removed" || ($$1 == "added" && $$3 ~ /^SDF/) { name = $$2; gsub(/\\/, "", name); gsub("/", ".", name); printf "          \"%s\",\n", name }' \
 	    $(ECO_LAYOUT)/eco.txt
+
+# -----------------------------------------------------------------------------
+# Final equivalence of the ECO's netlist with the patched RTL
+# -----------------------------------------------------------------------------
+
+ECO_EQ_FINAL = $(ECO)/equivalence_final
+
+$(ECO_EQ_FINAL)/passed: $(ECO_RESULTS)/6_final.odb
+	rm -rf $(ECO_EQ_FINAL)
+	mkdir -p $(ECO_EQ_FINAL)/inputs
+	$(GATESYN) ref --top cfec_top --blackbox cfec_lane --blackbox fakeram7_64x256 --remove-port scan_out \
+	    $(addprefix --lib ,$(SS_LIBS)) -o $(ECO_EQ_FINAL)/inputs/reference.v \
+	    --findings $(ECO_EQ_FINAL)/inputs/findings.txt $(ECO_TOP_SOURCES) sim/models/fakeram7_64x256.sv \
+	    > $(ECO_EQ_FINAL)/reference.log 2>&1 \
+	    || { tail -30 $(ECO_EQ_FINAL)/reference.log; exit 1; }
+	$(call final_netlist,$(ECO_RESULTS)/6_final.v,$(ECO_EQ_FINAL)/inputs/netlist.v)
+	cp -r $(ECO_SYNTH)/stages $(ECO_EQ_FINAL)/inputs/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+	    "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+	    "verilog_design1_top: 'cfec_top'" \
+	    "verilog_design2_top: 'cfec_top'" \
+	    "liberty_files: [$(subst $() ,$(comma) ,$(SS_LIBS))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['core_clk', 'hclk']" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['inputs/stages']" \
+	    "threads: $(GATE_THREADS)" \
+	    "budget_wall_s: 1800" > $(ECO_EQ_FINAL)/job.yaml
+	cd "$$(realpath $(ECO_EQ_FINAL))" && $(EQCHECK) --config job.yaml > check.log 2>&1 \
+	    || { tail -30 check.log; exit 1; }
+	touch $@
+
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_EQ_FINAL)/passed
