@@ -60,6 +60,7 @@ step vectors-check ""  make vectors-check
 # Benches, coverage and mutants on the RTL, and the project's own RTL checks
 step bench-lane        ""            make bench-lane
 step bench-top         ""            make bench-top
+step bench-eco         ""            make bench-eco
 step check-latency     "bench-lane"  make check-latency
 step check-turnaround  ""            make check-turnaround
 step check-xprop-lane  ""            make check-xprop-lane
@@ -98,17 +99,19 @@ step final-top             "eco-top"     make final-top
 step views-top             "final-top"   make views-top
 step check-route-gate-top  "final-top"   make check-route-gate-top
 step equivalence-final-top "final-top"   make equivalence-final-top
-step check-vt              "final-top"   make check-vt
-step check-flat-timing     "views-top"   make check-flat-timing
-step check-clocks-top      "views-top"   make check-clocks-top
-step check-tx-window-top   "views-top"   make check-tx-window-top
-step check-scan-top        "views-top"   make check-scan-top
-step skew-reports          "views-top"   make skew-reports
+step eco                   "views-top"   make eco
+step eco-equivalence       "eco"         make eco-equivalence
+step check-vt              "eco"         make check-vt
+step check-flat-timing     "eco"         make check-flat-timing
+step check-clocks-top      "eco"         make check-clocks-top
+step check-tx-window-top   "eco"         make check-tx-window-top
+step check-scan-top        "eco"         make check-scan-top
+step skew-reports          "eco"         make skew-reports
 step check-skew-report-cases ""          make check-skew-report-cases
-step check-bump-sources    "views-top"   make check-bump-sources
-step check-bump-sources-cases "views-top" make check-bump-sources-cases
-step check-pin-map         "views-top"   bash -c 'make doc/pin_map.rst && git diff --exit-code doc/pin_map.rst'
-step handoff               "views-top"   make handoff
+step check-bump-sources    "eco"         make check-bump-sources
+step check-bump-sources-cases "eco"      make check-bump-sources-cases
+step check-pin-map         "eco"         bash -c 'make doc/pin_map.rst && git diff --exit-code doc/pin_map.rst'
+step handoff               "eco"         make handoff
 
 echo "$passed passed, $opened open, $failed failed"
 [ "$failed" -eq 0 ]
