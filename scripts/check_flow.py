@@ -25,13 +25,15 @@ Up to the route stage each mode is timed on the DEF at the slow corner with
 wires estimated from placement, ideal clocks at place and the built tree
 from cts on. With ideal clocks the clock pins of blocks get the clocks'
 ideal transition, so that a block's inside insertion is not read at the
-slew of the clock net before its tree. The final stage times the final
-netlist with the extracted parasitics (--spef) and the built tree, in every
-mode at the slow and the fast corner (--fast-liberty), and judges the layout
-on the final DEF. The router writes flat names that hold the hierarchy
-divider without an escape, which the timer reads as a path through the
-hierarchy, so the parasitics are read from a copy with every such divider
-escaped.
+slew of the clock net before its tree. Each forwarded clock gets the
+insertion that the routed level gives it beyond its launch side, because
+the tree step is what delays it to centre the tx_data window. The final
+stage times the final netlist with the extracted parasitics (--spef) and
+the built tree, in every mode at the slow and the fast corner
+(--fast-liberty), and judges the layout on the final DEF. The router
+writes flat names that hold the hierarchy divider without an escape, which
+the timer reads as a path through the hierarchy, so the parasitics are
+read from a copy with every such divider escaped.
 
 Example, from the project root:
     scripts/check_flow.py --stage final --def $LANE_RESULTS/6_final.def \\

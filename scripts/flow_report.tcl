@@ -124,6 +124,43 @@ if {$::env(CFEC_SDC) ne ""} {
             }
         }
         puts "Block clock pins at the ideal slew: [llength $block_clock_pins]"
+
+        # With ideal clocks tx_fwd_clk reaches its port together with the
+        # launch flops' clock, so its window fails by the whole delay that
+        # the tree step adds to centre it. Each forwarded clock therefore
+        # gets the insertion that its routed level gives it, less the launch
+        # side's clock arrival that ideal clocks leave out (the tx_clk tree
+        # to the launch flops in the lane, the lane view's clock tree path at
+        # the top, and the input driver in both). The figures were measured
+        # at the slow corner on each level's routed database with extracted
+        # wires. Setup takes the forwarded clock early against the latest
+        # launch, and hold takes it late against the earliest.
+        #
+        #   level      tx_fwd_clk      launch side     setup (min)  hold (max)
+        #              early / late    late / early
+        #   cfec_lane  135.6 / 156.3   77.1 / 60.2     58.5         96.1
+        #   cfec_top   135.8 / 156.6   75.0 / 62.4     60.8         94.2
+        set forwarded_latency {
+            cfec_lane {58.5 96.1}
+            cfec_top  {60.8 94.2}
+        }
+        set design [[ord::get_db_block] getName]
+        if {[dict exists $forwarded_latency $design]} {
+            lassign [dict get $forwarded_latency $design] early late
+            foreach clock [all_clocks] {
+                if {![get_property $clock is_generated]} {
+                    continue
+                }
+                foreach source [get_property $clock sources] {
+                    set port [get_ports -quiet [get_full_name $source]]
+                    if {[llength $port] && [get_property $port direction] eq "output"} {
+                        set_clock_latency -min $early $clock
+                        set_clock_latency -max $late $clock
+                        puts "Forwarded clock [get_name $clock] at $early / $late ps"
+                    }
+                }
+            }
+        }
     }
 }
 
