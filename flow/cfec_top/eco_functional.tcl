@@ -41,8 +41,19 @@ set touched_nets  {}
 set freed_nets    {}
 set tie_count     0
 
+# The database keeps the brackets of hierarchical names escaped, as the
+# netlist's escaped names came in, so new cells and nets are named alike.
+# A name that differs only there leaves the new pins without parasitics
+# when the extracted file is read back.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_inst {name} {
-    set inst [$::block findInst $name]
+    set inst [$::block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst $name]
+    }
     if {$inst eq "NULL"} {
         error "eco: no instance $name"
     }
@@ -58,12 +69,15 @@ proc net_of {kind name} {
         lappend ::new_cells $tie
         return $net
     }
-    set net [$::block findNet $name]
+    set net [$::block findNet [db_name $name]]
+    if {$net eq "NULL"} {
+        set net [$::block findNet $name]
+    }
     if {$net eq "NULL"} {
         if {$kind ne "new"} {
             error "eco: no net $name in the database"
         }
-        set net [odb::dbNet_create $::block $name]
+        set net [odb::dbNet_create $::block [db_name $name]]
     }
 
     # An input port reaches the logic through its port buffer
@@ -91,7 +105,7 @@ proc eco_cell {name master kind} {
     if {$handle eq "NULL"} {
         error "eco: no master $master"
     }
-    set inst [odb::dbInst_create $::block $handle $name]
+    set inst [odb::dbInst_create $::block $handle [db_name $name]]
     lappend ::new_cells $inst
     if {$kind eq "register"} {
         lappend ::new_registers $inst
