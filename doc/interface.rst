@@ -181,16 +181,16 @@ the address-phase inputs reach the hreadyout flop directly and the slave
 decodes in that cycle. The responses are listed below, counted in hclk
 cycles of the data phase.
 
-==================================  ==============  ==============================
-access                              data phase      response
-==================================  ==============  ==============================
-ID                                  2 cycles        OKAY, 1 wait state
-core register                       10 or 11 cycles OKAY, 9 or 10 wait states
-illegal size, unaligned, unmapped   3 cycles        ERROR
-core register, core in reset or     3 cycles        ERROR
+==================================  ===============  ==============================
+access                              data phase       response
+==================================  ===============  ==============================
+ID                                  2 cycles         OKAY, 1 wait state
+core register                       10 or 11 cycles  OKAY, 9 or 10 wait states
+illegal size, unaligned, unmapped   3 cycles         ERROR
+core register, core in reset or     3 cycles         ERROR
 handshake not idle
-core reset during the access        3 or more       ERROR
-==================================  ==============  ==============================
+core reset during the access        3 or more        ERROR
+==================================  ===============  ==============================
 
 An ERROR response is the standard two-cycle response, with ahb_hresp at 1
 and ahb_hreadyout at 0 in the first cycle and 1 in the second. A
@@ -296,9 +296,10 @@ write's OKAY, and a group acts on its bit as a replay timer expiry, at the
 earliest two core cycles later (Cunner-FEC specification, section 6.3). A
 force is dropped without a replay or a count when the group has nothing to
 replay or is not running. Each replay that a force starts adds 1 to
-G_REPLAYS, so software can tell from the count whether its force acted. A
-force that ends a stall is often followed by one nak replay, so the count
-then rises by 2.
+G_REPLAYS, as every other replay does, so the count alone does not show
+whether a force acted. Software judges a recovery by the group's ACK_PTR
+advancing, and repeats the force if it does not. A force that ends a stall
+is often followed by one nak replay, so the count then rises by 2.
 
 =================================
 5 Outcomes of colliding requests
@@ -316,7 +317,8 @@ group's replay buffer port                 register and the group accepts no fli
 receive write and NoC fetch at a           the write wins, the fetch is issued in a later
 receive buffer port                        cycle
 nak and replay timer expiry                one replay, from the nak's ack + 1
-REPLAY_FORCE and a nak                     one replay, from the nak's ack + 1, counted once
+REPLAY_FORCE and a nak                     one replay, from the nak's ack + 1, counted once;
+                                           the nak's ack becomes the last nak
 REPLAY_FORCE and a replay timer expiry     one replay, from ack_ptr, counted once
 REPLAY_FORCE during replay_wait            the force waits until replay_wait is 0 and then
                                            replays from ack_ptr; it is dropped if the group
@@ -325,6 +327,10 @@ REPLAY_FORCE reaching the group in the     the force is spent by that replay
 cycle in which a replay is decided
 REPLAY_FORCE and an ack that advances      the force waits two cycles more and then replays
 ack_ptr                                    from the new ack_ptr, if anything is left
+replay timer expiry due and an ack that    the ack restarts the count and no expiry starts
+advances ack_ptr
+REPLAY_TIMEOUT written to 0 while a force  the force still acts
+is held
 REPLAY_FORCE with nothing to replay        dropped, with no replay and no count
 (ack_ptr equal to send_ptr)
 REPLAY_FORCE while R or K is set, or in    dropped, with no replay and no count
@@ -334,8 +340,13 @@ REPLAY_FORCE while core_rst_n is asserted  ERROR, no register changes, as for ev
 REPLAY_TIMEOUT written to 0 while the      no expiry from then on, except one that starts in
 timer runs                                 the cycle after the write reaches the group, order
                                            free
-REPLAY_TIMEOUT written from 0 while the    the count goes on from where it stopped (1), and
-timer runs                                 the timer expires when it reaches the new value
+REPLAY_TIMEOUT written from 0 while the    the count goes on from where it stopped (1, or
+timer runs                                 its value when 0 was written, if that was higher),
+                                           and the timer expires when it reaches the new value
+restart flit while replay_wait is not 0    the flit is ignored whole; the partner repeats it
+hresetn pulse while a write is on the      performed on core_clk if its request was taken
+register chain                             there before the pulse, else not, order free; the
+                                           transfer ends with the reset
 ack and nak in one flit                    the ack is taken first, then the nak
 a replay within three cycles of another    waits until three cycles have passed, and a nak
                                            held off so is not recorded

@@ -596,7 +596,8 @@ fill_ptr         6      next free replay buffer entry
 max_sent         6      one past the highest flit pushed since the last clear
 last_nak         1 + 6  ack of the last nak acted on, if any
 replay_wait      2      cycles until the next replay may start
-replay timer     12     core cycles since ack_ptr last advanced
+replay timer     12     core cycles since ack_ptr last advanced or a
+                        flush
 expected         6      sequence number of the next data flit to receive
 nak_pending      1      the receiver has seen a loss
 restart_pending  1      this die has restarted and waits for the
@@ -660,12 +661,13 @@ nak. An expiry while replay_wait is not 0 waits for it. When a nak and an
 expiry fall in one cycle, one replay starts, from ack + 1.
 
 A REPLAY_TIMEOUT of 0 turns the timer off, and no expiry starts. The count
-still runs while the timer would, but stops at 1, and a write to the
-register never restarts it. A nonzero value written while the count runs
-therefore expires once the count reaches it, immediately if the count
-already lies there or beyond. A 0 written while an expiry is due stops it,
-except that an expiry may still start in the cycle after the write reaches
-the group, order free.
+still runs while the timer would, but stops at 1, or holds where it is if
+it is already above 1, and a write to the register never restarts it. A
+nonzero value written while the count runs therefore expires once the
+count reaches it, immediately if the count already lies there or beyond. A
+0 written while an expiry is due stops it, except that an expiry may still
+start in the cycle after the write reaches the group, order free. A 0 does
+not stop a held force request (below).
 
 The timer off has a hazard. When the first flit of a nak replay misses the
 partner's receive buffer again, the receiver repeats the nak with the same
@@ -679,8 +681,8 @@ while the partner's receive buffer is still full ends in the same stall, so
 it is repeated until ACK_PTR moves. A core reset of either die also ends a
 stall, and the held flits are then dropped.
 
-A write to REPLAY_FORCE with bit g set leaves a force request in group g.
-The request acts as an expiry does, at the earliest two core cycles after
+A write to REPLAY_FORCE with bit g set leaves a force request in group g,
+held in a flop of its own. The request acts as an expiry does, at the earliest two core cycles after
 the write reaches the group's register stage. It starts a replay from
 ack_ptr, forgets the last nak, restarts the timer and counts in G_REPLAYS,
 and it is held off by everything that holds off an expiry: replay_wait not
@@ -693,14 +695,18 @@ cycle or in the two before. The request ends in one of three ways.
   replay too.
 * The group was not running, or had nothing to replay (send_ptr equal to
   ack_ptr), in the cycle before one in which replay_wait is 0. The request
-  is dropped without a replay or a count. send_ptr equals ack_ptr for a few
-  cycles after every replay, until the replayed flits are read, so a force
-  during replay_wait can also be dropped this way when the buffer holds no
-  further flit to read.
+  is dropped without a replay or a count. A replay reads its first flit in
+  the cycle in which it starts, so send_ptr lies beyond ack_ptr after it,
+  and a force that waits through replay_wait is dropped only when acks
+  catch up with send_ptr meanwhile.
 * A core reset or a restart clear drops it.
 
 A force during replay_wait otherwise waits for it, and a second force
-while one is held joins it. A force while R or K is set, during the
+while one is held joins it. An ack that advances ack_ptr restarts the
+count, which ends a due expiry, but a held force stays and acts once the
+ack's two cycles have passed. When a force and a nak start one replay, the
+nak's ack becomes the last nak, as for a nak alone, and so it does when a
+nak and an expiry meet. A force while R or K is set, during the
 hold-off after a core reset, or with nothing to replay is dropped. A force
 recovers the stall above, since it forgets the last nak and replays from
 ack_ptr. The nak still standing at the receiver then acts once more, so a
@@ -761,6 +767,12 @@ runs by the rules below.
    is 1, clears R. Received while R is 0 it is ignored.
 7. While R is 1 the die pushes idle flits with restart set, accepts no data,
    ignores ack and nak, and sets no nak for bad flits.
+
+A good flit with restart set that arrives while replay_wait is not 0 is
+ignored whole, so that a clear never flushes the staging queue within
+three cycles of a replay's flush, which would alias the one-bit epoch. The
+partner repeats restart in every flit until it is acknowledged, so the
+next one acts.
 
 Within one good flit the restart field is taken first, then the restart
 acknowledgement, and then, only if R and K are both 0, the ack, the nak and
