@@ -239,3 +239,26 @@ check-skew-report-cases:
 hold-census: $(ROUTE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.odb
 	$(PYTHON) scripts/hold_census.py --router $(LAYPNR) --threads 4 --release . \
 	    --out $(BUILD)/analysis/hold_census
+
+# -----------------------------------------------------------------------------
+# Hold slack on sign-off's extraction against the router's
+# -----------------------------------------------------------------------------
+
+# The shipped top's hold ends at FF, timed on the parasitics that sign-off's
+# last whole run extracted and on the router's own extraction of the same
+# database. Neither input is a prerequisite, so a missing one fails.
+HOLD_EXTRACTION_DB    ?= $(ECO_RESULTS)/6_final.odb
+HOLD_EXTRACTION_SPEF  ?= $(BUILD)/signoff/cfec_top_replay_control/parasitics/FF.spef
+HOLD_EXTRACTION_LIMIT ?= 30
+HOLD_EXTRACTION        = $(ANALYSIS)/hold_extraction
+
+.PHONY: hold-extraction
+hold-extraction:
+	mkdir -p $(HOLD_EXTRACTION)
+	for input in $(HOLD_EXTRACTION_DB) $(HOLD_EXTRACTION_SPEF); do test -s $$input || { echo "missing $$input"; exit 1; }; done
+	CFEC_DB=$(abspath $(HOLD_EXTRACTION_DB)) CFEC_SPEF=$(abspath $(HOLD_EXTRACTION_SPEF)) \
+	    CFEC_SLACK_MAX=$(HOLD_EXTRACTION_LIMIT) CFEC_TABLE=$(abspath $(HOLD_EXTRACTION))/ends.tsv \
+	    CFEC_LANE_VIEWS=$(abspath $(LANE_VIEWS)) $(call ANALYSIS_SESSION,$(FLAT_TIMEOUT)) \
+	    scripts/hold_extraction.tcl > $(HOLD_EXTRACTION)/session.log 2>&1 \
+	    || { tail -30 $(HOLD_EXTRACTION)/session.log; exit 1; }
+	$(PYTHON) scripts/hold_extraction.py $(HOLD_EXTRACTION)/ends.tsv | tee $(HOLD_EXTRACTION)/summary.txt
