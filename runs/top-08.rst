@@ -1,0 +1,124 @@
+.. ===========================================================================
+.. top-08.rst : replay-control ECO on the routed top of release 1.1
+.. ===========================================================================
+
+##############################################
+E1 to E3, S5: replay-control ECO on release 1.1
+##############################################
+
+1 Change and method
+===================
+
+Release 1.2 adds REPLAY_FORCE (0x014) and turns the replay timer off at a
+REPLAY_TIMEOUT of 0 (Cunner-FEC specification, section 6.3). The change is
+made as an ECO on the routed top of release 1.1, which make rebuilds from
+the frozen RTL and flow. The RTL change is ``eco/replay_control/rtl.patch``.
+A force request is held in a new flop per group, ``force_pending``, and
+folded into the replay timer's due flop, so that it enters the retry
+pipeline exactly as an expiry does. The AHB slave accepts the new offset.
+
+``make eco`` applies the patches to a copy of the sources, synthesizes the
+copy with the release's script, and compares the two synthesized netlists
+register by register (``scripts/eco_cones.py``). Synthesis does not keep
+the structure of unchanged cones: 7,505 register inputs differed in
+structure, among them the receive hops and NoC arbiters that the change
+does not touch. The comparison is therefore functional. Each register
+input is simulated on 16,384 patterns of its sources, half at even odds
+and half biased towards 0 or 1. Inputs whose values differ are changed.
+Every input that agrees in value but not in structure, and every net of
+the new cones that is matched to a net the database already has, is then
+proved equal by the open equivalence checker (``cec``) on both cones.
+Where the proof fails, the item is taken out and the plan is made again.
+
+With 1,024 even-odds patterns the AHB slave's decode of 0x014 (one address
+in 1,024) was not hit, and its three changed registers were first judged
+unchanged. The proof caught them, and 50 reused nets that simulation had matched
+wrongly, before that run stopped at its limit of 50 rounds. The patterns
+were then widened and biased, and the proof failed on 3 register inputs
+and 3 reused nets.
+The final plan has 8 new registers, 27 changed register inputs (8 clock
+and 8 data inputs of the new flops, ``timer_due`` of each group, and
+``hresp``, ``request`` and ``waiting`` of the AHB slave) and 187 new logic
+cells, with 3,688 items proved equal.
+
+``flow/cfec_top/eco_functional.tcl`` applies the plan to release 1.1's
+``6_final.odb``. The changed inputs are disconnected, the new cones built,
+and every cell left without a load is removed, back through its inputs.
+New cells are placed at the mean of the pins they join and legalized with
+every other cell held. Each new flop takes the nearest leaf of the core
+clock tree and the scan enable of its nearest scan flop, and is stitched
+into its chain after the nearest flop whose scan output feeds a scan input
+directly, through a delay cell. The touched nets are routed again by
+incremental global and detailed routing, and fill is placed again with the
+start's masters. The flow's final stage then writes the netlist,
+parasitics and GDS, and the views are written one corner a session.
+
+2 Runs
+======
+
+E1 applied the first plan. Timing of its database in the router's own
+extraction showed every new path met at SS and FF but one: the scan input
+of group 3's new flop missed hold at FF by 0.10 ps (group 5's had 0.55
+ps), because the shift hop from a neighbouring flop is short.
+
+E2 put an HB2 delay cell in front of each new flop's scan input. Its
+routed database met every path. Sign-off's logic checks on it passed
+(frozen, equiv, rtl, structure, crossings), and its timing, placement and
+routing checks passed too. Its parasitics check found 1,882 loaded nets
+without full parasitics, 482 more than release 1.1's 1,400 PHY nets.
+The new cells and nets had been created with plain brackets in their
+hierarchical names, while the database keeps them escaped
+(``g_group\[0\].u_retry/...``), so the new pins did not match their
+names in the extracted file.
+
+E3 names new cells and nets as the database does. Its result is the
+release's ECO.
+
+The frozen check of E3 against release 1.1's routed top gives the figures
+below.
+
+==================  ========  ===========================================
+figure              value     target
+==================  ========  ===========================================
+cells added         203       at most 800 (1% of 77,677)
+cells removed       96        (old cones, listed under ``except``)
+cells resized       0
+cells moved         0         0
+nets routed again   691       at most 4,217 (5% of 84,358 signal nets)
+==================  ========  ===========================================
+
+The 203 cells are 8 scan flops, 8 HB2 delay cells and 187 logic cells.
+The 96 cells removed were the old cones of the changed registers, none of
+them a hold buffer. The placed cells go from 77,677 to 77,784. The
+router's incremental detailed route of the touched nets took 4 s and
+ended with no violation.
+
+3 Placement gate and forwarded clocks
+======================================
+
+The placement gate (``make check-flow-lane``, ``make check-flow-top``) timed
+the forwarded clocks with ideal clocks, where tx_fwd_clk reaches its port
+together with the launch flops' clock. Its nine tx_fwd_clk rows missed by
+65.6 ps in the lane and 55.4 ps at the top, stood in the pending list in
+every run, and so checked nothing. The gate's own session now gives each
+forwarded clock the insertion that its routed level gives it, less the
+launch side's clock arrival that ideal clocks leave out, both measured at
+SS on release 1.1's routed databases with extracted wires. No layout
+database changed.
+
+=========  ===================  ===================  =============  ============
+level      tx_fwd_clk early /   launch side late /   setup latency  hold latency
+           late (ps)            early (ps)           (ps)           (ps)
+=========  ===================  ===================  =============  ============
+cfec_lane  135.6 / 156.3        77.1 / 60.2          58.5           96.1
+cfec_top   135.8 / 156.6        75.0 / 62.4          60.8           94.2
+=========  ===================  ===================  =============  ============
+
+The top's eight rows pass at +5.4 ps and left the pending list. A copy of
+the gate with the latency left out failed all eight at -55.4 ps. The
+lane's row reads -7.1 ps, on tx_data[36] alone: its launch flop ends scan
+chain 1 and at placement still drives the scan_out[1] buffer over 12.6 fF
+of wire, which the clock tree step moves behind a buffer beside the flop.
+That row stays pending with the new figure. The latencies are fixed
+figures of release 1.1's layouts and must be measured again when the
+forwarded clock or the launch tree changes.
