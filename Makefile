@@ -84,12 +84,16 @@ bench-lane:
 bench-top:
 	signoff run signoff/cfec_top.toml --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/cfec_top.bench
 
-# The ECO's bench runs on the patched copy of the RTL and the testbench
+# The ECO's bench runs on the patched copy of the RTL and the testbench:
+# release 1.1's twelve runs, then the six runs of the change, which stand in
+# a design file of their own because a bench holds twelve runs at most
 ECO_BENCH_CHECKS ?= lock,design,bench
 
 bench-eco: $(ECO_SRC)/applied
 	signoff run signoff/cfec_top_replay_control.toml --only $(ECO_BENCH_CHECKS) -j 4 \
 	    --out $(BUILD)/signoff/cfec_top_replay_control.bench
+	signoff run signoff/cfec_top_replay_control.toml -D bench=design_runs --only $(ECO_BENCH_CHECKS) -j 4 \
+	    --out $(BUILD)/signoff/cfec_top_replay_control.bench_runs
 
 bench: bench-lane bench-top bench-eco
 

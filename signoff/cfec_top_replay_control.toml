@@ -3,8 +3,15 @@
 # =============================================================================
 
 include = "signoff/cfec_top.limits.toml"
-design  = "eco/replay_control/design.json"
+design  = "eco/replay_control/$bench.json"
 patience = 3                 # the top is flat at 300,000 cells: every tool gets three times its time-out
+
+# The bench's twelve runs are release 1.1's, on the patched copy. The runs
+# of REPLAY_FORCE and REPLAY_TIMEOUT 0 stand in design_runs.json, whose
+# bench check runs with -D bench=design_runs, and count for coverage and
+# mutants as an extra bench.
+[vars]
+bench = "design"
 
 # The patched RTL's netlist, and the ECO's routed top
 [files]
@@ -287,3 +294,16 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 4217
+
+# -----------------------------------------------------------------------------
+# Bench runs of the change
+# -----------------------------------------------------------------------------
+
+# The runs of REPLAY_FORCE and REPLAY_TIMEOUT 0, from the patched bench
+[[extra_bench]]
+top       = "cfec_top_tb"
+files     = ["build/eco/replay_control/src/tb/cfec_top_tb.sv"]
+inc       = ["build/eco/replay_control/src/tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=force_traffic +seed=21", "+test=force_nak +seed=22", "+test=force_expiry +seed=23",
+             "+test=force_dropped +seed=24", "+test=force_resets +seed=25", "+test=timeout_off +seed=26"]
