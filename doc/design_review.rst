@@ -13,7 +13,11 @@ review of the protocol, whose fixes the protocol model settles). Rows R23 to
 R27 come from the first top's global route, and rows R28 to R36 from a review
 of the changed top (specification sections 5, 9.3 and 13), made before its
 RTL by a reviewer who had no part in it and read only the requirements and
-those sections. Rows R37 to R39 come from the review of release 1.0.
+those sections. Rows R37 to R39 come from the review of release 1.0. Rows
+R40 to R47 come from a review of the replay-control change (specification
+sections 5.3, 6 and 7, interface sections 3 to 5) by a reviewer who had no
+part in it and read only the requirements and those sections, and rows R48
+and R49 from the review of release 1.1.
 
 ====  ====================================  ========  ====================================  ================================
 id    failing case                          severity  fix, or reason for none               covered by
@@ -243,6 +247,50 @@ R38   A run record names the equivalence    minor     Named by its make target. 
 
 R39   The top's layout picture carries      minor     Pictures drawn without texts and      The committed pictures.
       stray text across its middle.                   cell frames.
+
+R40   A restart flit reaches a group 1 to   serious   Specified: a restart flit that        Top bench runs restart and
+      3 cycles after a forced replay. Its             arrives while replay_wait is not 0    recovery and the ECO's
+      clear toggles the epoch back, an old            is ignored whole and the partner      force_resets run, on the ECO's
+      take matches again and is credited,             repeats it. This was release 1.1's    RTL. No run aims a restart flit
+      and the staging queue overflows.                RTL already; the text lacked it.      at replay_wait directly.
+
+R41   An ack advances ack_ptr while an      moderate  Specified: the force is held in a     Reference model tests; the ECO's
+      expiry or a force is due. Whether               flop of its own and acts two cycles   force_traffic and force_nak runs.
+      the force survives the timer's                  after the ack; a due expiry ends.
+      restart was not stated.                         A timeout of 0 does not stop it.
+
+R42   A force and a nak start one replay.   moderate  Specified: the nak's ack becomes      The ECO's force_nak run (one or
+      Whether the last nak is recorded                the last nak, as for a nak alone.     more replays accepted, delivery
+      decides a second replay.                                                              checked flit by flit).
+
+R43   send_ptr after a replay was given     moderate  The sentence was wrong and is         Retry pipeline model (the read
+      two ways, so a force in replay_wait             replaced: a replay reads its first    of the start in the decision
+      was either kept or dropped.                     flit in the cycle it starts.          cycle).
+
+R44   REPLAY_TIMEOUT written to 0 with the  moderate  Specified: the count holds where it   The ECO's timeout_off run.
+      count at 300, then to 100: the                  is when above 1, and expires at once
+      expiry's time was unstated.                     when it lies beyond the new value.
+
+R45   An hresetn pulse during a write on    moderate  Specified: the write is performed     Release 1.1's registers and
+      the register chain.                             if its request was taken on core_clk  resets runs.
+                                                      before the pulse, order free.
+
+R46   G_REPLAYS cannot tell whether a       minor     Software judges a recovery by         The ECO's timeout_off run.
+      force acted.                                    ACK_PTR advancing.
+
+R47   The timer was defined as cycles       minor     Defined as cycles since ack_ptr       Reading of the specification.
+      since ack_ptr advanced, but a                   advanced or a flush.
+      replay restarts it too.
+
+R48   The placement gate's nine             moderate  The gate's session gives each         ``make check-flow-lane`` and
+      forwarded-clock rows were pending               forwarded clock its routed            ``check-flow-top``; a copy
+      in every run, so it checked nothing             insertion less the launch side's      without the latency fails all
+      on the launch banks.                            arrival. Top rows pass; the lane's    eight top rows.
+                                                      row reads -7.1 ps on one pin.
+
+R49   The top's hold stood at +0.5 ps at    moderate  Sign-off's extraction is recorded     ``make hold-extraction`` on the
+      sign-off against +3.6 ps in the                 against the router's on the ECO's     ECO's top (run record top-08).
+      router's extraction.                            top's hold ends.
 ====  ====================================  ========  ====================================  ================================
 
 Results of the covering runs
