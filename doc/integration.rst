@@ -13,7 +13,12 @@ the eight wire groups of one die-to-die PHY and the chiplet's network-on-chip
 and AHB fabric. Its ports and registers are specified in the Cunner-FEC
 interface specification, and its design, budgets and floorplan in the
 Cunner-FEC specification. The figures below name the run that gave them;
-the runs are recorded in ``runs/``.
+the runs are recorded in ``runs/``. Release 1.2 delivers release 1.1's
+routed top with the replay-control ECO (REPLAY_FORCE at 0x014, and a
+REPLAY_TIMEOUT of 0 that turns the replay timer off), which leaves the
+pins, outline, placement of every other cell and the clock tree as they
+were, so the figures of release 1.1 below hold for it unless a release 1.2
+run (L14, S5) is named.
 
 =======
 1 Views
@@ -265,7 +270,9 @@ FF       0.77 V   48.5         89.4         114.2        252.1
 The runs are the release checkout's ``signoff run --only power`` with
 ``signoff/cfec_top_power_ss.toml``, ``cfec_top_power_ff.toml``,
 ``cfec_lane_power_ss.toml`` and ``cfec_lane_power_ff.toml``, and the TT
-figures of the whole sign-off runs L13 and S4 of release 1.1. The lane's
+figures of the whole sign-off runs L13 and S4 of release 1.1. Release
+1.2's ECO gives the top's cells 37.80 mW at TT and the block 220.8 mW
+(S5), and its SS and FF figures were not run again. The lane's
 SS and FF runs are release 1.0's, whose lane layout release 1.1 keeps. The
 top's check counts each lane with its own run's TT figure (8.60 mW), so
 its totals at SS and FF (213.7 and 231.5 mW) are corrected here by the
@@ -315,11 +322,16 @@ Integration must provide the following:
 11 What is not signed off
 =========================
 
-Release 1.1 is commit cc20dc5 (release 1.0 was 9cfb142). Its ``make
-signoff`` from a clean checkout gave SIGNOFF PASS for the lane and SIGNOFF
-OPEN for the top, with 26 of the top's checks passed, as release 1.0's
-did. The top is not signed off for the items below,
-each listed in the project's pending list with its reason.
+Release 1.2's ``make signoff`` from a clean checkout of 4e3e472 gave
+SIGNOFF PASS for the lane (L14) and SIGNOFF FAIL for the ECO's top (S5),
+whose layout, timing, logic and frozen checks passed and whose four
+function checks failed on release 1.1's registers run, because the bench
+patch of the change landed later. Those four checks passed with the patch
+(F1). Release 1.1 (commit cc20dc5) gave SIGNOFF PASS for the lane and
+SIGNOFF OPEN for the top, with 26 of the top's checks passed, as release
+1.0's (9cfb142) did. The top is not signed off for the items below, each
+listed in the project's pending list with its reason, for release 1.1's
+top and the ECO's.
 
 * The 1,400 PHY nets of the top have no wire of the top's to extract,
   because every PHY port is drawn on its lane's own pin. Sign-off's

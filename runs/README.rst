@@ -53,6 +53,13 @@ L13    cfec_lane  cc20dc5  sign-off   +6.0 (TX window)      0            +5.8   
                                       PASS
 S4     cfec_top   cc20dc5  sign-off   +8.2 (OPEN, 26        0            +0.5      1 edge    0    54,899  12,630  top-07.rst
                                       passed)
+E3     cfec_top   9cfbec0  ECO,       +8.2 (203 added, 96   0            +0.4      n/a       0    54,905  12,643  top-08.rst
+                           routed     removed, 0 moved)
+L14    cfec_lane  4e3e472  sign-off   +6.0 (TX window)      0            +5.8      none      0    16,015  3,584   top-08.rst
+                                      PASS
+S5     cfec_top   4e3e472  sign-off   +8.2 (FAIL, 23        0            +0.4      n/a       0    54,905  12,643  top-08.rst
+                           (ECO)      passed, bench
+                                      patch missing)
 =====  =========  =======  =========  ====================  ===========  ========  ========  ===  ======  ======  ===========
 
 Cells and area are those of synthesis (um2). (a) T2 ran on the work tree of
@@ -60,4 +67,7 @@ Cells and area are those of synthesis (um2). (a) T2 ran on the work tree of
 ran on the work tree before 6f33467. L3's, F11's and L10's areas are
 routed cell areas (F11 without fill, taps and macros), as is S3's. L12
 and S3 are release 1.0, L13 and S4 release 1.1, each made by make signoff
-from a clean checkout. The hold runs H1 to H9 are in their record. T5 to T12 and C1 to C5 are in their records.
+from a clean checkout. L14 and S5 are release 1.2's, from a clean checkout
+of 4e3e472, S5 on the ECO's top (routed cells and area). E1 to E3 and the
+function run F1 are in their record; E3's routed top is the same file as
+S5's, and its hold is sign-off's (S5). The hold runs H1 to H9 are in their record. T5 to T12 and C1 to C5 are in their records.

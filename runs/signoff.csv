@@ -34,3 +34,21 @@ cfec_top,setup_slack_ns,0.008223
 cfec_top,synth_cells,54899
 cfec_top,timed_endpoints,101268
 cfec_top,wire_length_um,1.18533e+06
+cfec_top_replay_control,bench_rx_payload_gbps,448
+cfec_top_replay_control,bench_tx_payload_gbps,448
+cfec_top_replay_control,bench_window_end_ns,2970
+cfec_top_replay_control,bench_window_start_ns,970
+cfec_top_replay_control,cell_area_um2,12643.2
+cfec_top_replay_control,core_area_um2,88081.9
+cfec_top_replay_control,die_area_um2,134668
+cfec_top_replay_control,excepted_endpoints,1696
+cfec_top_replay_control,exceptions,14
+cfec_top_replay_control,hold_slack_ns,0.000448
+cfec_top_replay_control,max_delays_ns,10.6756
+cfec_top_replay_control,multicycles,-1
+cfec_top_replay_control,period_ns,0.6756
+cfec_top_replay_control,power_mw,220.812
+cfec_top_replay_control,setup_slack_ns,0.008223
+cfec_top_replay_control,synth_cells,54905
+cfec_top_replay_control,timed_endpoints,101300
+cfec_top_replay_control,wire_length_um,1.18703e+06

@@ -2,9 +2,9 @@
 .. top-08.rst : replay-control ECO on the routed top of release 1.1
 .. ===========================================================================
 
-##############################################
-E1 to E3, S5: replay-control ECO on release 1.1
-##############################################
+###################################################
+E1 to E3, S5, F1: replay-control ECO on release 1.1
+###################################################
 
 1 Change and method
 ===================
@@ -122,3 +122,110 @@ of wire, which the clock tree step moves behind a buffer beside the flop.
 That row stays pending with the new figure. The latencies are fixed
 figures of release 1.1's layouts and must be measured again when the
 forwarded clock or the launch tree changes.
+
+4 Hold on sign-off's extraction and on the router's
+===================================================
+
+Release 1.1's top held +0.5 ps of hold at sign-off against +3.6 ps in the
+router's extraction, because global route's hold margin of 8 ps was
+measured against the router's own extraction. ``make hold-extraction``
+times the ECO's top at FF in functional mode twice, on the FF parasitics
+that sign-off extracted in run S5 and on the router's extraction of the
+same database, and compares every hold end under 30 ps on sign-off's.
+
+====================================  ===========
+figure (25,542 ends)                  ps
+====================================  ===========
+sign-off minus router, mean           -0.64
+1st percentile                        -4.16
+median                                -0.49
+99th percentile                       +1.88
+least / most                          -7.58 / +6.78
+worst end, sign-off / router          +0.46 / +3.82
+====================================  ===========
+
+The worst end is the scan input of ``g_group[6].u_retry/in_head[8]``, a
+shift hop from a neighbouring flop, with 3.4 ps less on sign-off's
+extraction. The SRAM write data inputs follow, with up to 4.4 ps less.
+Sign-off's extraction is the more pessimistic on hold by a few ps, so a
+margin at global route taken from the router's own extraction (5.9 ps at
+the 1st percentile, plus 2) leaves about 4 ps less at sign-off than it
+aims for. The layout was not changed for this: release 1.2 keeps release
+1.1's margins and its +0.4 ps at FF.
+
+5 Release 1.2: L14, S5 and F1
+==============================
+
+A fresh clone of commit 4e3e472 built both levels, release 1.1's top and
+the ECO on an empty build folder in 24 min (``make eco views-top
+lane-handoff``), and then ran ``make signoff-lane`` (L14, 10 min) and
+``make signoff-eco`` (S5, 96 min), the two runs that ``make signoff``
+makes, followed by ``make handoff skew-reports hold-extraction``. The
+ECO's routed top came out the same file as the work tree's E3 (equal DEF
+checksums), as did release 1.1's. L14 gave SIGNOFF PASS with 26 checks
+passed, on the lane's unchanged layout.
+
+S5 gave SIGNOFF FAIL with 23 checks passed. Frozen, goals, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, power, ir, drc,
+lvs, corners, slack, clocks, electrical's other items, sdc, constrained
+and exceptions passed, and parasitics and the port buffer item stayed open
+on the rows of section 2 of the pending list, with 1,400 nets as in
+release 1.1. The bench, gatesim, coverage and mutants checks failed on one
+run:
+
+::
+
+    fail run/test=registers,seed=4: BENCH FAIL, after: 1188.750 ns: AHB
+         read 014 size 2: response 0 after 11 cycles, expected ERROR in 3
+
+Release 1.1's registers run expects ERROR at 0x014, which the change
+makes a register. The bench patch that changes this expectation and adds
+the six runs of the change landed after the clone was taken (commit
+1bc2538). F1 ran those four checks again in the work tree with the
+patch, and passed: bench 16 of 16 items and gatesim 24 of 24 on release
+1.1's twelve runs, the six runs of the change in bench and gatesim (12 of
+12 items, with ``-D bench=design_runs``), coverage 98.6% of lines and
+99.3% of branches, and mutants 29 of 30 and 20 of 20 in control. The one
+survivor is release 1.1's, the inverted clock of an RX FIFO entry's clock
+gate. Of the control mutants, one is caught only by the change's runs, so
+the design's own bench catches 19 of 20 (95%), which is what binds at a
+release.
+
+The verdict lines of the three runs were:
+
+::
+
+    SIGNOFF PASS cfec_lane: 26 passed; not applicable: lock, frozen, macros,
+        antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL cfec_top_replay_control (not signed off): 23 passed; failed:
+        bench, coverage, mutants, gatesim; open: parasitics, electrical; not
+        applicable: lock, antenna, rebuilt, faults, record
+    PASS  frozen       7 of 7 items passed, 646 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 5754 s
+    (F1) PASS  gatesim      24 of 24 items passed, 2338 s
+    (F1) PASS  mutants      2 of 2 items passed, 2561 s
+
+The lock check was not applicable in the clone, which has no locked copy
+beside it; the work tree's ``signoff lock`` passed.
+
+The table gives S5's figures against release 1.1's S4.
+
+=============================  =====================  =====================
+figure                         S4 (release 1.1)       S5 (release 1.2)
+=============================  =====================  =====================
+placed cells                   77,677                 77,784
+registers                      21,478                 21,486
+cell area                      12,630.2 um2           12,643.2 um2
+top cells' power at TT         37.77 mW               37.80 mW
+setup, func SS / TT / FF       +10.3 / +8.9 / +8.2    +10.3 / +8.9 / +8.2
+hold, func SS / TT / FF        +10.5 / +6.6 / +0.5    +10.5 / +7.6 / +0.4
+hold, shift SS / TT / FF       +13.6 / +6.6 / +0.5    +13.6 / +7.6 / +0.4
+core_clk skew, port registers  39.5 ps                39.6 ps
+static drop (VSS)              1.63%                  1.63%
+=============================  =====================  =====================
+
+Shift mode's setup slack is over 6 ns in both. The gate-level and
+project's checks of the ECO's top are given in the README's release 1.2
+section. Not run for release 1.2: power at SS and FF, and a whole sign-off
+run of the ECO's top with the bench patch in one run.

@@ -14,10 +14,101 @@ network-on-chip streams each way, AHB-Lite registers).
 their SRAMs above the channel, and the north band with the stream hops and
 the register chain](doc/images/cfec_top_routed.png)
 
-The picture is the routed top of release 1.1, drawn from the release
-checkout's GDS (`make picture-top`). The integration notes
+The picture is the routed top of release 1.2, release 1.1's with the
+replay-control ECO, drawn from its GDS (`make picture-top`). The integration notes
 (`doc/integration.rst`) give the pins, clocks, resets, budgets, supply and
 power that chip integration needs.
+
+## Release 1.2
+
+Release 1.2 adds two register changes that link bring-up software asked
+for: REPLAY_FORCE at 0x014, whose bit g starts a replay in group g as a
+replay timer expiry does, and a REPLAY_TIMEOUT of 0 that turns the replay
+timer off (specification section 6.3, interface specification sections 4
+and 5). They are made as an ECO on the routed top of release 1.1, whose
+RTL, bench and flow stay as they are (`eco/replay_control/`,
+`runs/top-08.rst`). The lane does not change.
+
+`make signoff` now builds both levels and release 1.1's top, applies the
+ECO (`make eco`), and runs sign-off on the lane and on the ECO's top
+(`signoff/cfec_top_replay_control.toml`, with release 1.1's routed top as
+its frozen start). A fresh clone of commit `4e3e472` built every stage on
+an empty build folder (24 min) and ran the two sign-off runs that `make
+signoff` makes, `make signoff-lane` (L14, 10 min) and `make signoff-eco`
+(S5, 96 min), then `make handoff skew-reports hold-extraction` on the
+ECO's top. The bench patch (`tb.patch`) landed after that clone. Without
+it, release 1.1's registers run still expects ERROR at 0x014 and fails on
+the ECO's RTL, and so S5's bench, gatesim, coverage and mutants checks
+failed. Those four checks ran again on the work tree of commit
+`1bc2538` with the patch (run F1), where the patched sources differ
+only in the bench and the routed top is the same file (equal DEF
+checksums).
+
+| level | verdict | checks |
+|---|---|---|
+| `cfec_lane` (L14) | SIGNOFF PASS | 26 passed, 8 not applicable |
+| `cfec_top_replay_control` (S5) | SIGNOFF FAIL | 23 passed; bench, gatesim, coverage and mutants failed on release 1.1's registers run; parasitics and electrical open ('tool:' rows) |
+| `cfec_top_replay_control` (F1, bench patch) | SIGNOFF PARTIAL (function checks only) | bench 16 of 16 and gatesim 24 of 24 items on release 1.1's runs; the change's six runs pass bench and gatesim (12 of 12 items); coverage 98.6% lines, 99.3% branches; mutants 29 of 30, 20 of 20 in control |
+
+The ECO's top is open only on the two 'tool:' items of release 1.1, in
+rows of its own name in `signoff/pending`, tried again with sign-off 1.6d
+with the same result. No single whole run of the ECO's top has given
+SIGNOFF OPEN yet, and the top is not signed off.
+
+The frozen check compares the ECO's routed top with release 1.1's (S5).
+Its targets are the ECO's own goals, which passed.
+
+| figure | S5 | target |
+|---|---|---|
+| cells added, buffers included | 203 (8 scan flops, 8 delay cells, 187 logic cells) | at most 800 |
+| cells removed | 96 (the changed registers' old cones) | |
+| cells resized | 0 | |
+| cells moved | 0 | 0 |
+| nets routed again | 691 | at most 4,217 (5% of 84,358 signal nets) |
+
+The table compares release 1.1's top (S4, commit `cc20dc5`) with the
+ECO's (S5). Slack is sign-off's worst in each mode and corner, and TNS is
+0 in every one in both releases. Power is the top's own cells in the
+sustained workload, without lanes and SRAMs.
+
+| figure | release 1.1 (S4) | release 1.2 (S5) |
+|---|---|---|
+| placed cells | 77,677 | 77,784 |
+| registers | 21,478 | 21,486 |
+| cell area | 12,630.2 um2 | 12,643.2 um2 |
+| own cells' power at TT | 37.77 mW | 37.80 mW |
+| block power at TT | 220.8 mW | 220.8 mW |
+| setup WNS, func SS / TT / FF | +10.3 / +8.9 / +8.2 ps | +10.3 / +8.9 / +8.2 ps |
+| setup WNS, shift SS / TT / FF | +6,173.9 / +6,333.0 / +6,424.4 ps | +6,173.9 / +6,333.0 / +6,424.4 ps |
+| hold WNS, func SS / TT / FF | +10.5 / +6.6 / +0.5 ps | +10.5 / +7.6 / +0.4 ps |
+| hold WNS, shift SS / TT / FF | +13.6 / +6.6 / +0.5 ps | +13.6 / +7.6 / +0.4 ps |
+| core_clk skew at port registers | 39.5 ps | 39.6 ps |
+| static drop (VSS) | 1.63% | 1.63% |
+| DRC, LVS | clean | clean |
+
+The project's own checks on the ECO's top passed in the work tree and
+the release checkout: final equivalence with the patched RTL, scan shift
+through all 39 chains, flat timing (core_clk setup +9.6 ps at SS, hold
++2.2 ps at FF, as in release 1.1), core_clk insertion at most 531.9 ps and
+the block's skew 96.4 ps at SS, rx_fclk capture, TX window (+5.8 / +5.7 ps
+at SS), SLVT share (top 7.01%), the retry turnaround on the patched bench
+(7 core cycles), and the skew reports. On the ECO's top's 25,542 hold ends under 30 ps at FF,
+sign-off's extraction reads 0.64 ps less slack than the router's on
+average, and 4.16 ps less at the 1st percentile (`make hold-extraction`,
+`runs/top-08.rst`), so the router's +3.8 ps at the worst end is +0.46 ps at
+sign-off.
+
+CI runs `make test`, which now also builds the ECO after the release top
+(about 4 minutes), proves its netlist against the patched RTL, runs the
+shipped top's checks on it, and runs `signoff run --only lock,design,bench`
+on the ECO's configuration twice, once for release 1.1's twelve runs and
+once for the six runs of the change (3.0 and 2.9 min measured here). The
+last measured CI run took 5,499 s, at release 1.1. In that release's own
+`make test` of a built checkout the benches with coverage and mutants took
+19 min, and a clean build of both levels' flows, with the ECO, took 24 min
+here. The rest is the project's checks of both levels, of which the
+early sign-off and the gates of the top take about 30 min. This release
+adds about 10 min, which CI has not yet measured.
 
 ## Release 1.1
 
@@ -28,9 +119,11 @@ estimate and the routed result, no padding of ends that meet the margin,
 and the top's scan chains stitched again in the order of the built tree.
 The lane is the same layout as in release 1.0. A fresh clone of the commit
 ran `make signoff` on an empty build folder, then `make handoff
-skew-reports`. Later commits change only documents, run records, the census
-script and `tools/README.rst`. Its figures are recorded as runs L13 (lane) and S4 (top) in
-`runs/` and `runs/signoff.csv`.
+skew-reports`. Its figures are recorded as runs L13 (lane) and S4 (top)
+in `runs/` and `runs/signoff.csv`. It is built again by `git checkout
+cc20dc5` in a fresh clone and the same commands. In the current checkout
+the same top is still built by `make final-top` and signed off alone by
+`make signoff-top`.
 
 | level | verdict | checks |
 |---|---|---|
@@ -82,40 +175,40 @@ repair, and 9 of the tree stage's count were not traced.
 
 ## Targets and results
 
-The table gives each target of the requirements against release 1.1's
-figures, with the run or check that measured it.
+The table gives each target of the requirements against release 1.2's
+figures, with the run or check that measured it. L14 and S5 are the lane
+and the ECO's top in the release checkout, F1 the ECO's function checks
+with the bench patch, and E3 the ECO's top as built in the work tree, the
+same file as S5's.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| payload throughput, each way | at least 448 Gb/s | 448.0 Gb/s | top bench workload run, S4 |
-| RX latency, four codec pairs | 13 core + 1 rx_fclk cycle (9.78 ns) | 8.755 ns | lane bench, L13; `make check-latency` |
-| retry turnaround | at most 8 core cycles | 7 to the staging slot (6 to the lane's input register) | `make check-turnaround` |
-| lane cells | planned 38,000 | 16,015 synthesized at CODEC_PAIRS = 4, 19,336 placed | L13 |
-| top cells | at most 60,000 synthesized | 54,899 synthesized, 77,677 placed (12,630 um2) | S4 |
-| lane outline | at most 5,340 um2, 5:2, 72% | 115.452 x 46.170 um (5,330.4 um2), 72.3% | L13 |
-| top outline | specification section 9.3 | 981.828 x 137.160 um, band 123 rows | S4 |
-| setup, SS, both modes | not negative | lane +6.0 ps (TX window); top +8.2 ps (sign-off slack, both modes); flat top core_clk +9.6 ps | L13, S4, `make check-flat-timing` (G32) |
-| hold, SS and FF | not negative | lane +5.8 ps; top +0.5 ps; flat top core_clk +2.2 ps at FF | L13, S4, G32 |
-| TX window, every group at the top's pins | 50 ps | met at SS and FF, setup +5.8 / hold +5.7 ps at SS | `make skew-reports`, release checkout |
-| rx_fclk insertion and capture skew | 380 ps, 60 ps | 153.5 ps and 1.6 ps at SS, every group | `make skew-reports`, release checkout |
-| core_clk insertion to lane flops | 650 ps | at most 531.9 ps at SS | `make check-clocks-top` (G32) |
-| core_clk skew over the block | 120 ps | 96.4 ps at SS, 57.7 ps at FF | `make check-clocks-top` (G32) |
-| core_clk skew in each partition | 60 ps | lane 13.0 ps | L13 |
-| static drop, lane and top shares of 3% | 1% and 2% | lane 0.64%; top 1.63% (VSS) and 1.12% (VDD) with the assumed bump array | L13, S4 |
-| DRC, LVS | clean | clean at both levels | L13, S4 |
-| SLVT share | below 32% of cells | lane 6.1%, top 7.0% | `make check-vt` (G32) |
-| coverage, lane and top | 90% lines and branches | 96.4% / 100%; 98.6% / 99.3% | L13, S4 |
-| mutants, lane and top | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; 29 of 30, 20 of 20 | L13, S4 |
-| power, sustained workload | recorded | block 201.7 / 220.8 / 252.1 mW at SS / TT / FF (estimate: SRAMs as stated) | `doc/integration.rst` section 8 |
-
-G32 is the routed top of the release commit as built in the work tree
-(`runs/top-07.rst`), whose stages the release checkout repeated from
-committed files with the same result.
+| payload throughput, each way | at least 448 Gb/s | 448.0 Gb/s | top bench workload run, S5 and F1 |
+| RX latency, four codec pairs | 13 core + 1 rx_fclk cycle (9.78 ns) | 8.755 ns | lane bench, L14; `make check-latency` |
+| retry turnaround | at most 8 core cycles | 7 to the staging slot (6 to the lane's input register), on release 1.1's and the patched RTL | `make check-turnaround`, `make check-turnaround-eco` |
+| lane cells | planned 38,000 | 16,015 synthesized at CODEC_PAIRS = 4, 19,336 placed | L14 |
+| top cells | at most 60,000 synthesized | 54,905 synthesized, 77,784 placed (12,643 um2) | S5 |
+| lane outline | at most 5,340 um2, 5:2, 72% | 115.452 x 46.170 um (5,330.4 um2), 72.3% | L14 |
+| top outline | specification section 9.3 | 981.828 x 137.160 um, band 123 rows | S5 |
+| setup, SS, both modes | not negative | lane +6.0 ps (TX window); top +8.2 ps (sign-off slack, both modes); flat top core_clk +9.6 ps | L14, S5, `make check-flat-timing` (E3) |
+| hold, SS and FF | not negative | lane +5.8 ps; top +0.4 ps; flat top core_clk +2.2 ps at FF | L14, S5, E3 |
+| TX window, every group at the top's pins | 50 ps | met at SS and FF, setup +5.8 / hold +5.7 ps at SS | `make skew-reports` (E3), `make check-tx-window-top` (E3) |
+| rx_fclk insertion and capture skew | 380 ps, 60 ps | 153.5 ps and 1.6 ps at SS, every group | `make skew-reports` (E3) |
+| core_clk insertion to lane flops | 650 ps | at most 531.9 ps at SS | `make check-clocks-top` (E3) |
+| core_clk skew over the block | 120 ps | 96.4 ps at SS, 57.7 ps at FF | `make check-clocks-top` (E3) |
+| core_clk skew in each partition | 60 ps | lane 13.0 ps | L14 |
+| static drop, lane and top shares of 3% | 1% and 2% | lane 0.64%; top 1.63% (VSS) with the assumed bump array | L14, S5 |
+| DRC, LVS | clean | clean at both levels | L14, S5 |
+| SLVT share | below 32% of cells | lane 6.1%, top 7.0% | `make check-vt` (E3) |
+| coverage, lane and top | 90% lines and branches | 96.4% / 100%; top 98.6% / 99.3% on the ECO's RTL | L14, F1 |
+| mutants, lane and top | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; top 29 of 30, 20 of 20 on the ECO's RTL | L14, F1 |
+| ECO: cells added, moved; nets routed again | at most 800, 0; at most 5% | 203, 0; 691 (0.8%) | S5 frozen check and goals |
+| power, sustained workload | recorded | block 220.8 mW at TT, top cells 37.80 mW; 201.7 / 252.1 mW at SS / FF in release 1.1 (estimate: SRAMs as stated) | S5; `doc/integration.rst` section 8 |
 
 ## Closed and open
 
 Closed: the specification, interface and integration documents and the
-review table (`doc/design_review.rst`, rows R1 to R39); the reference
+review table (`doc/design_review.rst`, rows R1 to R49); the reference
 model, its vectors and the two Murphi models; the RTL of both levels
 (frozen at commit `0e434c2`); both benches; the constraints of both modes;
 the lane to SIGNOFF PASS; the top through routing, its ECO, GDS, views,
@@ -124,9 +217,15 @@ shift; the hand-off views and skew reports; the project's own checks below;
 the top's hold buffers recovered at their cause (19,802 to 2,667, cells
 95,196 to 77,677, own power at TT 38.89 to 37.77 mW) with the census of
 both levels (`make hold-census`); the top's placement gate, which now reads
-the router's estimate within 0.2 ps.
+the router's estimate within 0.2 ps and times the forwarded clocks with
+their routed insertion; the replay-control change in the specification,
+the models and the ECO's patches, its bench runs, its layout on release
+1.1's routed top within its targets, and its logic, layout and timing
+checks at sign-off; sign-off's extraction recorded against the router's
+on the hold ends.
 
-Open. The first three stand in `signoff/pending` with their figures, and
+Open. The first three stand in `signoff/pending` with their figures (the
+first two for release 1.1's top and the ECO's, in rows of each name), and
 the rest are listed here:
 - the top's 1,400 PHY nets have no wire to extract, because their ports lie
   on the lanes' pins (specification section 9.3), which sign-off's
@@ -137,8 +236,13 @@ the rest are listed here:
   reason, which sign-off's port buffer check cannot accept; a 'tool:' row
   keeps it open, and the stand-in is the lane's own passing port buffer
   check;
-- the forwarded clocks miss at placement with ideal clocks (-55.4 ps at
-  the top, -65.6 ps in the lane), before the tree matches them;
+- the lane's forwarded clock misses at placement by 7.1 ps on one pin,
+  tx_data[36], whose launch flop also drives the scan_out[1] buffer until
+  the clock tree step isolates it; the top's eight rows now pass;
+- no single whole sign-off run of the ECO's top has given SIGNOFF OPEN:
+  S5 ran before the bench patch landed and failed its four function
+  checks on release 1.1's registers run, and those checks passed again in
+  F1 with the patch;
 - the lane keeps release 1.0's layout and its hold margins of 10 ps at the
   tree and at global route, which its census shows to be more than its
   estimate error (3 ps at the 1st percentile) needs: 272 of its global
@@ -148,9 +252,11 @@ the rest are listed here:
   hold buffers, because the inputs' minimum delay is 0 at the mean clock
   arrival and their clocks stay within 22 ps of that mean for the port
   skew limit;
-- the top's hold slack at sign-off is +0.5 ps at FF (+8.9 ps in release
-  1.0), since repair keeps only the margin that the measured estimate
-  error calls for;
+- the top's hold slack at sign-off is +0.4 ps at FF (+0.5 ps in release
+  1.1, +8.9 ps in release 1.0), since repair keeps only the margin that
+  the measured estimate error calls for, and sign-off's extraction reads
+  hold 0.64 ps lower than the router's on average and 4.16 ps lower at the
+  1st percentile (`make hold-extraction`);
 - the top's global route leaves 1 gcell edge over capacity by one track,
   which the detailed router clears with no violation (S4's layout; 2
   edges in release 1.0);
@@ -197,17 +303,25 @@ Test command, as CI runs it:
 It runs the model's unit tests, the vector check, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the project's own RTL
 checks, the lane's flow at full size to GDS and its views with the checks
-above, and the top's flow to its routed layout, GDS and views, with
-equivalence, the floorplan, flow and routed gates, flat timing, clocks, TX
-window, SLVT share, scan shift and `signoff run --early` at each level.
+above, the top's flow to its routed layout, GDS and views, with
+equivalence, the floorplan, flow and routed gates and `signoff run
+--early` at each level, and then the replay-control ECO on that top, with
+its bench (`signoff run --only lock,design,bench` on the ECO's
+configuration, for release 1.1's runs and the change's), its final
+equivalence, and flat timing, clocks, TX window, SLVT share, scan shift,
+skew reports and hand-off views on the ECO's top.
 Stages rerun only when the content of their inputs change. `make model` runs the two Murphi models (outside CI, needs rumur).
 
 Other targets:
 
 | target | result |
 |---|---|
-| `make signoff` | every stage of both levels, then the lane's and the top's whole sign-off runs, figures to `runs/signoff.csv` |
-| `make handoff` | both levels' GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC of both modes in `build/handoff/`, with a manifest |
+| `make signoff` | every stage of both levels and the ECO, then the lane's and the ECO's top's whole sign-off runs, figures to `runs/signoff.csv`; `make signoff-top` signs off release 1.1's top alone |
+| `make eco`, `make eco-equivalence` | the replay-control ECO on release 1.1's routed top, its views in `build/eco/replay_control/final/`, and its netlist proved against the patched RTL |
+| `make bench-eco`, `make check-turnaround-eco` | the ECO's bench check on release 1.1's runs and the change's, and the retry turnaround on the patched copy |
+| `make eco-frozen-names` | the frozen check's exceptions, as listed in the ECO's configuration |
+| `make hold-extraction` | the shipped top's hold ends at FF on sign-off's extraction and on the router's |
+| `make handoff` | the lane's and the shipped (ECO's) top's GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC of both modes in `build/handoff/`, with a manifest |
 | `make skew-reports` | per-group capture and launch reports at SS and FF in `build/analysis/cfec_top/skew/` |
 | `make pin-map`, `make picture-top` | the generated pin map of the integration notes and the layout picture |
 | `make hold-census` | hold buffers of both routed levels by stage and endpoint class, slack before each repair, estimate against routed, in `build/analysis/hold_census/` |
@@ -220,7 +334,8 @@ Other targets:
 | `model/` | Python reference model, vector generator, Murphi models |
 | `tests/cases/` | vectors generated by `model/gen_vectors.py` |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, scan and view scripts by level |
+| `flow/` | floorplan, grid, scan and view scripts by level, and the ECO's layout session |
+| `eco/` | the replay-control ECO's patches and design files |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `scripts/` | the project's own checks and the test sequence |
 | `doc/` | specification, interface, integration notes, review table |
