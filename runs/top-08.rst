@@ -206,6 +206,13 @@ The verdict lines of the three runs were:
     (F1) PASS  gatesim      24 of 24 items passed, 2338 s
     (F1) PASS  mutants      2 of 2 items passed, 2561 s
 
+F2 ran the function checks again with the bench patch's final version,
+which mends a race in the force_dropped run (a watcher could start on
+times left from the run's earlier step, which Verilator's branch order
+hid) and shortens the force_nak sweep to 12 steps of 1.25 ns. Bench 16 of
+16 and coverage 98.6% / 99.3% passed on release 1.1's runs, and bench and
+gate simulation of the change's six runs (10 and 12 items).
+
 The lock check was not applicable in the clone, which has no locked copy
 beside it; the work tree's ``signoff lock`` passed.
 

@@ -62,3 +62,16 @@ timeout_off            REPLAY_TIMEOUT 0 with a single loss recovered by its
                        nak, and a double loss of one flit that stalls the
                        group until a force recovers it
 =====================  =======================================================
+
+Every run of the change was seen to fail on release 1.1's RTL, at its
+first access of 0x014 (ERROR) or, in timeout_off, with 302 replays at a
+timeout of 0. Copies of the bench that pass over the ERROR showed the later
+checks fire there too, and the stall check failed on the patched RTL with
+the timer left on. All six runs pass with seeds 1 to 8 on the patched RTL.
+
+Two outcomes of the specification are not reached from the ports. A
+second force joining a held one needs two writes within three core
+cycles, and AHB writes are at least ten hclk cycles apart. A force dropped
+because R or K is set looks at the ports like one dropped with nothing to
+replay, since the restart clears the pointers, so the runs check only that
+no replay follows.

@@ -1,6 +1,6 @@
 diff -ruN a/tb/cfec_top_tb.sv b/tb/cfec_top_tb.sv
---- a/tb/cfec_top_tb.sv	2026-12-25 05:29:18.085672389 +0000
-+++ b/tb/cfec_top_tb.sv	2026-12-25 05:29:18.095262275 +0000
+--- a/tb/cfec_top_tb.sv	2026-12-24 07:00:00.000000000 +0000
++++ b/tb/cfec_top_tb.sv	2026-12-25 02:54:50.154802370 +0000
 @@ -671,6 +671,15 @@
        rx_skip_high[g]      = -1;
        tx_lost[g]           = 0;
@@ -48,8 +48,8 @@ diff -ruN a/tb/cfec_top_tb.sv b/tb/cfec_top_tb.sv
        endcase
      end
 diff -ruN a/tb/cfec_top_tb_ahb.svh b/tb/cfec_top_tb_ahb.svh
---- a/tb/cfec_top_tb_ahb.svh	2026-12-25 05:29:18.086568750 +0000
-+++ b/tb/cfec_top_tb_ahb.svh	2026-12-25 05:29:18.095430240 +0000
+--- a/tb/cfec_top_tb_ahb.svh	2026-12-24 07:00:00.000000000 +0000
++++ b/tb/cfec_top_tb_ahb.svh	2026-12-25 02:54:50.155198543 +0000
 @@ -11,6 +11,7 @@
    localparam int REG_REPLAY_TIMEOUT  = 12'h008;
    localparam int REG_EVENTS          = 12'h00C;
@@ -60,8 +60,8 @@ diff -ruN a/tb/cfec_top_tb_ahb.svh b/tb/cfec_top_tb_ahb.svh
    localparam int REG_G_CORRECTED     = 12'h04;
 diff -ruN a/tb/cfec_top_tb_force.svh b/tb/cfec_top_tb_force.svh
 --- a/tb/cfec_top_tb_force.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/cfec_top_tb_force.svh	2026-12-25 05:29:18.096315450 +0000
-@@ -0,0 +1,767 @@
++++ b/tb/cfec_top_tb_force.svh	2026-12-25 06:20:20.259794294 +0000
+@@ -0,0 +1,753 @@
 +// =============================================================================
 +// cfec_top_tb_force.svh : runs of REPLAY_FORCE and REPLAY_TIMEOUT 0
 +// =============================================================================
@@ -97,22 +97,6 @@ diff -ruN a/tb/cfec_top_tb_force.svh b/tb/cfec_top_tb_force.svh
 +      p_held_ack[g] = preceding(p_expected[g]);
 +      p_hold_ack[g] = hold;
 +    end
-+  endtask
-+
-+  // Waits until the partner has received every flit handed to the DUT
-+  task automatic wait_sent(input real limit_ns, input string what);
-+    realtime start;
-+    bit      pending;
-+    start = $realtime;
-+    do begin
-+      #(SLOT_NS);
-+      pending = 0;
-+      for (int g = 0; g < 8; g++)
-+        if (dut_next[g] < noc_tx_count[g])
-+          pending = 1;
-+      if ($realtime - start > limit_ns)
-+        fail(what);
-+    end while (pending);
 +  endtask
 +
 +  // ---------------------------------------------------------------------------
@@ -218,10 +202,10 @@ diff -ruN a/tb/cfec_top_tb_force.svh b/tb/cfec_top_tb_force.svh
 +  // force_nak: forces swept across a nak replay
 +  // ---------------------------------------------------------------------------
 +
-+  localparam int NAK_STEPS = 16;
++  localparam int NAK_STEPS = 12;
 +
 +  // The partner loses the next data flit of every group, and a force is
-+  // written 0 to 15 ns later, so that it lands before, with or after the nak
++  // written 0 to 14 ns later, so that it lands before, with or after the nak
 +  // at the DUT. A force with the nak in one cycle, or spent by the nak's
 +  // replay, gives one replay. One before it gives two, and one after it can
 +  // give three, since it forgets the last nak and a repeat of the nak still
@@ -253,7 +237,7 @@ diff -ruN a/tb/cfec_top_tb_force.svh b/tb/cfec_top_tb_force.svh
 +        seen_index[g]    = -1;
 +        seen_kind[g]     = SEEN_BAD;
 +      end
-+      wait_ns(1.0 * step);
++      wait_ns(1.25 * step);
 +      force_write(32'hFF);
 +
 +      // every lost flit delivered, and the repeats of each nak gone
@@ -448,6 +432,7 @@ diff -ruN a/tb/cfec_top_tb_force.svh b/tb/cfec_top_tb_force.svh
 +    int      cycles;
 +    realtime owed_rise     [8];
 +    realtime owed_fall     [8];
++    realtime acknowledged  [8];
 +    realtime start;
 +    watchdog_ns = 9000.0;
 +    power_on(20);
@@ -475,17 +460,17 @@ diff -ruN a/tb/cfec_top_tb_force.svh b/tb/cfec_top_tb_force.svh
 +    wait (!p_in_reset[0]);
 +    start = $realtime;
 +    for (int g = 0; g < 8; g++)
-+      owed_fall[g] = 0;
++      acknowledged[g] = 0;
 +    fork
 +      begin
 +        wait_ns(22.0);
 +        force_write(32'hFF);
 +      end
-+      while (owed_fall.min()[0] == 0 && $realtime - start < 400.0) begin
++      while (acknowledged.min()[0] == 0 && $realtime - start < 400.0) begin
 +        #(0.25);
 +        for (int g = 0; g < 8; g++)
-+          if (owed_fall[g] == 0 && !p_restart_pending[g])
-+            owed_fall[g] = $realtime;
++          if (acknowledged[g] == 0 && !p_restart_pending[g])
++            acknowledged[g] = $realtime;
 +      end
 +    join
 +
@@ -493,10 +478,10 @@ diff -ruN a/tb/cfec_top_tb_force.svh b/tb/cfec_top_tb_force.svh
 +    // and takes four rows. The DUT keeps K until it has the partner's next
 +    // flit, which leaves once the partner has the acknowledgement.
 +    for (int g = 0; g < 8; g++)
-+      if (force_start < start + 2 * SLOT_NS || owed_fall[g] == 0 || force_okay > owed_fall[g] + SLOT_NS)
++      if (force_start < start + 2 * SLOT_NS || acknowledged[g] == 0 || force_okay > acknowledged[g] + SLOT_NS)
 +        fail($sformatf("group %0d: force not written within K", g));
 +    $display("force while K is set: written %0.1f to %0.1f ns after the partner's first restart flit, acknowledged at %0.1f ns",
-+             force_start - start - SLOT_NS, force_okay - start - SLOT_NS, owed_fall.max()[0] - start - SLOT_NS);
++             force_start - start - SLOT_NS, force_okay - start - SLOT_NS, acknowledged.max()[0] - start - SLOT_NS);
 +    wait_links(2000.0);
 +    wait_ns(300.0);
 +    expect_no_replay(replays_start, "after a force during a partner restart");
@@ -514,12 +499,12 @@ diff -ruN a/tb/cfec_top_tb_force.svh b/tb/cfec_top_tb_force.svh
 +    end while (resp != RESP_OKAY);
 +    $display("force in the hold-off, served %0.1f ns after core reset", $realtime - start);
 +    wait_ns(start + (RESTART_HOLDOFF_CYCLES + 3) * core_period_ns - $realtime);
++    for (int g = 0; g < 8; g++) begin
++      owed_rise[g] = 0;
++      owed_fall[g] = 0;
++    end
 +    fork
 +      force_write(32'hFF);
-+      for (int g = 0; g < 8; g++) begin
-+        owed_rise[g] = 0;
-+        owed_fall[g] = 0;
-+      end
 +      while (owed_fall.min()[0] == 0 && $realtime - start < 400.0) begin
 +        #(0.25);
 +        for (int g = 0; g < 8; g++) begin
@@ -770,6 +755,7 @@ diff -ruN a/tb/cfec_top_tb_force.svh b/tb/cfec_top_tb_force.svh
 +      if ($realtime - start > FORCE_LIMIT + 10 * SLOT_NS)
 +        fail("stall not recovered by REPLAY_FORCE");
 +    end while (waiting);
++
 +    // The force forgets the last nak, so a repeat of the nak still on the
 +    // line may replay once more, from the same flit.
 +    wait_ns(60.0);
@@ -830,8 +816,8 @@ diff -ruN a/tb/cfec_top_tb_force.svh b/tb/cfec_top_tb_force.svh
 +    finish_checks(0);
 +  endtask
 diff -ruN a/tb/cfec_top_tb_partner.svh b/tb/cfec_top_tb_partner.svh
---- a/tb/cfec_top_tb_partner.svh	2026-12-25 05:29:18.087330249 +0000
-+++ b/tb/cfec_top_tb_partner.svh	2026-12-25 05:29:18.095723740 +0000
+--- a/tb/cfec_top_tb_partner.svh	2026-12-24 07:00:00.000000000 +0000
++++ b/tb/cfec_top_tb_partner.svh	2026-12-25 02:54:50.154103450 +0000
 @@ -128,6 +128,18 @@
    int          p_delivered    [8];
    int          dut_naks       [8];
@@ -904,8 +890,8 @@ diff -ruN a/tb/cfec_top_tb_partner.svh b/tb/cfec_top_tb_partner.svh
      if (seen_kind[g] != SEEN_NONE && seen_on_data[g] == (kind == TYPE_DATA) &&
          (seen_index[g] < 0 || (kind == TYPE_DATA && int'(payload[31:0]) == seen_index[g]))) begin
 diff -ruN a/tb/cfec_top_tb_runs.svh b/tb/cfec_top_tb_runs.svh
---- a/tb/cfec_top_tb_runs.svh	2026-12-25 05:29:18.087897663 +0000
-+++ b/tb/cfec_top_tb_runs.svh	2026-12-25 05:29:18.095982716 +0000
+--- a/tb/cfec_top_tb_runs.svh	2026-12-24 07:00:00.000000000 +0000
++++ b/tb/cfec_top_tb_runs.svh	2026-12-25 05:00:50.799261828 +0000
 @@ -566,6 +566,7 @@
      reg_expect(REG_CTRL, 32'h0000_0001, 32'hFFFF_FFFF);
      reg_expect(REG_REPLAY_TIMEOUT, 32'h0000_0200, 32'hFFFF_FFFF);

@@ -42,7 +42,10 @@ the ECO's RTL, and so S5's bench, gatesim, coverage and mutants checks
 failed. Those four checks ran again on the work tree of commit
 `1bc2538` with the patch (run F1), where the patched sources differ
 only in the bench and the routed top is the same file (equal DEF
-checksums).
+checksums). The bench patch was then replaced by its writer's final one,
+which mends a race between two branches of a run that Verilator's order
+hid and shortens one sweep, and the bench, coverage and gate simulation
+of the change's runs passed again with it (F2).
 
 | level | verdict | checks |
 |---|---|---|
