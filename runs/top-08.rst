@@ -210,8 +210,9 @@ F2 ran the function checks again with the bench patch's final version,
 which mends a race in the force_dropped run (a watcher could start on
 times left from the run's earlier step, which Verilator's branch order
 hid) and shortens the force_nak sweep to 12 steps of 1.25 ns. Bench 16 of
-16 and coverage 98.6% / 99.3% passed on release 1.1's runs, and bench and
-gate simulation of the change's six runs (10 and 12 items).
+16, gate simulation 24 of 24, coverage 98.6% / 99.3% and mutants 29 of 30
+and 20 of 20 passed, and bench and gate simulation of the change's six
+runs (10 and 12 items).
 
 The lock check was not applicable in the clone, which has no locked copy
 beside it; the work tree's ``signoff lock`` passed.

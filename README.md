@@ -44,8 +44,8 @@ failed. Those four checks ran again on the work tree of commit
 only in the bench and the routed top is the same file (equal DEF
 checksums). The bench patch was then replaced by its writer's final one,
 which mends a race between two branches of a run that Verilator's order
-hid and shortens one sweep, and the bench, coverage and gate simulation
-of the change's runs passed again with it (F2).
+hid and shortens one sweep, and all four function checks passed again
+with it (F2: the same counts, coverage and mutants as F1).
 
 | level | verdict | checks |
 |---|---|---|
