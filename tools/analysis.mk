@@ -53,7 +53,7 @@ check-tx-window-lane: $(LANE_ANALYSIS)/timing_slow.txt $(LANE_ANALYSIS)/timing_f
 # The routed databases of both levels. A census takes seconds and is made
 # afresh every time, from the database named, which is not a prerequisite,
 # so that a check never starts a layout stage.
-TOP_CHECK_DB ?= $(ECO_RESULTS)/6_final.odb
+TOP_CHECK_DB ?= $(ROUTE_RESULTS)/6_final.odb
 
 $(LANE_ANALYSIS)/census.txt: FORCE
 	mkdir -p $(@D)
@@ -244,11 +244,11 @@ hold-census: $(ROUTE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.odb
 # Hold slack on sign-off's extraction against the router's
 # -----------------------------------------------------------------------------
 
-# The shipped top's hold ends at FF, timed on the parasitics that sign-off's
+# The top's hold ends at FF, timed on the parasitics that sign-off's
 # last whole run extracted and on the router's own extraction of the same
 # database. Neither input is a prerequisite, so a missing one fails.
-HOLD_EXTRACTION_DB    ?= $(ECO_RESULTS)/6_final.odb
-HOLD_EXTRACTION_SPEF  ?= $(BUILD)/signoff/cfec_top_replay_control/parasitics/FF.spef
+HOLD_EXTRACTION_DB    ?= $(ROUTE_RESULTS)/6_final.odb
+HOLD_EXTRACTION_SPEF  ?= $(BUILD)/signoff/cfec_top/parasitics/FF.spef
 HOLD_EXTRACTION_LIMIT ?= 30
 HOLD_EXTRACTION        = $(ANALYSIS)/hold_extraction
 

@@ -16,12 +16,6 @@ check-turnaround:
 	$(PYTHON) scripts/check_turnaround.py --work $(CHECKS_WORK)/turnaround --jobs $(CHECK_JOBS) \
 	    --runs test=errors --runs test=recovery
 
-# The same on the ECO's patched copy of the RTL and testbench
-.PHONY: check-turnaround-eco
-check-turnaround-eco: $(ECO_SRC)/applied
-	$(PYTHON) scripts/check_turnaround.py --design eco/replay_control/design.json \
-	    --work $(CHECKS_WORK)/turnaround_eco --jobs $(CHECK_JOBS) --runs test=errors --runs test=recovery
-
 # -----------------------------------------------------------------------------
 # Four-state reset of each level
 # -----------------------------------------------------------------------------
