@@ -39,12 +39,9 @@ $(eval $(call content_stamp,synth-top,$(TOP_SOURCES) $(wildcard constraints/cfec
 $(eval $(call content_stamp,layout-lane,$(LANE_LAYOUT_INPUTS) tools/tools.mk))
 $(eval $(call content_stamp,layout-top,$(TOP_LAYOUT_INPUTS) tools/tools.mk))
 
-include tools/eco.mk
-
-# The top that the release ships: release 1.1's routed top with the
-# replay-control ECO. Hand-off views, flat timing, skew reports and the scan
-# shift check read it.
-SHIP_FINAL = $(ECO_FINAL)
+# The top that the release ships. Hand-off views, flat timing, skew reports
+# and the scan shift check read it.
+SHIP_FINAL = $(TOP_FINAL)
 
 .PHONY: FORCE
 FORCE:
@@ -81,21 +78,17 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench-lane:
 	signoff run signoff/cfec_lane.toml --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/cfec_lane.bench
 
+# The top's second design file holds the runs of REPLAY_FORCE and
+# REPLAY_TIMEOUT 0, because a bench holds twelve runs at most. Coverage and
+# mutants count them as an extra bench in the first call.
+RUNS_BENCH_CHECKS ?= lock,design,bench
+
 bench-top:
 	signoff run signoff/cfec_top.toml --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/cfec_top.bench
+	signoff run signoff/cfec_top.toml -D bench=cfec_top_runs --only $(RUNS_BENCH_CHECKS) -j 4 \
+	    --out $(BUILD)/signoff/cfec_top.bench_runs
 
-# The ECO's bench runs on the patched copy of the RTL and the testbench:
-# release 1.1's twelve runs, then the six runs of the change, which stand in
-# a design file of their own because a bench holds twelve runs at most
-ECO_BENCH_CHECKS ?= lock,design,bench
-
-bench-eco: $(ECO_SRC)/applied
-	signoff run signoff/cfec_top_replay_control.toml --only $(ECO_BENCH_CHECKS) -j 4 \
-	    --out $(BUILD)/signoff/cfec_top_replay_control.bench
-	signoff run signoff/cfec_top_replay_control.toml -D bench=design_runs --only $(ECO_BENCH_CHECKS) -j 4 \
-	    --out $(BUILD)/signoff/cfec_top_replay_control.bench_runs
-
-bench: bench-lane bench-top bench-eco
+bench: bench-lane bench-top
 
 # Whole sign-off runs, the lane's first, since the top reads its views. Each
 # run's figures go to runs/signoff.csv, and make fails if either run does.
@@ -107,20 +100,25 @@ signoff-lane: $(LANE_SYNTH)/cfec_lane.v $(LANE_RESULTS)/6_final.def $(LANE_RESUL
 signoff-top: $(TOP_SYNTH)/cfec_top.v $(TOP_FINAL)/views.done $(LANE_HANDOFF)
 	signoff run signoff/cfec_top.toml -j $(SIGNOFF_JOBS) --record
 
-# The ECO's run also reads release 1.1's routed top, its frozen start.
-signoff-eco: $(ECO_SRC)/applied $(ECO_SYNTH)/cfec_top.v $(ECO_FINAL)/views.done $(TOP_FINAL)/views.done \
-             $(LANE_HANDOFF)
-	signoff run signoff/cfec_top_replay_control.toml -j $(SIGNOFF_JOBS) --record
-
-# Release 1.2: the lane and the ECO's top. signoff-top still signs off
-# release 1.1's top alone.
-signoff: $(ECO_SYNTH)/cfec_top.v $(ECO_FINAL)/views.done $(TOP_FINAL)/views.done $(LANE_HANDOFF)
+# Both levels' whole sign-off runs, then the project's own checks, which
+# read the routed databases, the views and the lane's bench logs of the run
+signoff: $(TOP_SYNTH)/cfec_top.v $(TOP_FINAL)/views.done $(LANE_HANDOFF)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
-.PHONY: signoff signoff-lane signoff-top signoff-eco
+# Power of the sustained workload at SS and FF, for the integration notes
+power-corners: $(TOP_SYNTH)/cfec_top.v $(TOP_FINAL)/views.done $(LANE_HANDOFF)
+	for level in cfec_lane cfec_top; do \
+	    for corner in ss ff; do \
+	        signoff run signoff/$${level}_power_$$corner.toml --only power -j $(SIGNOFF_JOBS) \
+	            --out $(BUILD)/signoff/$${level}_power_$$corner || exit 1; \
+	    done; \
+	done
+
+.PHONY: signoff signoff-lane signoff-top power-corners
 
 # -----------------------------------------------------------------------------
 # Layout pictures
@@ -229,5 +227,11 @@ pin-map: doc/pin_map.rst
 # Continuous integration
 # -----------------------------------------------------------------------------
 
+# CI's sequence, and the project's checks that make signoff runs
 test:
 	bash scripts/test.sh
+
+checks:
+	bash scripts/checks.sh
+
+.PHONY: checks

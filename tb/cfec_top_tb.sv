@@ -671,6 +671,15 @@ module cfec_top_tb;
       rx_skip_high[g]      = -1;
       tx_lost[g]           = 0;
       rx_lost[g]           = 0;
+      watch_check[g]       = 0;
+      watch_valid[g]       = 0;
+      watch_last[g]        = 0;
+      watch_replays[g]     = 0;
+      watch_start[g]       = 0;
+      watch_gap[g]         = 0;
+      watch_time[g]        = 0;
+      sent_ack_count[g]    = 0;
+      nak_sent_time[g]     = 0;
       p_replays[g]         = 0;
       p_timer_replays[g]   = 0;
       p_duplicates[g]      = 0;
@@ -708,6 +717,8 @@ module cfec_top_tb;
       end
       for (int i = 0; i < 256; i++)
         p_send_time[g][i] = 0;
+      for (int i = 0; i < 64; i++)
+        sent_acks[g][i] = 0;
     end
     for (int s = 0; s < 2; s++) begin
       source_mode[s]     = SOURCE_OFF;
@@ -1008,6 +1019,7 @@ module cfec_top_tb;
   endfunction
 
   `include "cfec_top_tb_runs.svh"
+  `include "cfec_top_tb_force.svh"
 
   // ---------------------------------------------------------------------------
   // Main
@@ -1059,6 +1071,12 @@ module cfec_top_tb;
         "group_full":      run_group_full();
         "hreset_read":     run_hreset_read();
         "nak_repeat":      run_nak_repeat();
+        "force_traffic":   run_force_traffic();
+        "force_nak":       run_force_nak();
+        "force_expiry":    run_force_expiry();
+        "force_dropped":   run_force_dropped();
+        "force_resets":    run_force_resets();
+        "timeout_off":     run_timeout_off();
         default:           fail($sformatf("unknown test %s", parts[part]));
       endcase
     end

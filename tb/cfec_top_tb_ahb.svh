@@ -11,6 +11,7 @@
   localparam int REG_REPLAY_TIMEOUT  = 12'h008;
   localparam int REG_EVENTS          = 12'h00C;
   localparam int REG_LOCKED          = 12'h010;
+  localparam int REG_REPLAY_FORCE    = 12'h014;
   localparam int REG_GROUP_BASE      = 12'h100;
   localparam int REG_G_STATUS        = 12'h00;
   localparam int REG_G_CORRECTED     = 12'h04;

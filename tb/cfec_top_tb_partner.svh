@@ -128,6 +128,18 @@
   int          p_delivered    [8];
   int          dut_naks       [8];
 
+  // replays of the DUT as the partner sees them
+  bit          watch_check    [8];
+  bit          watch_valid    [8];
+  int          watch_last     [8];
+  int          watch_replays  [8];
+  int          watch_start    [8];
+  int          watch_gap      [8];
+  realtime     watch_time     [8];
+  int          sent_acks      [8][64];
+  int          sent_ack_count [8];
+  realtime     nak_sent_time  [8];
+
   // nak timing
   bit          idle_check     [8];
   realtime     nak_deadline   [8];
@@ -231,6 +243,30 @@
     p_expected[g]    = 0;
     p_nak_pending[g] = 0;
     p_loss_seen[g]   = 0;
+    watch_valid[g]   = 0;
+  endfunction
+
+  // A replay shows at the partner as a data flit whose index is not above
+  // the last one received. Its seq must be one past an ack that the partner
+  // sent in the last 64 flit slots, since the DUT replays from ack_ptr or
+  // from the ack of a nak.
+  function automatic void watch_replay(input int g, input int seq, input int index);
+    bit known;
+    if (watch_valid[g] && index <= watch_last[g]) begin
+      watch_replays[g]++;
+      watch_start[g] = seq;
+      watch_gap[g]   = distance(seq, p_expected[g]);
+      watch_time[g]  = $realtime;
+      known = 0;
+      for (int i = 0; i < 64 && i < sent_ack_count[g]; i++)
+        if (following(sent_acks[g][i]) == seq)
+          known = 1;
+      if (watch_check[g] && !known)
+        fail($sformatf("group %0d: DUT replay from seq %0d (index %0d), one past no recent ack of the partner", g, seq,
+                       index));
+    end
+    watch_valid[g] = 1;
+    watch_last[g]  = index;
   endfunction
 
   // First index of the partner's flits that are not acknowledged
@@ -529,6 +565,10 @@
     // head
     ack     = p_hold_ack[g] ? p_held_ack[g] : delayed_ack(g);
     p_ack_sent[g]  = ack;
+    sent_acks[g][sent_ack_count[g] % 64] = ack;
+    sent_ack_count[g]++;
+    if (p_nak_pending[g] && nak_sent_time[g] == 0)
+      nak_sent_time[g] = $realtime;
     p_ack_index[g] = dut_next[g] - distance(following(ack), p_expected[g]);
     is_data = partner_running(g) && p_send[g] != p_fill[g] && p_data_enable[g];
     if (is_data) begin
@@ -675,6 +715,9 @@
     // waiting never pushes an idle flit.
     if (kind == TYPE_IDLE && idle_check[g] && p_nak_pending[g] && partner_running(g))
       fail($sformatf("group %0d: idle flit from the DUT while its replay of seq %0d was due", g, p_expected[g]));
+
+    if (kind == TYPE_DATA && partner_running(g))
+      watch_replay(g, seq, int'(payload[31:0]));
 
     // faults seen on this side
     if (seen_kind[g] != SEEN_NONE && seen_on_data[g] == (kind == TYPE_DATA) &&

@@ -566,6 +566,7 @@
     reg_expect(REG_CTRL, 32'h0000_0001, 32'hFFFF_FFFF);
     reg_expect(REG_REPLAY_TIMEOUT, 32'h0000_0200, 32'hFFFF_FFFF);
     reg_expect(REG_EVENTS, 32'h0000_0000, 32'hFFFF_FFFF);
+    reg_expect(REG_REPLAY_FORCE, 32'h0000_0000, 32'hFFFF_FFFF);
     for (int g = 0; g < 8; g++) begin
       reg_expect(12'(group_register(g, REG_G_STATUS)), 0, 32'h7FFF_FFFF);
       for (int offset = REG_G_CORRECTED; offset <= REG_G_RX_FLITS; offset += 4)
@@ -584,6 +585,8 @@
     reg_write(REG_REPLAY_TIMEOUT, 32'hFFFF_F123);
     reg_expect(REG_REPLAY_TIMEOUT, 32'h0000_0123, 32'hFFFF_FFFF);
     reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0200);
+    reg_write(REG_REPLAY_FORCE, 32'hFFFF_FFFF);
+    reg_expect(REG_REPLAY_FORCE, 32'h0000_0000, 32'hFFFF_FFFF);
     reg_write(REG_ID, 32'h1234_5678);
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
     reg_write(REG_LOCKED, 32'hFFFF_FFFF);
@@ -591,7 +594,7 @@
     reg_expect(12'(group_register(3, REG_G_STATUS)), 0, 32'h7FFF_FFFF);
 
     // errors: unmapped addresses, sizes, alignment
-    unmapped = '{12'h014, 12'h018, 12'h0FC, 12'h11C, 12'h13C, 12'h1FC, 12'h200, 12'h204,
+    unmapped = '{12'h01C, 12'h018, 12'h0FC, 12'h11C, 12'h13C, 12'h1FC, 12'h200, 12'h204,
                  12'h7F0, 12'hFFC, 12'h020, 12'h0F0};
     foreach (unmapped[i]) begin
       reg_expect_error(unmapped[i], 0, 3'b010);
@@ -641,9 +644,9 @@
     void'(ahb_queue(REG_REPLAY_TIMEOUT, 1, 32'h200, 3'b010, 0));
     void'(ahb_queue(REG_CTRL, 0, 0, 3'b010, 0));
     ahb_run();
-    check_list('{0, 0, 0, 1, 0, 1, 0, 0, 0, 0, 0, 0, 0},
+    check_list('{0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0},
                '{0, 2, ID_VALUE, 0, 0, 0, 32'h3A5, ID_VALUE, ID_VALUE, 2, 0, 0, 1},
-               '{0, 1, 1, 0, 0, 0, 1, 1, 1, 1, 0, 0, 1});
+               '{0, 1, 1, 1, 0, 0, 1, 1, 1, 1, 0, 0, 1});
 
     // counters with traffic: corrected flits, read and clear
     wait_links(2000.0);
@@ -684,18 +687,21 @@
     reg_expect(REG_EVENTS, 32'h0000_0000, 32'hFFFF_FFFF);
     reg_expect(REG_LOCKED, 32'h0000_00FF, 32'hFFFF_FFFF);
 
-    // A replay timeout of 0 acts as 1, so the timer fires well inside the
-    // ack round trip of a burst. Progress at that setting is not required.
+    // A replay timeout of 0 turns the timer off, so a burst whose acks are
+    // held for longer than the reset value is not sent again
     drain(3000.0);
     read_replays(0, replays_start);
     reg_write(REG_REPLAY_TIMEOUT, 32'h0);
-    tx_limit[0] = noc_tx_count[0] + 4;
-    wait_ns(300.0);
+    p_held_ack[0] = preceding(p_expected[0]);
+    p_hold_ack[0] = 1;
+    tx_limit[0]   = noc_tx_count[0] + 4;
+    wait_ns(400.0);
     read_replays(0, replays_end);
+    p_hold_ack[0] = 0;
     reg_write(REG_REPLAY_TIMEOUT, 32'h200);
-    if (replays_end - replays_start < 2)
-      fail($sformatf("group 0: %0d replays in 300 ns with REPLAY_TIMEOUT 0", replays_end - replays_start));
-    $display("REPLAY_TIMEOUT 0: %0d replays in 300 ns", replays_end - replays_start);
+    if (replays_end != replays_start)
+      fail($sformatf("group 0: %0d replays in 400 ns with REPLAY_TIMEOUT 0", replays_end - replays_start));
+    $display("REPLAY_TIMEOUT 0: no replay in 400 ns with acks held");
 
     finish_checks(0);
   endtask

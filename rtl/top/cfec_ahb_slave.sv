@@ -68,7 +68,7 @@ module cfec_ahb_slave (
   assign group_register = haddr_q[11:8] == 4'h1 && haddr_q[4:2] != 3'd7;
   assign id_access      = haddr_q[11:2] == 10'h000;
   assign core_access    = group_register
-                       || (haddr_q[11:5] == 7'h00 && haddr_q[4:2] >= 3'd1 && haddr_q[4:2] <= 3'd4);
+                       || (haddr_q[11:5] == 7'h00 && haddr_q[4:2] >= 3'd1 && haddr_q[4:2] <= 3'd5);
   assign legal          = hsize_q == 3'b010 && haddr_q[1:0] == 2'b00;
 
   // ==========================================================================

@@ -41,7 +41,8 @@ module cfec_group_regs #(
   input  logic         evt_rx_flit,
 
   output logic [1:0]   grade_threshold,
-  output logic [11:0]  replay_timeout
+  output logic [11:0]  replay_timeout,
+  output logic         replay_force
 );
 
   localparam int COUNTERS = 6;
@@ -50,6 +51,7 @@ module cfec_group_regs #(
   localparam logic [8:2] ADDRESS_TIMEOUT = 7'h02;
   localparam logic [8:2] ADDRESS_EVENTS  = 7'h03;
   localparam logic [8:2] ADDRESS_LOCKED  = 7'h04;
+  localparam logic [8:2] ADDRESS_FORCE   = 7'h05;
 
   logic                       own_address;
   logic                       write_strobe;
@@ -103,6 +105,9 @@ module cfec_group_regs #(
     else if (write_strobe && request_address == ADDRESS_TIMEOUT)
       replay_timeout <= request_data[11:0];
   end
+
+  // The force is a one-cycle request, held by the retry logic
+  assign replay_force = write_strobe && request_address == ADDRESS_FORCE && request_data[GROUP];
 
   // ==========================================================================
   // Events and lock

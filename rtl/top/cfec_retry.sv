@@ -37,6 +37,7 @@ module cfec_retry
 
   input  logic [1:0]   grade_threshold,
   input  logic [11:0]  replay_timeout,
+  input  logic         replay_force,
   output logic [25:0]  status,
   output logic         locked,
 
@@ -250,12 +251,15 @@ module cfec_retry
   logic        timer_due;
   logic        timer_restart;
   logic        timer_active;
+  logic        timer_off;
+  logic        force_pending;
 
   always_ff @(posedge clk) begin
     timeout_copy <= replay_timeout;
   end
 
-  assign timer_limit   = (timeout_copy == 12'd0) ? 12'd1 : timeout_copy;
+  assign timer_off     = timeout_copy == 12'd0;
+  assign timer_limit   = timer_off ? 12'd1 : timeout_copy;
   assign timer_running = sent_count != 6'd0 && !restart_pending && !ack_owed && !holding;
   assign timer_expired = timer_running && timer_active && timer_due;
 
@@ -455,9 +459,26 @@ module cfec_retry
       end else begin
         if (timer < timer_limit)
           timer <= timer + 12'd1;
-        timer_due <= {1'b0, timer} + 13'd1 >= {1'b0, timer_limit};
+        timer_due <= ({1'b0, timer} + 13'd1 >= {1'b0, timer_limit} && !timer_off) || force_pending;
       end
     end
+  end
+
+  // ==========================================================================
+  // Forced replay
+  // ==========================================================================
+
+  // A forced replay goes through the expiry, so it waits and is masked as an
+  // expiry is. The request ends with the first replay, whatever starts it:
+  // replay_wait is 3 only in the cycle after a flush. It is dropped once the
+  // spacing is over if the group had nothing to replay or was not running.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      force_pending <= 1'b0;
+    else
+      force_pending <= replay_force
+                       || (force_pending && replay_wait != REPLAY_SPACING
+                           && (timer_active || replay_wait != 2'd0));
   end
 
   // ==========================================================================

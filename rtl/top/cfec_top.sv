@@ -184,6 +184,7 @@ module cfec_top (
     logic        group_rst_n;
     logic [1:0]  grade_threshold;
     logic [11:0] replay_timeout;
+    logic        replay_force;
 
     cfec_reset_sync u_reset_sync (
       .clk       (core_clk),
@@ -251,6 +252,7 @@ module cfec_top (
       .rx_room             (rx_room[g]),
       .grade_threshold     (grade_threshold),
       .replay_timeout      (replay_timeout),
+      .replay_force        (replay_force),
       .status              (group_status[g]),
       .locked              (group_locked[g]),
       .evt_corrected       (evt_corrected[g]),
@@ -407,7 +409,8 @@ module cfec_top (
       .evt_dropped        (evt_dropped[g]),
       .evt_rx_flit        (evt_rx_flit[g]),
       .grade_threshold    (grade_threshold),
-      .replay_timeout     (replay_timeout)
+      .replay_timeout     (replay_timeout),
+      .replay_force       (replay_force)
     );
 
   end

@@ -1,10 +1,10 @@
 {
   "top": "cfec_top",
   "files": [
-    "build/eco/replay_control/src/rtl/cfec_pkg.sv",
-    "build/eco/replay_control/src/rtl/lib/*.sv",
-    "build/eco/replay_control/src/rtl/lane/*.sv",
-    "build/eco/replay_control/src/rtl/top/*.sv"
+    "rtl/cfec_pkg.sv",
+    "rtl/lib/*.sv",
+    "rtl/lane/*.sv",
+    "rtl/top/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -34,10 +34,10 @@
   "bench": {
     "top": "cfec_top_tb",
     "files": [
-      "build/eco/replay_control/src/tb/cfec_top_tb.sv"
+      "tb/cfec_top_tb.sv"
     ],
     "inc": [
-      "build/eco/replay_control/src/tb"
+      "tb"
     ],
     "data": [
       "tests/cases"
@@ -45,18 +45,12 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=errors +seed=1",
-      "+test=errors +seed=7",
-      "+test=restart +seed=2",
-      "+test=backpressure +seed=3",
-      "+test=backpressure +seed=8",
-      "+test=registers +seed=4",
-      "+test=resets +seed=5",
-      "+test=sweep +seed=6",
-      "+test=directed +seed=9",
-      "+test=hops +seed=10",
-      "+test=recovery +seed=12"
+      "+test=force_traffic +seed=21",
+      "+test=force_nak +seed=22",
+      "+test=force_expiry +seed=23",
+      "+test=force_dropped +seed=24",
+      "+test=force_resets +seed=25",
+      "+test=timeout_off +seed=26"
     ]
   },
   "spec": "doc/specification.rst",

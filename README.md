@@ -19,6 +19,22 @@ replay-control ECO, drawn from its GDS (`make picture-top`). The integration not
 (`doc/integration.rst`) give the pins, clocks, resets, budgets, supply and
 power that chip integration needs.
 
+## Release 2.0, in progress
+
+Release 2.0 is the next base-layer tape-out of the same block. The
+replay-control change of release 1.2 is merged into `rtl/` and the bench:
+`rtl/` equals release 1.2's patched copy, `tb/` the locked bench, and RTL
+freeze moves to the merge. Both levels are laid out again from `rtl/`, with
+spare cells and the lane's hold buffers recovered at their cause. None of
+that layout has landed yet, so every layout and sign-off figure below is
+release 1.2's, built from commit `cbc4bf8`, and release 2.0 is neither
+built nor signed off.
+
+`make signoff` now builds both levels from `rtl/`, runs both whole sign-off
+runs and then the project's own checks (`scripts/checks.sh`). Release 1.2
+is built again from commit `cbc4bf8` in a fresh clone with `make signoff`,
+as 1.0 and 1.1 are from theirs.
+
 ## Release 1.2
 
 Release 1.2 adds two register changes that link bring-up software asked
@@ -29,7 +45,7 @@ and 5). They are made as an ECO on the routed top of release 1.1, whose
 RTL, bench and flow stay as they are (`eco/replay_control/`,
 `runs/top-08.rst`). The lane does not change.
 
-`make signoff` now builds both levels and release 1.1's top, applies the
+At commit `cbc4bf8`, `make signoff` builds both levels and release 1.1's top, applies the
 ECO (`make eco`), and runs sign-off on the lane and on the ECO's top
 (`signoff/cfec_top_replay_control.toml`, with release 1.1's routed top as
 its frozen start). A fresh clone of commit `4e3e472` built every stage on
@@ -303,28 +319,25 @@ Test command, as CI runs it:
 
     make test
 
-It runs the model's unit tests, the vector check, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the project's own RTL
-checks, the lane's flow at full size to GDS and its views with the checks
-above, the top's flow to its routed layout, GDS and views, with
-equivalence, the floorplan, flow and routed gates and `signoff run
---early` at each level, and then the replay-control ECO on that top, with
-its bench (`signoff run --only lock,design,bench` on the ECO's
-configuration, for release 1.1's runs and the change's), its final
-equivalence, and flat timing, clocks, TX window, SLVT share, scan shift,
-skew reports and hand-off views on the ECO's top.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both
+levels (and `lock,design,bench` on the top's second design file, the runs
+of REPLAY_FORCE and REPLAY_TIMEOUT 0) beside the flow: both levels at full
+size through detailed routing and the final stage, with equivalence of the
+synthesized and routed netlists, the floorplan, flow and routed gates and
+`signoff run --early` at each level. The project's other checks (model
+tests, vectors, latency, turnaround, four-state reset, clocks, TX window,
+cell census, flat timing, scan shift, spares, skew reports, feed points,
+pin map) run in `make signoff` after both sign-off runs (`make checks`).
 Stages rerun only when the content of their inputs change. `make model` runs the two Murphi models (outside CI, needs rumur).
 
 Other targets:
 
 | target | result |
 |---|---|
-| `make signoff` | every stage of both levels and the ECO, then the lane's and the ECO's top's whole sign-off runs, figures to `runs/signoff.csv`; `make signoff-top` signs off release 1.1's top alone |
-| `make eco`, `make eco-equivalence` | the replay-control ECO on release 1.1's routed top, its views in `build/eco/replay_control/final/`, and its netlist proved against the patched RTL |
-| `make bench-eco`, `make check-turnaround-eco` | the ECO's bench check on release 1.1's runs and the change's, and the retry turnaround on the patched copy |
-| `make eco-frozen-names` | the frozen check's exceptions, as listed in the ECO's configuration |
-| `make hold-extraction` | the shipped top's hold ends at FF on sign-off's extraction and on the router's |
-| `make handoff` | the lane's and the shipped (ECO's) top's GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC of both modes in `build/handoff/`, with a manifest |
+| `make signoff` | every stage of both levels, the lane's and the top's whole sign-off runs (figures to `runs/signoff.csv`), then the project's own checks (`make checks`) |
+| `make power-corners` | power of the sustained workload at SS and FF at both levels |
+| `make hold-extraction` | the top's hold ends at FF on sign-off's extraction and on the router's |
+| `make handoff` | the lane's and the top's GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC of both modes in `build/handoff/`, with a manifest |
 | `make skew-reports` | per-group capture and launch reports at SS and FF in `build/analysis/cfec_top/skew/` |
 | `make pin-map`, `make picture-top` | the generated pin map of the integration notes and the layout picture |
 | `make hold-census` | hold buffers of both routed levels by stage and endpoint class, slack before each repair, estimate against routed, in `build/analysis/hold_census/` |
@@ -337,8 +350,7 @@ Other targets:
 | `model/` | Python reference model, vector generator, Murphi models |
 | `tests/cases/` | vectors generated by `model/gen_vectors.py` |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, scan and view scripts by level, and the ECO's layout session |
-| `eco/` | the replay-control ECO's patches and design files |
+| `flow/` | floorplan, grid, scan and view scripts by level, and the functional ECO's layout session |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `scripts/` | the project's own checks and the test sequence |
 | `doc/` | specification, interface, integration notes, review table |
