@@ -262,3 +262,52 @@ hold-extraction:
 	    scripts/hold_extraction.tcl > $(HOLD_EXTRACTION)/session.log 2>&1 \
 	    || { tail -30 $(HOLD_EXTRACTION)/session.log; exit 1; }
 	$(PYTHON) scripts/hold_extraction.py $(HOLD_EXTRACTION)/ends.tsv | tee $(HOLD_EXTRACTION)/summary.txt
+
+# -----------------------------------------------------------------------------
+# Router's extraction against sign-off's, net by net and end by end
+# -----------------------------------------------------------------------------
+
+# Each level's router extraction (6_final.spef) is compared with the
+# parasitics of its last sign-off run: per net by layer and per corner, then
+# per end, with each mode and corner timed once on each extraction. No input
+# is a prerequisite, so a missing one fails.
+EXTRACTION               = $(ANALYSIS)/extraction
+EXTRACTION_LIMIT        ?= 50
+EXTRACTION_LANE_ROUTER  ?= $(LANE_RESULTS)/6_final.spef
+EXTRACTION_TOP_ROUTER   ?= $(ROUTE_RESULTS)/6_final.spef
+EXTRACTION_LANE_SIGNOFF ?= $(BUILD)/signoff/cfec_lane/parasitics
+EXTRACTION_TOP_SIGNOFF  ?= $(BUILD)/signoff/cfec_top/parasitics
+
+# Level, routed results, router's SPEF, sign-off's parasitics folder
+define extraction_level
+	for input in $(2)/6_final.odb $(2)/6_final.def $(3) $(4)/SS.spef $(4)/TT.spef $(4)/FF.spef; do \
+	    test -s $$input || { echo "missing $$input"; exit 1; }; done
+	$(PYTHON) scripts/extraction_compare.py nets --flow $(3) --signoff $(4)/FF.spef --def $(2)/6_final.def \
+	    > $(EXTRACTION)/$(1)_nets.txt
+	$(PYTHON) scripts/extraction_compare.py corners router=$(3) SS=$(4)/SS.spef TT=$(4)/TT.spef FF=$(4)/FF.spef \
+	    > $(EXTRACTION)/$(1)_corners.txt
+	for mode in func shift; do for corner in slow fast; do \
+	    for wires in router signoff; do \
+	        spef=$$(if [ $$wires = router ]; then echo $(3); elif [ $$corner = slow ]; then echo $(4)/SS.spef; \
+	              else echo $(4)/FF.spef; fi); \
+	        CFEC_LEVEL=$(1) CFEC_MODE=$$mode CFEC_CORNER=$$corner CFEC_DB=$(abspath $(2))/6_final.odb \
+	            CFEC_SPEF=$$(realpath $$spef) CFEC_LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
+	            CFEC_SLACK_MAX=$(EXTRACTION_LIMIT) CFEC_TABLE=$(abspath $(EXTRACTION))/$(1)_$${mode}_$${corner}_$$wires.tsv \
+	            $(call ANALYSIS_SESSION,$(FLAT_TIMEOUT)) scripts/extraction_compare.tcl \
+	            > $(EXTRACTION)/$(1)_$${mode}_$${corner}_$$wires.log 2>&1 \
+	            || { tail -30 $(EXTRACTION)/$(1)_$${mode}_$${corner}_$$wires.log; exit 1; }; \
+	    done; \
+	    echo "$(1) $$mode $$corner, router's wires first, sign-off's second"; \
+	    $(PYTHON) scripts/extraction_compare.py ends --flow $(EXTRACTION)/$(1)_$${mode}_$${corner}_router.tsv \
+	        --signoff $(EXTRACTION)/$(1)_$${mode}_$${corner}_signoff.tsv || exit 1; \
+	    grep -h ' worst ' $(EXTRACTION)/$(1)_$${mode}_$${corner}_router.log \
+	        $(EXTRACTION)/$(1)_$${mode}_$${corner}_signoff.log; \
+	done; done | tee $(EXTRACTION)/$(1)_ends.txt; test $${PIPESTATUS[0]} -eq 0
+endef
+
+.PHONY: extraction-compare
+extraction-compare: SHELL = /bin/bash
+extraction-compare:
+	mkdir -p $(EXTRACTION)
+	$(call extraction_level,cfec_lane,$(LANE_RESULTS),$(EXTRACTION_LANE_ROUTER),$(EXTRACTION_LANE_SIGNOFF))
+	$(call extraction_level,cfec_top,$(ROUTE_RESULTS),$(EXTRACTION_TOP_ROUTER),$(EXTRACTION_TOP_SIGNOFF))

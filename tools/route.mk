@@ -53,9 +53,9 @@ $(eval $(call route_stamp,grt-top,$(ROUTE_RESULTS)/4_cts.odb, \
 $(eval $(call route_stamp,route-top,$(ROUTE_RESULTS)/5_1_grt.odb, \
     $(ROUTE_SCRIPTS) $(wildcard flow/cfec_top/route_detail*.tcl)))
 $(eval $(call route_stamp,eco-top,$(ROUTE_RESULTS)/5_route.odb $(LANE_VIEW_FILES), \
-    $(ROUTE_SCRIPTS) flow/cfec_top/eco.tcl constraints/cfec_top_func.sdc))
+    $(ROUTE_SCRIPTS) flow/cfec_top/eco.tcl flow/extraction.tcl constraints/cfec_top_func.sdc))
 $(eval $(call route_stamp,final-top,$(ROUTE_RESULTS)/5_4_eco.odb $(LANE_VIEWS)/cfec_lane.gds, \
-    $(ROUTE_SCRIPTS) $(wildcard flow/cfec_top/final*.tcl)))
+    $(ROUTE_SCRIPTS) flow/extraction.tcl $(wildcard flow/cfec_top/final*.tcl)))
 $(eval $(call route_stamp,views-top,$(ROUTE_RESULTS)/6_final.odb $(ROUTE_RESULTS)/6_final.gds \
     $(LANE_VIEW_FILES), $(ROUTE_SCRIPTS) flow/cfec_top/final_views.tcl \
     $(wildcard constraints/cfec_top_*.sdc)))
