@@ -112,3 +112,12 @@ scheme = "qualified"
 from   = ["u_rx_fifo.g_entry[*].word"]
 to     = ["u_deinterleave.g_slot[*].data", "u_deinterleave.g_slot[*].data_erased"]
 reason = "RX FIFO words are read only after the synchronized write pointer shows them written"
+
+# -----------------------------------------------------------------------------
+# Release 2.0 targets
+# -----------------------------------------------------------------------------
+
+# Own cells' power of the sustained workload at TT, at most release 1.2's
+[[goal]]
+figure = "power_mw"
+max    = 8.60

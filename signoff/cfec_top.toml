@@ -159,6 +159,21 @@ sources.VDD = [["M9", 21.6, 16.667], ["M9", 21.6, 25.0], ["M9", 21.6, 33.333], [
 sources.VSS = [["M9", 37.8, 41.667], ["M9", 37.8, 50.0], ["M9", 37.8, 58.333], ["M9", 37.8, 91.667], ["M9", 37.8, 100.0], ["M9", 37.8, 108.333], ["M9", 48.6, 41.667], ["M9", 48.6, 50.0], ["M9", 48.6, 58.333], ["M9", 48.6, 91.667], ["M9", 48.6, 100.0], ["M9", 48.6, 108.333], ["M9", 59.4, 41.667], ["M9", 59.4, 50.0], ["M9", 59.4, 58.333], ["M9", 59.4, 91.667], ["M9", 59.4, 100.0], ["M9", 59.4, 108.333], ["M9", 91.8, 41.667], ["M9", 91.8, 50.0], ["M9", 91.8, 58.333], ["M9", 91.8, 91.667], ["M9", 91.8, 100.0], ["M9", 91.8, 108.333], ["M9", 102.6, 41.667], ["M9", 102.6, 50.0], ["M9", 102.6, 58.333], ["M9", 102.6, 91.667], ["M9", 102.6, 100.0], ["M9", 102.6, 108.333], ["M9", 113.4, 41.667], ["M9", 113.4, 50.0], ["M9", 113.4, 58.333], ["M9", 113.4, 91.667], ["M9", 113.4, 100.0], ["M9", 113.4, 108.333], ["M9", 145.8, 41.667], ["M9", 145.8, 50.0], ["M9", 145.8, 58.333], ["M9", 145.8, 91.667], ["M9", 145.8, 100.0], ["M9", 145.8, 108.333], ["M9", 156.6, 41.667], ["M9", 156.6, 50.0], ["M9", 156.6, 58.333], ["M9", 156.6, 91.667], ["M9", 156.6, 100.0], ["M9", 156.6, 108.333], ["M9", 189.0, 41.667], ["M9", 189.0, 50.0], ["M9", 189.0, 58.333], ["M9", 189.0, 91.667], ["M9", 189.0, 100.0], ["M9", 189.0, 108.333], ["M9", 199.8, 41.667], ["M9", 199.8, 50.0], ["M9", 199.8, 58.333], ["M9", 199.8, 91.667], ["M9", 199.8, 100.0], ["M9", 199.8, 108.333], ["M9", 210.6, 41.667], ["M9", 210.6, 50.0], ["M9", 210.6, 58.333], ["M9", 210.6, 91.667], ["M9", 210.6, 100.0], ["M9", 210.6, 108.333], ["M9", 243.0, 41.667], ["M9", 243.0, 50.0], ["M9", 243.0, 58.333], ["M9", 243.0, 91.667], ["M9", 243.0, 100.0], ["M9", 243.0, 108.333], ["M9", 253.8, 41.667], ["M9", 253.8, 50.0], ["M9", 253.8, 58.333], ["M9", 253.8, 91.667], ["M9", 253.8, 100.0], ["M9", 253.8, 108.333], ["M9", 297.0, 41.667], ["M9", 297.0, 50.0], ["M9", 297.0, 58.333], ["M9", 297.0, 91.667], ["M9", 297.0, 100.0], ["M9", 297.0, 108.333], ["M9", 307.8, 41.667], ["M9", 307.8, 50.0], ["M9", 307.8, 58.333], ["M9", 307.8, 91.667], ["M9", 307.8, 100.0], ["M9", 307.8, 108.333], ["M9", 340.2, 41.667], ["M9", 340.2, 50.0], ["M9", 340.2, 58.333], ["M9", 340.2, 91.667], ["M9", 340.2, 100.0], ["M9", 340.2, 108.333], ["M9", 351.0, 41.667], ["M9", 351.0, 50.0], ["M9", 351.0, 58.333], ["M9", 351.0, 91.667], ["M9", 351.0, 100.0], ["M9", 351.0, 108.333], ["M9", 361.8, 41.667], ["M9", 361.8, 50.0], ["M9", 361.8, 58.333], ["M9", 361.8, 91.667], ["M9", 361.8, 100.0], ["M9", 361.8, 108.333], ["M9", 394.2, 41.667], ["M9", 394.2, 50.0], ["M9", 394.2, 58.333], ["M9", 394.2, 91.667], ["M9", 394.2, 100.0], ["M9", 394.2, 108.333], ["M9", 405.0, 41.667], ["M9", 405.0, 50.0], ["M9", 405.0, 58.333], ["M9", 405.0, 91.667], ["M9", 405.0, 100.0], ["M9", 405.0, 108.333], ["M9", 437.4, 41.667], ["M9", 437.4, 50.0], ["M9", 437.4, 58.333], ["M9", 437.4, 91.667], ["M9", 437.4, 100.0], ["M9", 437.4, 108.333], ["M9", 448.2, 41.667], ["M9", 448.2, 50.0], ["M9", 448.2, 58.333], ["M9", 448.2, 91.667], ["M9", 448.2, 100.0], ["M9", 448.2, 108.333], ["M9", 459.0, 41.667], ["M9", 459.0, 50.0], ["M9", 459.0, 58.333], ["M9", 459.0, 91.667], ["M9", 459.0, 100.0], ["M9", 459.0, 108.333], ["M9", 491.4, 41.667], ["M9", 491.4, 50.0], ["M9", 491.4, 58.333], ["M9", 491.4, 91.667], ["M9", 491.4, 100.0], ["M9", 491.4, 108.333], ["M9", 502.2, 41.667], ["M9", 502.2, 50.0], ["M9", 502.2, 58.333], ["M9", 502.2, 91.667], ["M9", 502.2, 100.0], ["M9", 502.2, 108.333], ["M9", 513.0, 41.667], ["M9", 513.0, 50.0], ["M9", 513.0, 58.333], ["M9", 513.0, 91.667], ["M9", 513.0, 100.0], ["M9", 513.0, 108.333], ["M9", 545.4, 41.667], ["M9", 545.4, 50.0], ["M9", 545.4, 58.333], ["M9", 545.4, 91.667], ["M9", 545.4, 100.0], ["M9", 545.4, 108.333], ["M9", 556.2, 41.667], ["M9", 556.2, 50.0], ["M9", 556.2, 58.333], ["M9", 556.2, 91.667], ["M9", 556.2, 100.0], ["M9", 556.2, 108.333], ["M9", 588.6, 41.667], ["M9", 588.6, 50.0], ["M9", 588.6, 58.333], ["M9", 588.6, 91.667], ["M9", 588.6, 100.0], ["M9", 588.6, 108.333], ["M9", 599.4, 41.667], ["M9", 599.4, 50.0], ["M9", 599.4, 58.333], ["M9", 599.4, 91.667], ["M9", 599.4, 100.0], ["M9", 599.4, 108.333], ["M9", 610.2, 41.667], ["M9", 610.2, 50.0], ["M9", 610.2, 58.333], ["M9", 610.2, 91.667], ["M9", 610.2, 100.0], ["M9", 610.2, 108.333], ["M9", 642.6, 41.667], ["M9", 642.6, 50.0], ["M9", 642.6, 58.333], ["M9", 642.6, 91.667], ["M9", 642.6, 100.0], ["M9", 642.6, 108.333], ["M9", 653.4, 41.667], ["M9", 653.4, 50.0], ["M9", 653.4, 58.333], ["M9", 653.4, 91.667], ["M9", 653.4, 100.0], ["M9", 653.4, 108.333], ["M9", 696.6, 41.667], ["M9", 696.6, 50.0], ["M9", 696.6, 58.333], ["M9", 696.6, 91.667], ["M9", 696.6, 100.0], ["M9", 696.6, 108.333], ["M9", 707.4, 41.667], ["M9", 707.4, 50.0], ["M9", 707.4, 58.333], ["M9", 707.4, 91.667], ["M9", 707.4, 100.0], ["M9", 707.4, 108.333], ["M9", 739.8, 41.667], ["M9", 739.8, 50.0], ["M9", 739.8, 58.333], ["M9", 739.8, 91.667], ["M9", 739.8, 100.0], ["M9", 739.8, 108.333], ["M9", 750.6, 41.667], ["M9", 750.6, 50.0], ["M9", 750.6, 58.333], ["M9", 750.6, 91.667], ["M9", 750.6, 100.0], ["M9", 750.6, 108.333], ["M9", 761.4, 41.667], ["M9", 761.4, 50.0], ["M9", 761.4, 58.333], ["M9", 761.4, 91.667], ["M9", 761.4, 100.0], ["M9", 761.4, 108.333], ["M9", 793.8, 41.667], ["M9", 793.8, 50.0], ["M9", 793.8, 58.333], ["M9", 793.8, 91.667], ["M9", 793.8, 100.0], ["M9", 793.8, 108.333], ["M9", 804.6, 41.667], ["M9", 804.6, 50.0], ["M9", 804.6, 58.333], ["M9", 804.6, 91.667], ["M9", 804.6, 100.0], ["M9", 804.6, 108.333], ["M9", 837.0, 41.667], ["M9", 837.0, 50.0], ["M9", 837.0, 58.333], ["M9", 837.0, 91.667], ["M9", 837.0, 100.0], ["M9", 837.0, 108.333], ["M9", 847.8, 41.667], ["M9", 847.8, 50.0], ["M9", 847.8, 58.333], ["M9", 847.8, 91.667], ["M9", 847.8, 100.0], ["M9", 847.8, 108.333], ["M9", 858.6, 41.667], ["M9", 858.6, 50.0], ["M9", 858.6, 58.333], ["M9", 858.6, 91.667], ["M9", 858.6, 100.0], ["M9", 858.6, 108.333], ["M9", 891.0, 41.667], ["M9", 891.0, 50.0], ["M9", 891.0, 58.333], ["M9", 891.0, 91.667], ["M9", 891.0, 100.0], ["M9", 891.0, 108.333], ["M9", 901.8, 41.667], ["M9", 901.8, 50.0], ["M9", 901.8, 58.333], ["M9", 901.8, 91.667], ["M9", 901.8, 100.0], ["M9", 901.8, 108.333], ["M9", 912.6, 41.667], ["M9", 912.6, 50.0], ["M9", 912.6, 58.333], ["M9", 912.6, 91.667], ["M9", 912.6, 100.0], ["M9", 912.6, 108.333], ["M9", 945.0, 41.667], ["M9", 945.0, 50.0], ["M9", 945.0, 58.333], ["M9", 945.0, 91.667], ["M9", 945.0, 100.0], ["M9", 945.0, 108.333], ["M9", 955.8, 41.667], ["M9", 955.8, 50.0], ["M9", 955.8, 58.333], ["M9", 955.8, 91.667], ["M9", 955.8, 100.0], ["M9", 955.8, 108.333]]
 
 # -----------------------------------------------------------------------------
+# Release 2.0 targets
+# -----------------------------------------------------------------------------
+
+# Placed cells, spares included, and the own cells' power of the sustained
+# workload at TT, the SRAMs' stated power taken off
+[[goal]]
+figure = "placed_cells"
+max    = 80500
+
+[[goal]]
+figure = "own_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 38.3
+
+# -----------------------------------------------------------------------------
 # Extra bench
 # -----------------------------------------------------------------------------
 

@@ -37,12 +37,14 @@ proc read_timing {} {
     set ::clock_tree_built 1
     read_sdc constraints/cfec_top_func.sdc
     set_propagated_clock [all_clocks]
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    source $::env(CFEC_ROOT)/flow/extraction.tcl
     close [file tempfile spef .spef]
-    write_spef $spef
+    set base [file rootname $spef]
+    write_def $base.def
+    cfec_extract $base.def $spef [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+                                      $::env(CFEC_LANE_VIEWS)/cfec_lane.lef]
     read_spef $spef
-    file delete $spef
+    file delete $spef $base.def ${base}_openroad.tcl ${base}_openroad.log
 }
 
 # Table lines hold the database's instance names, whose escaped brackets

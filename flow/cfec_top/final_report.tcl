@@ -2,11 +2,20 @@
 # final_report.tcl  Top timing and clocks on extracted wires
 # =============================================================================
 
-# The flow reads the parasitics for one corner only, which leaves the fast
-# corner's hold a few ps off sign-off. They are read again for each.
 source $::env(CFEC_ROOT)/flow/cfec_top/route_common.tcl
+source $::env(CFEC_ROOT)/flow/extraction.tcl
+
+# The final timing reads OpenROAD's extraction, and 6_final.spef keeps the
+# router's own, because OpenROAD's leaves out the PHY nets, which have no
+# wire of the top, and the route gate looks for every net. The flow reads
+# the parasitics for one corner only, which leaves the fast corner's hold a
+# few ps off sign-off, so they are read again for each.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set spef $::env(RESULTS_DIR)/6_final_openroad.spef
+cfec_extract $::env(RESULTS_DIR)/6_final.def $spef \
+    [list $platform/lef/fakeram7_64x256.lef $::env(CFEC_LANE_VIEWS)/cfec_lane.lef]
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    read_spef -corner $corner $spef
 }
 
 puts "Final timing, setup at the slow corner and hold at the fast one"

@@ -29,13 +29,12 @@ read_db $::env(CFEC_DB)
 # Parasitics
 # -----------------------------------------------------------------------------
 
-# The kit has one set of extraction rules, so every corner's file holds the
-# same values. Each is written for the tools that read one a corner.
+# The kit has one set of extraction rules, so every corner's file is a copy
+# of the final stage's OpenROAD extraction, as sign-off reads it. Each is
+# written for the tools that read one a corner.
 set spef $out/cfec_top_$corner.spef
 if {![file exists $spef]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
+    file copy [file dirname $::env(CFEC_DB)]/6_final_openroad.spef $spef
 }
 read_spef $spef
 

@@ -15,13 +15,14 @@ export POST_CTS_TCL           = $(CFEC_ROOT)/flow/cfec_top/clock_tree.tcl
 export CFEC_SETUP_MARGIN      = 5
 
 # Hold repair aims at the slack that the next stage's estimate may lose.
-# On release 1.0, routed and extracted hold at FF stood within 5.9 ps below
-# the global route's estimate for 99% of the ends under 40 ps, so that
-# stage keeps 8 ps. The tree stage keeps none, because global route repairs
-# what its estimate misses. CFEC_HOLD_REPAIR_ARGS holds the repair's own
-# options, which the router's make include sets.
+# On release 1.1's route, hold at FF on sign-off's extraction stood within
+# 6.8 ps below the global route's estimate for 99% of the ends under 40 ps
+# (4.7 ps on the router's own extraction), so that stage keeps 9 ps. The
+# tree stage keeps none, because global route repairs what its estimate
+# misses. CFEC_HOLD_REPAIR_ARGS holds the repair's own options, which the
+# router's make include sets.
 export CFEC_HOLD_MARGIN       = 0
-export CFEC_GRT_HOLD_MARGIN   = 8
+export CFEC_GRT_HOLD_MARGIN   = 9
 export CFEC_HOLD_REPAIR_ARGS ?=
 
 # The kit's delay cells give 2.4 times a BUFx2's hold delay at FF for 1.4
