@@ -60,6 +60,10 @@ L14    cfec_lane  4e3e472  sign-off   +6.0 (TX window)      0            +5.8   
 S5     cfec_top   4e3e472  sign-off   +8.2 (FAIL, 23        0            +0.4      n/a       0    54,905  12,643  top-08.rst
                            (ECO)      passed, bench
                                       patch missing)
+L15    cfec_lane  cbc4bf8  sign-off   +6.0 (TX window)      0            +5.8      none      0    16,015  3,584   top-08.rst
+                                      PASS
+S6     cfec_top   cbc4bf8  sign-off   +8.2 (OPEN, 27        0            +0.4      n/a       0    54,905  12,643  top-08.rst
+                           (ECO)      passed)
 =====  =========  =======  =========  ====================  ===========  ========  ========  ===  ======  ======  ===========
 
 Cells and area are those of synthesis (um2). (a) T2 ran on the work tree of
@@ -68,6 +72,7 @@ ran on the work tree before 6f33467. L3's, F11's and L10's areas are
 routed cell areas (F11 without fill, taps and macros), as is S3's. L12
 and S3 are release 1.0, L13 and S4 release 1.1, each made by make signoff
 from a clean checkout. L14 and S5 are release 1.2's, from a clean checkout
-of 4e3e472, S5 on the ECO's top (routed cells and area). E1 to E3 and the
+of 4e3e472, S5 on the ECO's top (routed cells and area), and L15 and S6
+the same release from a clean checkout of cbc4bf8 in one ``make signoff``. E1 to E3 and the
 function run F1 are in their record; E3's routed top is the same file as
 S5's, and its hold is sign-off's (S5). The hold runs H1 to H9 are in their record. T5 to T12 and C1 to C5 are in their records.

@@ -2,9 +2,9 @@
 .. top-08.rst : replay-control ECO on the routed top of release 1.1
 .. ===========================================================================
 
-###################################################
-E1 to E3, S5, F1: replay-control ECO on release 1.1
-###################################################
+########################################################
+E1 to E3, S5, S6, F1: replay-control ECO on release 1.1
+########################################################
 
 1 Change and method
 ===================
@@ -237,3 +237,42 @@ Shift mode's setup slack is over 6 ns in both. The gate-level and
 project's checks of the ECO's top are given in the README's release 1.2
 section. Not run for release 1.2: power at SS and FF, and a whole sign-off
 run of the ECO's top with the bench patch in one run.
+
+6 Release 1.2 in one run: L15 and S6
+====================================
+
+A fresh clone of commit cbc4bf8, which holds the bench patch's final
+version, ran ``make signoff`` on an empty build folder in 146 min: both
+levels, release 1.1's top and the ECO built in 25 min, then ``make
+signoff-lane`` (L15, 13 min) and ``make signoff-eco`` (S6, 106 min). The
+lane and the ECO's top came out the same as in L14 and S5. Every layout,
+timing, power and drop figure of L15 equals L14's, and every one of S6
+equals S5's (the frozen check's counts too), so ``runs/signoff.csv`` was
+written again with the same values. The verdict lines were:
+
+::
+
+    SIGNOFF PASS cfec_lane: 26 passed; not applicable: lock, frozen, macros,
+        antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN cfec_top_replay_control (not signed off): 27 passed; open:
+        parasitics, electrical; not applicable: lock, antenna, rebuilt,
+        faults, record
+    PASS  frozen       7 of 7 items passed, 668 s
+    PASS  bench        16 of 16 items passed, 1471 s
+    PASS  gatesim      24 of 24 items passed, 2987 s
+    PASS  mutants      2 of 2 items passed, 4930 s
+    PASS  drc          3 of 3 items passed, 6348 s
+    PASS  goals        5 of 5 items passed, 0 s
+
+S6 is the first single run of the ECO's top with the bench patch. Its only
+open items are the two 'tool:' rows of the pending list (parasitics at
+SS, TT and FF on the 1,400 PHY nets drawn on the lanes' pins, and the port
+buffer item of electrical on 1,384 PHY ports). Coverage read 98.6% of
+lines and 99.3% of branches, and mutants 96.7% (29 of 30, the survivor
+being the inverted clock of an RX FIFO entry's clock gate, as in F1) with
+100% of the control mutants. The lock check is not applicable in a clone
+without the locked copy beside it. Release 1.2 is therefore SIGNOFF OPEN
+on the two 'tool:' items and is not signed off. It is built again from
+commit cbc4bf8 alone, with ``make signoff`` in a fresh clone on an empty
+build folder.
+

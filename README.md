@@ -63,6 +63,18 @@ which mends a race between two branches of a run that Verilator's order
 hid and shortens one sweep, and all four function checks passed again
 with it (F2: the same counts, coverage and mutants as F1).
 
+A fresh clone of commit `cbc4bf8`, with the bench patch's final version,
+then ran `make signoff` on an empty build folder in 146 min (L15 and S6).
+Its layouts and figures equal those of L14 and S5, and its verdicts are
+release 1.2's:
+
+| level | verdict | checks |
+|---|---|---|
+| `cfec_lane` (L15) | SIGNOFF PASS | 26 passed, 8 not applicable |
+| `cfec_top_replay_control` (S6) | SIGNOFF OPEN | 27 passed; parasitics and electrical open ('tool:' rows); coverage 98.6% lines, 99.3% branches; mutants 29 of 30, control 20 of 20 |
+
+The earlier runs were:
+
 | level | verdict | checks |
 |---|---|---|
 | `cfec_lane` (L14) | SIGNOFF PASS | 26 passed, 8 not applicable |
@@ -70,9 +82,9 @@ with it (F2: the same counts, coverage and mutants as F1).
 | `cfec_top_replay_control` (F1, bench patch) | SIGNOFF PARTIAL (function checks only) | bench 16 of 16 and gatesim 24 of 24 items on release 1.1's runs; the change's six runs pass bench and gatesim (12 of 12 items); coverage 98.6% lines, 99.3% branches; mutants 29 of 30, 20 of 20 in control |
 
 The ECO's top is open only on the two 'tool:' items of release 1.1, in
-rows of its own name in `signoff/pending`, tried again with sign-off 1.6d
-with the same result. No single whole run of the ECO's top has given
-SIGNOFF OPEN yet, and the top is not signed off.
+rows of its own name in the pending list of commit `cbc4bf8`, tried again
+with sign-off 1.6d with the same result. Release 1.2 is SIGNOFF OPEN (S6)
+and is not signed off.
 
 The frozen check compares the ECO's routed top with release 1.1's (S5).
 Its targets are the ECO's own goals, which passed.
@@ -244,8 +256,8 @@ checks at sign-off; sign-off's extraction recorded against the router's
 on the hold ends.
 
 Open. The first three stand in `signoff/pending` with their figures (the
-first two for release 1.1's top and the ECO's, in rows of each name), and
-the rest are listed here:
+first two in rows of the ECO's name too at commit `cbc4bf8`), and the rest
+are listed here:
 - the top's 1,400 PHY nets have no wire to extract, because their ports lie
   on the lanes' pins (specification section 9.3), which sign-off's
   parasitics check reads as unrouted; a row whose reason starts with
@@ -258,10 +270,6 @@ the rest are listed here:
 - the lane's forwarded clock misses at placement by 7.1 ps on one pin,
   tx_data[36], whose launch flop also drives the scan_out[1] buffer until
   the clock tree step isolates it; the top's eight rows now pass;
-- no single whole sign-off run of the ECO's top has given SIGNOFF OPEN:
-  S5 ran before the bench patch landed and failed its four function
-  checks on release 1.1's registers run, and those checks passed again in
-  F1 with the patch;
 - the lane keeps release 1.0's layout and its hold margins of 10 ps at the
   tree and at global route, which its census shows to be more than its
   estimate error (3 ps at the 1st percentile) needs: 272 of its global
