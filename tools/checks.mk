@@ -88,3 +88,54 @@ $(SCAN_TOP_WORK)/cfec_top_place.v: $(TOP_RESULTS)/3_place.odb tests/scan/write_n
 
 check-scan-top-placed: $(SCAN_TOP_WORK)/cfec_top_place.v $(SCAN_LANE_NETLIST)
 	$(MAKE) --no-print-directory check-scan-top SCAN_TOP_NETLIST=$< SCAN_TOP_LANE_NETLIST=$(SCAN_LANE_NETLIST)
+
+# -----------------------------------------------------------------------------
+# Spare cells of each level
+# -----------------------------------------------------------------------------
+
+# The placed DEF is held against a later stage's database of the same level,
+# the final one unless SPARES_LANE_STAGE or SPARES_TOP_STAGE names another
+# (4_cts, 5_1_grt), whose DEF is written here. No layout stage is started: a
+# missing database fails.
+SPARES_WORK       = $(CHECKS_WORK)/spares
+SPARES_LANE_STAGE ?= 6_final
+SPARES_TOP_STAGE  ?= 6_final
+
+# Database $(1) to DEF $(2)
+define spares_def
+	mkdir -p $(SPARES_WORK)
+	test -s $(1) || { echo "FAIL spares: no database $(1)"; exit 1; }
+	CFEC_DB=$(abspath $(1)) CFEC_DEF=$(abspath $(2)) $(LAYPNR) -exit flow/write_def.tcl > $(2).log 2>&1 \
+	    || { tail -30 $(2).log; exit 1; }
+endef
+
+.PHONY: check-spares-lane check-spares-top check-spares-cases
+
+check-spares-lane: $(BUILD)/cfec_lane/placed.def
+	$(call spares_def,$(LANE_RESULTS)/$(SPARES_LANE_STAGE).odb,$(SPARES_WORK)/cfec_lane_$(SPARES_LANE_STAGE).def)
+	$(PYTHON) scripts/check_spares.py --placed $< --final $(SPARES_WORK)/cfec_lane_$(SPARES_LANE_STAGE).def \
+	    $(addprefix --lef ,$(CELL_LEFS))
+
+check-spares-top: $(BUILD)/cfec_top/placed.def
+	$(call spares_def,$(ROUTE_RESULTS)/$(SPARES_TOP_STAGE).odb,$(SPARES_WORK)/cfec_top_$(SPARES_TOP_STAGE).def)
+	$(PYTHON) scripts/check_spares.py --placed $< --final $(SPARES_WORK)/cfec_top_$(SPARES_TOP_STAGE).def \
+	    $(addprefix --lef ,$(TOP_LEFS))
+
+# Each case breaks one rule, which must fail, while the placed case passes
+SPARES_CASES = tests/cases/spares
+SPARES_CASE_RULES = untied:ties loaded:outputs moved:fixed resized:fixed short:mix
+
+check-spares-cases:
+	mkdir -p $(SPARES_WORK)
+	$(PYTHON) scripts/check_spares.py --placed $(SPARES_CASES)/placed.def --final $(SPARES_CASES)/placed.def \
+	    $(addprefix --lef ,$(CELL_LEFS)) > $(SPARES_WORK)/case_placed.txt || { cat $(SPARES_WORK)/case_placed.txt; exit 1; }
+	for entry in $(SPARES_CASE_RULES); do \
+	    case=$${entry%%:*}; rule=$${entry#*:}; \
+	    if $(PYTHON) scripts/check_spares.py --placed $(SPARES_CASES)/placed.def --final $(SPARES_CASES)/$$case.def \
+	        $(addprefix --lef ,$(CELL_LEFS)) > $(SPARES_WORK)/case_$$case.txt; then \
+	        echo "FAIL spares-cases: $$case passed"; exit 1; fi; \
+	    grep -q "^FAIL  $$rule " $(SPARES_WORK)/case_$$case.txt \
+	        || { echo "FAIL spares-cases: $$case did not fail on $$rule"; cat $(SPARES_WORK)/case_$$case.txt; exit 1; }; \
+	    echo "$$case: $$(grep -m1 "^FAIL  $$rule " $(SPARES_WORK)/case_$$case.txt)"; \
+	done
+	@echo "PASS spares-cases: the placed case passes, each broken case fails on its rule"
