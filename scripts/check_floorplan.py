@@ -70,6 +70,9 @@ Rules
                passes through lane g = i div 4 as its chain i mod 4, with no
                flop of the top on the way. Every scan enable pin of a flop
                or clock gate is driven from scan_en through buffers only.
+               Spare cells (names starting spare_) are exempt from these
+               rules: they are on no chain, with every input tied, and
+               check_spares.py holds them to their own rules.
 
 Before the chains are stitched, --stage placed-unstitched reports the scan
 rule as not stitched and lets it pass. Without it an unstitched design fails.
@@ -111,6 +114,7 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 RESET_SYNC = re.compile(r"(^|/)rst_n_(meta|out)(\$|$)")
 FIRST_STAGE = re.compile(r"/(rst_n_)?meta(\\?\[\d+\\?\])?(\$|$)")
+SPARE = re.compile(r"^spare_")
 
 failures = 0
 
@@ -981,23 +985,28 @@ def check_scan(design, masters, settings, level, stage):
     # Flops
     flops = []
     plain = []
+    spares = 0
     for name, component in design.components.items():
         master = masters[component["master"]]
         if not SEQUENTIAL.match(master.name):
+            continue
+        if SPARE.match(name):
+            spares += 1
             continue
         if SCAN_FLOP.match(master.name):
             flops.append(name)
         elif not (RESET_SYNC.search(name) and "ASRH" in master.name):
             plain.append(name)
     report(not plain, "scan flops",
-           f"{len(flops)} scan flops, {len(plain)} other flops outside the reset synchronizers"
+           f"{len(flops)} scan flops, {len(plain)} other flops outside the reset synchronizers, "
+           f"{spares} spare flops exempt"
            + (f" (first: {plain[0]} {design.components[plain[0]]['master']})" if plain else ""))
 
     # Scan enable
     enables = []
     for name, component in design.components.items():
         master = masters[component["master"]]
-        if SCAN_FLOP.match(master.name) or CLOCK_GATE.match(master.name):
+        if (SCAN_FLOP.match(master.name) or CLOCK_GATE.match(master.name)) and not SPARE.match(name):
             enables.append((name, "SE"))
     buffer_tree = re.compile(f"{BUFFER.pattern}|{INVERTER.pattern}")
     wrong = []

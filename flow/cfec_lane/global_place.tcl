@@ -1,5 +1,5 @@
 # =============================================================================
-# global_place.tcl  Lane fences released, scan chains stitched
+# global_place.tcl  Lane fences released, chains stitched, spares placed
 # =============================================================================
 
 # The fences hold the banks and the decoder row through global placement
@@ -14,3 +14,13 @@ foreach region [$block getRegions] {
 }
 
 source $::env(CFEC_ROOT)/flow/scan_stitch.tcl
+
+# Spare cells
+set spare_regions {
+    framer  1 {^u_framer/ ^u_rx_fifo/(rd|wr|u_)}
+    rxcheck 2 {^u_rx_check/}
+    txfifo  1 {^u_tx_fifo/(rd|wr|u_)}
+    txpath  3 {^u_tx_stage/ ^u_crc_gen/ ^u_tx_launch/}
+    decode  1 {^u_rx_decode/}
+}
+source $::env(CFEC_ROOT)/flow/spare_cells.tcl

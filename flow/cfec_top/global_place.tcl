@@ -1,5 +1,5 @@
 # =============================================================================
-# global_place.tcl  Top fences released, port buffers, chains stitched
+# global_place.tcl  Top fences released, port buffers, chains, spares
 # =============================================================================
 
 # The fences hold through global placement only, so that repair may
@@ -73,3 +73,13 @@ set_dont_touch $port_nets
 puts "Port buffers: [expr {[llength [$block getInsts]] - $cells}], [llength $port_nets] port nets kept"
 
 source $::env(CFEC_ROOT)/flow/scan_stitch.tcl
+
+# Spare cells
+set spare_regions {}
+for {set group 0} {$group < 8} {incr group} {
+    lappend spare_regions retry$group 3 [list [format {^g_group\[%d\]\.u_(retry|reset_sync)/} $group]]
+    lappend spare_regions hops$group  1 [list [format {^g_group\[%d\]\.u_(rx_hop|tx_hop|group_regs)/} $group]]
+}
+lappend spare_regions stream0 1 {{^g_stream\[0\]\.}} stream1 1 {{^g_stream\[1\]\.}}
+lappend spare_regions ahb 1 {{^u_(ahb_slave|regs|core_hresetn_sync|core_reset_sync|hclk_core_reset_sync)/}}
+source $::env(CFEC_ROOT)/flow/spare_cells.tcl
