@@ -1,5 +1,5 @@
 # =============================================================================
-# lane_eco.mk  Forwarded clock ECO between routing and the final stage
+# lane_eco.mk  Lane hold repair options and forwarded clock ECO
 # =============================================================================
 
 # Each round times the transmit window of a routed database at SS and at FF,
@@ -57,3 +57,12 @@ eco-lane: $(LANE_RESULTS)/6_1_fill.odb $(LANE_ECO)/result_slow.txt $(LANE_ECO)/r
 	            $(LANE_ECO)/$${stage}_$$corner.txt; \
 	    done; \
 	done
+
+# -----------------------------------------------------------------------------
+# Hold repair of the lane's stages
+# -----------------------------------------------------------------------------
+
+# laypnr's hold repair goes on padding ends that already meet its margin
+# unless told -hold_missed_only: 272 of the 274 buffers of release 1.2's
+# global route stage went to such ends.
+$(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/5_1_grt.odb: export CFEC_HOLD_REPAIR_ARGS = -hold_missed_only
