@@ -1276,6 +1276,100 @@ pins. The top routes signals on M1 to M7 and uses M8 and M9 for its supply
 grid only, which reaches the lanes' M6 straps through M7; no signal uses M8
 or M9.
 
+9.5 Spare cells
+---------------
+
+Both levels carry clusters of spare cells, so that a later control change
+can be made in the metal layers alone. A cluster holds what release 1.2's
+replay-control change needed for one group. That change added 187 logic
+cells, 8 flops and 8 delay cells over eight groups, about 25 cells a group.
+Its logic cells are counted by function below, drive strength and threshold
+aside, with the cells that one cluster holds for an eighth of them.
+
+===============================  ==============  ================================
+function                         change          one cluster
+===============================  ==============  ================================
+inverter                         30              4 INVx1
+AND2, AND3, AND4, AND5           8, 6, 8, 17     AND2x2, AND3x1, AND4x1, 2 AND5x1
+OR2, OR3, OR4, OR5               12, 8, 9, 3     OR2x2, OR3x1, OR4x1, OR5x1
+NAND2, NOR2                      4, 9            NAND2x1, NOR2x1
+XOR2, XNOR2                      10, 7           XOR2x2, XNOR2x2
+full adder, majority             14, 3           2 FAx1
+AO21, AO221, AO32, AO33, AO332   10, 4, 4, 1, 6  AO21x1, AO221x1, AO332x1
+OA21, OA211, OA33, OA331, OA332  2, 3, 2, 1, 1   OA211x2
+AOI21, AOI211, AOI221            3, 1, 1         AOI21x1
+flop                             8               DFFHQNx1
+delay cell                       8               HB2xp67
+total                            203             26
+===============================  ==============  ================================
+
+Every spare is RVT, as 141 of the change's 203 cells were. The inputs of a
+cluster are tied low through TIELOx1 cells of its own, one for every eight
+spares, and its outputs are left open. A change cuts a spare's inputs from
+the tie and wires them to its own nets, and the tie stays on the others.
+
+The spare flop's clock is tied low like its data input, off the clock
+tree. A spare on the tree would load a live leaf and skew the flops beside
+it, and a change that takes the flop joins it to the nearest leaf anyway, as
+release 1.2's change did with each of its flops. It is on no scan chain
+(section 12). With its clock tied it has no clock domain to be stitched
+into, so it is a plain flop, and a flop that a change takes stays off the
+chains.
+
+Each region that a control change can touch gets its own clusters, listed
+below with the instances that make up the region.
+
+=====  =====================================  ===============================  ========
+level  region                                 instances                        clusters
+=====  =====================================  ===============================  ========
+lane   framer and receive FIFO control        ``u_framer``, the pointers and   1
+                                              synchronizers of ``u_rx_fifo``
+lane   CRC and header check                   ``u_rx_check``                   2
+lane   transmit FIFO control                  the pointers and synchronizers   1
+                                              of ``u_tx_fifo``
+lane   transmit path                          ``u_tx_stage``, ``u_crc_gen``,   3
+                                              ``u_tx_launch``
+lane   decoders                               ``u_rx_decode``                  1
+top    retry of group g, each of 8            ``u_retry``, ``u_reset_sync``    3
+top    hops and register stage of group g,    ``u_rx_hop``, ``u_tx_hop``,      1
+       each of 8                              ``u_group_regs``
+top    stream s, each of 2                    ``g_stream[s]`` (receive         1
+                                              arbiter, transmit skid buffer)
+top    AHB slave and register block           ``u_ahb_slave``, ``u_regs`` and  1
+                                              their reset synchronizers
+=====  =====================================  ===============================  ========
+
+The lane therefore holds 8 clusters (208 spares and 32 ties) and the top 35
+(910 spares and 140 ties), about 1% of each level's placed cells. They are
+counted apart from the design's size, which the synthesized netlist and the
+outlines of sections 9.1 and 9.3 give. A cluster takes 3.15 um^2 with its
+ties (25 um^2 in the lane, 0.5% of its core), and the outlines hold them
+unchanged.
+
+A change must reach its spares on a short wire. At least 95% of the cells of
+every region must have a whole cluster's mix, among the spares still free,
+within 60 um (Manhattan). That is under half a group's pitch of 123.5 um.
+A group's retry logic spreads about 74 um along its channel and between its
+SRAMs, and with two clusters only 95.7% of one group's retry cells were in
+reach on the first placed top, so it has three.
+
+The clusters are made in each level's global placement hook, after the
+chains are stitched and before the clock tree. A region's cells are found
+by name, split into as many shares as it has clusters along the longer side
+of their spread, and each cluster's centre settles on the median of the
+cells nearest to it. The spares are packed into the free sites nearest the
+centre, widest first, clear of fixed cells, blockages and halos. Spares,
+ties and tie nets are FIRM and dont_touch, so that legalization, repair,
+resizing and fill place around them and never size, buffer, move or remove
+them.
+
+``make check-spares-lane`` and ``make check-spares-top`` hold a level's
+spares to this plan. They list the spares by region and master, and fail on
+a spare input that is not tied, a spare output that is loaded, a spare that
+has moved, changed master or gone since placement, or a region short of its
+mix. ``make check-spares-cases`` runs the check on small cases that break
+one rule each, every one of which must fail.
+
 ============
 10 Clocking
 ============
@@ -1301,24 +1395,72 @@ trees.
 ----------------------------
 
 Each ``rx_fclk`` drives only its capture bank, the FIFO's write side and its
-synchronizers through a short tree. Its insertion must stay at most 380 ps
-and its skew at most 60 ps over the group's capture flops.
+synchronizers. Its insertion must stay at most 380 ps and its skew at most
+60 ps over the group's capture flops.
 
 The PHY holds a row valid from 400 ps after rx_fclk rises at the pin until
-80 ps after the next rising edge. With C the clock insertion and D the data
-delay from the pins to a capture flop, and a scan flop's setup t_su and hold
-t_h, the flop captures on the next edge when::
+80 ps after the next rising edge. In scan shift the top counts the budget of
+rx_data from the lane's clock pin with no minimum delay, so the lane must
+hold each row from that edge alone. With C the clock insertion and D the
+data delay from the pins to a capture flop, a scan flop's setup t_su and
+hold t_h, and the 5% derates, the flop captures on the right edge when::
 
-    setup:  400 + 1.05 D + 30 + t_su  <=  1000 + 0.95 C
-    hold:   1000 + 1.05 C + 10 + t_h  <=  1080 + 0.95 D
+    functional setup:  400 + 1.05 D + 30 + t_su  <=  1000 + 0.95 C
+    functional hold:   1000 + 1.05 C + 10 + t_h  <=  1080 + 0.95 D
+    shift hold:        1.05 C + 10 + t_h         <=  0.95 D
 
 so that, with t_su = 30 ps and t_h = 10 ps::
 
-    1.105 C - 63 ps  <=  D  <=  0.905 C + 514 ps
+    functional:  1.105 C - 63 ps  <=  D  <=  0.905 C + 514 ps
+    shift:       1.105 C + 21 ps  <=  D
 
-The hold side binds. At C = 150 ps the data path needs at least 103 ps, and
-at the 380 ps limit it needs 357 ps, so the tree is kept short and the data
-paths are given the matching input buffer delay.
+Scan shift binds, by 84 ps at any C, and every ps taken off C saves about a
+ps of D on each of the 90 pins. The tree builder balanced the bank against
+the FIFO entries, which sit behind their clock gates, and so clocked it at
+about 90 ps at FF and 165 ps at SS. Its inputs then took 788 hold buffers.
+
+The receive tree is therefore built by hand after the tree builder. A root
+buffer beside the ``rx_fclk`` pin is the pin's only load, because the
+driver outside is weak. The root drives two buffers, each over half of the
+bank, the eight clock gates of the FIFO entries, which stand beside it above
+the bank, and one buffer for the write pointer and the synchronizers. The
+entries are clocked one gate and one leaf buffer after the bank, and two
+limits bound that lag:
+
+- Sign-off holds every register on a port path within 5% of the period
+  (50 ps) of its clock's mean arrival at every corner, and the 720 entries
+  set the mean.
+- Each capture flop launches into the rows of all eight entries through its
+  clock-to-output and one inverter, about 60 ps at FF, which must cover the
+  lag, the 10 ps uncertainty and the hold margin of section 13.7.
+
+The FIFO's write side lies in the rows just above the bank, so that these
+paths stay short. The figures of the routed lane on the flow's own
+extraction are compared below with release 1.2's in ps. Clock arrivals are
+derated, from the earliest early arrival to the latest late one.
+
+=====================================  ===============  ===============
+figure                                 release 1.2      release 2.0
+=====================================  ===============  ===============
+C at the bank, SS                      140 to 165       81 to 103
+C at the bank, FF                      77 to 92         45 to 59
+skew over the bank, SS and FF          2, 2             4, 4
+C at the FIFO entries, SS (late)       161 to 168       135 to 145
+D after repair, SS                     259 to 279       147 to 183
+D after repair, FF                     133 to 142       73 to 89
+shift hold at the pins, SS and FF      +96.8, +37.5     +51.7, +14.0
+functional hold at the pins, SS, FF    +176.8, +117.5   +131.7, +94.0
+functional setup at the pins, SS       +318.0           +377.5
+hold from the bank to the rows, SS     +84.3            +52.0
+hold from the bank to the rows, FF     +33.6            +15.2
+port skew of rx_fclk, SS (sign-off)    2.6              36.8, limit 50
+hold buffers on the pins               788              241
+=====================================  ===============  ===============
+
+The pins still need delay. With buffers alone the new tree cut their hold
+buffers from 788 to 512, and repair now builds the delay from the kit's
+delay cells (section 13.7), two or three a pin. The largest rx_fclk
+insertion is 145 ps at SS, well within the 380 ps limit.
 
 10.3 Transmit window
 --------------------
@@ -1452,7 +1594,12 @@ domain and is stitched by placement after global placement. In the lane the
 chains are stitched again in clock-tree order once the tree is built, so
 that neighbours in a chain share the deepest branch and their shift paths
 need no hold buffers. No chain ends on
-the first stage of a synchronizer. The RTL ties the scan outputs to 0. The
+the first stage of a synchronizer, nor on a launch flop of the transmit
+bank, whose output drives its ``tx_data`` pin and one scan load beside it.
+The RTL ties the scan outputs to 0.
+Spare cells (section 9.5) are exempt from these rules: their flops are plain
+flops on no chain with every input tied, and every instance whose name
+starts with ``spare_`` is held to the spare rules instead. The
 chains are listed below.
 
 =====  ================  ========  ===============================
@@ -1601,3 +1748,46 @@ The replay window holds 63 flits, or 252 ns of line time. The ack round trip
 (push to pins, the partner's receive path, its next flit and the receive path
 back) is well under that, so the window never limits throughput. The
 reset value of REPLAY_TIMEOUT (346 ns) lies above the round trip.
+
+13.7 Lane hold margins
+----------------------
+
+The lane's layout flow repairs hold twice, after the clock tree and at
+global routing, each time on that stage's wire estimate. Each repair aims at
+a margin over the 10 ps of uncertainty that covers what the later views
+take off an end's slack: the stage estimate's error against the routed
+lane, sign-off's extraction against the flow's, and flat timing at the top
+against the lane alone. The terms are listed below in ps, each as the loss
+of slack that only 1% of the hold ends under 40 ps at FF exceed.
+
+=========================================  ======  =============
+term                                       tree    global route
+=========================================  ======  =============
+routed lane against the estimate, 1.2      2.9     2.8
+routed lane against the estimate, 2.0      3.5     3.9
+sign-off's extraction against the flow's   4.2     4.2
+flat timing against the lane alone         4.3     4.3
+margin, 2.0 terms summed, rounded up       12      13
+=========================================  ======  =============
+
+The estimate error of release 2.0 is the larger and sets the margins. In
+that release hold repair may also take the kit's delay cells (HB1xp67 to
+HB4xp67, RVT), which the platform bars with its weak cells. At FF such a
+cell delays about 2.4 times as much as a BUFx2 for 1.4 times its area. The
+extraction term was measured on the top of release 1.2, where sign-off read
+0.64 ps less slack than the flow on average and 4.16 ps less at the 1st
+percentile. On the routed lane of release 2.0 the same comparison gave 0.68
+ps and 2.31 ps, so the top's figure is kept.
+
+Flat timing of release 1.2 at FF, with every lane on the lane's own
+parasitics, read the 69,608 ends under 40 ps whose paths start and end in
+one lane within 0.01 ps of the lane alone, in both modes, because the
+lane's clock paths are common to launch and capture. The term comes from
+the lane's scan inputs, which the top drives: the first flop of chain 3
+kept 13.7 ps flat against 18.0 ps alone. The worst flat hold of release 1.2
+(+2.2 ps) lies in the top's own logic.
+
+Summing the 1st percentiles overstates their joint 1st percentile, so the
+margins hold with room. Repair pads no end that already meets its margin.
+In release 1.2 it did, and 272 of the 274 buffers of the global route stage
+served ends that already met the 10 ps margin then in use.

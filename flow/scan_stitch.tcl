@@ -6,7 +6,8 @@
 # domain, as in {core_clk {2 3} rx_fclk 0}. A chain holds one clock domain,
 # runs down the west half of its flops and back up the east half, so that
 # both of its ends lie near the north edge, and never ends on a
-# synchronizer's first stage.
+# synchronizer's first stage, nor on a flop that CFEC_SCAN_TAIL_EXCLUDE
+# names by pattern.
 #
 # Sourced again once the clock tree is built, with ::scan_order set to
 # clock_tree, it stitches the same chains anew in the order of a walk down
@@ -53,6 +54,20 @@ proc clock_branch {net} {
         set net [$input getNet]
     }
     return {}
+}
+
+# 1 where a flop may drive the scan output of its chain
+proc may_end_chain {name} {
+    if {[regexp {/meta(\\?\[\d+\\?\])?\$} $name]} {
+        return 0
+    }
+    set excluded [expr {[info exists ::env(CFEC_SCAN_TAIL_EXCLUDE)] ? $::env(CFEC_SCAN_TAIL_EXCLUDE) : {}}]
+    foreach pattern $excluded {
+        if {[string match $pattern [string map {\\ {}} $name]]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # Clock port that reaches a clock pin
@@ -285,15 +300,15 @@ dict for {clock chains} $::env(CFEC_SCAN_CHAINS) {
                               [serpentine [lrange $members $half end] -increasing]]
         }
 
-        # A synchronizer's first stage must not drive the scan output, so the
-        # nearest other flop takes the last place.
+        # A synchronizer's first stage must not drive the scan output, nor
+        # may an excluded flop, so the nearest other flop takes the last place.
         for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-            if {![regexp {/meta(\\?\[\d+\\?\])?\$} [[lindex $order $last 0] getName]]} {
+            if {[may_end_chain [[lindex $order $last 0] getName]]} {
                 break
             }
         }
         if {$last < 0} {
-            error "scan_stitch: chain $chain holds only synchronizer first stages"
+            error "scan_stitch: chain $chain holds no flop that may end it"
         }
         set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 

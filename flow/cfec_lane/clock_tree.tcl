@@ -2,6 +2,10 @@
 # clock_tree.tcl  Lane constraints after the tree, forwarded clock, repair
 # =============================================================================
 
+# Receive tree by hand
+source $::env(CFEC_ROOT)/flow/cfec_lane/receive_clock.tcl
+build_receive_clock
+
 # Port budgets count from the built tree's mean arrival, so the constraints
 # are read again before any repair.
 set ::clock_tree_built 1
@@ -41,7 +45,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 
 # Repair
-repair_timing_helper
+if {[llength $::env(CFEC_HOLD_CELLS)]} {
+    unset_dont_use [get_lib_cells $::env(CFEC_HOLD_CELLS)]
+}
+repair_timing_helper {*}$::env(CFEC_HOLD_REPAIR_ARGS)
 detailed_placement
 estimate_parasitics -placement
 

@@ -52,6 +52,11 @@ export PLACE_DENSITY         = 0.70
 export CFEC_SCAN_CHAINS      = rx_fclk 0 tx_clk 1 core_clk {2 3}
 export POST_GLOBAL_PLACE_TCL = $(CFEC_ROOT)/flow/cfec_lane/global_place.tcl
 
+# No launch flop ends a chain. One that ended chain 1 drove the far
+# scan_out[1] buffer beside its tx_data pin, which cost the window 7 ps at
+# placement.
+export CFEC_SCAN_TAIL_EXCLUDE = u_tx_launch/tx_data*
+
 # -----------------------------------------------------------------------------
 # Clock tree and timing repair
 # -----------------------------------------------------------------------------
@@ -76,13 +81,33 @@ export CFEC_CLOCK_BUFFERS     = BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP
                                 BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 export CFEC_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_R
 
-# Hold is kept 10 ps over, because the top's flat timing reads hold inside a
-# block a few ps worse than the block's own.
-export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN  = 10
+# The receive tree is built by hand after the tree builder: the capture
+# bank hangs on two buffers off a root beside the rx_fclk pin, and the FIFO
+# entries' clock gates on that root, so that the bank is clocked as early
+# as the port skew allows (specification, section 10.2).
+export CFEC_RECEIVE_ROOT_BUFFER = BUFx24_ASAP7_75t_R
+export CFEC_CAPTURE_BUFFER      = BUFx12f_ASAP7_75t_R
+export CFEC_CAPTURE_BRANCHES    = 2
+export CFEC_ENTRY_GATE_SIZE     = ICGx5
+export CFEC_ENTRY_GATE_Y        = 3.5
+export CFEC_ENTRY_LEAF_BUFFER   = BUFx12f_ASAP7_75t_R
+
+# Hold margins are derived in the specification (section 13.7): each stage's
+# estimate error, the difference from sign-off's extraction and what flat
+# timing at the top reads inside the lane. Hold repair may take the kit's
+# delay cells, which the platform bars with the weak cells.
+# CFEC_HOLD_REPAIR_ARGS holds the repair's own options, which the router's
+# make include sets, so that no end that meets its margin is padded.
+export SETUP_SLACK_MARGIN     = 5
+export HOLD_SLACK_MARGIN      = 12
+export CFEC_GRT_HOLD_MARGIN   = 13
+export CFEC_HOLD_REPAIR_ARGS ?=
+export CFEC_HOLD_CELLS        = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+                                HB4xp67_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL  = $(CFEC_ROOT)/flow/cfec_lane/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(CFEC_ROOT)/flow/cfec_lane/detail_route.tcl
