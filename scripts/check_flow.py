@@ -58,7 +58,8 @@ that the rows of the placement gate do not show as stale in the final one.
                                port on which a generated clock is defined is
                                that clock's source, and is not counted.
   PREFIX_SESSION_unclocked     a register clock pin that no clock reaches
-  PREFIX_SESSION_clocks        generated clocks or pins with several clocks
+  PREFIX_SESSION_clocks        generated clocks or pins with several clocks (a
+                               spare flop's tied clock is counted apart)
   PREFIX_SESSION_loops         a combinational loop
   PREFIX_SESSION_parasitics    a driver with loads whose net has no
                                parasitics, final stage
@@ -506,6 +507,19 @@ def judge_timing(prefix, tag, stage, session, figures, slacks, sdc_unmatched, sd
         behind_gates = len([name for name in names if name in held_open])
         setup_counts["unconstrained"] = len(kept)
         setup_names["unconstrained"] = kept
+    # A spare flop's clock is tied off (specification section 9.5), which the
+    # timer reports as a pin without a clock. Spares are held to their own
+    # rules by check_spares.py, so only their count is given here.
+    spares = {}
+    for key in ("clocks", "unclocked"):
+        names = setup_names.get(key, [])
+        spare = [name for name in names if name.startswith("spare_")]
+        if spare:
+            if len(names) != setup_counts[key]:
+                unparsed.append(f"{setup_counts[key]} {key} findings, {len(names)} listed")
+            setup_names[key] = [name for name in names if not name.startswith("spare_")]
+            setup_counts[key] = len(setup_names[key])
+            spares[key] = len(spare)
     for key, names in setup_names.items():
         if names:
             setup_first[key] = f"first {names[0]}"
@@ -532,6 +546,8 @@ def judge_timing(prefix, tag, stage, session, figures, slacks, sdc_unmatched, sd
             text += f" ({first})"
         if key == "unconstrained" and behind_gates:
             text += f", {behind_gates} more behind clock gates held open"
+        if spares.get(key):
+            text += f", {spares[key]} spare flops' tied clocks exempt"
         item(f"{prefix}_{tag}_{key}", count == 0, text)
 
     # Parasitics
