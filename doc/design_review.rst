@@ -17,7 +17,13 @@ those sections. Rows R37 to R39 come from the review of release 1.0. Rows
 R40 to R47 come from a review of the replay-control change (specification
 sections 5.3, 6 and 7, interface sections 3 to 5) by a reviewer who had no
 part in it and read only the requirements and those sections, and rows R48
-and R49 from the review of release 1.1.
+and R49 from the review of release 1.1. Rows R50 to R54 come from a review
+of the plan for release 2.0 (the merge, spare cells, the lane's receive
+clock and margins, and the flow's extraction), made by reading it against
+the requirements and the project at release 1.2. Rows R55 to R61 come from
+a review of the specification's new text for release 2.0 (sections 9.5,
+10.1, 10.2, 12, 13.3 and 13.7) by a reviewer who had no part in it and read
+only the requirements, those sections and the locked limits.
 
 ====  ====================================  ========  ====================================  ================================
 id    failing case                          severity  fix, or reason for none               covered by
@@ -291,6 +297,83 @@ R48   The placement gate's nine             moderate  The gate's session gives e
 R49   The top's hold stood at +0.5 ps at    moderate  Sign-off's extraction is recorded     ``make hold-extraction`` on the
       sign-off against +3.6 ps in the                 against the router's on the ECO's     ECO's top (run record top-08).
       router's extraction.                            top's hold ends.
+
+R50   The merged bench list would exceed    serious   The change's six runs stay in a       CI's bench-top on both design
+      the bench's limit: release 1.1's                design file of their own              files at the merge (run record
+      twelve runs and the change's six                (``designs/cfec_top_runs.json``),     top-09, section 2): bench 16 of
+      give 18, and sign-off takes twelve              run as the top's extra bench.         16 and 10 of 10 items.
+      at most.
+
+R51   Spare flops fail the floorplan and    serious   Spares carry the prefix ``spare_``,   The gate on the first placed
+      scan gate: a spare on no chain with             which the gate and the                databases with spares (P1, P2);
+      its scan enable tied breaks the rule            specification's scan rules exempt,    ``make check-spares-cases``
+      that every flop is a scan flop on               and ``make check-spares-*`` holds     fails each broken case.
+      one chain, enabled from scan_en.                them to their own rules.
+
+R52   The capture inputs' hold was sized    serious   Section 10.2 rederived for both       The lane's hold census by end
+      on the functional case. In scan                 modes; the receive tree built by      class at FF after the new tree
+      shift the top gives rx_data no                  hand so that the bank is clocked      (L16 to L20 and the release
+      minimum delay, so D >= 1.105 C + 21             early, with the kit's delay cells     run).
+      ps, about 84 ps a pin at C = 57 ps,             for the rest; at most 400 capture
+      or about 270 delay cells on 90 pins.            hold buffers (788 before).
+
+R53   Extracting as sign-off does changed   moderate  Both extractions of one layout        ``make extraction-compare`` (X1)
+      nothing: the flow already extracts              compared net by net. The cause is     and the side-by-side table of
+      with the kit's rules file, and sign-            the extractor, so the top's last      the flow's last figures and
+      off still read hold 3.4 ps lower at             timing and hold ECO time OpenROAD's   sign-off's at both levels.
+      the top's worst end.                            extraction, as sign-off does.
+
+R54   A 3 ps lane margin leaves negative    serious   The margin is the estimate error,     The lane's sign-off hold at FF
+      hold at sign-off: sign-off's                    the extraction offset and what flat   and the flat top's hold inside
+      extraction takes up to 4.16 ps more             timing reads inside the lane,         the lanes (release run, ``make
+      at the 1st percentile, and flat                 derived in section 13.7 (12 and 13    check-flat-timing``).
+      timing a few more.                              ps); repair takes only the ends that
+                                                      miss it.
+
+
+R55   A spare flop's clock tied low is      serious   The tie is kept. The flow gates       Sign-off --only clocks,
+      listed by the timer as a pin without            count a spare's tied clock apart and  constrained on P1 and P2 (pass);
+      a clock, which the flow gates and               still fail on any other (a lane copy  the release run's whole sign-
+      sign-off's constrained check could              with one spare renamed failed).       off; CI's placement and route
+      read as unconstrained.                          Sign-off accepts it, with no entry.   gates.
+
+R56   The plain spare flop leaves any flop  moderate  Section 9.5 gives the real reason (a  None: a limitation, stated.
+      that a change takes off the chains,             scan flop with a tied clock has no
+      and the reason given was circular.              chain domain at stitching) and
+                                                      states that such a flop is not in
+                                                      scan, so a change that needs it in
+                                                      scan needs base layers.
+
+R57   The spare check and the reach rule    moderate  A taken spare is renamed from         The next metal change's spare
+      fail on the first change's database,            ``spare_`` to ``eco_``, so the check  check; not run here.
+      since a taken spare has cut ties and            holds only free spares; a region
+      a loaded output.                                left short fails on the change's
+                                                      database and is listed in its
+                                                      record.
+
+R58   A cluster holds a group's average     moderate  Section 9.5 states the substitution   None beyond the spare check's
+      share of release 1.2's change, not              rule (smaller functions, or the       mix rule; the reset
+      its largest: some group needed 3                region's next cluster) and the        synchronizers stay outside,
+      AND5 or 2 OR2, and AO32 and some OA             measured share of placed cells        listed.
+      and AOI cells are missing.                      (1.12%, 1.14%). The lane's reset
+                                                      synchronizers are in no region.
+
+R59   The table of section 10.2 cannot be   moderate  The section states that the table is  The release run's sign-off
+      reproduced from its inequalities (FF            the timer's, with the constraints'    timing of the lane (pins' hold
+      shift hold +14.0 ps, SS setup +377.5            budgets and each flop's library       and setup at SS and FF).
+      ps).                                            setup and hold, while the bounds use
+                                                      nominal values.
+
+R60   The lane's port budgets (section      moderate  None in this release: the section is  ``make check-flat-timing`` (func
+      13.3) give no minimum delay at                  unchanged since release 1.0, and      and shift, slow and fast) in the
+      core_clk ports, no shift rows for               flat timing at the top times every    release run.
+      rx_data and tx_data, and no skew                boundary path in both modes at SS
+      share between the levels.                       and FF.
+
+R61   The margins of section 13.7 did not   moderate  Section 13.7 names the flow's         The lane's sign-off hold in both
+      name the repairs' constraints, and              constraints (scan_en free, both       modes at SS, TT and FF (release
+      the flat term is one end's loss, not            modes) and states that the flat term  run).
+      a 1st percentile.                               is the worst single end's loss.
 ====  ====================================  ========  ====================================  ================================
 
 Results of the covering runs

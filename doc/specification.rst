@@ -1312,9 +1312,24 @@ The spare flop's clock is tied low like its data input, off the clock
 tree. A spare on the tree would load a live leaf and skew the flops beside
 it, and a change that takes the flop joins it to the nearest leaf anyway, as
 release 1.2's change did with each of its flops. It is on no scan chain
-(section 12). With its clock tied it has no clock domain to be stitched
-into, so it is a plain flop, and a flop that a change takes stays off the
-chains.
+(section 12). It is a plain flop (DFFHQNx1), because a scan flop whose
+clock is tied belongs to no chain's clock domain when the chains are
+stitched. A flop that a change takes therefore stays off the chains, so
+scan can neither load nor observe it. A change whose new state must be in
+scan needs new base layers, as release 1.2's change had. The timer lists
+a spare flop's tied clock as a pin without a clock. The flow gates count
+such pins apart, and sign-off's clocks and constrained checks accept them
+(runs P1 and P2).
+
+A cluster holds a group's average share of that change, not its largest
+one. A cone that needs more of a function, or one the cluster lacks, is
+built from smaller functions (an AND5 from an AND4 and an AND2, an AO32
+from an AO21 and an AND3), or takes cells of the region's next cluster. A
+change that takes a spare renames it from ``spare_`` to ``eco_``, so that
+the spare check holds only the free spares to their rules. On that change's
+database the check fails on a region left without a whole mix within
+reach, which the change's record lists as the region whose spares are used
+up.
 
 Each region that a control change can touch gets its own clusters, listed
 below with the instances that make up the region.
@@ -1340,7 +1355,9 @@ top    AHB slave and register block           ``u_ahb_slave``, ``u_regs`` and  1
 =====  =====================================  ===============================  ========
 
 The lane therefore holds 8 clusters (208 spares and 32 ties) and the top 35
-(910 spares and 140 ties), about 1% of each level's placed cells. They are
+(910 spares and 140 ties), about 1% of each level's placed cells (1.12%
+of the routed lane's and 1.14% of the routed top's in runs P1 and P2).
+The lane's utilization target of section 9.1 counts them. They are
 counted apart from the design's size, which the synthesized netlist and the
 outlines of sections 9.1 and 9.3 give. A cluster takes 3.15 um^2 with its
 ties (25 um^2 in the lane, 0.5% of its core), and the outlines hold them
@@ -1435,7 +1452,10 @@ limits bound that lag:
   lag, the 10 ps uncertainty and the hold margin of section 13.7.
 
 The FIFO's write side lies in the rows just above the bank, so that these
-paths stay short. The figures of the routed lane on the flow's own
+paths stay short. The table's figures are the timer's, with the
+constraints' own budgets and each flop's library setup and hold, so they
+need not equal the bounds above, which use the nominal t_su and t_h. The
+figures of the routed lane on the flow's own
 extraction are compared below with release 1.2's in ps. Clock arrivals are
 derated, from the earliest early arrival to the latest late one.
 
@@ -1786,6 +1806,11 @@ lane's clock paths are common to launch and capture. The term comes from
 the lane's scan inputs, which the top drives: the first flop of chain 3
 kept 13.7 ps flat against 18.0 ps alone. The worst flat hold of release 1.2
 (+2.2 ps) lies in the top's own logic.
+
+Both repairs time the flow's own constraints, in which scan_en is free, so
+paths of both modes are repaired, and sign-off then judges each mode at SS,
+TT and FF. The flat-timing term is the loss at the single worst end, not a
+percentile, because only the scan inputs lose slack at all.
 
 Summing the 1st percentiles overstates their joint 1st percentile, so the
 margins hold with room. Repair pads no end that already meets its margin.
