@@ -46,6 +46,25 @@ check-clocks-lane: $(LANE_ANALYSIS)/timing_slow.txt $(LANE_ANALYSIS)/timing_fast
 check-tx-window-lane: $(LANE_ANALYSIS)/timing_slow.txt $(LANE_ANALYSIS)/timing_fast.txt
 	$(PYTHON) scripts/check_tx_window.py $(LANE_TIMING_REPORTS) --groups 1
 
+# The receive capture's figures of the specification's section 10.2, each
+# corner and mode in a session of its own, on the lane's routed wires
+CAPTURE_REPORTS = $(foreach c,slow fast,$(foreach m,func shift,$(LANE_ANALYSIS)/capture_$(c)_$(m).txt))
+
+$(LANE_ANALYSIS)/capture_%.txt: FORCE
+	mkdir -p $(@D)
+	for input in $(LANE_CHECK_DB) $(LANE_CHECK_SPEF); do test -s $$input || { echo "missing $$input"; exit 1; }; done
+	CFEC_DB=$(abspath $(LANE_CHECK_DB)) CFEC_SPEF=$(abspath $(LANE_CHECK_SPEF)) \
+	    CFEC_CORNER=$(word 1,$(subst _, ,$*)) CFEC_MODE=$(word 2,$(subst _, ,$*)) \
+	    $(call ANALYSIS_SESSION,$(LANE_TIMEOUT)) scripts/capture_timing.tcl > $@.log 2>&1 \
+	    || { tail -30 $@.log; exit 1; }
+	mv $@.log $@
+
+.PHONY: capture-timing
+capture-timing: SHELL = /bin/bash
+capture-timing: $(CAPTURE_REPORTS)
+	$(PYTHON) scripts/capture_table.py $(CAPTURE_REPORTS) | tee $(LANE_ANALYSIS)/capture_table.txt; \
+	    test $${PIPESTATUS[0]} -eq 0
+
 # -----------------------------------------------------------------------------
 # Utilization and threshold voltages
 # -----------------------------------------------------------------------------
