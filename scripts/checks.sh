@@ -21,6 +21,7 @@ LATENCY_LOG="build/signoff/cfec_lane/bench/run.test=latency.log"
     # Routed lane
     step check-clocks-lane      ""  make check-clocks-lane
     step check-tx-window-lane   ""  make check-tx-window-lane
+    step capture-timing         ""  make capture-timing
     step check-utilization-lane ""  make check-utilization-lane
     step check-scan-lane        ""  make check-scan-lane SCAN_LANE_NETLIST=build/cfec_lane/layout/results/asap7/cfec_lane/base/6_final.v
     step check-spares-lane      ""  make check-spares-lane
