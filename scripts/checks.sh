@@ -7,7 +7,9 @@ cd "$(dirname "$0")/.."
 
 LOGS=build/checks/logs
 source scripts/steps.sh
-LATENCY_LOG="build/signoff/cfec_lane/bench/run.test=latency.log"
+# The lane bench's latency run, whose log name carries its plusargs. With no
+# such log the pattern itself is passed, and the check fails on it.
+LATENCY_LOG="$(echo build/signoff/cfec_lane/bench/run.test=latency*.log)"
 
 # Models, vectors and the RTL
 {

@@ -27,6 +27,10 @@ if {$level eq "cfec_top"} {
 }
 
 read_db $::env(CFEC_DB)
+# The wires go in before the constraints, which pick the register that the
+# port budgets count from as they are read, and again after them, for their
+# port loads, as the flat timing session does.
+read_spef $::env(CFEC_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/${level}_$mode.sdc
 set_propagated_clock [all_clocks]

@@ -32,10 +32,6 @@ read_verilog $::env(CFEC_LANE_NETLIST)
 read_verilog $::env(CFEC_TOP_NETLIST)
 link_design cfec_top
 
-set ::clock_tree_built 1
-read_sdc $::env(CFEC_SDC)
-set_propagated_clock [all_clocks]
-
 # Lane instances by group, from the generate block's name
 set lanes {}
 foreach cell [get_cells -filter "ref_name == cfec_lane" *] {
@@ -49,10 +45,23 @@ if {[dict size $lanes] != 8} {
     error "flat_timing: [dict size $lanes] lane instances, not 8"
 }
 
-read_spef $::env(CFEC_TOP_SPEF)
-dict for {group lane} $lanes {
-    read_spef -path $lane $::env(CFEC_LANE_SPEF)
+# Wires before the constraints: the port budgets count from the register
+# whose clock arrives nearest the mean, which the constraints pick as they
+# are read, and without the wires they picked one whose extracted arrival
+# lay 17.7 ps from sign-off's reference at SS. The wires are read again
+# after the constraints, whose port loads they would otherwise mistime.
+proc read_wires {lanes} {
+    read_spef $::env(CFEC_TOP_SPEF)
+    dict for {group lane} $lanes {
+        read_spef -path $lane $::env(CFEC_LANE_SPEF)
+    }
 }
+read_wires $lanes
+set ::clock_tree_built 1
+read_sdc $::env(CFEC_SDC)
+set_propagated_clock [all_clocks]
+
+read_wires $lanes
 
 # -----------------------------------------------------------------------------
 # Lane crossings
@@ -91,6 +100,7 @@ puts "figure lane_instances [dict size $lanes]"
 # nets of tie cells, which placement estimates skip, are not counted.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0
+set phy_ports 0
 foreach line [split $annotation \n] {
     set name [string trim $line]
     if {$name eq "" || [regexp {^Found \d+ } $name]} {
@@ -104,13 +114,23 @@ foreach line [split $annotation \n] {
         error "flat_timing: no driver $name of the annotation report"
     }
     set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"]
-    set cell [get_cells -quiet -of_objects $driver]
+    # A port drives from no cell of the top: asked for the cells of a port,
+    # the timer gives those on its net inside a lane, such as the two that
+    # the lane's tx_clk pin drives.
+    set cell [expr {[llength [get_pins -quiet $name]] ? [get_cells -quiet -of_objects $driver] : {}}]
     if {![llength $loads] || ([llength $cell] && [string match TIE* [get_property $cell ref_name]])} {
+        continue
+    }
+    # The PHY ports are drawn on their lane's own pins (specification section
+    # 9.3) and have no wire of the top, which the top's extraction leaves out.
+    if {![llength $cell] && [regexp {^(rx_data|rx_grade|rx_fclk|tx_clk|rx_rst_n|tx_rst_n)\[\d+\]$} $name]} {
+        incr phy_ports
         continue
     }
     incr unannotated
 }
 puts "figure unannotated_drivers $unannotated"
+puts "figure phy_ports_without_top_wire $phy_ports"
 
 # -----------------------------------------------------------------------------
 # Slack by clock
