@@ -18,6 +18,18 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 
+# The port budgets count from the register whose clock arrives nearest the
+# mean, which the constraints pick as they are read: read before the wires,
+# they picked another register than sign-off does (566.2 against 556.7 ps
+# at SS on release 1.2's top). They are read again on the wires, and the
+# wires once more for the constraints' port loads.
+set ::clock_tree_built 1
+read_sdc $::env(CFEC_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+
 puts "Final timing, setup at the slow corner and hold at the fast one"
 cfec_report_slack
 cfec_report_clocks
