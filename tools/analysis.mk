@@ -65,6 +65,30 @@ capture-timing: $(CAPTURE_REPORTS)
 	$(PYTHON) scripts/capture_table.py $(CAPTURE_REPORTS) | tee $(LANE_ANALYSIS)/capture_table.txt; \
 	    test $${PIPESTATUS[0]} -eq 0
 
+# The good case passes, and each broken copy of it must fail: a negative
+# hold at the pins, a capture skew over 60 ps, a report cut short and a
+# report missing.
+CAPTURE_CASES = tests/cases/capture
+CAPTURE_WORK  = $(ANALYSIS)/capture_cases
+.PHONY: check-capture-cases
+check-capture-cases:
+	rm -rf $(CAPTURE_WORK) && mkdir -p $(CAPTURE_WORK)
+	$(PYTHON) scripts/capture_table.py $(CAPTURE_CASES)/capture_*.txt > $(CAPTURE_WORK)/good.txt \
+	    || { cat $(CAPTURE_WORK)/good.txt; exit 1; }
+	for case in hold skew short missing; do \
+	    mkdir -p $(CAPTURE_WORK)/$$case && cp $(CAPTURE_CASES)/capture_*.txt $(CAPTURE_WORK)/$$case/; \
+	done
+	sed -i 's/^figure pins.hold.worst .*/figure pins.hold.worst -3.0/' $(CAPTURE_WORK)/hold/capture_fast_shift.txt
+	sed -i 's/^figure bank.skew .*/figure bank.skew 61.0/' $(CAPTURE_WORK)/skew/capture_slow_func.txt
+	sed -i '/^figure done/d' $(CAPTURE_WORK)/short/capture_fast_func.txt
+	rm $(CAPTURE_WORK)/missing/capture_slow_shift.txt
+	for case in hold skew short missing; do \
+	    if $(PYTHON) scripts/capture_table.py $(CAPTURE_WORK)/$$case/capture_*.txt > $(CAPTURE_WORK)/$$case.txt; then \
+	        echo "FAIL capture case $$case passed"; exit 1; fi; \
+	    echo "case $$case: $$(grep '^FAIL' $(CAPTURE_WORK)/$$case.txt | head -1)"; \
+	done
+	echo "PASS capture cases: the good case passes, 4 broken cases fail"
+
 # -----------------------------------------------------------------------------
 # Utilization and threshold voltages
 # -----------------------------------------------------------------------------
