@@ -43,6 +43,7 @@ LATENCY_LOG="$(echo build/signoff/cfec_lane/bench/run.test=latency*.log)"
     step check-skew-report-cases  ""  make check-skew-report-cases
     step check-bump-sources-cases ""  make check-bump-sources-cases
     step check-spares-cases       ""  make check-spares-cases
+    step check-capture-cases      ""  make check-capture-cases
 } 2>&1 | tee "$LOGS/sequence_checks.txt"
 
 summary --quiet "$LOGS/sequence_checks.txt"
