@@ -434,3 +434,50 @@ R37    section 8 of the integration notes: 66.2 mW      met
 R38    the equivalence check named by its target only   met
 R39    pictures of both levels redrawn without texts    met
 =====  ===============================================  =====================
+
+Rows R50 to R61 stand as follows after release 2.0's release run (L21 and
+S7 on commit eee2c78, the project's checks on their layout with the
+scripts of commit 7ffc4e1, run record top-09 section 6).
+
+=====  ===============================================  =====================
+row    result                                           verdict
+=====  ===============================================  =====================
+R50    top bench 16 of 16 items on the design file,     met
+       the change's six runs as the extra bench;
+       coverage 98.6% / 99.3% (S7)
+R51    the floorplan and scan gate passed on both       met
+       levels with the spares (CI at eee2c78);
+       ``make check-spares-cases`` fails each broken
+       case
+R52    capture inputs' hold buffers 788 to 207; shift   met
+       hold at the pins +55.0 / +16.6 ps at SS / FF,
+       hold from the bank to the FIFO's rows +52.2 /
+       +14.6 ps on 722 ends (``make capture-timing``)
+R53    the flow's last slack within 0.8 ps of           met, cause of the
+       sign-off's at the top but at the TX ports        rest written down
+       (clock reconvergence credit: 4.7 ps of hold at
+       SS, 2.2 ps of setup at FF); the lane within
+       0.5 ps but shift setup at SS (1.2 ps)
+R54    lane hold at sign-off +5.56 / +19.15 / +10.08    met
+       ps at SS / TT / FF; flat inside the lanes
+       +14.3 ps on the lane class and +7.5 ps on the
+       scan class at FF
+R55    sign-off's clocks and constrained checks         met
+       passed at both levels (L21, S7); the flow
+       gates passed in CI at eee2c78
+R56    limitation                                       listed
+R57    not run: no metal change has taken a spare       listed
+R58    every region's mix present (``make               met, reset
+       check-spares-*``, 95th percentile 26 to 45 um    synchronizers listed
+       at the top)
+R59    the table of section 10.2 is now made by         met
+       ``make capture-timing`` for both releases;
+       sign-off's shift hold at SS is +29.29 ps over
+       all ends, the pins' included (L21)
+R60    flat timing of both modes at SS and FF: one NoC  open, listed
+       input at -0.3 ps (SS) and -0.1 ps (FF) in flat
+       timing, +10.2 and +2.0 ps at sign-off
+R61    lane hold at sign-off in both modes at SS, TT    met
+       and FF not negative (L21)
+=====  ===============================================  =====================
+

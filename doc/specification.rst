@@ -1454,33 +1454,41 @@ limits bound that lag:
 The FIFO's write side lies in the rows just above the bank, so that these
 paths stay short. The table's figures are the timer's, with the
 constraints' own budgets and each flop's library setup and hold, so they
-need not equal the bounds above, which use the nominal t_su and t_h. The
-figures of the routed lane on the flow's own
-extraction are compared below with release 1.2's in ps. Clock arrivals are
-derated, from the earliest early arrival to the latest late one.
+need not equal the bounds above, which use the nominal t_su and t_h. They
+are those of the routed lane on the flow's own extraction, each corner and
+mode timed in a session of its own (``make capture-timing``): release 2.0's
+from its release run (L21), release 1.2's from its layout built again from
+commit cbc4bf8 (B1). Clock arrivals are derated, from the earliest early
+arrival to the latest late one, and D is the data delay from the pin to the
+flop on the paths that hold is timed on. All figures are in ps.
 
 =====================================  ===============  ===============
 figure                                 release 1.2      release 2.0
 =====================================  ===============  ===============
-C at the bank, SS                      140 to 165       81 to 103
-C at the bank, FF                      77 to 92         45 to 59
-skew over the bank, SS and FF          2, 2             4, 4
-C at the FIFO entries, SS (late)       161 to 168       135 to 145
-D after repair, SS                     259 to 279       147 to 183
-D after repair, FF                     133 to 142       73 to 89
-shift hold at the pins, SS and FF      +96.8, +37.5     +51.7, +14.0
-functional hold at the pins, SS, FF    +176.8, +117.5   +131.7, +94.0
-functional setup at the pins, SS       +318.0           +377.5
-hold from the bank to the rows, SS     +84.3            +52.0
-hold from the bank to the rows, FF     +33.6            +15.2
-port skew of rx_fclk, SS (sign-off)    2.6              36.8, limit 50
-hold buffers on the pins               788              241
+C at the bank, SS                      139.9 to 165.3   79.5 to 100.5
+C at the bank, FF                      77.2 to 91.7     44.0 to 55.7
+skew over the bank, SS and FF          1.6, 1.7         2.2, 2.2
+C at the FIFO entries, SS              132.4 to 168.2   109.9 to 144.3
+C at the FIFO entries, FF              74.8 to 96.1     61.9 to 82.3
+D after repair, SS                     258.0 to 277.6   148.1 to 182.2
+D after repair, FF                     132.5 to 141.4   73.5 to 101.4
+shift hold at the pins, SS and FF      +96.8, +37.5     +55.0, +16.6
+functional hold at the pins, SS, FF    +176.8, +117.5   +135.0, +96.6
+functional setup at the pins, SS       +318.0           +373.8
+hold from the bank to the rows, SS     +53.9            +52.2
+hold from the bank to the rows, FF     +13.3            +14.6
+port skew of rx_fclk, SS (sign-off)    2.6              39.0, limit 50
+hold buffers on the pins               788              207
 =====================================  ===============  ===============
 
+The hold from the bank to the rows is timed on all 722 ends in both
+releases, and in neither does the hold census find a hold buffer on the
+RX FIFO's rows: the pins saved 581 buffers, and the rows took none.
+
 The pins still need delay. With buffers alone the new tree cut their hold
-buffers from 788 to 512, and repair now builds the delay from the kit's
-delay cells (section 13.7), two or three a pin. The largest rx_fclk
-insertion is 145 ps at SS, well within the 380 ps limit.
+buffers from 788 to 512 (trial L20), and repair now builds the delay from
+the kit's delay cells (section 13.7), two or three a pin. The largest
+rx_fclk insertion is 144.3 ps at SS, well within the 380 ps limit.
 
 10.3 Transmit window
 --------------------

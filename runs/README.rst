@@ -64,6 +64,28 @@ L15    cfec_lane  cbc4bf8  sign-off   +6.0 (TX window)      0            +5.8   
                                       PASS
 S6     cfec_top   cbc4bf8  sign-off   +8.2 (OPEN, 27        0            +0.4      n/a       0    54,905  12,643  top-08.rst
                            (ECO)      passed)
+L16    cfec_lane  (c)      routed     see record            see record   see       see       n/a  16,015  n/a     top-09.rst
+                                                                         record    record
+L17    cfec_lane  (c)      routed     see record            see record   see       see       n/a  16,015  n/a     top-09.rst
+                                                                         record    record
+L18    cfec_lane  (c)      sign-off   +5.7 (TX window),     0            +7.2      none      0    16,015  n/a     top-09.rst
+                           (--only)   all but record
+L19    cfec_lane  (c)      routed     see record            see record   see       see       n/a  16,015  n/a     top-09.rst
+                                                                         record    record
+L20    cfec_lane  (c)      routed     see record            see record   see       see       n/a  16,015  n/a     top-09.rst
+                                                                         record    record
+P1     cfec_lane  (c)      routed     see record            see record   see       see       n/a  16,015  n/a     top-09.rst
+                                                                         record    record
+P2     cfec_top   (c)      routed     see record            see record   see       see       n/a  n/a     n/a     top-09.rst
+                                                                         record    record
+L21    cfec_lane  eee2c78  sign-off   +5.8 (TX window)      0            +5.6      none      0    16,015  3,505   top-09.rst
+                                      PASS
+S7     cfec_top   eee2c78  sign-off   +5.0 (OPEN, 26        0            +2.0      n/a       0    54,763  12,770  top-09.rst
+                                      passed)
+E1-E4  cfec_top   d20d135  clock      tree stage, one       n/a          see       n/a       n/a  n/a     n/a     top-09.rst
+                  (d)      tree, GR   change taken back                  record
+E5-E8  cfec_top   d20d135  GR         hold buffer           n/a          see       n/a       n/a  n/a     n/a     top-09.rst
+                  (d)                 attempts                           record
 =====  =========  =======  =========  ====================  ===========  ========  ========  ===  ======  ======  ===========
 
 Cells and area are those of synthesis (um2). (a) T2 ran on the work tree of
@@ -73,6 +95,13 @@ routed cell areas (F11 without fill, taps and macros), as is S3's. L12
 and S3 are release 1.0, L13 and S4 release 1.1, each made by make signoff
 from a clean checkout. L14 and S5 are release 1.2's, from a clean checkout
 of 4e3e472, S5 on the ECO's top (routed cells and area), and L15 and S6
-the same release from a clean checkout of cbc4bf8 in one ``make signoff``. E1 to E3 and the
+the same release from a clean checkout of cbc4bf8 in one ``make signoff``.
+(c) L16 to L20, P1 and P2 ran in work trees between commits 9a99795 and
+b49178b; their record gives what each measured. L21 and S7 are release
+2.0's first release run, S7 with routed cells and area; B1 (release 1.2
+built again from cbc4bf8 for its power at SS and FF and its lane's slack
+at TT), X1 and X2 (the extraction comparisons) are analyses and are in
+their record. (d) E1 to E8 ran in clones of the commit, whose flow is eee2c78's, each with one
+change (section 6.4 of their record). E1 to E3 and the
 function run F1 are in their record; E3's routed top is the same file as
 S5's, and its hold is sign-off's (S5). The hold runs H1 to H9 are in their record. T5 to T12 and C1 to C5 are in their records.

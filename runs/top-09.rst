@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ##############################################################
-X1, L16 to L20, P1, P2, L21, S7: release 2.0
+X1, L16 to L20, P1, P2, L21, S7, B1, E1 to E8, X2, L22, S8: release 2.0
 ##############################################################
 
 1 Change
@@ -310,6 +310,245 @@ because their clocks are tied and so not on a clock net.
 6 Release 2.0
 =============
 
-A fresh clone of commit b49178b runs ``make signoff`` on an empty build
-folder (runs L21 and S7), and a second fresh clone runs ``make test`` for
-CI's time. Neither had finished when this record was written.
+6.1 Runs
+--------
+
+A fresh clone of commit eee2c78 ran ``make signoff`` on an empty build
+folder (L21 and S7, then the project's checks), and a second fresh clone ran
+CI's ``.ci/run`` beside it. A fresh clone of cbc4bf8 built release 1.2 again
+(B1) for the figures that its record lacks: power at SS and FF, the lane's
+slack at each corner, the receive capture's figures and the hold census. The
+checks of L21's run found four faults of the checks themselves, mended in
+the commits that follow eee2c78 and run again on L21's layout (section 6.6).
+A fresh clone of commit 7ffc4e1, which adds those mends and changes the
+layout flow only in the top's final report, then ran ``make signoff`` again
+(L22 and S8, section 6.7).
+
+6.2 Verdicts
+------------
+
+=====  =========  =======  ====================================================
+run    level      commit   verdict
+=====  =========  =======  ====================================================
+L21    cfec_lane  eee2c78  SIGNOFF PASS: 26 passed, 8 not applicable
+S7     cfec_top   eee2c78  SIGNOFF OPEN: 26 passed; parasitics and electrical
+                           open on their 'tool:' rows, tried again with sign-off
+                           1.6d with the same result; 6 not applicable
+=====  =========  =======  ====================================================
+
+The top's bench passed 16 of 16 items, its gate-level runs 24 of 24,
+coverage 98.6% of lines and 99.3% of branches, mutants 29 of 30 (the clock
+gate's survivor of release 1.2) and 20 of 20 in control. The lane's bench
+passed 16 of 16 items, gate level 22 of 22, coverage 96.4% and 100%,
+mutants 30 of 30 and 20 of 20.
+
+6.3 Figures against release 1.2
+-------------------------------
+
+Release 1.2's figures are those of L14/L15 and S5/S6, and B1's where those
+runs gave none (power at SS and FF, the lane's slack at TT, the top's
+utilization). Slack is sign-off's worst in ps, and TNS is 0 in every mode
+and corner of both releases. Power is the sustained workload's: the lane's
+whole, the top's own cells without lanes and SRAMs.
+
+==========================================  ==================  ==================
+lane                                        release 1.2         release 2.0 (L21)
+==========================================  ==================  ==================
+placed cells                                19,336              18,689
+spares, ties                                none                208, 32
+hold buffers (capture, transmit)            1,406 (788, 550)    584 (207, 320)
+cell area                                   3,583.8 um2         3,504.8 um2
+routed utilization                          72.3%               70.7%
+power SS / TT / FF                          7.10 / 8.60 /       6.45 / 7.87 /
+                                            11.18 mW            10.22 mW
+setup, func SS / TT / FF                    +5.96 / +6.10 /     +5.76 / +5.68 /
+                                            +6.37               +5.82
+setup, shift SS / TT / FF                   +6,148.1 /          +6,205.0 /
+                                            +6,247.4 /          +6,283.0 /
+                                            +6,299.3            +6,320.6
+hold, func SS / TT / FF                     +5.82 / +15.19 /    +5.56 / +19.15 /
+                                            +9.26               +10.08
+hold, shift SS / TT / FF                    +23.80 / +15.19 /   +29.29 / +19.23 /
+                                            +9.26               +10.08
+core_clk insertion, SS (midway)             199.1 ps            220.4 ps
+core_clk skew, SS                           12.5 ps             14.2 ps
+rx_fclk port skew, SS (sign-off)            2.6 ps              39.0 ps (limit 50)
+static drop                                 0.64%               0.48%
+==========================================  ==================  ==================
+
+==========================================  ==================  ==================
+top                                         release 1.2         release 2.0 (S7)
+==========================================  ==================  ==================
+synthesized cells                           54,905              54,763
+placed cells                                77,784              79,784
+spares, ties                                none                910, 140
+hold buffers                                2,667               3,962
+cell area                                   12,643.2 um2        12,770.2 um2
+utilization, macros included                91.3%               91.5%
+own cells' power SS / TT / FF               30.71 / 37.80 /     29.65 / 36.66 /
+                                            48.50 mW            (section 6.7)
+block power at TT                           220.8 mW            213.8 mW
+setup, func SS / TT / FF                    +10.3 / +8.9 / +8.2 +4.96 / +8.54 /
+                                                                +7.75
+setup, shift SS / TT / FF                   +6,173.9 /          +6,177.1 /
+                                            +6,333.0 /          +6,349.0 /
+                                            +6,424.4            +6,444.1
+hold, func SS / TT / FF                     +10.5 / +7.6 / +0.4 +10.24 / +5.23 /
+                                                                +2.05
+hold, shift SS / TT / FF                    +13.6 / +7.6 / +0.4 +10.24 / +5.23 /
+                                                                +2.05
+core_clk port skew, SS (sign-off)           39.6 ps             14.1 ps
+core_clk skew over the block, SS (flat)     96.4 ps             83.3 ps
+core_clk insertion to lane flops, SS        531.9 ps            559.6 ps (limit
+                                                                650)
+static drop (VSS)                           1.63%               1.50%
+==========================================  ==================  ==================
+
+The lane's routed utilization fell 1.6 points with the 822 hold buffers that
+it no longer needs, inside the outline that release 2.0 keeps, which leaves
+the project's 71 to 73% check open (``signoff/pending``). The top's setup
+at SS fell from +10.3 to +5.0 ps on a NoC input to a skid buffer's spare
+entry, whose clock climbs early for hold (S7: noc_tx1_data[173]).
+
+6.4 Hold buffers
+----------------
+
+``make hold-census`` on L21/S7 (FF, by stage and end class):
+
+=========================  =========  ====  ============  =====
+top class                  placement  tree  global route  final
+=========================  =========  ====  ============  =====
+SRAM data                  489        988   23            1,500
+skid entry                 0          1205  432           1,637
+retry                      0          52    402           454
+stream hop                 0          138   145           283
+other                      6          26    56            88
+total                      495        2409  1058          3,962
+=========================  =========  ====  ============  =====
+
+Release 1.2 had 137, 1,931 and 599 (2,667): SRAM data 722, skid entries
+1,728, retry 23, stream hops 47. The lane's 584 are 461 from the tree and
+123 from global route: 207 on the capture inputs, 320 on the transmit
+stage, 57 elsewhere. Both lane targets are met (at most 900 and 400); the
+top misses its 3,200.
+
+The top's tree before repair explains it (``4_1_cts.log``, SS late
+arrivals): the top registers sat at 630 to 666 ps (mean 650, spread 35)
+against 593 to 611 (mean 599, spread 19) in release 1.2, and hold TNS
+before repair was -41,745 ps on 2,372 ends against -32,615 on 1,784. Four
+builds to the tree stage, three with one of the release's changes taken back and one with all three
+(E1 to E4, clones of commit d20d135, whose flow is eee2c78's) sorted the causes. The flow itself is
+unchanged: with release 1.1's RTL, release 1.2's lane views and no spares
+it built release 1.2's tree exactly (E4: 1,868 tree buffers, hold TNS
+-32,614.7 ps, as B1).
+
+====  ================================  ===============  =============  =========
+run   change from S7's flow             top registers,   hold TNS       tree
+                                        mean / spread    before repair  buffers
+====  ================================  ===============  =============  =========
+S7    none                              650 / 35         -41,745        2,410
+E1    release 1.2's lane views          615 / 24         -42,493        3,284
+E2    no spares                         655 / 29         -43,505        2,706
+E3    release 1.1's RTL                 618 / 29         -38,480        2,259
+E4    all three                         599 / 19         -32,615        1,868
+====  ================================  ===============  =============  =========
+
+No one change accounts for the rise, and the tree's own spread does not set
+the count (E1's tree was tighter and needed more). Three attempts at the
+count followed, each to global route:
+
+=====  ================================================  =====  ====  ====  =====
+run    attempt                                           place  tree  GR    total
+=====  ================================================  =====  ====  ====  =====
+E5,E6  tree builder's skew aim 20 and 12 ps (30)         495    2891  1068  4,454
+E7     SRAM inputs out of the placement stage's hold     0      3213  1007  4,220
+       padding (clocks still ideal there)
+E8     SRAM clocks may climb to 110 ps (95) before the   495    2303  1026  3,824
+       latest register
+=====  ================================================  =====  ====  ====  =====
+
+E5 and E6 built the same deeper tree (mean 733 ps). E7 showed that the
+placement stage's padding of the SRAMs' data pins is not moot: the tree
+stage then needs more. E8 saves 139 buffers but spends 15 ps of the block
+skew's 120 ps limit, of which S7 leaves 37 ps at SS (83.3 ps flat), and was
+not taken. The target stays open in ``signoff/pending`` with S7's 3,962.
+
+6.5 The flow's last timing against sign-off's
+---------------------------------------------
+
+``make extraction-compare`` (X2) times each level one mode and corner at a
+time, on the flow's last extraction and on sign-off's, in the same session
+type with the wires read before and after the constraints. The top's flow
+extracts as sign-off does since section 3 (the two files gave equal slack
+at every end), so its column is the flow's extraction. Worst slack in ps:
+
+=========  =====  ======  ===============  ===============  ===============
+level      mode   corner  setup, flow /    hold, flow /     sign-off setup
+                          same timer on    same timer on    / hold (L21,
+                          sign-off's       sign-off's       S7)
+                          wires            wires
+=========  =====  ======  ===============  ===============  ===============
+cfec_top   func   SS      +4.22 / +4.22    +5.51 / +5.51    +4.96 / +10.24
+cfec_top   func   FF      +5.55 / +5.55    +2.03 / +2.03    +7.75 / +2.05
+cfec_top   shift  SS      +6177.10 /       +9.50 / +9.50    +6177.14 /
+                          +6177.10                          +10.24
+cfec_top   shift  FF      +6444.05 /       +2.03 / +2.03    +6444.06 / +2.05
+                          +6444.05
+cfec_lane  func   SS      +5.75 / +5.73    +5.64 / +5.59    +5.76 / +5.56
+cfec_lane  func   FF      +5.90 / +5.83    +10.54 / +10.11  +5.82 / +10.08
+cfec_lane  shift  SS      +6203.75 /       +29.32 / +29.25  +6204.98 /
+                          +6204.97                          +29.29
+cfec_lane  shift  FF      +6319.88 /       +10.54 / +10.11  +6320.59 /
+                          +6320.56                          +10.08
+=========  =====  ======  ===============  ===============  ===============
+
+The lane's flow reads within 0.5 ps of sign-off in every mode and corner but
+shift setup at SS (1.2 ps on 6.2 ns of slack), and the margins of section
+13.7 carry its extraction term. The top's worst ends agree within 0.8 ps but
+for two, both at the TX ports, where sign-off credits clock reconvergence
+on the tx_clk port net that the flow's timer does not (section 3.3): hold
+at SS, +5.51 against +10.24 ps (tx_data[118]), and setup at FF, +5.55
+against +7.75 ps. The flow's own final report, with both corners loaded,
+reads core_clk setup +2.5 ps at SS and hold +0.8 ps at FF (commit 837c699,
+equal DEF).
+
+Before commit 7dd75af the flat timing and the comparison read the
+constraints before the wires, and so counted the NoC budgets from the
+register that the unextracted clocks put nearest the mean. That, and not
+the timers, was the 9.5 ps of section 3.3 at the NoC inputs, and it gave
+flat timing -7.5 ps of hold at SS where sign-off reads +10.2.
+
+6.6 The project's checks
+------------------------
+
+L21's run of ``make checks`` failed four checks, run again with the mended
+scripts on L21's layout:
+
+- check-latency read a log name from before the bench was locked again
+  (the latency run's log now carries its plusargs): 8.755 ns against 9.783.
+- check-flat-timing stopped on a port that the timer gave two driving
+  cells (tx_clk[7] with the lane flat under it), then counted the 94 PHY
+  ports without a top wire as unannotated (the top's extraction leaves them
+  out, section 3.2), and read -7.5 ps of NoC input hold at SS from the
+  reading order above. Mended, it reads -0.3 ps at SS and -0.1 ps at FF on
+  one skid entry each, since flat the mean arrival also counts the lanes'
+  39,328 registers (550.6 against sign-off's 558.3 ps at SS). That stays
+  open in ``signoff/pending``. Inside the lanes, flat hold at FF is +14.3 ps
+  on the lane class in both modes (44,008 and 44,016 ends), and +7.5 ps on
+  the scan class; the lane alone reads +10.1 ps at FF (L21), whose worst end
+  is a scan input's.
+- check-clocks-top failed with the flat session; mended, it met its 82
+  limits: block skew 83.3 ps at SS and 50.5 ps at FF, lane insertion at most
+  559.6 ps at SS, rx_fclk insertion 131.3 ps and capture skew 2.2 ps in
+  every group.
+- check-utilization-lane: 70.7% against 71 to 73% (section 6.3), open.
+
+The other checks passed on L21: model tests, vectors, turnaround, four-state
+reset at both levels, the lane's clocks and TX window, scan shift at both
+levels, spares at both levels, SLVT share, and ``make capture-timing``
+(specification section 10.2's table).
+
+6.7 Release run of 7ffc4e1
+--------------------------
+
+Not yet finished when this section was written.

@@ -10,30 +10,113 @@ decoders and encoders, CRC, launch bank) is hardened once and placed eight
 times under the top `cfec_top` (retry, sixteen 64x256 SRAM buffers, two
 network-on-chip streams each way, AHB-Lite registers).
 
-![Routed top, metal 4 to metal 7: the eight lanes along the south edge,
-their SRAMs above the channel, and the north band with the stream hops and
-the register chain](doc/images/cfec_top_routed.png)
+![Routed top of release 2.0, metal 4 to metal 7, spare cells marked in
+yellow: the eight lanes along the south edge, their SRAMs above the channel,
+and the north band with the stream hops and the register chain](doc/images/cfec_top_routed.png)
 
-The picture is the routed top of release 1.2, release 1.1's with the
-replay-control ECO, drawn from its GDS (`make picture-top`). The integration notes
-(`doc/integration.rst`) give the pins, clocks, resets, budgets, supply and
-power that chip integration needs.
+The picture is the routed top of release 2.0, drawn from its GDS with the
+35 spare clusters marked from its DEF (`make picture-top`). The integration
+notes (`doc/integration.rst`) give the pins, clocks, resets, budgets, supply
+and power that chip integration needs.
 
-## Release 2.0, in progress
+## Release 2.0
 
-Release 2.0 is the next base-layer tape-out of the same block. The
-replay-control change of release 1.2 is merged into `rtl/` and the bench:
-`rtl/` equals release 1.2's patched copy, `tb/` the locked bench, and RTL
-freeze moves to the merge. Both levels are laid out again from `rtl/`, with
-spare cells and the lane's hold buffers recovered at their cause. None of
-that layout has landed yet, so every layout and sign-off figure below is
-release 1.2's, built from commit `cbc4bf8`, and release 2.0 is neither
-built nor signed off.
+Release 2.0 is the next base-layer tape-out of the same block, built from
+commit `7ffc4e1` by `make signoff` in a fresh clone on an empty build
+folder. Its RTL is release 1.2's: the replay-control change of the ECO is
+merged into `rtl/` (equal to release 1.2's patched copy) and `tb/` (the
+locked bench), and RTL freeze moved to that merge (commit `9a99795`). Both
+levels are laid out again from `rtl/`, with spare cells for metal-only
+changes (specification section 9.5), the lane's receive clock built by
+hand so that its capture inputs need far fewer hold buffers (section 10.2),
+hold margins derived from measured errors (section 13.7), and the top's
+final timing on sign-off's extraction. The outlines, pins, clocks, modes
+and limits are release 1.2's. The run record is `runs/top-09.rst`.
 
-`make signoff` now builds both levels from `rtl/`, runs both whole sign-off
-runs and then the project's own checks (`scripts/checks.sh`). Release 1.2
-is built again from commit `cbc4bf8` in a fresh clone with `make signoff`,
-as 1.0 and 1.1 are from theirs.
+| level | verdict | checks |
+|---|---|---|
+| `cfec_lane` (L21) | SIGNOFF PASS | 26 passed, 8 not applicable |
+| `cfec_top` (S7) | SIGNOFF OPEN | 26 passed; parasitics and electrical open on their 'tool:' rows, tried again with sign-off 1.6d; 6 not applicable |
+
+L21 and S7 ran on commit `eee2c78`, whose layout flow equals that of
+`7ffc4e1`: the later commits mend four of the project's checks, make the
+top's final report read its constraints on the extracted wires (the same
+DEF), add a check's cases and write the records. The release run of
+`7ffc4e1` itself is L22 and S8 (`runs/top-09.rst` section 6.7). The top is SIGNOFF OPEN only on the two
+'tool:' items that releases 1.0 to 1.2 also leave open, and so is not
+signed off.
+
+The table compares release 1.2 (L14/L15 and S5/S6, with B1, release 1.2
+built again from `cbc4bf8`, for power at SS and FF, the lane's slack at TT
+and the top's utilization) with release 2.0 (L21 and S7). Slack is
+sign-off's worst, in ps; TNS is 0 in every mode and corner of both
+releases. Power is the sustained workload's; the top's own cells are
+counted without lanes and SRAMs.
+
+| lane | release 1.2 | release 2.0 |
+|---|---|---|
+| placed cells | 19,336 | 18,689 |
+| spare cells, tie cells | none | 208, 32 (1.11% of placed) |
+| hold buffers (capture inputs, transmit stage) | 1,406 (788, 550) | 584 (207, 320) |
+| cell area | 3,583.8 um2 | 3,504.8 um2 |
+| routed utilization | 72.3% | 70.7% |
+| power SS / TT / FF | 7.10 / 8.60 / 11.18 mW | 6.45 / 7.87 / 10.22 mW |
+| setup, func SS / TT / FF | +5.96 / +6.10 / +6.37 | +5.76 / +5.68 / +5.82 |
+| setup, shift SS / TT / FF | +6,148.1 / +6,247.4 / +6,299.3 | +6,205.0 / +6,283.0 / +6,320.6 |
+| hold, func SS / TT / FF | +5.82 / +15.19 / +9.26 | +5.56 / +19.15 / +10.08 |
+| hold, shift SS / TT / FF | +23.80 / +15.19 / +9.26 | +29.29 / +19.23 / +10.08 |
+| core_clk insertion and skew, SS | 199.1, 12.5 ps | 220.4, 14.2 ps |
+| rx_fclk at the capture bank, SS | 139.9 to 165.3 ps | 79.5 to 100.5 ps |
+| rx_fclk port skew, SS | 2.6 ps | 39.0 ps (limit 50) |
+| static drop | 0.64% | 0.48% |
+
+| top | release 1.2 | release 2.0 |
+|---|---|---|
+| synthesized cells | 54,905 | 54,763 |
+| placed cells | 77,784 | 79,784 (target 80,500) |
+| spare cells, tie cells | none | 910, 140 (1.32% of placed) |
+| hold buffers | 2,667 | 3,962 (target 3,200) |
+| cell area | 12,643.2 um2 | 12,770.2 um2 |
+| utilization, SRAMs included | 91.3% | 91.5% |
+| own cells' power SS / TT / FF | 30.71 / 37.80 / 48.50 mW | 29.65 / 36.66 / see L22/S8 mW |
+| block power at TT | 220.8 mW | 213.8 mW |
+| setup, func SS / TT / FF | +10.3 / +8.9 / +8.2 | +4.96 / +8.54 / +7.75 |
+| setup, shift SS / TT / FF | +6,173.9 / +6,333.0 / +6,424.4 | +6,177.1 / +6,349.0 / +6,444.1 |
+| hold, func SS / TT / FF | +10.5 / +7.6 / +0.4 | +10.24 / +5.23 / +2.05 |
+| hold, shift SS / TT / FF | +13.6 / +7.6 / +0.4 | +10.24 / +5.23 / +2.05 |
+| core_clk port skew, SS | 39.6 ps | 14.1 ps |
+| core_clk skew over the block, SS (flat) | 96.4 ps | 83.3 ps |
+| core_clk insertion to lane flops, SS (flat) | 531.9 ps | 559.6 ps |
+| static drop (VSS) | 1.63% | 1.50% |
+
+The targets of release 2.0 beyond the requirements:
+
+| figure | target | release 2.0 |
+|---|---|---|
+| lane verdict | SIGNOFF PASS | PASS (L21) |
+| top verdict | SIGNOFF OPEN on the two 'tool:' items only | OPEN on those two (S7) |
+| lane hold buffers | at most 900 | 584 |
+| lane receive capture hold buffers | at most 400 | 207 |
+| top hold buffers | at most 3,200 | 3,962: missed, open |
+| top placed cells, spares included | at most 80,500 | 79,784 |
+| own cells' power at TT, lane and top | at most 8.60 and 38.3 mW | 7.87 and 36.66 mW |
+| spare cells | about 1% of placed cells, every region's mix present | lane 1.11% (8 clusters in 5 regions), top 1.14% (35 in 19), ties apart; every mix present (`make check-spares-*`) |
+| flow's last WNS against sign-off's, each mode, SS and FF | within 1.0 ps, or the cause written down | lane within 0.5 ps but shift setup at SS (1.2 ps); top within 0.8 ps but the TX ports (4.7 ps of hold at SS, 2.2 ps of setup at FF), where sign-off credits clock reconvergence that the flow's timer does not (`runs/top-09.rst` 6.5) |
+| the lane's placement gate rows | none pending | none |
+
+The top's hold buffers rose with its clock tree: the merged RTL, the lanes'
+new views and the spare cells each moved the tree, and with all three
+taken back the same flow gave release 1.2's tree again. Three attempts at
+the count (a tighter skew aim for the tree builder, no hold padding of the
+SRAM inputs at placement, earlier SRAM clocks) gave 4,454, 4,220 and 3,824
+through global route, so the target stays open in `signoff/pending` with
+S7's 3,962 (`runs/top-09.rst` section 6.4). The lane's 584 hold buffers
+are 822 fewer than release 1.2's, which leaves its routed utilization at
+70.7% inside the kept outline, under the 72% of the requirements (open).
+
+CI (`make test`) took 1,709 s (28.5 min) on a fresh clone of `eee2c78`
+with an empty HOME, the release run beside it on the same 15 cores: 27
+steps passed, none open or failed.
 
 ## Release 1.2
 
@@ -129,17 +212,16 @@ average, and 4.16 ps less at the 1st percentile (`make hold-extraction`,
 `runs/top-08.rst`), so the router's +3.8 ps at the worst end is +0.46 ps at
 sign-off.
 
-CI runs `make test`, which now also builds the ECO after the release top
-(about 4 minutes), proves its netlist against the patched RTL, runs the
-shipped top's checks on it, and runs `signoff run --only lock,design,bench`
-on the ECO's configuration twice, once for release 1.1's twelve runs and
-once for the six runs of the change (3.0 and 2.9 min measured here). The
-last measured CI run took 5,499 s, at release 1.1. In that release's own
-`make test` of a built checkout the benches with coverage and mutants took
-19 min, and a clean build of both levels' flows, with the ECO, took 24 min
-here. The rest is the project's checks of both levels, of which the
-early sign-off and the gates of the top take about 30 min. This release
-adds about 10 min, which CI has not yet measured.
+At commit `cbc4bf8`, CI's `make test` also built the ECO after the release
+top, proved its netlist against the patched RTL and ran the bench on both
+of the ECO's design files. Its time was not measured at that release; the
+last measured CI run before release 2.0 took 5,499 s, at release 1.1.
+
+Release 1.2's figures at SS and FF and its lane's slack at TT come from B1,
+a fresh clone of `cbc4bf8` that built both levels and the ECO again
+(`runs/top-09.rst` section 6): own cells' power 30.71 mW at SS and 48.50
+mW at FF at the top (the sign-off power check, `--only power`), the lane
+7.10 and 11.18 mW.
 
 ## Release 1.1
 
@@ -152,9 +234,7 @@ The lane is the same layout as in release 1.0. A fresh clone of the commit
 ran `make signoff` on an empty build folder, then `make handoff
 skew-reports`. Its figures are recorded as runs L13 (lane) and S4 (top)
 in `runs/` and `runs/signoff.csv`. It is built again by `git checkout
-cc20dc5` in a fresh clone and the same commands. In the current checkout
-the same top is still built by `make final-top` and signed off alone by
-`make signoff-top`.
+cc20dc5` in a fresh clone and the same commands. 
 
 | level | verdict | checks |
 |---|---|---|
@@ -206,58 +286,49 @@ repair, and 9 of the tree stage's count were not traced.
 
 ## Targets and results
 
-The table gives each target of the requirements against release 1.2's
-figures, with the run or check that measured it. L14 and S5 are the lane
-and the ECO's top in the release checkout, F1 the ECO's function checks
-with the bench patch, and E3 the ECO's top as built in the work tree, the
-same file as S5's.
+The table gives each target of the requirements against release 2.0's
+figures, with the run or check that measured it. L21 and S7 are the lane
+and the top in the release run of `eee2c78`; the project's checks ran on
+their layout with the scripts of `7ffc4e1` (`runs/top-09.rst` 6.6).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| payload throughput, each way | at least 448 Gb/s | 448.0 Gb/s | top bench workload run, S5 and F1 |
-| RX latency, four codec pairs | 13 core + 1 rx_fclk cycle (9.78 ns) | 8.755 ns | lane bench, L14; `make check-latency` |
-| retry turnaround | at most 8 core cycles | 7 to the staging slot (6 to the lane's input register), on release 1.1's and the patched RTL | `make check-turnaround`, `make check-turnaround-eco` |
-| lane cells | planned 38,000 | 16,015 synthesized at CODEC_PAIRS = 4, 19,336 placed | L14 |
-| top cells | at most 60,000 synthesized | 54,905 synthesized, 77,784 placed (12,643 um2) | S5 |
-| lane outline | at most 5,340 um2, 5:2, 72% | 115.452 x 46.170 um (5,330.4 um2), 72.3% | L14 |
-| top outline | specification section 9.3 | 981.828 x 137.160 um, band 123 rows | S5 |
-| setup, SS, both modes | not negative | lane +6.0 ps (TX window); top +8.2 ps (sign-off slack, both modes); flat top core_clk +9.6 ps | L14, S5, `make check-flat-timing` (E3) |
-| hold, SS and FF | not negative | lane +5.8 ps; top +0.4 ps; flat top core_clk +2.2 ps at FF | L14, S5, E3 |
-| TX window, every group at the top's pins | 50 ps | met at SS and FF, setup +5.8 / hold +5.7 ps at SS | `make skew-reports` (E3), `make check-tx-window-top` (E3) |
-| rx_fclk insertion and capture skew | 380 ps, 60 ps | 153.5 ps and 1.6 ps at SS, every group | `make skew-reports` (E3) |
-| core_clk insertion to lane flops | 650 ps | at most 531.9 ps at SS | `make check-clocks-top` (E3) |
-| core_clk skew over the block | 120 ps | 96.4 ps at SS, 57.7 ps at FF | `make check-clocks-top` (E3) |
-| core_clk skew in each partition | 60 ps | lane 13.0 ps | L14 |
-| static drop, lane and top shares of 3% | 1% and 2% | lane 0.64%; top 1.63% (VSS) with the assumed bump array | L14, S5 |
-| DRC, LVS | clean | clean at both levels | L14, S5 |
-| SLVT share | below 32% of cells | lane 6.1%, top 7.0% | `make check-vt` (E3) |
-| coverage, lane and top | 90% lines and branches | 96.4% / 100%; top 98.6% / 99.3% on the ECO's RTL | L14, F1 |
-| mutants, lane and top | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; top 29 of 30, 20 of 20 on the ECO's RTL | L14, F1 |
-| ECO: cells added, moved; nets routed again | at most 800, 0; at most 5% | 203, 0; 691 (0.8%) | S5 frozen check and goals |
-| power, sustained workload | recorded | block 220.8 mW at TT, top cells 37.80 mW; 201.7 / 252.1 mW at SS / FF in release 1.1 (estimate: SRAMs as stated) | S5; `doc/integration.rst` section 8 |
+| payload throughput, each way | at least 448 Gb/s | 448.0 Gb/s | top bench workload run, S7 |
+| RX latency, four codec pairs | 13 core + 1 rx_fclk cycle (9.78 ns) | 8.755 ns | lane bench, L21; `make check-latency` |
+| retry turnaround | at most 8 core cycles | 7 to the staging slot (6 to the lane's input register) | `make check-turnaround` |
+| lane cells | planned 38,000 | 16,015 synthesized at CODEC_PAIRS = 4, 18,689 placed | L21 |
+| top cells | at most 60,000 synthesized | 54,763 synthesized, 79,784 placed (12,770 um2) | S7 |
+| lane outline | at most 5,340 um2, 5:2, 72% | 115.452 x 46.170 um (5,330.4 um2); 70.7%: open | L21, `make check-utilization-lane` |
+| top outline | specification section 9.3 | 981.828 x 137.160 um | S7 |
+| setup, SS, both modes | not negative | lane +5.76 ps (TX window); top +4.96 ps; flat top +6.3 ps (TX window) | L21, S7, `make check-flat-timing` |
+| hold, SS and FF | not negative | lane +5.56 ps; top +2.05 ps; flat top -0.3 ps at SS on one NoC input: open | L21, S7, `make check-flat-timing` |
+| TX window, every group at the top's pins | 50 ps | met at SS and FF, setup +6.3 / hold +5.6 ps at SS | `make check-tx-window-top` |
+| rx_fclk insertion and capture skew | 380 ps, 60 ps | 131.3 ps and 2.2 ps at SS, every group | `make check-clocks-top`, `make capture-timing` |
+| core_clk insertion to lane flops | 650 ps | at most 559.6 ps at SS | `make check-clocks-top` |
+| core_clk skew over the block | 120 ps | 83.3 ps at SS, 50.5 ps at FF | `make check-clocks-top` |
+| core_clk skew in each partition | 60 ps | lane 14.2 ps | `make check-clocks-lane` |
+| static drop, lane and top shares of 3% | 1% and 2% | lane 0.48%; top 1.50% (VSS) with the assumed bump array | L21, S7 |
+| DRC, LVS | clean | clean at both levels | L21, S7 |
+| SLVT share | below 32% of cells | lane 4.4%, top 5.0% | `make check-vt` |
+| coverage, lane and top | 90% lines and branches | 96.4% / 100%; top 98.6% / 99.3% | L21, S7 |
+| mutants, lane and top | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | L21, S7 |
+| power, sustained workload | recorded | lane 6.45 / 7.87 / 10.22 mW at SS / TT / FF; top's own cells 29.65 / 36.66 mW at SS / TT; block 213.8 mW at TT (estimate: SRAMs as stated) | L21, S7, `make power-corners` |
 
 ## Closed and open
 
 Closed: the specification, interface and integration documents and the
-review table (`doc/design_review.rst`, rows R1 to R49); the reference
-model, its vectors and the two Murphi models; the RTL of both levels
-(frozen at commit `0e434c2`); both benches; the constraints of both modes;
-the lane to SIGNOFF PASS; the top through routing, its ECO, GDS, views,
-the routed gate, final equivalence, flat timing, clocks, TX window and scan
-shift; the hand-off views and skew reports; the project's own checks below;
-the top's hold buffers recovered at their cause (19,802 to 2,667, cells
-95,196 to 77,677, own power at TT 38.89 to 37.77 mW) with the census of
-both levels (`make hold-census`); the top's placement gate, which now reads
-the router's estimate within 0.2 ps and times the forwarded clocks with
-their routed insertion; the replay-control change in the specification,
-the models and the ECO's patches, its bench runs, its layout on release
-1.1's routed top within its targets, and its logic, layout and timing
-checks at sign-off; sign-off's extraction recorded against the router's
-on the hold ends.
+review table (`doc/design_review.rst`, rows R1 to R61); the reference
+model, its vectors and the two Murphi models; the RTL of both levels with
+the replay-control change merged (frozen at commit `9a99795`); both
+benches, the top's locked; the constraints of both modes; the lane to
+SIGNOFF PASS; the top through routing, GDS, views, the routed gate, final
+equivalence, clocks, TX window and scan shift; spare cells at both levels
+with their own check; the lane's hold buffers recovered at their cause
+(1,406 to 584, 788 to 207 on the capture inputs) and its placement gate
+with no pending row; the flow's final timing on sign-off's extraction;
+the hand-off views and skew reports; the project's own checks below.
 
-Open. The first three stand in `signoff/pending` with their figures (the
-first two in rows of the ECO's name too at commit `cbc4bf8`), and the rest
-are listed here:
+Open. Each stands in `signoff/pending` with its figures, or is listed here:
 - the top's 1,400 PHY nets have no wire to extract, because their ports lie
   on the lanes' pins (specification section 9.3), which sign-off's
   parasitics check reads as unrouted; a row whose reason starts with
@@ -267,26 +338,25 @@ are listed here:
   reason, which sign-off's port buffer check cannot accept; a 'tool:' row
   keeps it open, and the stand-in is the lane's own passing port buffer
   check;
-- the lane's forwarded clock misses at placement by 7.1 ps on one pin,
-  tx_data[36], whose launch flop also drives the scan_out[1] buffer until
-  the clock tree step isolates it; the top's eight rows now pass;
-- the lane keeps release 1.0's layout and its hold margins of 10 ps at the
-  tree and at global route, which its census shows to be more than its
-  estimate error (3 ps at the 1st percentile) needs: 272 of its global
-  route's 274 buffers serve ends that met the margin. It was not rebuilt,
-  so that its signed-off layout stands;
-- the skid entries behind the NoC inputs keep 1,728 of the top's 2,667
-  hold buffers, because the inputs' minimum delay is 0 at the mean clock
-  arrival and their clocks stay within 22 ps of that mean for the port
-  skew limit;
-- the top's hold slack at sign-off is +0.4 ps at FF (+0.5 ps in release
-  1.1, +8.9 ps in release 1.0), since repair keeps only the margin that
-  the measured estimate error calls for, and sign-off's extraction reads
-  hold 0.64 ps lower than the router's on average and 4.16 ps lower at the
-  1st percentile (`make hold-extraction`);
-- the top's global route leaves 1 gcell edge over capacity by one track,
-  which the detailed router clears with no violation (S4's layout; 2
-  edges in release 1.0);
+- the top has 3,962 hold buffers against release 2.0's target of 3,200,
+  after three attempts (`runs/top-09.rst` 6.4);
+- the lane's routed utilization is 70.7% against the requirements' 72%
+  (71 to 73% in the check), since release 2.0 keeps the outline and needs
+  822 fewer hold buffers;
+- flat timing of the routed top reads -0.3 ps of hold at SS and -0.1 ps at
+  FF on one NoC input each, where sign-off reads +10.2 and +2.0 ps: flat,
+  the mean arrival that the NoC budgets count from also counts the lanes'
+  registers;
+- the lane's port budgets (specification section 13.3) give no minimum
+  delay at core_clk ports, no shift rows for rx_data and tx_data and no skew
+  share between the levels (review R60); flat timing covers the boundary
+  in both modes at SS and FF;
+- spare flops have their clock tied off and are on no scan chain, so a
+  change that needs a scan flop needs base layers (specification section
+  9.5, review R56), and the lane's reset synchronizers lie in no spare
+  region (R58);
+- the spare check and the reach rule have not yet run on a database with a
+  taken spare (R57);
 - one surviving mutant of the top, the inverted clock of one RX FIFO
   entry's clock gate, is argued to change nothing at the ports: the entry
   then loads half a cycle early from a register that changes only on the
@@ -313,6 +383,8 @@ a pending item, and one that passes while still listed fails.
 | `check-flow-*`, `check-route-gate-*` | the placed and routed flow gates: constraints, endpoints, macros, supplies, routing, DRC and slack |
 | `equivalence-*`, `equivalence-final-*` | the synthesized and routed netlists against the RTL |
 | `check-flat-timing` | the routed top with the eight routed lanes under it, both modes, SS and FF, by clock and path class |
+| `capture-timing` | the receive capture's figures of specification section 10.2 at SS and FF in both modes: clock at the bank and the FIFO entries, data delay, the pins' setup and hold, hold from the bank to the FIFO's rows |
+| `check-spares-lane`, `check-spares-top` | spare cells by master and region: inputs tied, outputs open, not moved or changed after placement, every region's mix within reach |
 
 ## Use
 
@@ -334,9 +406,14 @@ size through detailed routing and the final stage, with equivalence of the
 synthesized and routed netlists, the floorplan, flow and routed gates and
 `signoff run --early` at each level. The project's other checks (model
 tests, vectors, latency, turnaround, four-state reset, clocks, TX window,
-cell census, flat timing, scan shift, spares, skew reports, feed points,
-pin map) run in `make signoff` after both sign-off runs (`make checks`).
-Stages rerun only when the content of their inputs change. `make model` runs the two Murphi models (outside CI, needs rumur).
+receive capture, cell census, flat timing, scan shift, spares, skew
+reports, feed points, pin map, and the cases on which checks must fail) run
+in `make signoff` after both sign-off runs (`make checks`). CI took 1,709 s
+(28.5 min) on a fresh clone of commit `eee2c78`, with an empty HOME and the
+release run beside it on the same 15 cores; the bench track (lane and top
+benches with coverage and mutants) took 13 min of it beside the flow
+track. Stages rerun only when the content of their inputs changes. `make
+model` runs the two Murphi models (outside CI, needs rumur).
 
 Other targets:
 
@@ -345,9 +422,10 @@ Other targets:
 | `make signoff` | every stage of both levels, the lane's and the top's whole sign-off runs (figures to `runs/signoff.csv`), then the project's own checks (`make checks`) |
 | `make power-corners` | power of the sustained workload at SS and FF at both levels |
 | `make hold-extraction` | the top's hold ends at FF on sign-off's extraction and on the router's |
+| `make extraction-compare` | both levels' flow extraction against sign-off's, net by net, and each mode and corner timed on both |
 | `make handoff` | the lane's and the top's GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC of both modes in `build/handoff/`, with a manifest |
 | `make skew-reports` | per-group capture and launch reports at SS and FF in `build/analysis/cfec_top/skew/` |
-| `make pin-map`, `make picture-top` | the generated pin map of the integration notes and the layout picture |
+| `make pin-map`, `make picture-top`, `make picture-lane` | the generated pin map of the integration notes and the layout pictures, spare cells marked |
 | `make hold-census` | hold buffers of both routed levels by stage and endpoint class, slack before each repair, estimate against routed, in `build/analysis/hold_census/` |
 
 | folder | content |
@@ -356,9 +434,9 @@ Other targets:
 | `tb/` | lane and top testbenches |
 | `sim/models/` | simulation models of the SRAM and the instantiated cells |
 | `model/` | Python reference model, vector generator, Murphi models |
-| `tests/cases/` | vectors generated by `model/gen_vectors.py` |
+| `tests/cases/` | vectors generated by `model/gen_vectors.py`, and the inputs on which the project's checks must fail |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, scan and view scripts by level, and the functional ECO's layout session |
+| `flow/` | floorplan, grid, scan, spare cell and view scripts by level, and the functional ECO's layout session |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `scripts/` | the project's own checks and the test sequence |
 | `doc/` | specification, interface, integration notes, review table |
