@@ -32,10 +32,6 @@ read_verilog $::env(CFEC_LANE_NETLIST)
 read_verilog $::env(CFEC_TOP_NETLIST)
 link_design cfec_top
 
-set ::clock_tree_built 1
-read_sdc $::env(CFEC_SDC)
-set_propagated_clock [all_clocks]
-
 # Lane instances by group
 set lanes {}
 foreach cell [get_cells -filter "ref_name == cfec_lane" *] {
@@ -49,10 +45,20 @@ if {[dict size $lanes] != 8} {
     error "skew_report: [dict size $lanes] lane instances, not 8"
 }
 
-read_spef $::env(CFEC_TOP_SPEF)
-dict for {group lane} $lanes {
-    read_spef -path $lane $::env(CFEC_LANE_SPEF)
+# Wires before the constraints, which pick the register that the port
+# budgets count from as they are read, and again after them, for their port
+# loads (as in flat_timing.tcl)
+proc read_wires {lanes} {
+    read_spef $::env(CFEC_TOP_SPEF)
+    dict for {group lane} $lanes {
+        read_spef -path $lane $::env(CFEC_LANE_SPEF)
+    }
 }
+read_wires $lanes
+set ::clock_tree_built 1
+read_sdc $::env(CFEC_SDC)
+set_propagated_clock [all_clocks]
+read_wires $lanes
 
 # The lanes' FIFO crossings are left unbounded here, because no path from an
 # rx pin or to a tx pin runs through them.
@@ -71,6 +77,7 @@ puts "figure lane_instances [dict size $lanes]"
 # cells' nets
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0
+set phy_ports 0
 foreach line [split $annotation \n] {
     set name [string trim $line]
     if {$name eq "" || [regexp {^Found \d+ } $name]} {
@@ -84,13 +91,21 @@ foreach line [split $annotation \n] {
         error "skew_report: no driver $name of the annotation report"
     }
     set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"]
-    set cell [get_cells -quiet -of_objects $driver]
+    # A port drives from no cell of the top (flat, the timer gives the cells
+    # on its net inside a lane)
+    set cell [expr {[llength [get_pins -quiet $name]] ? [get_cells -quiet -of_objects $driver] : {}}]
     if {![llength $loads] || ([llength $cell] && [string match TIE* [get_property $cell ref_name]])} {
+        continue
+    }
+    # PHY ports are drawn on their lane's pins and have no wire of the top
+    if {![llength $cell] && [regexp {^(rx_data|rx_grade|rx_fclk|tx_clk|rx_rst_n|tx_rst_n)\[\d+\]$} $name]} {
+        incr phy_ports
         continue
     }
     incr unannotated
 }
 puts "figure unannotated_drivers $unannotated"
+puts "figure phy_ports_without_top_wire $phy_ports"
 
 proc group_ports {name width group} {
     set names {}
