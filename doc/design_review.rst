@@ -437,7 +437,7 @@ R39    pictures of both levels redrawn without texts    met
 
 Rows R50 to R61 stand as follows after release 2.0's release run (L21 and
 S7 on commit eee2c78, the project's checks on their layout with the
-scripts of commit 7ffc4e1, run record top-09 section 6).
+scripts of commit a6e7f3e, run record top-09 section 6).
 
 =====  ===============================================  =====================
 row    result                                           verdict

@@ -318,9 +318,10 @@ folder (L21 and S7, then the project's checks), and a second fresh clone ran
 CI's ``.ci/run`` beside it. A fresh clone of cbc4bf8 built release 1.2 again
 (B1) for the figures that its record lacks: power at SS and FF, the lane's
 slack at each corner, the receive capture's figures and the hold census. The
-checks of L21's run found four faults of the checks themselves, mended in
+checks of L21's run failed six checks, five of them on faults of the
+checks themselves, mended in
 the commits that follow eee2c78 and run again on L21's layout (section 6.6).
-A fresh clone of commit 7ffc4e1, which adds those mends and changes the
+A fresh clone of commit a6e7f3e, which adds those mends and changes the
 layout flow only in the top's final report, then ran ``make signoff`` again
 (L22 and S8, section 6.7).
 
@@ -521,7 +522,7 @@ flat timing -7.5 ps of hold at SS where sign-off reads +10.2.
 6.6 The project's checks
 ------------------------
 
-L21's run of ``make checks`` failed four checks, run again with the mended
+L21's run of ``make checks`` failed six checks, run again with the mended
 scripts on L21's layout:
 
 - check-latency read a log name from before the bench was locked again
@@ -537,18 +538,24 @@ scripts on L21's layout:
   on the lane class in both modes (44,008 and 44,016 ends), and +7.5 ps on
   the scan class; the lane alone reads +10.1 ps at FF (L21), whose worst end
   is a scan input's.
-- check-clocks-top failed with the flat session; mended, it met its 82
+- check-clocks-top and check-tx-window-top failed with the flat session;
+  mended, the first met its 82
   limits: block skew 83.3 ps at SS and 50.5 ps at FF, lane insertion at most
   559.6 ps at SS, rx_fclk insertion 131.3 ps and capture skew 2.2 ps in
-  every group.
+  every group, and the second its 64 (TX window setup +6.3 ps and hold
+  +5.6 ps at SS in every group).
+- skew-reports stopped on the same port as flat timing; with the same
+  mends its reports meet their 128 limits.
 - check-utilization-lane: 70.7% against 71 to 73% (section 6.3), open.
 
 The other checks passed on L21: model tests, vectors, turnaround, four-state
 reset at both levels, the lane's clocks and TX window, scan shift at both
-levels, spares at both levels, SLVT share, and ``make capture-timing``
-(specification section 10.2's table).
+levels (4 and 39 chains), spares at both levels, SLVT share, feed points,
+the pin map and the cases on which checks must fail. ``make
+capture-timing``, which commit d20d135 added after eee2c78, ran from the
+work tree on L21's layout and passed (specification section 10.2's table).
 
-6.7 Release run of 7ffc4e1
+6.7 Release run of a6e7f3e
 --------------------------
 
 Not yet finished when this section was written.

@@ -22,7 +22,7 @@ and power that chip integration needs.
 ## Release 2.0
 
 Release 2.0 is the next base-layer tape-out of the same block, built from
-commit `7ffc4e1` by `make signoff` in a fresh clone on an empty build
+commit `a6e7f3e` by `make signoff` in a fresh clone on an empty build
 folder. Its RTL is release 1.2's: the replay-control change of the ECO is
 merged into `rtl/` (equal to release 1.2's patched copy) and `tb/` (the
 locked bench), and RTL freeze moved to that merge (commit `9a99795`). Both
@@ -39,10 +39,10 @@ and limits are release 1.2's. The run record is `runs/top-09.rst`.
 | `cfec_top` (S7) | SIGNOFF OPEN | 26 passed; parasitics and electrical open on their 'tool:' rows, tried again with sign-off 1.6d; 6 not applicable |
 
 L21 and S7 ran on commit `eee2c78`, whose layout flow equals that of
-`7ffc4e1`: the later commits mend four of the project's checks, make the
+`a6e7f3e`: the later commits mend six of the project's checks, make the
 top's final report read its constraints on the extracted wires (the same
 DEF), add a check's cases and write the records. The release run of
-`7ffc4e1` itself is L22 and S8 (`runs/top-09.rst` section 6.7). The top is SIGNOFF OPEN only on the two
+`a6e7f3e` itself is L22 and S8 (`runs/top-09.rst` section 6.7). The top is SIGNOFF OPEN only on the two
 'tool:' items that releases 1.0 to 1.2 also leave open, and so is not
 signed off.
 
@@ -289,7 +289,7 @@ repair, and 9 of the tree stage's count were not traced.
 The table gives each target of the requirements against release 2.0's
 figures, with the run or check that measured it. L21 and S7 are the lane
 and the top in the release run of `eee2c78`; the project's checks ran on
-their layout with the scripts of `7ffc4e1` (`runs/top-09.rst` 6.6).
+their layout with the scripts of `a6e7f3e` (`runs/top-09.rst` 6.6).
 
 | target | limit | measured | source |
 |---|---|---|---|
