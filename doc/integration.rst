@@ -13,12 +13,13 @@ the eight wire groups of one die-to-die PHY and the chiplet's network-on-chip
 and AHB fabric. Its ports and registers are specified in the Cunner-FEC
 interface specification, and its design, budgets and floorplan in the
 Cunner-FEC specification. The figures below name the run that gave them;
-the runs are recorded in ``runs/``. Release 1.2 delivers release 1.1's
-routed top with the replay-control ECO (REPLAY_FORCE at 0x014, and a
-REPLAY_TIMEOUT of 0 that turns the replay timer off), which leaves the
-pins, outline, placement of every other cell and the clock tree as they
-were, so the figures of release 1.1 below hold for it unless a release 1.2
-run (L14, S5) is named.
+the runs are recorded in ``runs/``. Release 2.0 is laid out again from
+the RTL with release 1.2's replay-control change merged (REPLAY_FORCE at
+0x014, and a REPLAY_TIMEOUT of 0 that turns the replay timer off) and with
+spare cells for metal-only changes at both levels. Its pins, outline,
+clocks, modes and budgets are release 1.2's. The figures of sections 6 to 8
+and 11 are release 2.0's (runs L21 and S7); the others hold for every
+release unless a run is named.
 
 =======
 1 Views
@@ -171,9 +172,11 @@ rx_fclk from the top's pin to the 90 flops that take rx_data and rx_grade,
 and gives the setup and hold slack of every bit against the PHY window.
 Launch gives the arrival of every tx_data bit and of tx_fwd_clk at the pins
 and their distance from the forwarded clock's edge against the 50 ps
-window. The summary below comes from the release run of section 11
-(commit cc20dc5, ``make skew-reports`` in its checkout), whose figures
-equal release 1.0's.
+window. The summary below comes from release 2.0's layout (runs L21 and
+S7, ``make skew-reports`` with the scripts of commit a6e7f3e). Release 2.0
+clocks the capture bank earlier than release 1.x (specification section
+10.2), which moves setup margin at the pins to hold: RX setup is larger and
+RX hold smaller than before, and both stay far from 0.
 
 Insertion and skew are those of rx_fclk at the group's capture flops,
 against 380 ps and 60 ps. RX setup and hold are the worst slack of the
@@ -185,22 +188,22 @@ setup and hold are the window's slack. All figures are in ps.
 =====  ======  =========  ====  ========  =======  ======  ==========  ====  =====  ========  =======  =======
 Group  Corner  Insertion  Skew  RX setup  RX hold  Spread  tx_fwd_clk  Late  Early  TX setup  TX hold  Verdict
 =====  ======  =========  ====  ========  =======  ======  ==========  ====  =====  ========  =======  =======
-0      SS      153.5      1.6   318.0     176.8    5.1     146.0       -7.7  12.9   5.8       5.7      met
-0      FF      85.1       1.7   469.0     117.5    4.3     81.3        1.9   2.5    6.4       26.2     met
-1      SS      153.5      1.6   318.0     176.8    5.1     146.0       -7.7  12.9   5.8       5.7      met
-1      FF      85.1       1.7   469.0     117.5    4.3     81.3        1.9   2.5    6.4       26.2     met
-2      SS      153.5      1.6   318.0     176.8    5.1     146.0       -7.7  12.9   5.8       5.7      met
-2      FF      85.1       1.7   469.0     117.5    4.3     81.3        1.9   2.5    6.4       26.2     met
-3      SS      153.5      1.6   318.0     176.8    5.1     146.0       -7.7  12.9   5.8       5.7      met
-3      FF      85.1       1.7   469.0     117.5    4.3     81.3        1.9   2.5    6.4       26.2     met
-4      SS      153.5      1.6   318.0     176.8    5.1     146.0       -7.7  12.9   5.8       5.7      met
-4      FF      85.1       1.7   469.0     117.5    4.3     81.3        1.9   2.5    6.4       26.2     met
-5      SS      153.5      1.6   318.0     176.8    5.1     146.0       -7.7  12.9   5.8       5.7      met
-5      FF      85.1       1.7   469.0     117.5    4.3     81.3        1.9   2.5    6.4       26.2     met
-6      SS      153.5      1.6   318.0     176.8    5.1     146.0       -7.7  12.9   5.8       5.7      met
-6      FF      85.1       1.7   469.0     117.5    4.3     81.3        1.9   2.5    6.4       26.2     met
-7      SS      153.5      1.6   318.0     176.8    5.1     146.0       -7.7  12.9   5.8       5.7      met
-7      FF      85.1       1.7   469.0     117.5    4.3     81.3        1.9   2.5    6.4       26.2     met
+0      SS      90.9       2.2   373.8     135.1    5.0     146.2       -8.1  13.1   6.3       5.6      met
+0      FF      50.7       2.2   489.8     96.7     4.2     80.8        2.0   2.3    6.3       26.5     met
+1      SS      90.9       2.2   373.8     135.1    5.0     146.2       -8.1  13.1   6.3       5.6      met
+1      FF      50.7       2.2   489.8     96.7     4.2     80.8        2.0   2.3    6.3       26.5     met
+2      SS      90.9       2.2   373.8     135.1    5.0     146.2       -8.1  13.1   6.3       5.6      met
+2      FF      50.7       2.2   489.8     96.7     4.2     80.8        2.0   2.3    6.3       26.5     met
+3      SS      90.9       2.2   373.8     135.1    5.0     146.2       -8.1  13.1   6.3       5.6      met
+3      FF      50.7       2.2   489.8     96.7     4.2     80.8        2.0   2.3    6.3       26.5     met
+4      SS      90.9       2.2   373.8     135.1    5.0     146.2       -8.1  13.1   6.3       5.6      met
+4      FF      50.7       2.2   489.8     96.7     4.2     80.8        2.0   2.3    6.3       26.5     met
+5      SS      90.9       2.2   373.8     135.1    5.0     146.2       -8.1  13.1   6.3       5.6      met
+5      FF      50.7       2.2   489.8     96.7     4.2     80.8        2.0   2.3    6.3       26.5     met
+6      SS      90.9       2.2   373.8     135.1    5.0     146.2       -8.1  13.1   6.3       5.6      met
+6      FF      50.7       2.2   489.8     96.7     4.2     80.8        2.0   2.3    6.3       26.5     met
+7      SS      90.9       2.2   373.8     135.1    5.0     146.2       -8.1  13.1   6.3       5.6      met
+7      FF      50.7       2.2   489.8     96.7     4.2     80.8        2.0   2.3    6.3       26.5     met
 =====  ======  =========  ====  ========  =======  ======  ==========  ====  =====  ========  =======  =======
 
 The groups read alike because each lane is the same hardened block and its
@@ -223,20 +226,21 @@ The limit of 3% of the supply is shared as 2% at the top and 1% in each
 lane, so that the drops of the levels add to at most 3%. The chip's package
 and bumps lie outside it. Each SRAM draws the power given in section 8.
 
-The release run's drop analysis (S4) gave the figures below, at TT with
-the sustained workload's power, from the bumps to the lanes' supply pins
-and the top's own cells. The lane's own drop comes from its run L13.
+Release 2.0's drop analysis (S7) gave the figures below, at TT with the
+sustained workload's power, from the bumps to the lanes' supply pins and
+the top's own cells. The lane's own drop comes from its run L21.
 
 =========  ==============  =======================  =========
 net        drop            worst point              share
 =========  ==============  =======================  =========
-VDD, top   7.84 mV, 1.12%  lane 6's supply          2%
-VSS, top   11.4 mV, 1.63%  lane 5's supply          2%
-lane       4.47 mV, 0.64%  inside the lane          1%
+VDD, top   7.18 mV, 1.03%  lane 6's supply          2%
+VSS, top   10.5 mV, 1.50%  lane 5's supply          2%
+VDD, lane  3.38 mV, 0.48%  inside the lane          1%
+VSS, lane  3.29 mV, 0.47%  inside the lane          1%
 =========  ==============  =======================  =========
 
-The worst sums of both levels are 1.76% on VDD and 2.27% on VSS, against
-3%.
+The worst sums of both levels are 1.51% on VDD and 1.97% on VSS, against
+3% (release 1.1: 1.76% and 2.27%).
 
 =======
 8 Power
@@ -257,31 +261,29 @@ switching, 0.13 leakage), and sign-off adds the specification's assumed 3
 mW for each SRAM on top (48.0 mW). The two overlap, because both stand for
 the same arrays, so the block's figure is high by up to the smaller of
 them. With the specification's 3 mW alone in place of both, the block
-draws 135.5, 154.6 and 185.9 mW at SS, TT and FF.
+draws 129.2, 147.6 and 176.8 mW at SS, TT and FF (release 2.0).
 
 =======  =======  ===========  ===========  ===========  =====================
 corner   supply   top's cells  eight lanes  16 SRAMs     block
 =======  =======  ===========  ===========  ===========  =====================
-SS       0.63 V   30.7         56.8         114.2        201.7
-TT       0.70 V   37.8         68.8         114.2        220.8
-FF       0.77 V   48.5         89.4         114.2        252.1
+SS       0.63 V   29.7         51.6         114.2        195.4
+TT       0.70 V   36.7         63.0         114.2        213.8
+FF       0.77 V   47.0         81.8         114.2        243.0
 =======  =======  ===========  ===========  ===========  =====================
 
-The runs are the release checkout's ``signoff run --only power`` with
-``signoff/cfec_top_power_ss.toml``, ``cfec_top_power_ff.toml``,
-``cfec_lane_power_ss.toml`` and ``cfec_lane_power_ff.toml``, and the TT
-figures of the whole sign-off runs L13 and S4 of release 1.1. Release
-1.2's ECO gives the top's cells 37.80 mW at TT and the block 220.8 mW
-(S5), and its SS and FF figures were not run again. The lane's
-SS and FF runs are release 1.0's, whose lane layout release 1.1 keeps. The
-top's check counts each lane with its own run's TT figure (8.60 mW), so
-its totals at SS and FF (213.7 and 231.5 mW) are corrected here by the
-lanes' SS and FF figures (7.10 and 11.18 mW). Activity comes from a run
-without cell delays, so glitch power is left out. The top's own cells leak
-0.65 mW at SS, 0.09 mW at TT and 0.06 mW at FF, and the SRAMs' views 2.06
-mW at every corner. Release 1.0's top cells drew 31.4, 38.9 and 49.9 mW at
-SS, TT and FF, and this section gave their leakage with the SRAMs'
-included (2.67, 2.14 and 2.11 mW).
+The figures are release 2.0's (runs L21 and S7): the TT row from the whole
+sign-off runs, SS and FF from ``make power-corners`` on the same layout
+(``signoff run --only power`` with ``signoff/cfec_top_power_ss.toml``,
+``cfec_top_power_ff.toml``, ``cfec_lane_power_ss.toml`` and
+``cfec_lane_power_ff.toml``). The top's check counts each lane with its own
+run's TT figure (7.87 mW), so its totals at SS and FF (206.8 and 224.2 mW)
+are corrected here by the lanes' SS and FF figures (6.45 and 10.22 mW).
+Activity comes from a run without cell delays, so glitch power is left out.
+The top's leakage, its own cells and the SRAMs' views together, is 2.60
+mW at SS, 2.14 mW at TT and 2.11 mW at FF, of which the SRAMs' views give
+2.06 mW at every corner. Release 1.2 drew 30.7, 37.8 and 48.5 mW in the
+top's own cells and 220.8 mW in the block at TT (S5; SS and FF from B1, a
+rebuild of commit cbc4bf8), and its lane 7.10, 8.60 and 11.18 mW.
 
 ======
 9 Scan
@@ -322,16 +324,11 @@ Integration must provide the following:
 11 What is not signed off
 =========================
 
-Release 1.2's ``make signoff`` from a clean checkout of 4e3e472 gave
-SIGNOFF PASS for the lane (L14) and SIGNOFF FAIL for the ECO's top (S5),
-whose layout, timing, logic and frozen checks passed and whose four
-function checks failed on release 1.1's registers run, because the bench
-patch of the change landed later. Those four checks passed with the patch
-(F1). Release 1.1 (commit cc20dc5) gave SIGNOFF PASS for the lane and
-SIGNOFF OPEN for the top, with 26 of the top's checks passed, as release
-1.0's (9cfb142) did. The top is not signed off for the items below, each
-listed in the project's pending list with its reason, for release 1.1's
-top and the ECO's.
+Release 2.0's ``make signoff`` from a clean checkout of eee2c78 gave
+SIGNOFF PASS for the lane (L21) and SIGNOFF OPEN for the top (S7), with 26
+of the top's checks passed; releases 1.0 to 1.2 gave the same verdicts
+(1.2: L15 and S6). The top is not signed off for the items below, each
+listed in the project's pending list with its reason.
 
 * The 1,400 PHY nets of the top have no wire of the top's to extract,
   because every PHY port is drawn on its lane's own pin. Sign-off's
@@ -343,3 +340,11 @@ top and the ECO's.
 * The SRAM is the kit's abstract, with a typical timing view, a stated
   power of 3 mW and no layout, so the timing, power and drop that rest on
   it are estimates.
+* Timed flat, with the eight lanes' netlists under the top, one NoC input
+  of each stream reads -0.3 ps of hold at SS (noc_tx0_data[11]) and -0.1
+  ps at FF (noc_tx0_data[119]) into its skid buffer's spare entry, where
+  the top's own sign-off reads +10.2 and +2.0 ps. Flat, the mean clock
+  arrival that the NoC budgets of section 5 count from also takes in the
+  lanes' registers and lies 7.7 ps earlier at SS. The fabric's minimum
+  delay of 0 at the mean arrival is therefore met with no room on those
+  two bits; a few ps of minimum delay outside the block covers it.
