@@ -387,7 +387,7 @@ hold buffers                                2,667               3,962
 cell area                                   12,643.2 um2        12,770.2 um2
 utilization, macros included                91.3%               91.5%
 own cells' power SS / TT / FF               30.71 / 37.80 /     29.65 / 36.66 /
-                                            48.50 mW            (section 6.7)
+                                            48.50 mW            46.99 mW
 block power at TT                           220.8 mW            213.8 mW
 setup, func SS / TT / FF                    +10.3 / +8.9 / +8.2 +4.96 / +8.54 /
                                                                 +7.75

@@ -78,7 +78,7 @@ counted without lanes and SRAMs.
 | hold buffers | 2,667 | 3,962 (target 3,200) |
 | cell area | 12,643.2 um2 | 12,770.2 um2 |
 | utilization, SRAMs included | 91.3% | 91.5% |
-| own cells' power SS / TT / FF | 30.71 / 37.80 / 48.50 mW | 29.65 / 36.66 / see L22/S8 mW |
+| own cells' power SS / TT / FF | 30.71 / 37.80 / 48.50 mW | 29.65 / 36.66 / 46.99 mW |
 | block power at TT | 220.8 mW | 213.8 mW |
 | setup, func SS / TT / FF | +10.3 / +8.9 / +8.2 | +4.96 / +8.54 / +7.75 |
 | setup, shift SS / TT / FF | +6,173.9 / +6,333.0 / +6,424.4 | +6,177.1 / +6,349.0 / +6,444.1 |
@@ -312,7 +312,7 @@ their layout with the scripts of `a6e7f3e` (`runs/top-09.rst` 6.6).
 | SLVT share | below 32% of cells | lane 4.4%, top 5.0% | `make check-vt` |
 | coverage, lane and top | 90% lines and branches | 96.4% / 100%; top 98.6% / 99.3% | L21, S7 |
 | mutants, lane and top | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | L21, S7 |
-| power, sustained workload | recorded | lane 6.45 / 7.87 / 10.22 mW at SS / TT / FF; top's own cells 29.65 / 36.66 mW at SS / TT; block 213.8 mW at TT (estimate: SRAMs as stated) | L21, S7, `make power-corners` |
+| power, sustained workload | recorded | lane 6.45 / 7.87 / 10.22 mW at SS / TT / FF; top's own cells 29.65 / 36.66 / 46.99 mW; block 195.4 / 213.8 / 243.0 mW with the lanes at each corner (integration notes section 8) (estimate: SRAMs as stated) | L21, S7, `make power-corners` |
 
 ## Closed and open
 
