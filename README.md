@@ -114,9 +114,10 @@ S7's 3,962 (`runs/top-09.rst` section 6.4). The lane's 584 hold buffers
 are 822 fewer than release 1.2's, which leaves its routed utilization at
 70.7% inside the kept outline, under the 72% of the requirements (open).
 
-CI (`make test`) took 1,709 s (28.5 min) on a fresh clone of `eee2c78`
-with an empty HOME, the release run beside it on the same 15 cores: 27
-steps passed, none open or failed.
+CI (`.ci/run`, which calls `make test`) took 1,709 s (28.5 min) on a fresh
+clone of `eee2c78` and 2,137 s (35.6 min) on one of `7ffc4e1`, each with an
+empty HOME and a release run beside it on the same 15 cores: 27 steps
+passed, none open or failed, both times.
 
 ## Release 1.2
 
@@ -409,10 +410,10 @@ tests, vectors, latency, turnaround, four-state reset, clocks, TX window,
 receive capture, cell census, flat timing, scan shift, spares, skew
 reports, feed points, pin map, and the cases on which checks must fail) run
 in `make signoff` after both sign-off runs (`make checks`). CI took 1,709 s
-(28.5 min) on a fresh clone of commit `eee2c78`, with an empty HOME and the
-release run beside it on the same 15 cores; the bench track (lane and top
-benches with coverage and mutants) took 13 min of it beside the flow
-track. Stages rerun only when the content of their inputs changes. `make
+(28.5 min) on a fresh clone of commit `eee2c78` and 2,137 s on one of
+`7ffc4e1`, with an empty HOME and a release run beside it on the same 15
+cores; the bench track (lane and top benches with coverage and mutants)
+took 13 to 15 min of it beside the flow track. Stages rerun only when the content of their inputs changes. `make
 model` runs the two Murphi models (outside CI, needs rumur).
 
 Other targets:
