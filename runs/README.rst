@@ -82,6 +82,10 @@ L21    cfec_lane  eee2c78  sign-off   +5.8 (TX window)      0            +5.6   
                                       PASS
 S7     cfec_top   eee2c78  sign-off   +5.0 (OPEN, 26        0            +2.0      n/a       0    54,763  12,770  top-09.rst
                                       passed)
+L22    cfec_lane  a6e7f3e  sign-off   +5.8 (TX window)      0            +5.6      none      0    16,015  3,505   top-09.rst
+                                      PASS
+S8     cfec_top   a6e7f3e  sign-off   +5.0 (OPEN, 26        0            +2.0      n/a       0    54,763  12,770  top-09.rst
+                                      passed)
 E1-E4  cfec_top   d20d135  clock      tree stage, one       n/a          see       n/a       n/a  n/a     n/a     top-09.rst
                   (d)      tree, GR   change taken back                  record
 E5-E8  cfec_top   d20d135  GR         hold buffer           n/a          see       n/a       n/a  n/a     n/a     top-09.rst
@@ -98,7 +102,8 @@ of 4e3e472, S5 on the ECO's top (routed cells and area), and L15 and S6
 the same release from a clean checkout of cbc4bf8 in one ``make signoff``.
 (c) L16 to L20, P1 and P2 ran in work trees between commits 9a99795 and
 b49178b; their record gives what each measured. L21 and S7 are release
-2.0's first release run, S7 with routed cells and area; B1 (release 1.2
+2.0's first release run, L22 and S8 its release run of a6e7f3e (the same
+layouts), S7 with routed cells and area; B1 (release 1.2
 built again from cbc4bf8 for its power at SS and FF and its lane's slack
 at TT), X1 and X2 (the extraction comparisons) are analyses and are in
 their record. (d) E1 to E8 ran in clones of the commit, whose flow is eee2c78's, each with one

@@ -558,4 +558,23 @@ work tree on L21's layout and passed (specification section 10.2's table).
 6.7 Release run of a6e7f3e
 --------------------------
 
-Not yet finished when this section was written.
+A fresh clone of commit a6e7f3e ran ``make signoff`` on an empty build
+folder in 85 min (L22 and S8, then ``make checks``), beside CI's run of
+7ffc4e1.
+
+=====  =========  =======  ====================================================
+run    level      commit   verdict
+=====  =========  =======  ====================================================
+L22    cfec_lane  a6e7f3e  SIGNOFF PASS: 26 passed, 8 not applicable
+S8     cfec_top   a6e7f3e  SIGNOFF OPEN: 26 passed; parasitics and electrical
+                           open on their 'tool:' rows; 6 not applicable
+=====  =========  =======  ====================================================
+
+Both routed DEFs equal L21's and S7's byte for byte, and every figure of
+both sign-off reports equals theirs but the RTL simulation's run time
+(105 and 102 figures compared). The project's checks gave 23 passed, 2 open
+(check-utilization-lane and check-flat-timing, as listed in
+``signoff/pending``) and none failed. The hold census in the clone gave the
+same 3,962 and 584 hold buffers, and ``make handoff``, ``make picture-top``
+and ``make picture-lane`` ran there; the pictures in ``doc/images/`` are
+that run's. ``runs/signoff.csv`` is that run's record.

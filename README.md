@@ -35,14 +35,18 @@ and limits are release 1.2's. The run record is `runs/top-09.rst`.
 
 | level | verdict | checks |
 |---|---|---|
-| `cfec_lane` (L21) | SIGNOFF PASS | 26 passed, 8 not applicable |
-| `cfec_top` (S7) | SIGNOFF OPEN | 26 passed; parasitics and electrical open on their 'tool:' rows, tried again with sign-off 1.6d; 6 not applicable |
+| `cfec_lane` (L22) | SIGNOFF PASS | 26 passed, 8 not applicable |
+| `cfec_top` (S8) | SIGNOFF OPEN | 26 passed; parasitics and electrical open on their 'tool:' rows, tried again with sign-off 1.6d; 6 not applicable |
 
-L21 and S7 ran on commit `eee2c78`, whose layout flow equals that of
-`a6e7f3e`: the later commits mend six of the project's checks, make the
-top's final report read its constraints on the extracted wires (the same
-DEF), add a check's cases and write the records. The release run of
-`a6e7f3e` itself is L22 and S8 (`runs/top-09.rst` section 6.7). The top is SIGNOFF OPEN only on the two
+The release run of `a6e7f3e` (L22 and S8, 85 min) gave these verdicts, and
+its project checks 23 passed, 2 open (listed in `signoff/pending`), none
+failed. A first release run of commit `eee2c78` (L21 and S7) gave the same
+layouts, byte for byte, and the same sign-off figures; its six failing
+project checks led to the later commits, which mend five of the checks,
+make the top's final report read its constraints on the extracted wires
+and add a check's cases (`runs/top-09.rst` sections 6.6 and 6.7). The
+figures below are L21's and S7's, which equal L22's and S8's. Later commits
+change only documents and records. The top is SIGNOFF OPEN only on the two
 'tool:' items that releases 1.0 to 1.2 also leave open, and so is not
 signed off.
 
