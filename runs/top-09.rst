@@ -578,3 +578,8 @@ both sign-off reports equals theirs but the RTL simulation's run time
 same 3,962 and 584 hold buffers, and ``make handoff``, ``make picture-top``
 and ``make picture-lane`` ran there; the pictures in ``doc/images/`` are
 that run's. ``runs/signoff.csv`` is that run's record.
+``make power-corners`` and ``make extraction-compare`` (with the top's
+flow extraction, ``6_final_openroad.spef``) ran in the same clone
+afterwards, and gave the figures of sections 6.3 and 6.5 again: power
+6.45 and 10.22 mW for the lane and 29.65 and 46.99 mW for the top's own
+cells at SS and FF, and the same worst slack in every mode and corner.
