@@ -120,8 +120,11 @@ are 822 fewer than release 1.2's, which leaves its routed utilization at
 
 CI (`.ci/run`, which calls `make test`) took 1,709 s (28.5 min) on a fresh
 clone of `eee2c78` and 2,137 s (35.6 min) on one of `7ffc4e1`, each with an
-empty HOME and a release run beside it on the same 15 cores: 27 steps
-passed, none open or failed, both times.
+empty HOME and a release run beside it on the same 15 cores, and 2,665 s
+(44.4 min) on one of `832b696` with nothing else running: 27 steps passed,
+none open or failed, each time. The spread is the machine's, not CI's
+content, which is the same in all three; the 30-minute aim is met only in
+the first.
 
 ## Release 1.2
 
@@ -414,10 +417,10 @@ tests, vectors, latency, turnaround, four-state reset, clocks, TX window,
 receive capture, cell census, flat timing, scan shift, spares, skew
 reports, feed points, pin map, and the cases on which checks must fail) run
 in `make signoff` after both sign-off runs (`make checks`). CI took 1,709 s
-(28.5 min) on a fresh clone of commit `eee2c78` and 2,137 s on one of
-`7ffc4e1`, with an empty HOME and a release run beside it on the same 15
-cores; the bench track (lane and top benches with coverage and mutants)
-took 13 to 15 min of it beside the flow track. Stages rerun only when the content of their inputs changes. `make
+(28.5 min) on a fresh clone of commit `eee2c78`, 2,137 s on one of
+`7ffc4e1` and 2,665 s on one of `832b696`, with an empty HOME; the bench
+track (lane and top benches with coverage and mutants) took 13 to 17 min of
+it beside the flow track. Stages rerun only when the content of their inputs changes. `make
 model` runs the two Murphi models (outside CI, needs rumur).
 
 Other targets:
