@@ -122,9 +122,9 @@ CI (`.ci/run`, which calls `make test`) took 1,709 s (28.5 min) on a fresh
 clone of `eee2c78` and 2,137 s (35.6 min) on one of `7ffc4e1`, each with an
 empty HOME and a release run beside it on the same 15 cores, and 2,665 s
 (44.4 min) on one of `832b696` with nothing else running: 27 steps passed,
-none open or failed, each time. The spread is the machine's, not CI's
-content, which is the same in all three; the 30-minute aim is met only in
-the first.
+none open or failed, each time. The three ran the same steps, and the
+same steps took different times (the top's flow gate 232, 313 and 425 s);
+the 30-minute aim is met only in the first.
 
 ## Release 1.2
 
