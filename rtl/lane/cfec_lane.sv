@@ -94,6 +94,10 @@ module cfec_lane
   logic                 judge_valid;
   logic                 judge_good;
   logic [1:0]           judge_tag;
+  logic                 framer_locked;
+  logic                 framer_slip;
+  logic                 locked_stage;
+  logic                 slip_stage;
 
   cfec_rx_capture u_rx_capture (
     .rx_fclk  (rx_fclk),
@@ -138,8 +142,8 @@ module cfec_lane
     .row_load    (row_load),
     .flit_valid  (framed_valid),
     .flit_tag    (framed_tag),
-    .locked      (evt_locked),
-    .slip        (evt_slip)
+    .locked      (framer_locked),
+    .slip        (framer_slip)
   );
 
   cfec_deinterleave u_deinterleave (
@@ -178,7 +182,7 @@ module cfec_lane
     .in_flit          (decoded_flit),
     .in_corrected     (decoded_corrected),
     .in_uncorrectable (decoded_uncorrectable),
-    .locked           (evt_locked),
+    .locked           (framer_locked),
     .out_valid        (checked_valid),
     .out_flit         (checked_flit),
     .out_status       (checked_status),
@@ -193,6 +197,27 @@ module cfec_lane
       rxf_valid <= 1'b0;
     else
       rxf_valid <= checked_valid;
+  end
+
+  // A flit is delivered two stages after its status is known: the check's
+  // output register and the north register. The framer's lock and slip go
+  // through two stages as well, so that evt_locked in any cycle is the lock
+  // under which the flit delivered in that cycle was judged. A flit is thus
+  // never delivered while evt_locked is 0, and a lock loss or slip reaches the
+  // north port after the last flit delivered under that lock.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      locked_stage <= 1'b0;
+      slip_stage   <= 1'b0;
+      evt_locked   <= 1'b0;
+      evt_slip     <= 1'b0;
+    end
+    else begin
+      locked_stage <= framer_locked;
+      slip_stage   <= framer_slip;
+      evt_locked   <= locked_stage;
+      evt_slip     <= slip_stage;
+    end
   end
 
   always_ff @(posedge core_clk) begin
