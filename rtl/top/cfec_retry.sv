@@ -142,6 +142,7 @@ module cfec_retry
   logic [5:0]  ack_ptr;
   logic [5:0]  send_ptr;
   logic [5:0]  sent_count;
+  logic [5:0]  taken_count;
   logic [5:0]  max_count;
   logic [5:0]  fill_count;
   logic [5:0]  last_nak;
@@ -263,9 +264,11 @@ module cfec_retry
   assign timer_running = sent_count != 6'd0 && !restart_pending && !ack_owed && !holding;
   assign timer_expired = timer_running && timer_active && timer_due;
 
-  // A nak finds something to replay when send_ptr lies beyond ack + 1, which
-  // also means that the ack did not move send_ptr.
-  assign nak_replay = ack_accept && in_nak && sent_count > in_offset
+  // A nak finds something to replay when the lane has taken the flit at
+  // ack + 1 since send_ptr last jumped, which also means that the ack did not
+  // move send_ptr. A flit that has been read but not yet taken can still be
+  // discarded by a flush, and the partner cannot have seen it.
+  assign nak_replay = ack_accept && in_nak && taken_count > in_offset
                       && !(last_nak_valid && !ack_advance && in_same_nak)
                       && replay_wait == 2'd0;
   assign timer_replay = timer_expired && !nak_replay && !ack_advance && !timer_restart
@@ -389,20 +392,93 @@ module cfec_retry
       sent_next = data_token ? sent_plus : sent_count;
   end
 
+  // ==========================================================================
+  // Flits taken by the lane
+  // ==========================================================================
+
+  // The flits from ack_ptr to send_ptr were read in order since send_ptr last
+  // jumped (the run). taken_count counts those of them, from ack_ptr, that
+  // the lane has taken, by takes that reached the input register before the
+  // decision. The tokens in flight, issued in the current epoch and not yet
+  // taken, are kept oldest first, each marked when it is a data flit of the
+  // run. The run's flits in flight are its newest, so an ack that passes the
+  // taken ones removes the oldest marks, and taken_count plus the marks always
+  // equals sent_count.
+  logic [1:0] flight_valid;
+  logic [1:0] flight_run;
+  logic [1:0] flight_valid_next;
+  logic [1:0] flight_run_next;
+  logic       taken_run;
+  logic [5:0] taken_plus;
+  logic [5:0] taken_next;
+
+  assign taken_run  = credit_return && flight_run[0];
+  assign taken_plus = taken_count + {5'd0, taken_run};
+
+  always_comb begin
+    if (rewind)
+      taken_next = 6'd0;
+    else if (ack_advance)
+      taken_next = taken_plus > in_offset ? taken_plus - in_offset : 6'd0;
+    else
+      taken_next = taken_plus;
+  end
+
+  always_comb begin
+    flight_valid_next = flight_valid;
+    flight_run_next   = flight_run;
+    if (credit_return) begin
+      flight_valid_next = {1'b0, flight_valid_next[1]};
+      flight_run_next   = {1'b0, flight_run_next[1]};
+    end
+    if (flush) begin
+      flight_valid_next = 2'b00;
+      flight_run_next   = 2'b00;
+    end else if (rewind)
+      flight_run_next = 2'b00;
+    else if (ack_advance) begin
+      if (sent_less == 6'd0)
+        flight_run_next = 2'b00;
+      else if (sent_less == 6'd1 && flight_run_next == 2'b11)
+        flight_run_next = 2'b10;
+    end
+    if (token) begin
+      if (flight_valid_next[0]) begin
+        flight_valid_next[1] = 1'b1;
+        flight_run_next[1]   = data_token;
+      end else begin
+        flight_valid_next[0] = 1'b1;
+        flight_run_next[0]   = data_token;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_valid <= 2'b00;
+      flight_run   <= 2'b00;
+    end else begin
+      flight_valid <= flight_valid_next;
+      flight_run   <= flight_run_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || restart_clear) begin
       ack_ptr        <= 6'd0;
       send_ptr       <= 6'd0;
       fill_ptr       <= 6'd0;
       sent_count     <= 6'd0;
+      taken_count    <= 6'd0;
       max_count      <= 6'd0;
       fill_count     <= 6'd0;
       last_nak_valid <= 1'b0;
     end else begin
       if (ack_advance)
         ack_ptr <= in_ack_next;
-      send_ptr   <= send_next;
-      sent_count <= sent_next;
+      send_ptr    <= send_next;
+      sent_count  <= sent_next;
+      taken_count <= taken_next;
       if (data_token && max_advance)
         max_count <= sent_next;
       else if (ack_advance)
