@@ -24,7 +24,10 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
 }
 
+# Port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read: on the wires
 read_db $::env(CFEC_DB)
+read_spef $::env(CFEC_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/cfec_lane_$mode.sdc
 set_propagated_clock [all_clocks]

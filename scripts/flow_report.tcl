@@ -60,6 +60,18 @@ if {$::env(CFEC_SDC) ne ""} {
     if {$::env(CFEC_SPEF) ne ""} {
         read_spef $::env(CFEC_SPEF)
 
+        # Port budgets count from the register whose clock arrives nearest
+        # the mean, which the constraints pick as they are read. They are
+        # read again on the wires, as sign-off reads them, and the wires once
+        # more for the constraints' port loads.
+        if {$::env(CFEC_CLOCKS) eq "built"} {
+            if {[catch {read_sdc $::env(CFEC_SDC)} message]} {
+                puts "figure sdc_error [string map {\n { }} $message]"
+            }
+            set_propagated_clock [all_clocks]
+            read_spef $::env(CFEC_SPEF)
+        }
+
         # Drivers without parasitics, counted where the net has a load
         set annotation_file $work/annotation.rpt
         report_parasitic_annotation -report_unannotated > $annotation_file

@@ -202,6 +202,11 @@ if {$step eq "timing"} {
         global_route -end_incremental -allow_congestion
         estimate_parasitics -global_routing
     } elseif {$parasitics eq "spef"} {
+        # The constraints pick the port budgets' reference register as they
+        # are read, so they are read again on the extracted wires
+        read_spef $::env(CFEC_SPEF)
+        read_sdc $::env(CFEC_SDC)
+        set_propagated_clock [all_clocks]
         read_spef $::env(CFEC_SPEF)
     } else {
         error "hold_census: unknown parasitics $parasitics"

@@ -35,6 +35,11 @@ proc hold_ends {limit} {
 
 set limit $::env(CFEC_SLACK_MAX)
 
+# The constraints pick the port budgets' reference register as they are
+# read, so each set of wires is followed by the constraints again
+read_spef $::env(CFEC_SPEF)
+read_sdc constraints/cfec_top_func.sdc
+set_propagated_clock [all_clocks]
 read_spef $::env(CFEC_SPEF)
 set signoff [hold_ends $limit]
 
@@ -42,6 +47,9 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set router_spef [file rootname $::env(CFEC_TABLE)]_router.spef
 write_spef $router_spef
+read_spef $router_spef
+read_sdc constraints/cfec_top_func.sdc
+set_propagated_clock [all_clocks]
 read_spef $router_spef
 set router [hold_ends [expr {$limit + 20}]]
 

@@ -26,7 +26,12 @@ set ::clock_tree_built 1
 read_sdc $::env(CFEC_SDC)
 set_propagated_clock [all_clocks]
 
+# Port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read: again on the wires
 if {[info exists ::env(CFEC_SPEF)] && $::env(CFEC_SPEF) ne ""} {
+    read_spef $::env(CFEC_SPEF)
+    read_sdc $::env(CFEC_SDC)
+    set_propagated_clock [all_clocks]
     read_spef $::env(CFEC_SPEF)
     set parasitics extracted
 } else {

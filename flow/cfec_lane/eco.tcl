@@ -35,14 +35,17 @@ if {$step eq "measure"} {
     set corner $::env(CFEC_CORNER)
     read_corner $corner
     read_db $::env(CFEC_DB)
-    set ::clock_tree_built 1
-    read_sdc constraints/cfec_lane_func.sdc
-    set_propagated_clock [all_clocks]
 
+    # The port budgets count from the register nearest the mean clock
+    # arrival, which the constraints pick as they are read: on the wires
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     close [file tempfile spef .spef]
     write_spef $spef
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc constraints/cfec_lane_func.sdc
+    set_propagated_clock [all_clocks]
     read_spef $spef
     file delete $spef
 

@@ -26,14 +26,23 @@ set ::clock_tree_built 1
 read_sdc $::env(CFEC_SDC)
 set_propagated_clock [all_clocks]
 
+# Port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read, so extracted wires are read
+# before them as well as after.
 source $::env(CFEC_ROOT)/flow/cfec_lane/parasitics.tcl
 if {[info exists ::env(CFEC_SPEF)] && $::env(CFEC_SPEF) ne ""} {
+    read_spef $::env(CFEC_SPEF)
+    read_sdc $::env(CFEC_SDC)
+    set_propagated_clock [all_clocks]
     read_spef $::env(CFEC_SPEF)
 } elseif {[info exists ::env(CFEC_ROUTED)] && $::env(CFEC_ROUTED)} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     close [file tempfile spef .spef]
     write_spef $spef
+    read_spef $spef
+    read_sdc $::env(CFEC_SDC)
+    set_propagated_clock [all_clocks]
     read_spef $spef
     file delete $spef
 } else {

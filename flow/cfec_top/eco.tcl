@@ -33,16 +33,20 @@ proc read_corner {corner} {
     read_liberty -corner $corner $::env(CFEC_LANE_VIEWS)/cfec_lane_$corner.lib
 }
 
+# The NoC and AHB budgets count from the register whose clock arrives nearest
+# the mean, which the constraints pick as they are read, so they are read on
+# the extracted wires, and the wires again for the constraints' port loads.
 proc read_timing {} {
-    set ::clock_tree_built 1
-    read_sdc constraints/cfec_top_func.sdc
-    set_propagated_clock [all_clocks]
     source $::env(CFEC_ROOT)/flow/extraction.tcl
     close [file tempfile spef .spef]
     set base [file rootname $spef]
     write_def $base.def
     cfec_extract $base.def $spef [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
                                       $::env(CFEC_LANE_VIEWS)/cfec_lane.lef]
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc constraints/cfec_top_func.sdc
+    set_propagated_clock [all_clocks]
     read_spef $spef
     file delete $spef $base.def ${base}_openroad.tcl ${base}_openroad.log
 }
