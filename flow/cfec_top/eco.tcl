@@ -13,6 +13,10 @@
 # Hold repair before routing left chains of hold buffers on some skid inputs
 # that single-corner timing of the routed top shows to be spare by about 50
 # ps at FF, while their SS delay misses setup by a few ps.
+#
+# CFEC_ECO_STEP = hold then buffers the hold ends that the routed wires
+# leave under CFEC_HOLD_FIX_TARGET ps at FF, where detailed routing moved the
+# clock arrivals further than the global route's hold margin allowed.
 
 set step     $::env(CFEC_ECO_STEP)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -247,6 +251,115 @@ if {$step eq "apply"} {
             }
         }
         set fillers [lmap key [lsort [dict values $fillers]] {lindex $key 3}]
+
+        global_route -end_incremental
+        set violations [file rootname $::env(CFEC_OUT)]_drc.rpt
+        detailed_route -output_drc $violations -droute_end_iter 64 -verbose 1
+        if {[file size $violations] > 0} {
+            error "eco: the router left violations, listed in $violations"
+        }
+        filler_placement $fillers
+        global_connect
+        check_placement
+    }
+    write_db $::env(CFEC_OUT)
+}
+
+# -----------------------------------------------------------------------------
+# Buffers on the last hold misses
+# -----------------------------------------------------------------------------
+
+if {$step eq "hold"} {
+    read_corner fast
+    read_db $::env(CFEC_DB)
+    read_timing
+    set block [ord::get_db_block]
+    set target $::env(CFEC_HOLD_FIX_TARGET)
+    set buffer_cell BUFx2_ASAP7_75t_R
+
+    proc hold_misses {target} {
+        set pins {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $target] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin is_port]} {
+                error "eco: hold miss at port [get_full_name $pin], which no buffer here mends"
+            }
+            lappend pins [list [get_full_name $pin] [get_property $path slack]]
+        }
+        return $pins
+    }
+
+    set misses [hold_misses $target]
+    foreach miss $misses {
+        puts [format "ECO: hold %s %.1f ps" {*}$miss]
+    }
+    if {![llength $misses]} {
+        puts "ECO: no hold end under $target ps"
+    } else {
+        set_routing_layers -signal M2-M7 -clock M4-M7
+        set_global_routing_layer_adjustment M2-M7 0.25
+        global_route -start_incremental
+
+        set fillers {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[string match FILLER_* [$inst getName]] && ![dict exists $fillers [$master getName]]} {
+                set vt [lsearch {R L SL} [regsub {.*_ASAP7_75t_} [$master getName] {}]]
+                set decap [string match DECAP* [$master getName]]
+                dict set fillers [$master getName] [format "%d %06d %d %s" $vt [$master getWidth] $decap [$master getName]]
+            }
+        }
+        set fillers [lmap key [lsort [dict values $fillers]] {lindex $key 3}]
+        remove_fillers
+
+        # One buffer a round in front of each end that still misses, beside
+        # its register, until every end meets the target
+        set added {}
+        set nets {}
+        for {set round 1} {$round <= 4 && [llength $misses]} {incr round} {
+            foreach miss $misses {
+                set pin [get_pins [lindex $miss 0]]
+                set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+                set net [get_nets -of_objects $pin]
+                dict set nets [get_full_name $net] 1
+                lassign [$inst getLocation] x y
+                set micron [$block getDbUnitsPerMicron]
+                set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+                                -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+                                -buffer_name hold_eco -net_name hold_eco]
+                lappend added [$block findInst [get_full_name $buffer]]
+                dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+            }
+            set misses [hold_misses $target]
+            puts "ECO: round $round, [llength $added] buffers, [llength $misses] ends still under $target ps"
+        }
+        if {[llength $misses]} {
+            error "eco: [llength $misses] hold ends still under $target ps after four rounds"
+        }
+
+        # Only the new buffers move
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus FIRM
+                lappend held $inst
+            }
+        }
+        detailed_placement
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+
+        set rerouted 0
+        foreach name [dict keys $nets] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr rerouted
+        }
+        puts "ECO: [llength $added] hold buffers added, $rerouted nets routed again"
 
         global_route -end_incremental
         set violations [file rootname $::env(CFEC_OUT)]_drc.rpt
