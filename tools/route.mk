@@ -54,7 +54,7 @@ $(eval $(call route_stamp,route-top,$(ROUTE_RESULTS)/5_1_grt.odb, \
     $(ROUTE_SCRIPTS) $(wildcard flow/cfec_top/route_detail*.tcl)))
 $(eval $(call route_stamp,eco-top,$(ROUTE_RESULTS)/5_route.odb $(LANE_VIEW_FILES), \
     $(ROUTE_SCRIPTS) flow/cfec_top/eco.tcl flow/extraction.tcl constraints/cfec_top_func.sdc))
-$(eval $(call route_stamp,final-top,$(ROUTE_RESULTS)/5_4_eco.odb $(LANE_VIEWS)/cfec_lane.gds, \
+$(eval $(call route_stamp,final-top,$(ROUTE_RESULTS)/5_5_hold.odb $(LANE_VIEWS)/cfec_lane.gds, \
     $(ROUTE_SCRIPTS) flow/extraction.tcl $(wildcard flow/cfec_top/final*.tcl)))
 $(eval $(call route_stamp,views-top,$(ROUTE_RESULTS)/6_final.odb $(ROUTE_RESULTS)/6_final.gds \
     $(LANE_VIEW_FILES), $(ROUTE_SCRIPTS) flow/cfec_top/final_views.tcl \
@@ -109,7 +109,17 @@ $(ROUTE_RESULTS)/5_4_eco.odb: $(TOP_ECO)/setup.txt $(TOP_ECO)/hold.txt
 	    $(TOP_ECO_SESSION) > $(TOP_ECO)/apply.log 2>&1 || { tail -30 $(TOP_ECO)/apply.log; exit 1; }
 	grep '^ECO:' $(TOP_ECO)/apply.log
 
-$(TOP_ECO)/result.txt: $(ROUTE_RESULTS)/5_4_eco.odb
+# The hold ends that the routed wires leave under the target at FF get a
+# buffer each, beside their register, in a session of their own.
+TOP_HOLD_FIX_TARGET = 3
+
+$(ROUTE_RESULTS)/5_5_hold.odb: $(ROUTE_RESULTS)/5_4_eco.odb
+	CFEC_ECO_STEP=hold CFEC_DB=$(abspath $<) CFEC_OUT=$(abspath $@) \
+	    CFEC_HOLD_FIX_TARGET=$(TOP_HOLD_FIX_TARGET) \
+	    $(TOP_ECO_SESSION) > $(TOP_ECO)/hold_fix.log 2>&1 || { tail -30 $(TOP_ECO)/hold_fix.log; exit 1; }
+	grep '^ECO:' $(TOP_ECO)/hold_fix.log
+
+$(TOP_ECO)/result.txt: $(ROUTE_RESULTS)/5_5_hold.odb
 	CFEC_ECO_STEP=measure CFEC_CORNER=slow CFEC_DB=$(abspath $<) \
 	    CFEC_TABLE=$(abspath $@) $(TOP_ECO_SESSION) > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 	@echo "ECO result: $$(grep -c '^setup' $@) endpoints under $(TOP_ECO_TARGET) ps at SS"
@@ -118,7 +128,7 @@ $(TOP_ECO)/result.txt: $(ROUTE_RESULTS)/5_4_eco.odb
 # from 5_route.odb while metal fill is off. The ECO's database takes its
 # place, so that the final database and its views hold the ECO.
 $(ROUTE_RESULTS)/6_final.odb: $(STAMPS)/final-top $(TOP_ECO)/result.txt
-	cp $(ROUTE_RESULTS)/5_4_eco.odb $(ROUTE_RESULTS)/6_1_fill.odb
+	cp $(ROUTE_RESULTS)/5_5_hold.odb $(ROUTE_RESULTS)/6_1_fill.odb
 	cp $(ROUTE_RESULTS)/5_route.sdc $(ROUTE_RESULTS)/6_1_fill.sdc
 	$(ROUTE_STAGES) do-6_final.sdc do-6_report do-gds
 	test -s $(ROUTE_RESULTS)/6_final.gds
