@@ -68,7 +68,8 @@
       "+test=reset_rx +seed=4",
       "+test=reset_tx +seed=5",
       "+test=reset_all +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=reset_sweep +seed=7"
+      "+test=reset_sweep +seed=7",
+      "+test=reset_rx_phases +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -50,7 +50,9 @@
       "+test=force_expiry +seed=23",
       "+test=force_dropped +seed=24",
       "+test=force_resets +seed=25",
-      "+test=timeout_off +seed=26"
+      "+test=timeout_off +seed=26",
+      "+test=reset_rx_nak +seed=27",
+      "+test=standing_nak +seed=28"
     ]
   },
   "spec": "doc/specification.rst",

@@ -695,6 +695,12 @@ module cfec_lane_tb;
                                     rxf_valid |=> !rxf_valid)
     else fail("rxf_valid high in two successive core cycles");
 
+  // The top sets nak when evt_locked falls and clears it on the expected
+  // flit, so a flit delivered after the fall would cancel the nak.
+  rxf_valid_locked: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+                                     rxf_valid |-> evt_locked)
+    else fail("rxf_valid high while evt_locked is low");
+
   always @(negedge core_clk) begin : receive_monitor
     decoded_t  seen;
     expected_t wanted;
@@ -2205,6 +2211,76 @@ module cfec_lane_tb;
     end
   endtask
 
+  // Receive resets across the flit period
+  localparam int PHASE_STEPS = 44;
+
+  bit       fall_watch    = 1'b0;
+  bit       fall_locked   = 1'b0;
+  longint   fall_delivery = 0;
+  int       lock_falls    = 0;
+  bit [7:0] fall_gaps     = '0;
+  bit [7:0] reset_phases  = '0;
+
+  // Core cycles from the last delivery to the first cycle with evt_locked low
+  always @(negedge core_clk) begin : lock_fall_monitor
+    longint gap;
+    if (fall_watch) begin
+      if (fall_locked && evt_locked !== 1'b1) begin
+        gap = core_cycle - fall_delivery;
+        fall_gaps[gap > 7 ? 7 : gap] = 1'b1;
+        lock_falls++;
+      end
+      if (rxf_valid === 1'b1)
+        fall_delivery = core_cycle;
+    end
+    fall_locked = (evt_locked === 1'b1);
+  end
+
+  // Each reset starts a step later after the launch of a flit's first row,
+  // so that the lock falls in every core cycle of the flit period, with the
+  // flits in flight in every stage of the check. A flit period is 5.92 core
+  // cycles, so six distinct gaps from the last delivery must be seen. The
+  // steps are not a multiple of the core period, so the assertion also meets
+  // every eighth of core_clk.
+  task automatic test_reset_rx_phases();
+    int    falls;
+    int    gaps;
+    string seen;
+    real   core_phase;
+    busy_traffic(30);
+    wait_receive_synced("start", 200.0);
+    fall_watch = 1'b1;
+    for (int step = 0; step < PHASE_STEPS; step++) begin
+      busy_traffic(24);
+      #(20.0);
+      while ((rx_rows_launched - rx_stream_origin) % 4 != 0)
+        @(posedge rx_fclk);
+      #(step * 4.0 * LINE_PERIOD / PHASE_STEPS);
+      core_phase = $realtime / core_period;
+      reset_phases[int'(8.0 * (core_phase - $floor(core_phase))) % 8] = 1'b1;
+      falls = lock_falls;
+      rx_reset(RX_RESET_MIN + (step % 5) * LINE_PERIOD, 24);
+      settle($sformatf("receive reset at step %0d", step), 0, 0);
+      if (lock_falls != falls + 1)
+        fail($sformatf("receive reset at step %0d: evt_locked fell %0d times", step, lock_falls - falls));
+    end
+    fall_watch = 1'b0;
+
+    gaps = 0;
+    seen = "";
+    for (int gap = 0; gap < 8; gap++)
+      if (fall_gaps[gap]) begin
+        gaps++;
+        seen = $sformatf("%s %0d", seen, gap);
+      end
+    note($sformatf("%0d receive resets: evt_locked fell%s core cycles after the last delivery, core_clk eighths %b",
+                   PHASE_STEPS, seen, reset_phases));
+    if (reset_phases != 8'hFF)
+      fail($sformatf("receive resets met only the core_clk eighths %b", reset_phases));
+    if (gaps < 6)
+      fail($sformatf("evt_locked fell only%s core cycles after the last delivery", seen));
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -2294,18 +2370,19 @@ module cfec_lane_tb;
     core_reset_end();
 
     case (test_name)
-      "decode":      test_decode();
-      "framing":     test_framing();
-      "latency":     test_latency();
-      "transmit":    test_transmit();
-      "line_rate":   test_line_rate();
-      "workload":    test_workload();
-      "reset_core":  test_reset_core();
-      "reset_rx":    test_reset_rx();
-      "reset_tx":    test_reset_tx();
-      "reset_all":   test_reset_all();
-      "reset_sweep": test_reset_sweep();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "decode":          test_decode();
+      "framing":         test_framing();
+      "latency":         test_latency();
+      "transmit":        test_transmit();
+      "line_rate":       test_line_rate();
+      "workload":        test_workload();
+      "reset_core":      test_reset_core();
+      "reset_rx":        test_reset_rx();
+      "reset_tx":        test_reset_tx();
+      "reset_all":       test_reset_all();
+      "reset_sweep":     test_reset_sweep();
+      "reset_rx_phases": test_reset_rx_phases();
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_transmit_drained("end", 400.0);

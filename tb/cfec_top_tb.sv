@@ -1020,6 +1020,7 @@ module cfec_top_tb;
 
   `include "cfec_top_tb_runs.svh"
   `include "cfec_top_tb_force.svh"
+  `include "cfec_top_tb_naks.svh"
 
   // ---------------------------------------------------------------------------
   // Main
@@ -1044,9 +1045,10 @@ module cfec_top_tb;
     // Every run task is called from this one place, because the simulator
     // builds a copy of a task at each call.
     case (test_name)
-      "hops":     parts = '{"rx_backpressure", "group_full"};
-      "recovery": parts = '{"hreset_read", "nak_repeat"};
-      default:    parts = '{test_name, ""};
+      "hops":         parts = '{"rx_backpressure", "group_full"};
+      "recovery":     parts = '{"hreset_read", "nak_repeat"};
+      "standing_nak": parts = '{"standing_nak_timer", "standing_nak_off"};
+      default:        parts = '{test_name, ""};
     endcase
     for (int part = 0; part < 2 && parts[part] != "" && !failed; part++) begin
       if (part > 0) begin
@@ -1077,6 +1079,9 @@ module cfec_top_tb;
         "force_dropped":   run_force_dropped();
         "force_resets":    run_force_resets();
         "timeout_off":     run_timeout_off();
+        "reset_rx_nak":    run_reset_rx_nak();
+        "standing_nak_timer", "standing_nak_off":
+          run_standing_nak(parts[part] == "standing_nak_timer");
         default:           fail($sformatf("unknown test %s", parts[part]));
       endcase
     end
