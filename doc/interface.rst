@@ -433,6 +433,11 @@ Cunner-FEC specification, section 3.6. A good null flit is never delivered,
 nor any flit while the framer hunts. Delivered flits are at least four
 core cycles apart at line rate, and there is no back-pressure.
 
+evt_locked and evt_slip follow the framer by the two cycles that a judged
+flit takes to rxf_valid, so rxf_valid is 0 in every cycle in which
+evt_locked is 0, and a lock loss or a slip is shown after the last flit
+delivered under the lock (Cunner-FEC specification, section 4.3).
+
 6.3 Transmit flits and credits
 ------------------------------
 

@@ -238,7 +238,8 @@ Each flit is judged when its status returns from the decoders and the
 check. While the framer hunts, a bad flit makes it slip by one row, and four
 good flits in a row lock it. When locked, eight bad flits in a row make it
 slip one row and hunt again. Every slip pulses ``evt_slip``, and
-``evt_locked`` follows the lock. A header error counts as bad, because an
+``evt_locked`` follows the lock, both two cycles after the framer (section
+4.3). A header error counts as bad, because an
 idle flit seen two rows off can pass the CRC and only the header check
 rejects it.
 
@@ -257,6 +258,16 @@ status is known, unless it is a good null flit. The flit that completes the
 lock is therefore not delivered and the flit that loses it is. Bad flits
 are delivered with their status so that the top can count them and ask for
 a replay. ``rxf_flit`` holds flit bits 255:16, with the CRC removed.
+
+A flit reaches ``rxf_valid`` two cycles after its status is known, through
+the check's output register and the north register. The framer's lock and
+slip pass two registers of their own on the way to ``evt_locked`` and
+``evt_slip``, so ``evt_locked`` in any cycle is the lock under which the
+flit delivered in that cycle was judged. No flit is delivered while
+``evt_locked`` is 0, and a lock loss or a slip reaches the top after the last
+flit delivered under that lock. This holds when a clear of the RX FIFO drops
+the lock while a judged flit is still in those two stages: the flit is
+delivered, and ``evt_locked`` falls in the next cycle.
 
 4.4 Transmit path
 -----------------
@@ -417,7 +428,9 @@ edge  register                    content
 ====  ==========================  ==============================================
 
 Between edges 1 and 2 the retry logic accepts acks, decides a replay,
-updates the credits and chooses the next read. The decision compares only
+updates the credits and chooses the next read. A take held at edge 1
+counts among the run's taken flits (section 6.3) from edge 2, so a nak
+decided in the same cycle does not see it. The decision compares only
 flops: the distances of send_ptr, max_sent and fill_ptr from ack_ptr are
 kept in registers of their own, and the header's compares are made as it
 enters the input register. This relies on the lane presenting ``rxf_valid``
@@ -594,6 +607,8 @@ ack_ptr          6      oldest flit not acknowledged
 send_ptr         6      next flit to push
 fill_ptr         6      next free replay buffer entry
 max_sent         6      one past the highest flit pushed since the last clear
+taken            6      flits of the run, from ack_ptr, that the lane has
+                        taken (section 6.3)
 last_nak         1 + 6  ack of the last nak acted on, if any
 replay_wait      2      cycles until the next replay may start
 replay timer     12     core cycles since ack_ptr last advanced or a
@@ -648,11 +663,23 @@ this order:
 2. An accepted ack with ack + 1 other than ack_ptr frees the entries through
    ack, sets ack_ptr to ack + 1, forgets the last nak, restarts the replay
    timer, and moves send_ptr up to ack + 1 when it lies behind.
-3. A nak with its ack in range starts a replay from ack + 1 when ack + 1
-   differs from send_ptr, its ack differs from the last nak acted on, and
-   replay_wait is 0. Its ack then becomes the last nak. A nak that finds
-   nothing to replay, or that replay_wait holds off, is not recorded, so its
-   repeat in a later flit still acts.
+3. A nak with its ack in range starts a replay from ack + 1 when the lane
+   has taken the flit at ack + 1 in the current run, its ack differs from
+   the last nak acted on, and replay_wait is 0. Its ack then becomes the
+   last nak. A nak that finds nothing to replay, or that replay_wait holds
+   off, is not recorded, so its repeat in a later flit still acts.
+
+The run is the flits from ack_ptr to send_ptr, read in order since send_ptr
+last jumped at a replay, a restart clear or an ack that passed it. A flit
+counts as taken from the cycle after its take reaches the group's input
+register. Until the lane takes a flit a flush can still discard it, and the
+partner cannot have seen it, so a nak never replays a flit that has not
+left the lane. A nak that the partner sent before a flit could reach it
+therefore stays unrecorded while the flit waits in the lane, and its repeat
+after the loss of that flit still acts. Such a nak that arrives after the
+take replays the flit, which then goes out twice. Only the loss of both
+passes is then left to the timer, or with the timer off to the hazard
+below.
 
 The replay timer runs while ack_ptr differs from send_ptr and restarts when
 ack_ptr advances. It expires after REPLAY_TIMEOUT core cycles (reset value
@@ -827,6 +854,10 @@ one cycle between replays       the one-bit epoch aliases, an old take is
                                 credited and the credit count breaks
 a nak with nothing to replay    the real loss of the next flit, which repeats
 is recorded                     the same ack, is left to the timer
+a nak judged against the        a standing nak replays flit n before it has
+flits read, not those taken     left the lane, the flush discards its only
+                                pass and the nak is recorded, so the loss of
+                                the replay's pass is left to the timer
 ==============================  ===========================================
 
 The model also runs with the timer off (REPLAY_TIMEOUT at 0) and with no
@@ -877,7 +908,15 @@ with an ack from the valid range, timer expiry), at most one per cycle. It
 leaves out the restart exchange and the receive side, and lets the encoder
 take every 4 cycles or later.
 
-The pipeline model has no force event of its own and is unchanged. The
+The protocol model has no staging, so a push counts as taken there, and
+only the pipeline model judges naks against flits that were read and not
+yet taken. Its naks may arrive with any ack in range at any time, earlier
+than a real partner could send them, and neither model has the link's
+round trip, so they do not show that a nak that reports a real loss always
+finds its flit taken. The restart clear, which also starts a new run, is
+not in the pipeline model.
+
+The pipeline model has no force event of its own. The
 force enters the retry pipeline as an expiry does, through the expiry
 flop, since a pending force is folded into the timer's due flag, and the
 pipeline model's timer event already covers that path.
@@ -912,9 +951,12 @@ holds (212,538 states in 15 s), and once for each stall of section 6.6
 without it. The pipeline model checks that credits are conserved
 across flushes, that the staging queue never overflows, that the flits
 pushed follow go-back-N order with the data written from the NoC, and that
-a replayed flit reaches the lane's input register exactly 6 cycles after
-the nak and its staging slot 7 cycles after it, with the request register
-of section 5.3 in the pipeline (3,328,681 states in 268 s on 4 threads). The
+a nak replay starts only at a flit that the lane has taken in the current
+run, with the taken count of section 6.3 checked against the flits that the
+staging queue handed over, and that a replayed flit reaches the lane's input
+register exactly 6 cycles after the nak and its staging slot 7 cycles after
+it, with the request register of section 5.3 in the pipeline (3,499,281
+states in 220 s on 4 threads). The
 same 6 and 7 cycles are measured in simulation by ``make
 check-turnaround``. With the NoC always
 offering a flit, the encoder never finds the queue empty while it takes

@@ -21,6 +21,10 @@ const
   WARM_UP        : 12;
   REPLAY_GAP     : 3;
 
+  -- OLD_NAK_READ restores the superseded nak rule, which judged a nak against
+  -- send_ptr, so that its counterexample can be reproduced.
+  OLD_NAK_READ   : false;
+
   -- With SUSTAINED_FEED the NoC always offers a flit, every sent flit is
   -- acknowledged at once and the encoder takes at every opportunity, so the
   -- model measures the feed rate. Without it, acks, naks, timer expiries, NoC
@@ -37,6 +41,8 @@ type
   age_t     : 0..TURNAROUND+1;
   warm_t    : 0..WARM_UP;
   gap_count_t : 0..REPLAY_GAP;
+  flight_t  : 0..QUEUE_DEPTH-1;
+  taken_t   : 0..WINDOW;
 
   header_t : enum { NONE, ACK, NAK, TIMER };
 
@@ -86,6 +92,8 @@ var
   last_nak_valid : boolean;
   last_nak       : seq_t;
   replay_wait    : gap_count_t;
+  taken_count    : taken_t;
+  flight_run     : array [flight_t] of boolean;
 
   -- top datapath
   memory         : array [seq_t] of token_t;
@@ -105,6 +113,9 @@ var
   replay_age     : age_t;
   replay_start   : seq_t;
   warm           : warm_t;
+
+  -- flits of the current run that slot A has handed to the encoder
+  taken_flit     : array [seq_t] of boolean;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -143,6 +154,26 @@ procedure empty_flit(var f: flit_t);
 begin
   undefine f;
   f.valid := false;
+end;
+
+function run_marks() : 0..QUEUE_DEPTH;
+var
+  total : 0..QUEUE_DEPTH;
+begin
+  total := 0;
+  for i : flight_t do
+    if flight_run[i] then
+      total := total + 1;
+    end;
+  end;
+  return total;
+end;
+
+procedure forget_taken();
+begin
+  for s : seq_t do
+    taken_flit[s] := false;
+  end;
 end;
 
 function stage_count(f: flit_t) : count_t;
@@ -185,6 +216,13 @@ var
   next_push        : push_t;
   next_skid        : skid_t;
   replay           : boolean;
+  advance          : boolean;
+  jump             : boolean;
+  finds_flit       : boolean;
+  credit_return    : boolean;
+  next_taken       : taken_t;
+  taken_plus       : 0..WINDOW+1;
+  marks            : 0..QUEUE_DEPTH;
   port_busy        : boolean;
   skipped          : token_t;
   entering         : flit_t;
@@ -247,6 +285,14 @@ begin
     assert !(SUSTAINED_FEED & warm = WARM_UP) "encoder waited on an empty staging queue";
   end;
 
+  -- takes of the current run
+  if take & !slot_a.idle & slot_a.epoch = epoch
+     & distance(ack_ptr, slot_a.seq) < distance(ack_ptr, send_ptr) then
+    if memory[slot_a.seq] = slot_a.token then
+      taken_flit[slot_a.seq] := true;
+    end;
+  end;
+
   -- staging stream
   if pin.flush then
     expect_valid := true;
@@ -282,18 +328,39 @@ begin
   next_send_ptr := send_ptr;
   next_max_sent := max_sent;
   replay := false;
+  advance := false;
+  jump := false;
 
   if (in_rx_kind = ACK | in_rx_kind = NAK) & in_ack_range(in_rx_ack) then
     if following(in_rx_ack) != ack_ptr then
+      advance := true;
       next_ack_ptr := following(in_rx_ack);
       last_nak_valid := false;
       undefine last_nak;
       if distance(ack_ptr, send_ptr) < distance(ack_ptr, next_ack_ptr) then
         next_send_ptr := next_ack_ptr;
+        jump := true;
       end;
     end;
-    if in_rx_kind = NAK & following(in_rx_ack) != next_send_ptr & replay_wait = 0 then
+    -- The taken count matters only to a nak, so it is checked when a nak is
+    -- decided rather than as an invariant, which would slow the run by a fifth.
+    if in_rx_kind = NAK then
+      if taken_count > distance(ack_ptr, following(in_rx_ack)) then
+        assert taken_flit[following(in_rx_ack)] "taken count ahead of the lane";
+      elsif !take & !take_valid & !in_take_valid then
+        assert !taken_flit[following(in_rx_ack)] "taken count behind the lane";
+      end;
+      assert taken_count + run_marks() = distance(ack_ptr, send_ptr) "run marks out of balance";
+    end;
+
+    if OLD_NAK_READ then
+      finds_flit := following(in_rx_ack) != next_send_ptr;
+    else
+      finds_flit := taken_count > distance(ack_ptr, following(in_rx_ack));
+    end;
+    if in_rx_kind = NAK & finds_flit & replay_wait = 0 then
       if !(last_nak_valid & last_nak = in_rx_ack) then
+        assert taken_flit[following(in_rx_ack)] "nak replay from a flit that the lane has not taken";
         replay := true;
         last_nak_valid := true;
         last_nak := in_rx_ack;
@@ -306,8 +373,55 @@ begin
   end;
 
   -- credit return
-  if in_take_valid & in_take_epoch = epoch then
+  credit_return := in_take_valid & in_take_epoch = epoch;
+  if credit_return then
     next_credits := next_credits + 1;
+  end;
+
+  -- taken count
+  taken_plus := taken_count;
+  if credit_return & flight_run[0] then
+    taken_plus := taken_plus + 1;
+  end;
+  if replay | jump then
+    next_taken := 0;
+  elsif advance & taken_plus > distance(ack_ptr, next_ack_ptr) then
+    next_taken := taken_plus - distance(ack_ptr, next_ack_ptr);
+  elsif advance then
+    next_taken := 0;
+  else
+    next_taken := taken_plus;
+  end;
+
+  -- Marks of the tokens in flight, oldest first. The RTL keeps a valid bit
+  -- for each place as well, which always equals place < QUEUE_DEPTH - credits,
+  -- so the model takes it from the credits.
+  if credit_return then
+    for i : flight_t do
+      if i < QUEUE_DEPTH-1 then
+        flight_run[i] := flight_run[i+1];
+      else
+        flight_run[i] := false;
+      end;
+    end;
+  end;
+  if replay | jump then
+    for i : flight_t do
+      flight_run[i] := false;
+    end;
+  elsif advance then
+    marks := run_marks();
+    for i : flight_t do
+      if flight_run[i] & marks > distance(next_ack_ptr, send_ptr) then
+        flight_run[i] := false;
+        marks := marks - 1;
+      end;
+    end;
+  end;
+
+  -- a new run forgets the takes of the old one
+  if replay | jump then
+    forget_taken();
   end;
 
   -- replay: new epoch, all credits back, reads in flight become stale
@@ -349,6 +463,7 @@ begin
     else
       next_read.idle := true;
     end;
+    flight_run[QUEUE_DEPTH - next_credits] := !next_read.idle;
     next_credits := next_credits - 1;
   end;
 
@@ -382,6 +497,7 @@ begin
   -- free acknowledged entries
   while ack_ptr != next_ack_ptr do
     undefine memory[ack_ptr];
+    taken_flit[ack_ptr] := false;
     ack_ptr := following(ack_ptr);
   end;
 
@@ -405,6 +521,7 @@ begin
   else
     undefine take_epoch;
   end;
+  taken_count := next_taken;
   take_gap := next_gap;
   in_rx_kind := rx_kind;
   in_rx_ack := rx_ack;
@@ -424,11 +541,18 @@ begin
     warm := warm + 1;
   end;
 
+  -- The instant ack leaves no flit to send, so the run keeps no taken flit
+  -- and no mark, as the ack of send_ptr - 1 would.
   if SUSTAINED_FEED then
     while ack_ptr != send_ptr do
       undefine memory[ack_ptr];
       ack_ptr := following(ack_ptr);
     end;
+    taken_count := 0;
+    for i : flight_t do
+      flight_run[i] := false;
+    end;
+    forget_taken();
   end;
 end;
 
@@ -460,9 +584,13 @@ var
   offset : seq_t;
   lead   : token_t;
   moved  : array [seq_t] of token_t;
+  taken  : array [seq_t] of boolean;
 begin
   offset := ack_ptr;
   lead := source;
+  if offset = 0 & lead = 0 then
+    return;
+  end;
 
   undefine moved;
   for i : seq_t do
@@ -471,6 +599,13 @@ begin
     end;
   end;
   memory := moved;
+
+  if offset != 0 then
+    for i : seq_t do
+      taken[(i + SEQ_MODULUS - offset) % SEQ_MODULUS] := taken_flit[i];
+    end;
+    taken_flit := taken;
+  end;
 
   shift_flit(slot_a, offset, lead);
   shift_flit(slot_b, offset, lead);
@@ -549,6 +684,10 @@ begin
   last_nak_valid := false;
   undefine last_nak;
   replay_wait := 0;
+  taken_count := 0;
+  for i : flight_t do
+    flight_run[i] := false;
+  end;
   undefine memory;
   skid_count := 0;
   empty_flit(request_stage);
@@ -566,6 +705,7 @@ begin
   replay_age := 0;
   undefine replay_start;
   warm := 0;
+  forget_taken();
 end;
 
 -- ----------------------------------------------------------------------------

@@ -122,8 +122,9 @@ check protocol_timer_off_force  cfec_protocol.m pass LINK_DEPTH=1 CHECK_PROGRESS
 # Retry pipeline of one group
 # ----------------------------------------------------------------------------
 
-# An aliased epoch breaks the credit count, which either check may catch first.
-credit_errors="credits conserved\\|credit count out of range"
+# An aliased epoch credits an old take. This breaks the credit count and the
+# count of taken flits, and any of their checks may catch it first.
+credit_errors="credits conserved\\|credit count out of range\\|taken count ahead of the lane\\|taken count behind the lane\\|run marks out of balance"
 
 check pipeline                  cfec_retry_pipeline.m pass
 check pipeline_feed             cfec_retry_pipeline.m pass SUSTAINED_FEED=true
@@ -131,6 +132,7 @@ check pipeline_pin_turnaround_5 cfec_retry_pipeline.m "nak turnaround to the pin
 check pipeline_turnaround_6     cfec_retry_pipeline.m "nak turnaround to slot A over the limit" TURNAROUND=6
 check pipeline_replay_gap_2     cfec_retry_pipeline.m "$credit_errors" REPLAY_GAP=2
 check pipeline_feed_interval_3  cfec_retry_pipeline.m "encoder waited on an empty staging queue" SUSTAINED_FEED=true TAKE_INTERVAL=3
+check pipeline_old_nak          cfec_retry_pipeline.m "nak replay from a flit that the lane has not taken" OLD_NAK_READ=true
 
 # ----------------------------------------------------------------------------
 # Result
