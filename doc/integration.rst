@@ -304,7 +304,9 @@ slower from the tester. The reset synchronizers are not scanned.
 Integration must provide the following:
 
 * The clocks of section 3, running during every reset, and tx_clk of a group
-  as long as its TX PHY expects data.
+  as long as its TX PHY expects data. Outside their resets, hclk and a
+  group's rx_fclk and tx_clk may stop and start again. core_clk must run
+  while core_rst_n is released.
 * Reset pulses at least as long as section 4 gives, with both dies' core
   resets asserted together.
 * NoC and AHB timing within the budgets of section 5, with noc_rx ready

@@ -140,7 +140,10 @@ the other groups moving needs flow control of its own for each group. No accepte
 ever dropped for want of room.
 
 At line rate each stream carries 1.0 Gflit/s, or 0.676 flit per core
-cycle, in each direction.
+cycle, in each direction. noc_tx keeps all four groups at line rate when the
+NoC offers them in turn. A group with 63 flits outstanding stops the whole
+stream, so an order that offers one group more than its share can leave the
+stream's other groups without flits.
 
 2.4 Reset
 ---------
@@ -189,7 +192,8 @@ core register                       10 or 11 cycles  OKAY, 9 or 10 wait states
 illegal size, unaligned, unmapped   3 cycles         ERROR
 core register, core in reset or     3 cycles         ERROR
 handshake not idle
-core reset during the access        3 or more        ERROR
+core reset during the access,       3 or more        ERROR
+before ahb_hreadyout rises
 ==================================  ===============  ==============================
 
 An ERROR response is the standard two-cycle response, with ahb_hresp at 1
@@ -233,7 +237,7 @@ offset                         name               access   reset
 0x00C                          EVENTS             W1C      0x00000000
 0x010                          LOCKED             RO       0x00000000
 0x014                          REPLAY_FORCE       WO       0x00000000
-0x100 + 0x20g                  G_STATUS           RO       0x00000000
+0x100 + 0x20g                  G_STATUS           RO       0x80000000
 0x104 + 0x20g                  G_CORRECTED        RC       0x00000000
 0x108 + 0x20g                  G_UNCORRECTABLE    RC       0x00000000
 0x10C + 0x20g                  G_CRC_ERRORS       RC       0x00000000
@@ -288,8 +292,9 @@ one core cycle after the event, and a lane's LOCKED bit one cycle after the
 lane's ``evt_locked``, in the group's own register stage. A read returns
 the values held when the request passed the group, between 2 and 5 core
 cycles after the access started on core_clk. A CTRL write reaches every
-group and its lane before the write's OKAY, and flits in flight at that time
-may be decoded with either threshold.
+group and its lane before the write's OKAY, and each row of a flit in flight
+at that time may be judged with either threshold, so such a flit can turn
+out uncorrectable and is then replayed.
 
 A REPLAY_FORCE write reaches every group's register stage before the
 write's OKAY, and a group acts on its bit as a replay timer expiry, at the
@@ -364,7 +369,7 @@ increments                                 is counted
 write-1-to-clear of an EVENTS bit in the   the bit stays 1
 cycle its event sets
 G_STATUS read while the pointers move      the value of one core cycle, order free
-CTRL write while flits are decoded         flits in flight use either threshold, order free
+CTRL write while flits are decoded         each row of a flit in flight uses either threshold, order free
 flit for a group whose write register is   the flit waits at that group's transmit hop; the
 full, while a flit for another group       flits behind it in the same half wait too, the
 waits behind it                            other half's hops keep moving, none is dropped
@@ -411,7 +416,7 @@ txf_flush             in   1      core_clk  empty the staging queue
 txf_epoch             in   1      core_clk  epoch of the push, or the new epoch
 txf_take              out  1      core_clk  pulse, one flit taken (one credit back)
 txf_take_epoch        out  1      core_clk  epoch of the flit taken
-cfg_grade_threshold   in   2      core_clk  erasure threshold, quasi-static
+cfg_grade_threshold   in   2      core_clk  erasure threshold, taken for each row as it is framed
 evt_locked            out  1      core_clk  framer locked
 evt_slip              out  1      core_clk  pulse, framer slipped one row
 scan_en               in   1                scan shift enable
@@ -455,9 +460,9 @@ whose epoch differs from the top's current epoch returns no credit, and the
 top holds two credits after a flush, less the pushes of the new epoch. A
 push into a full queue is dropped.
 
-The lane's input registers hold a push for one cycle, and a push that finds
-the queue empty can be taken in that cycle, so txf_take can follow txf_valid
-by two cycles.
+The lane's input registers hold a push for one cycle and load it into the
+queue at the next edge, from which a push that found the queue empty can be
+taken at once, so txf_take can follow txf_valid by three cycles.
 
 6.4 Reset
 ---------
@@ -465,7 +470,9 @@ by two cycles.
 While core_rst_n is in effect, rxf_valid and txf_take are 0, and pushes are
 dropped. A reset of rx_rst_n drops the rows in flight and restarts the
 framer's hunt, so evt_locked falls. A reset of tx_rst_n drops the frames in
-the TX FIFO, and tx_data repeats row 0 of the null flit while it lasts. The
-TX FIFO is not ready while either side is in reset, so the encoder side
-takes no flit meanwhile. While core_rst_n is in effect and tx_rst_n is not,
+the TX FIFO. At the next tx_clk edge tx_data carries the null flit's row of
+the current row count, and then repeats row 0 of the null flit while the
+reset lasts. The TX FIFO is not ready while either side is in reset, so the
+encoder side takes at most two more flits, which wait in the CRC stages,
+and no other until the FIFO is ready. While core_rst_n is in effect and tx_rst_n is not,
 the launch sends null flits.

@@ -289,9 +289,10 @@ pins, and ``tx_fwd_clk`` leaves through a clock inverter beside them
 
 Each take returns one credit to the top, which holds at most two. The top
 spends a credit on each SRAM read or idle flit and pushes the flit into the
-queue, and a push counts as sent. A push that finds the queue empty can be
-taken straight from the lane's input register. The loop from a take to the
-next take of a refilled entry is listed below.
+queue, and a push counts as sent. The lane's input register loads a push
+into the staging slot at the next edge, and a push that finds the queue
+empty can be taken from the slot at once. The loop from a take to the next
+take of a refilled entry is listed below.
 
 ====  ==================================================
 edge  event
@@ -301,12 +302,13 @@ edge  event
 2     SRAM captures the read address at send_ptr
 3     SRAM output register
 4     push register (``txf_valid``)
-5     lane input register, the flit can be taken
-6     earliest take of that flit
+5     lane input register
+6     staging slot, the flit can be taken
+7     earliest take of that flit
 ====  ==================================================
 
-With one entry, takes would be 6 cycles (4,054 ps) apart against a flit slot
-of 4,000 ps, and a null flit would go out about once in 75 flits. With two
+With one entry, takes would be 7 cycles (4,729 ps) apart against a flit slot
+of 4,000 ps, and about 15% of the slots would carry a null flit. With two
 entries the next take uses the other entry, so the loop has two slots
 (8,000 ps) to refill one, and the lane never waits at line rate.
 
@@ -996,10 +998,13 @@ rx_rst_n[g]    Clears the write side of lane g's RX FIFO. The rows in flight
                are dropped, the framer loses lock and hunts again, and the
                receiver asks for a replay.
 tx_rst_n[g]    Clears lane g's launch and the read side of its TX FIFO. The
-               frames in the FIFO are dropped, and the launch repeats row 0
-               of the null flit while the reset lasts. The encoder side takes
-               no flit until the FIFO is ready again, and the partner's nak
-               or the replay timer recovers the lost flits.
+               frames in the FIFO are dropped. The launch sends the null
+               flit's row of its current row count at the next tx_clk edge,
+               and then repeats row 0 of the null flit while the reset
+               lasts. The encoder side takes at most two more flits, which
+               wait in the CRC stages, and no other until the FIFO is ready
+               again. The partner's nak or the replay timer recovers the
+               lost flits.
 =============  ==============================================================
 
 No port accepts a transfer while the logic behind it is in reset. While
@@ -1129,8 +1134,9 @@ earlier.
 
 A tx reset alone drops the frames in the TX FIFO, at most 3 flits. The
 FIFO's read side is cleared as the synchronized reset falls, so the frame on
-the line is cut at the next tx_clk edge, and the launch then repeats row 0
-of the null flit until E3. From E3 the line carries whole frames, null
+the line is cut at the next tx_clk edge, which sends the null flit's row of
+the current row count, and the launch then repeats row 0 of the null flit
+until E3. From E3 the line carries whole frames, null
 frames first. The core side keeps the flits in its staging slots and CRC
 stages and writes again from the third core_clk edge after tx E2. The
 partner may therefore see one broken frame for each tx reset, followed by
@@ -1171,6 +1177,17 @@ lock loss                 two after the eighth bad flit, three at    15
 hunt after a reset        three at each of up to three wrong         13
                           alignments, four at the right one
 ========================  =========================================  =======
+
+The table holds for four codec pairs. With fewer pairs a flit's status is
+known 8 core cycles after its last row (two or three pairs) or 10 (one
+pair), and the framer takes at most 6 or 7 rows meanwhile, so a slip still
+costs the bad flit and two more. Besides the rows of those flits, a slip
+skips the row by which it moves the framer, which the table leaves out.
+With one to three pairs every slip skips 9 rows after the bad flit, so a
+lock loss spans 64 rows from its last bad flit to the lock, or 16 flits.
+With four pairs a slip skips 5 or 9 rows by clock phase, never 9 at all
+four slips of one lock loss, so the table holds. The other two bounds hold
+for every pair count.
 
 The first transfer accepted after each reset alone, and the flits that each
 reset can lose, are summarized below.

@@ -301,7 +301,7 @@ their layout with the scripts of `a6e7f3e` (`runs/top-09.rst` 6.6).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| payload throughput, each way | at least 448 Gb/s | 448.0 Gb/s | top bench workload run, S7 |
+| payload throughput, each way | at least 448 Gb/s | 448.0 Gb/s with the NoC offering the groups in turn (interface specification 2.3) | top bench workload run, S7 |
 | RX latency, four codec pairs | 13 core + 1 rx_fclk cycle (9.78 ns) | 8.755 ns | lane bench, L21; `make check-latency` |
 | retry turnaround | at most 8 core cycles | 7 to the staging slot (6 to the lane's input register) | `make check-turnaround` |
 | lane cells | planned 38,000 | 16,015 synthesized at CODEC_PAIRS = 4, 18,689 placed | L21 |
