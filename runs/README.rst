@@ -90,6 +90,19 @@ E1-E4  cfec_top   d20d135  clock      tree stage, one       n/a          see    
                   (d)      tree, GR   change taken back                  record
 E5-E8  cfec_top   d20d135  GR         hold buffer           n/a          see       n/a       n/a  n/a     n/a     top-09.rst
                   (d)                 attempts                           record
+W1     cfec_top   399a6d0  routed     +5.2                  0            -7.4      0         0    55,435  n/a     top-10.rst
+W2     cfec_top   56a416e  routed,    +5.1                  0            +3.0      0         0    55,435  n/a     top-10.rst
+                           hold ECO
+B2     both       a6e7f3e  power      release 2.0 built     n/a          n/a       n/a       n/a  n/a     n/a     top-10.rst
+                           only       again
+L23    cfec_lane  5857f5c  sign-off   +7.3 (TX window)      0            +4.6      none      0    16,068  3,533   top-10.rst
+                                      PASS
+S9     cfec_top   5857f5c  sign-off   +3.9 (FAIL: own       0            +3.0      n/a       0    55,435  12,611  top-10.rst
+                                      power goal)
+L24    cfec_lane  acf62a7  sign-off   +7.3 (TX window)      0            +4.6      none      0    16,068  3,533   top-10.rst
+                                      PASS
+S10    cfec_top   acf62a7  sign-off   +3.9 (OPEN, 25        0            +3.0      n/a       0    55,435  12,611  top-10.rst
+                                      passed)
 =====  =========  =======  =========  ====================  ===========  ========  ========  ===  ======  ======  ===========
 
 Cells and area are those of synthesis (um2). (a) T2 ran on the work tree of
@@ -109,4 +122,8 @@ at TT), X1 and X2 (the extraction comparisons) are analyses and are in
 their record. (d) E1 to E8 ran in clones of the commit, whose flow is eee2c78's, each with one
 change (section 6.4 of their record). E1 to E3 and the
 function run F1 are in their record; E3's routed top is the same file as
-S5's, and its hold is sign-off's (S5). The hold runs H1 to H9 are in their record. T5 to T12 and C1 to C5 are in their records.
+S5's, and its hold is sign-off's (S5). The hold runs H1 to H9 are in their record. T5 to T12 and C1 to C5 are in their records. W1 and W2 ran in the work tree on the RTL of release 2.1, W1
+before the top's hold ECO step and W2 with it; their slack is the flow's
+final report (setup at SS, hold at FF). B2 built release 2.0 again from
+a6e7f3e for an instance-by-instance power comparison. L23 and S9 are
+release 2.1's first release run, L24 and S10 its release run of acf62a7.

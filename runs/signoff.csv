@@ -2,39 +2,39 @@ name,figure,value
 cfec_lane,bench_cycles,2547
 cfec_lane,bench_lane_tx_payload_gbps,56
 cfec_lane,bench_rx_latency_ns,8.755
-cfec_lane,cell_area_um2,3504.77
+cfec_lane,cell_area_um2,3532.82
 cfec_lane,core_area_um2,4985.98
 cfec_lane,die_area_um2,5330.42
 cfec_lane,excepted_endpoints,1936
 cfec_lane,exceptions,12
-cfec_lane,hold_slack_ns,0.00556
+cfec_lane,hold_slack_ns,0.004575
 cfec_lane,max_delays_ns,10.6756
 cfec_lane,multicycles,-1
 cfec_lane,period_ns,0.6756
-cfec_lane,power_mw,7.87235
-cfec_lane,setup_slack_ns,0.00568
-cfec_lane,synth_cells,16015
-cfec_lane,timed_endpoints,24106
-cfec_lane,wire_length_um,117146
+cfec_lane,power_mw,8.1988
+cfec_lane,setup_slack_ns,0.005594
+cfec_lane,synth_cells,16068
+cfec_lane,timed_endpoints,24122
+cfec_lane,wire_length_um,115485
 cfec_top,bench_rx_payload_gbps,448
 cfec_top,bench_tx_payload_gbps,448
 cfec_top,bench_window_end_ns,2970
 cfec_top,bench_window_start_ns,970
-cfec_top,cell_area_um2,12770.2
+cfec_top,cell_area_um2,12611
 cfec_top,core_area_um2,88081.9
 cfec_top,die_area_um2,134668
 cfec_top,excepted_endpoints,1696
 cfec_top,exceptions,14
-cfec_top,hold_slack_ns,0.002047
+cfec_top,hold_slack_ns,0.002954
 cfec_top,max_delays_ns,10.6756
 cfec_top,multicycles,-1
-cfec_top,own_power_mw,36.6574
+cfec_top,own_power_mw,38.3744
 cfec_top,period_ns,0.6756
-cfec_top,power_mw,213.835
-cfec_top,setup_slack_ns,0.004958
-cfec_top,synth_cells,54763
-cfec_top,timed_endpoints,101300
-cfec_top,wire_length_um,1.18927e+06
+cfec_top,power_mw,218.162
+cfec_top,setup_slack_ns,0.003949
+cfec_top,synth_cells,55435
+cfec_top,timed_endpoints,101620
+cfec_top,wire_length_um,1.19192e+06
 cfec_top_replay_control,bench_rx_payload_gbps,448
 cfec_top_replay_control,bench_tx_payload_gbps,448
 cfec_top_replay_control,bench_window_end_ns,2970
