@@ -13,13 +13,14 @@ the eight wire groups of one die-to-die PHY and the chiplet's network-on-chip
 and AHB fabric. Its ports and registers are specified in the Cunner-FEC
 interface specification, and its design, budgets and floorplan in the
 Cunner-FEC specification. The figures below name the run that gave them;
-the runs are recorded in ``runs/``. Release 2.0 is laid out again from
-the RTL with release 1.2's replay-control change merged (REPLAY_FORCE at
-0x014, and a REPLAY_TIMEOUT of 0 that turns the replay timer off) and with
-spare cells for metal-only changes at both levels. Its pins, outline,
-clocks, modes and budgets are release 1.2's. The figures of sections 6 to 8
-and 11 are release 2.0's (runs L21 and S7); the others hold for every
-release unless a run is named.
+the runs are recorded in ``runs/``. Release 2.1 is laid out again from
+the RTL with two mends of the retry behaviour (lock events in step with
+delivery, and naks judged against the flits that the lane has taken), with
+release 2.0's pins, outline, clocks, modes and budgets. The lanes' PHY
+pins, and so the top's, lie up to 96 nm from release 2.0's along the south
+edge (section 2). The figures of sections 6 to 8 and 11 are release 2.1's
+(runs L23 and S9, whose layouts the release run L24 and S10 repeats); the
+others hold for every release unless a run is named.
 
 =======
 1 Views
@@ -172,11 +173,11 @@ rx_fclk from the top's pin to the 90 flops that take rx_data and rx_grade,
 and gives the setup and hold slack of every bit against the PHY window.
 Launch gives the arrival of every tx_data bit and of tx_fwd_clk at the pins
 and their distance from the forwarded clock's edge against the 50 ps
-window. The summary below comes from release 2.0's layout (runs L21 and
-S7, ``make skew-reports`` with the scripts of commit a6e7f3e). Release 2.0
-clocks the capture bank earlier than release 1.x (specification section
-10.2), which moves setup margin at the pins to hold: RX setup is larger and
-RX hold smaller than before, and both stay far from 0.
+window. The summary below comes from release 2.1's layout (runs L23 and
+S9, ``make skew-reports`` in the clone of commit 5857f5c). Since release
+2.0 the capture bank is clocked earlier than in release 1.x (specification
+section 10.2), which moves setup margin at the pins to hold: RX setup is
+larger and RX hold smaller, and both stay far from 0.
 
 Insertion and skew are those of rx_fclk at the group's capture flops,
 against 380 ps and 60 ps. RX setup and hold are the worst slack of the
@@ -185,26 +186,26 @@ the group's tx_data arrivals at the pins, and late and early give the data
 after and before the falling edge of tx_fwd_clk, each within 50 ps. TX
 setup and hold are the window's slack. All figures are in ps.
 
-=====  ======  =========  ====  ========  =======  ======  ==========  ====  =====  ========  =======  =======
-Group  Corner  Insertion  Skew  RX setup  RX hold  Spread  tx_fwd_clk  Late  Early  TX setup  TX hold  Verdict
-=====  ======  =========  ====  ========  =======  ======  ==========  ====  =====  ========  =======  =======
-0      SS      90.9       2.2   373.8     135.1    5.0     146.2       -8.1  13.1   6.3       5.6      met
-0      FF      50.7       2.2   489.8     96.7     4.2     80.8        2.0   2.3    6.3       26.5     met
-1      SS      90.9       2.2   373.8     135.1    5.0     146.2       -8.1  13.1   6.3       5.6      met
-1      FF      50.7       2.2   489.8     96.7     4.2     80.8        2.0   2.3    6.3       26.5     met
-2      SS      90.9       2.2   373.8     135.1    5.0     146.2       -8.1  13.1   6.3       5.6      met
-2      FF      50.7       2.2   489.8     96.7     4.2     80.8        2.0   2.3    6.3       26.5     met
-3      SS      90.9       2.2   373.8     135.1    5.0     146.2       -8.1  13.1   6.3       5.6      met
-3      FF      50.7       2.2   489.8     96.7     4.2     80.8        2.0   2.3    6.3       26.5     met
-4      SS      90.9       2.2   373.8     135.1    5.0     146.2       -8.1  13.1   6.3       5.6      met
-4      FF      50.7       2.2   489.8     96.7     4.2     80.8        2.0   2.3    6.3       26.5     met
-5      SS      90.9       2.2   373.8     135.1    5.0     146.2       -8.1  13.1   6.3       5.6      met
-5      FF      50.7       2.2   489.8     96.7     4.2     80.8        2.0   2.3    6.3       26.5     met
-6      SS      90.9       2.2   373.8     135.1    5.0     146.2       -8.1  13.1   6.3       5.6      met
-6      FF      50.7       2.2   489.8     96.7     4.2     80.8        2.0   2.3    6.3       26.5     met
-7      SS      90.9       2.2   373.8     135.1    5.0     146.2       -8.1  13.1   6.3       5.6      met
-7      FF      50.7       2.2   489.8     96.7     4.2     80.8        2.0   2.3    6.3       26.5     met
-=====  ======  =========  ====  ========  =======  ======  ==========  ====  =====  ========  =======  =======
+=====  ======  =========  ====  ========  =======  ======  ==========  =====  =====  ========  =======  =======
+Group  Corner  Insertion  Skew  RX setup  RX hold  Spread  tx_fwd_clk  Late   Early  TX setup  TX hold  Verdict
+=====  ======  =========  ====  ========  =======  ======  ==========  =====  =====  ========  =======  =======
+0      SS      93.6       4.1   376.2     132.4    4.0     147.2       -10.2  14.2   8.1       4.2      met
+0      FF      53.3       4.2   491.1     95.1     4.0     81.5        1.7    2.3    6.4       26.2     met
+1      SS      93.6       4.1   376.2     132.4    4.0     147.2       -10.2  14.2   8.1       4.2      met
+1      FF      53.3       4.2   491.1     95.1     4.0     81.5        1.7    2.3    6.4       26.2     met
+2      SS      93.6       4.1   376.2     132.4    4.0     147.2       -10.2  14.2   8.1       4.2      met
+2      FF      53.3       4.2   491.1     95.1     4.0     81.5        1.7    2.3    6.4       26.2     met
+3      SS      93.6       4.1   376.2     132.4    4.0     147.2       -10.2  14.2   8.1       4.2      met
+3      FF      53.3       4.2   491.1     95.1     4.0     81.5        1.7    2.3    6.4       26.2     met
+4      SS      93.6       4.1   376.2     132.4    4.0     147.2       -10.2  14.2   8.1       4.2      met
+4      FF      53.3       4.2   491.1     95.1     4.0     81.5        1.7    2.3    6.4       26.2     met
+5      SS      93.6       4.1   376.2     132.4    4.0     147.2       -10.2  14.2   8.1       4.2      met
+5      FF      53.3       4.2   491.1     95.1     4.0     81.5        1.7    2.3    6.4       26.2     met
+6      SS      93.6       4.1   376.2     132.4    4.0     147.2       -10.2  14.2   8.1       4.2      met
+6      FF      53.3       4.2   491.1     95.1     4.0     81.5        1.7    2.3    6.4       26.2     met
+7      SS      93.6       4.1   376.2     132.4    4.0     147.2       -10.2  14.2   8.1       4.2      met
+7      FF      53.3       4.2   491.1     95.1     4.0     81.5        1.7    2.3    6.4       26.2     met
+=====  ======  =========  ====  ========  =======  ======  ==========  =====  =====  ========  =======  =======
 
 The groups read alike because each lane is the same hardened block and its
 PHY pins are the top's pins, with no wire of the top's between them.
@@ -226,21 +227,21 @@ The limit of 3% of the supply is shared as 2% at the top and 1% in each
 lane, so that the drops of the levels add to at most 3%. The chip's package
 and bumps lie outside it. Each SRAM draws the power given in section 8.
 
-Release 2.0's drop analysis (S7) gave the figures below, at TT with the
+Release 2.1's drop analysis (S9) gave the figures below, at TT with the
 sustained workload's power, from the bumps to the lanes' supply pins and
-the top's own cells. The lane's own drop comes from its run L21.
+the top's own cells. The lane's own drop comes from its run L23.
 
 =========  ==============  =======================  =========
 net        drop            worst point              share
 =========  ==============  =======================  =========
-VDD, top   7.18 mV, 1.03%  lane 6's supply          2%
-VSS, top   10.5 mV, 1.50%  lane 5's supply          2%
-VDD, lane  3.38 mV, 0.48%  inside the lane          1%
-VSS, lane  3.29 mV, 0.47%  inside the lane          1%
+VDD, top   7.48 mV, 1.07%  lane 6's supply          2%
+VSS, top   10.9 mV, 1.56%  lane 5's supply          2%
+VDD, lane  2.95 mV, 0.42%  inside the lane          1%
+VSS, lane  3.47 mV, 0.50%  inside the lane          1%
 =========  ==============  =======================  =========
 
-The worst sums of both levels are 1.51% on VDD and 1.97% on VSS, against
-3% (release 1.1: 1.76% and 2.27%).
+The worst sums of both levels are 1.49% on VDD and 2.06% on VSS, against
+3% (release 2.0: 1.51% and 1.97%).
 
 =======
 8 Power
@@ -261,29 +262,29 @@ switching, 0.13 leakage), and sign-off adds the specification's assumed 3
 mW for each SRAM on top (48.0 mW). The two overlap, because both stand for
 the same arrays, so the block's figure is high by up to the smaller of
 them. With the specification's 3 mW alone in place of both, the block
-draws 129.2, 147.6 and 176.8 mW at SS, TT and FF (release 2.0).
+draws 133.1, 152.0 and 182.4 mW at SS, TT and FF (release 2.1).
 
 =======  =======  ===========  ===========  ===========  =====================
 corner   supply   top's cells  eight lanes  16 SRAMs     block
 =======  =======  ===========  ===========  ===========  =====================
-SS       0.63 V   29.7         51.6         114.2        195.4
-TT       0.70 V   36.7         63.0         114.2        213.8
-FF       0.77 V   47.0         81.8         114.2        243.0
+SS       0.63 V   31.1         54.0         114.2        199.3
+TT       0.70 V   38.4         65.6         114.2        218.2
+FF       0.77 V   49.3         85.2         114.2        248.6
 =======  =======  ===========  ===========  ===========  =====================
 
-The figures are release 2.0's (runs L21 and S7): the TT row from the whole
+The figures are release 2.1's (runs L23 and S9): the TT row from the whole
 sign-off runs, SS and FF from ``make power-corners`` on the same layout
 (``signoff run --only power`` with ``signoff/cfec_top_power_ss.toml``,
 ``cfec_top_power_ff.toml``, ``cfec_lane_power_ss.toml`` and
 ``cfec_lane_power_ff.toml``). The top's check counts each lane with its own
-run's TT figure (7.87 mW), so its totals at SS and FF (206.8 and 224.2 mW)
-are corrected here by the lanes' SS and FF figures (6.45 and 10.22 mW).
+run's TT figure (8.20 mW), so its totals at SS and FF (210.9 and 229.0 mW)
+are corrected here by the lanes' SS and FF figures (6.75 and 10.64 mW).
 Activity comes from a run without cell delays, so glitch power is left out.
-The top's leakage, its own cells and the SRAMs' views together, is 2.60
-mW at SS, 2.14 mW at TT and 2.11 mW at FF, of which the SRAMs' views give
-2.06 mW at every corner. Release 1.2 drew 30.7, 37.8 and 48.5 mW in the
-top's own cells and 220.8 mW in the block at TT (S5; SS and FF from B1, a
-rebuild of commit cbc4bf8), and its lane 7.10, 8.60 and 11.18 mW.
+The top's leakage, its own cells and the SRAMs' views together, is 2.64
+mW at SS and 2.11 mW at FF. Release 2.0 drew 29.7, 36.7 and 47.0 mW in the
+top's own cells and 213.8 mW in the block at TT (S7), and its lane 6.45,
+7.87 and 10.22 mW. Most of the rise is in the clock trees, whose leaf
+buffers are larger in release 2.1's layout.
 
 ======
 9 Scan
@@ -326,11 +327,11 @@ Integration must provide the following:
 11 What is not signed off
 =========================
 
-Release 2.0's ``make signoff`` from a clean checkout of eee2c78 gave
-SIGNOFF PASS for the lane (L21) and SIGNOFF OPEN for the top (S7), with 26
-of the top's checks passed; releases 1.0 to 1.2 gave the same verdicts
-(1.2: L15 and S6). The top is not signed off for the items below, each
-listed in the project's pending list with its reason.
+Release 2.1's ``make signoff`` from a clean checkout gave SIGNOFF PASS for
+the lane and, for the top, SIGNOFF OPEN on the items below (runs L24 and
+S10), each listed in the project's pending list with its reason. Releases
+1.0 to 2.0 left the first two items open as well. The top is not signed off
+for these items.
 
 * The 1,400 PHY nets of the top have no wire of the top's to extract,
   because every PHY port is drawn on its lane's own pin. Sign-off's
@@ -342,11 +343,9 @@ listed in the project's pending list with its reason.
 * The SRAM is the kit's abstract, with a typical timing view, a stated
   power of 3 mW and no layout, so the timing, power and drop that rest on
   it are estimates.
-* Timed flat, with the eight lanes' netlists under the top, one NoC input
-  of each stream reads -0.3 ps of hold at SS (noc_tx0_data[11]) and -0.1
-  ps at FF (noc_tx0_data[119]) into its skid buffer's spare entry, where
-  the top's own sign-off reads +10.2 and +2.0 ps. Flat, the mean clock
-  arrival that the NoC budgets of section 5 count from also takes in the
-  lanes' registers and lies 7.7 ps earlier at SS. The fabric's minimum
-  delay of 0 at the mean arrival is therefore met with no room on those
-  two bits; a few ps of minimum delay outside the block covers it.
+* The own cells of the top draw 38.37 mW at TT against the project's goal
+  of 38.3 mW, set at release 2.0 (section 8).
+
+Timed flat, with the eight lanes' netlists under the top, the block meets
+setup and hold in both modes at SS and FF (core_clk hold +14.5 ps at SS and
++1.7 ps at FF, runs L23 and S9).

@@ -10,18 +10,112 @@ decoders and encoders, CRC, launch bank) is hardened once and placed eight
 times under the top `cfec_top` (retry, sixteen 64x256 SRAM buffers, two
 network-on-chip streams each way, AHB-Lite registers).
 
-![Routed top of release 2.0, metal 4 to metal 7, spare cells marked in
+![Routed top of release 2.1, metal 4 to metal 7, spare cells marked in
 yellow: the eight lanes along the south edge, their SRAMs above the channel,
 and the north band with the stream hops and the register chain](doc/images/cfec_top_routed.png)
 
-The picture is the routed top of release 2.0, drawn from its GDS with the
+The picture is the routed top of release 2.1, drawn from its GDS with the
 35 spare clusters marked from its DEF (`make picture-top`). The integration
 notes (`doc/integration.rst`) give the pins, clocks, resets, budgets, supply
 and power that chip integration needs.
 
+## Release 2.1
+
+Release 2.1 mends two defects of release 2.0's RTL and one of its flow, and
+lays out both levels again with the outlines, pins, clocks, modes and
+limits of release 2.0. Its run record is `runs/top-10.rst`.
+
+- The lane's `evt_locked` and `evt_slip` now follow the framer by the two
+  stages that a judged flit takes to `rxf_valid` (specification section
+  4.3). Before, a receive reset could drop the lock one edge before the
+  last flit judged under it was delivered, that flit cleared the nak that
+  the lock loss had set, and the partner's lost flits waited for its
+  replay timer.
+- A nak now replays only flits that the lane has taken (specification
+  section 6.3). Before, a standing nak could replay a flit between its read
+  and its take, discarding its first pass, and be recorded, so that the
+  loss of the replay's only pass waited for the timer or, with the timer
+  off, stalled the group.
+- The routed gate, the top's hold ECO and the other sessions that read both
+  the constraints and the extracted wires now read the constraints on the
+  wires, as sign-off does, so port budgets count from sign-off's reference
+  register.
+- The top's ECO has a second step that buffers the hold ends that detailed
+  routing leaves under 3 ps at FF (50 buffers on this layout).
+- The lane and top testbenches have three new runs, each seen to fail on
+  release 2.0's RTL (`runs/top-10.rst` sections 2 and 3), and the retry
+  pipeline model checks the new nak rule, with the old one kept behind a
+  flag.
+
+| level | verdict | checks |
+|---|---|---|
+| `cfec_lane` (L24) | SIGNOFF PASS | 26 passed, 8 not applicable |
+| `cfec_top` (S10) | SIGNOFF OPEN | 25 passed; parasitics and electrical open on their 'tool:' rows, tried again with sign-off 1.6d; goals open on the own power (38.37 mW at TT against 38.3); 6 not applicable |
+
+Release 2.1 is built from commit `acf62a7` by `make signoff` in a fresh
+clone on an empty build folder (L24 and S10, then the project's checks:
+25 passed, none open or failed, 92 min in all). Its layouts equal, byte
+for byte, those of the first release run of `5857f5c` (L23 and S9), which
+differs only in the pending list, the Murphi model and documents, and whose checks found the lane's utilization and the flat
+timing met while still listed as open, and the pin map out of date; those
+were then mended. `make handoff skew-reports power-corners` and the
+pictures ran in the clone of `5857f5c`. Later commits change only
+documents and records. The top is not signed off: besides the two 'tool:'
+items of every release, its own power misses release 2.0's goal by
+0.074 mW.
+
+The tables compare release 2.0 (L21 and S7) with release 2.1 (L23 and S9,
+whose layouts and figures L24 and S10 repeat). Slack is sign-off's worst in
+ps, TNS is 0 in every mode and corner, and power is the sustained
+workload's, at SS and FF from `make power-corners` on L23 and S9.
+
+| lane | release 2.0 | release 2.1 |
+|---|---|---|
+| synthesized cells | 16,015 | 16,068 |
+| placed cells | 18,689 | 18,862 |
+| hold buffers | 584 | 641 |
+| cell area (sign-off) | 3,504.8 um2 | 3,532.8 um2 |
+| routed utilization | 70.7% | 71.24% |
+| power SS / TT / FF | 6.45 / 7.87 / 10.22 mW | 6.75 / 8.20 / 10.64 mW |
+| setup, func SS / TT / FF | +5.76 / +5.68 / +5.82 | +7.35 / +6.24 / +5.59 |
+| hold, func SS / TT / FF | +5.56 / +19.15 / +10.08 | +4.58 / +17.88 / +10.32 |
+| hold, shift SS / TT / FF | +29.29 / +19.23 / +10.08 | +32.67 / +17.88 / +10.32 |
+| core_clk insertion and skew, SS | 220.4, 14.2 ps | 221.5, 10.4 ps |
+| rx_fclk port skew, SS | 39.0 ps (limit 50) | 47.6 ps |
+| static drop (VSS) | 0.48% | 0.50% |
+
+| top | release 2.0 | release 2.1 |
+|---|---|---|
+| synthesized cells | 54,763 | 55,435 |
+| placed cells (sign-off) | 79,784 | 75,761 |
+| hold buffers | 3,962 | 3,679 (50 from the hold ECO) |
+| cell area (sign-off) | 12,770.2 um2 | 12,611 um2 |
+| own cells' power SS / TT / FF | 29.65 / 36.66 / 46.99 mW | 31.08 / 38.37 / 49.25 mW (goal 38.3 at TT: open) |
+| block power at TT | 213.8 mW | 218.2 mW |
+| setup, func SS / TT / FF | +4.96 / +8.54 / +7.75 | +3.95 / +9.34 / +7.73 |
+| hold, func SS / TT / FF | +10.24 / +5.23 / +2.05 | +8.96 / +12.77 / +2.95 |
+| hold, shift SS / TT / FF | +10.24 / +5.23 / +2.05 | +21.93 / +12.77 / +2.95 |
+| core_clk port skew, SS | 14.1 ps | 22.8 ps (limit 33.8) |
+| core_clk skew over the block, SS (flat) | 83.3 ps | 108.1 ps (limit 120) |
+| core_clk insertion to lane flops, SS (flat) | 559.6 ps | 538.1 ps |
+| flat timing, core_clk hold SS / FF | -0.3 / -0.1 ps: open | +14.5 / +1.7 ps |
+| static drop (VSS) | 1.50% | 1.56% |
+
+The top's own power rose 1.71 mW. Compared instance by instance with
+release 2.0's layout built again (run B2), its clock tree takes 1.46 mW
+more, because the tree builder chose larger leaf buffers on the new
+placement, and the retry's count of taken flits 0.34 mW. The goal of
+38.3 mW, release 2.0's target, is missed by 0.074 mW and stands open in
+`signoff/pending`. The lane's tree grew by 58 buffers (0.31 mW), which
+also lifts its routed utilization into the 71 to 73% of its check.
+
+CI (`.ci/run`, which calls `make test`) passed 27 of 27 steps in 2,350 s
+(39.2 min) on a fresh clone of `acf62a7` with an empty HOME, beside the
+release run of the same commit on the same 15 cores.
+
 ## Release 2.0
 
-Release 2.0 is the next base-layer tape-out of the same block, built from
+Release 2.0 was the next base-layer tape-out of the same block, built from
 commit `a6e7f3e` by `make signoff` in a fresh clone on an empty build
 folder. Its RTL is release 1.2's: the replay-control change of the ECO is
 merged into `rtl/` (equal to release 1.2's patched copy) and `tb/` (the
@@ -294,47 +388,53 @@ repair, and 9 of the tree stage's count were not traced.
 
 ## Targets and results
 
-The table gives each target of the requirements against release 2.0's
-figures, with the run or check that measured it. L21 and S7 are the lane
-and the top in the release run of `eee2c78`; the project's checks ran on
-their layout with the scripts of `a6e7f3e` (`runs/top-09.rst` 6.6).
+The table gives each target of the requirements against release 2.1's
+figures, with the run or check that measured it. L23 and S9 are the lane
+and the top in the release run of `5857f5c`, with the project's checks of
+that run; L24 and S10, the release run of `acf62a7`, repeat their layouts
+(`runs/top-10.rst`).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| payload throughput, each way | at least 448 Gb/s | 448.0 Gb/s with the NoC offering the groups in turn (interface specification 2.3) | top bench workload run, S7 |
-| RX latency, four codec pairs | 13 core + 1 rx_fclk cycle (9.78 ns) | 8.755 ns | lane bench, L21; `make check-latency` |
+| payload throughput, each way | at least 448 Gb/s | 448.0 Gb/s with the NoC offering the groups in turn (interface specification 2.3) | top bench workload run, S9 |
+| RX latency, four codec pairs | 13 core + 1 rx_fclk cycle (9.78 ns) | 8.755 ns | lane bench, L23; `make check-latency` |
 | retry turnaround | at most 8 core cycles | 7 to the staging slot (6 to the lane's input register) | `make check-turnaround` |
-| lane cells | planned 38,000 | 16,015 synthesized at CODEC_PAIRS = 4, 18,689 placed | L21 |
-| top cells | at most 60,000 synthesized | 54,763 synthesized, 79,784 placed (12,770 um2) | S7 |
-| lane outline | at most 5,340 um2, 5:2, 72% | 115.452 x 46.170 um (5,330.4 um2); 70.7%: open | L21, `make check-utilization-lane` |
-| top outline | specification section 9.3 | 981.828 x 137.160 um | S7 |
-| setup, SS, both modes | not negative | lane +5.76 ps (TX window); top +4.96 ps; flat top +6.3 ps (TX window) | L21, S7, `make check-flat-timing` |
-| hold, SS and FF | not negative | lane +5.56 ps; top +2.05 ps; flat top -0.3 ps at SS on one NoC input: open | L21, S7, `make check-flat-timing` |
-| TX window, every group at the top's pins | 50 ps | met at SS and FF, setup +6.3 / hold +5.6 ps at SS | `make check-tx-window-top` |
-| rx_fclk insertion and capture skew | 380 ps, 60 ps | 131.3 ps and 2.2 ps at SS, every group | `make check-clocks-top`, `make capture-timing` |
-| core_clk insertion to lane flops | 650 ps | at most 559.6 ps at SS | `make check-clocks-top` |
-| core_clk skew over the block | 120 ps | 83.3 ps at SS, 50.5 ps at FF | `make check-clocks-top` |
-| core_clk skew in each partition | 60 ps | lane 14.2 ps | `make check-clocks-lane` |
-| static drop, lane and top shares of 3% | 1% and 2% | lane 0.48%; top 1.50% (VSS) with the assumed bump array | L21, S7 |
-| DRC, LVS | clean | clean at both levels | L21, S7 |
-| SLVT share | below 32% of cells | lane 4.4%, top 5.0% | `make check-vt` |
-| coverage, lane and top | 90% lines and branches | 96.4% / 100%; top 98.6% / 99.3% | L21, S7 |
-| mutants, lane and top | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | L21, S7 |
-| power, sustained workload | recorded | lane 6.45 / 7.87 / 10.22 mW at SS / TT / FF; top's own cells 29.65 / 36.66 / 46.99 mW; block 195.4 / 213.8 / 243.0 mW with the lanes at each corner (integration notes section 8) (estimate: SRAMs as stated) | L21, S7, `make power-corners` |
+| lane cells | planned 38,000 | 16,068 synthesized at CODEC_PAIRS = 4, 18,862 placed | L23 |
+| top cells | at most 60,000 synthesized | 55,435 synthesized, 75,761 placed (12,611 um2) | S9 |
+| lane outline | at most 5,340 um2, 5:2, 72% | 115.452 x 46.170 um (5,330.4 um2); 71.24% | L23, `make check-utilization-lane` |
+| top outline | specification section 9.3 | 981.828 x 137.160 um | S9 |
+| setup, SS, both modes | not negative | lane +7.35 ps (TX window); top +3.95 ps; flat top +5.9 ps (core_clk) | L23, S9, `make check-flat-timing` |
+| hold, SS and FF | not negative | lane +4.58 ps; top +2.95 ps; flat top +14.5 ps at SS and +1.7 ps at FF | L23, S9, `make check-flat-timing` |
+| TX window, every group at the top's pins | 50 ps | met at SS and FF, setup +8.1 / hold +4.2 ps at SS | `make check-tx-window-top` |
+| rx_fclk insertion and capture skew | 380 ps, 60 ps | 150.0 ps and 4.1 ps at SS, every group | `make check-clocks-top`, `make skew-reports` |
+| core_clk insertion to lane flops | 650 ps | at most 538.1 ps at SS | `make check-clocks-top` |
+| core_clk skew over the block | 120 ps | 108.1 ps at SS | `make check-clocks-top` |
+| core_clk skew in each partition | 60 ps | lane 10.4 ps | `make check-clocks-lane` |
+| static drop, lane and top shares of 3% | 1% and 2% | lane 0.50%; top 1.56% (VSS) with the assumed bump array | L23, S9 |
+| DRC, LVS | clean | clean at both levels | L23, S9 |
+| SLVT share | below 32% of cells | lane 5.85%, top 6.07% | `make check-vt` |
+| coverage, lane and top | 90% lines and branches | 96.5% / 100%; top 98.7% / 99.4% | L23, S9 |
+| mutants, lane and top | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | L23, S9 |
+| power, sustained workload | recorded | lane 6.75 / 8.20 / 10.64 mW at SS / TT / FF; top's own cells 31.08 / 38.37 / 49.25 mW; block 199.3 / 218.2 / 248.6 mW with the lanes at each corner (integration notes section 8) (estimate: SRAMs as stated) | L23, S9, `make power-corners` |
 
 ## Closed and open
 
 Closed: the specification, interface and integration documents and the
 review table (`doc/design_review.rst`, rows R1 to R61); the reference
-model, its vectors and the two Murphi models; the RTL of both levels with
-the replay-control change merged (frozen at commit `9a99795`); both
-benches, the top's locked; the constraints of both modes; the lane to
-SIGNOFF PASS; the top through routing, GDS, views, the routed gate, final
-equivalence, clocks, TX window and scan shift; spare cells at both levels
-with their own check; the lane's hold buffers recovered at their cause
-(1,406 to 584, 788 to 207 on the capture inputs) and its placement gate
-with no pending row; the flow's final timing on sign-off's extraction;
-the hand-off views and skew reports; the project's own checks below.
+model, its vectors and the two Murphi models, the pipeline model with the
+nak rule of release 2.1; the RTL of both levels, last changed for release
+2.1 (commits `90a2faa` and `1105d82`); both benches with the runs of
+release 2.1; the constraints of both modes; the lane to SIGNOFF PASS; the
+top through routing, the hold ECO, GDS, views, the routed gate, final
+equivalence, clocks, TX window, flat timing and scan shift; spare cells at
+both levels with their own check; the lane's routed utilization; the
+flow's final timing and its gates on sign-off's extraction, with the
+constraints read on the wires; the hand-off views and skew reports; the
+project's own checks below.
+
+Release 1.2's functional ECO (`scripts/eco_cones.py` and
+`flow/cfec_top/eco_functional.tcl`) is not part of the build or of CI. It
+runs at commit `cbc4bf8`, whose `tools/eco.mk` holds its rules (`make eco`).
 
 Open. Each stands in `signoff/pending` with its figures, or is listed here:
 - the top's 1,400 PHY nets have no wire to extract, because their ports lie
@@ -346,15 +446,16 @@ Open. Each stands in `signoff/pending` with its figures, or is listed here:
   reason, which sign-off's port buffer check cannot accept; a 'tool:' row
   keeps it open, and the stand-in is the lane's own passing port buffer
   check;
-- the top has 3,962 hold buffers against release 2.0's target of 3,200,
-  after three attempts (`runs/top-09.rst` 6.4);
-- the lane's routed utilization is 70.7% against the requirements' 72%
-  (71 to 73% in the check), since release 2.0 keeps the outline and needs
-  822 fewer hold buffers;
-- flat timing of the routed top reads -0.3 ps of hold at SS and -0.1 ps at
-  FF on one NoC input each, where sign-off reads +10.2 and +2.0 ps: flat,
-  the mean arrival that the NoC budgets count from also counts the lanes'
-  registers;
+- the top's own power at TT is 38.37 mW against release 2.0's goal of
+  38.3 mW (S9), with 1.46 mW more in the clock tree than release 2.0 and
+  0.34 mW in the retry's count of taken flits (`runs/top-10.rst` section 6);
+- the top has 3,679 hold buffers against release 2.0's target of 3,200
+  (S9), after three attempts on release 2.0 (`runs/top-09.rst` 6.4);
+- a nak that the partner sent before it could see a flit, but that arrives
+  after the lane took it, still replays the flit and is recorded, so the
+  loss of both passes of that flit waits for the timer, or stalls the group
+  with the timer off (specification section 6.3); neither model has the
+  link's round trip (section 6.7);
 - the lane's port budgets (specification section 13.3) give no minimum
   delay at core_clk ports, no shift rows for rx_data and tx_data and no skew
   share between the levels (review R60); flat timing covers the boundary
@@ -369,7 +470,7 @@ Open. Each stands in `signoff/pending` with its figures, or is listed here:
   entry's clock gate, is argued to change nothing at the ports: the entry
   then loads half a cycle early from a register that changes only on the
   rising edge, and is read only after the synchronized write pointer
-  passes it. No test covers it.
+  passes it. No test covers it;
 
 ## Checks of the project's own
 
@@ -409,18 +510,19 @@ Test command, as CI runs it:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels (and `lock,design,bench` on the top's second design file, the runs
-of REPLAY_FORCE and REPLAY_TIMEOUT 0) beside the flow: both levels at full
+of REPLAY_FORCE, REPLAY_TIMEOUT 0, rx resets and a standing nak) beside the
+flow: both levels at full
 size through detailed routing and the final stage, with equivalence of the
 synthesized and routed netlists, the floorplan, flow and routed gates and
 `signoff run --early` at each level. The project's other checks (model
 tests, vectors, latency, turnaround, four-state reset, clocks, TX window,
 receive capture, cell census, flat timing, scan shift, spares, skew
 reports, feed points, pin map, and the cases on which checks must fail) run
-in `make signoff` after both sign-off runs (`make checks`). CI took 1,709 s
-(28.5 min) on a fresh clone of commit `eee2c78`, 2,137 s on one of
-`7ffc4e1` and 2,665 s on one of `832b696`, with an empty HOME; the bench
-track (lane and top benches with coverage and mutants) took 13 to 17 min of
-it beside the flow track. Stages rerun only when the content of their inputs changes. `make
+in `make signoff` after both sign-off runs (`make checks`). CI took 2,350 s
+(39.2 min) on a fresh clone of commit `acf62a7` with an empty HOME, beside a
+release run; the bench track (lane and top benches with coverage and
+mutants) took 15 min of it beside the flow track (release 2.0's took 1,709 to
+2,665 s). Stages rerun only when the content of their inputs changes. `make
 model` runs the two Murphi models (outside CI, needs rumur).
 
 Other targets:
